@@ -1,0 +1,26 @@
+..
+   ==============================================================
+   index.rst  Sector trigger chip documents
+   ==============================================================
+
+=============================
+Sector Trigger Chip Documents
+=============================
+
+``ctc_chip`` is the cluster trigger of one sector of a Cherenkov telescope
+camera, in IHP SG13G2 at 120 MHz with six two-port SRAMs, memory BIST and 8
+scan chains. Its documents are the following:
+
+* `Sector Trigger Chip Specification <specification.rst>`_ gives the design,
+  clocks, pads, pipeline, budgets, resets, BIST, scan and floorplan.
+* `Sector Trigger Chip Interface <interface.rst>`_ gives the ports, the
+  trigger function, the readout frame, the register ring and its register map,
+  and the outcome of every conflict.
+* `Sector Trigger Chip Integration Notes <integration.rst>`_ give the pads,
+  supplies, clocks, reset sequence and ring usage for the board and the
+  hand-off views.
+* `Design Review <design_review.rst>`_ lists the faults found in the plan and
+  their fixes.
+
+The register map in the interface is generated from the RTL package by
+``scripts/ring_map.py``.

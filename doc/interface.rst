@@ -1,0 +1,369 @@
+..
+   ==============================================================
+   interface.rst  Ports, registers and frame of the trigger chip
+   ==============================================================
+
+==============================
+Sector Trigger Chip Interface
+==============================
+
+.. sectnum::
+   :suffix: .
+
+Ports
+=====
+
+The chip has 72 signal pads and 16 supply pads. The signal ports are listed
+below with their pad cells and positions. Positions count from the west on the
+south edge and from the south on the west and east edges. Input delays are
+measured at the pad from the rising edge of the named clock. Output
+requirements are given at the pad as the setup and hold that the board needs
+around the rising edge of the named clock. Every input is driven by the board
+through a strong buffer, and every output without a listed load drives 5 pF.
+
+.. table:: Ports
+
+   ===============  ===  ============  ==========  =====================================================
+   Port             Dir  Pad cell      Position    Timing
+   ===============  ===  ============  ==========  =====================================================
+   smp_data[47:0]   in   IOPadIn       S1 to S48   1.0 ns min, 4.0 ns max after smp_clk
+   smp_clk          in   IOPadIn       S49         100 MHz, asynchronous to clk
+   smp_valid        in   IOPadIn       S50         as smp_data
+   ro_data[7:0]     out  IOPadOut16mA  S51 to S58  7.0 ns setup, 1.0 ns hold at ro_clk
+   ro_clk           out  IOPadOut16mA  S59         clk divided by 2
+   ro_valid         out  IOPadOut16mA  S60         as ro_data
+   clk              in   IOPadIn       W1          120 MHz (8.333 ns), 25 MHz in shift mode
+   rst_n            in   IOPadIn       W2          asynchronous, active low
+   accept           in   IOPadIn       W3          asynchronous, high and low for at least 16.7 ns each
+   trig[1:0]        out  IOPadOut30mA  W4, W5      7.0 ns setup, 0 ns hold at trig_clk, 10 pF
+   trig_clk         out  IOPadOut30mA  W6          clk divided by 2, 10 pF
+   ring_clk         in   IOPadIn       E1          20 MHz, asynchronous to clk and smp_clk
+   ring_in          in   IOPadIn       E2          0 ns min, 22 ns max after ring_clk
+   ring_out         out  IOPadOut16mA  E3          22 ns setup, 0 ns hold at ring_clk
+   ring_load        in   IOPadIn       E4          as ring_in
+   test_mode        in   IOPadIn       E5          static, 0 in func and bist mode
+   scan_en          in   IOPadIn       E6          0 in func and bist mode
+   ===============  ===  ============  ==========  =====================================================
+
+trig[0] is the majority trigger and trig[1] the high-threshold trigger. In test
+mode (test_mode = 1) scan_in[i] enters on smp_data[i] and scan_out[i] leaves on
+ro_data[i] for i = 0 to 7. There every input is taken 1.0 ns to 10.0 ns after
+the rising edge of the clk pad at 25 MHz (2.5% to 25% of the period), and every
+output is valid 10.0 ns before the next rising edge.
+
+Clocks and output timing
+========================
+
+ro_clk and trig_clk come from one divide-by-2 register on clk. The launch edge
+is the clk edge at which ro_clk and trig_clk fall. ro_data, ro_valid and trig
+change only there, so the board samples them on the rising edge of ro_clk or trig_clk, 8.3 ns after
+they changed, and they hold for 8.3 ns after it. While rst_n is low both
+forwarded clocks are low. They toggle again from the first clk edge after the
+clk domain leaves reset.
+
+ring_out is launched on the rising edge of ring_clk and is sampled by the next
+chip, or by the board, on the following rising edge.
+
+Sample input
+============
+
+smp_data and smp_valid are captured on every rising edge of smp_clk. A sample
+with smp_valid = 1 is a vector, and channel c (0 to 11) is
+smp_data[4c+3:4c]. Vectors pass an 8-entry FIFO into clk and leave it one per
+clk cycle, so with smp_clk at 100 MHz and clk at 120 MHz the FIFO never fills
+and every vector is kept.
+
+The first vector after any of the following events is a gap vector:
+
+* a sample captured with smp_valid = 0
+* a vector dropped because the FIFO was full
+* the release of the sample side's reset (after rst_n or a link reset)
+
+A gap vector restarts the trigger function and the readout window, as given in
+sections 4 and 5. When the FIFO is full, the vector is dropped,
+dropped_vectors counts it and fifo_overflow is set.
+
+Trigger function
+================
+
+Vectors are numbered n in the order in which they arrive, and x[c][n] is the
+sample of channel c in vector n. The restart vector r is the most recent gap
+vector, or the first vector after a datapath reset, whichever is later. Every
+sample before r counts as zero below. A BIST run does not restart the trigger
+function. The
+trigger function is the same for any clock phase and any pattern of smp_valid.
+
+The stages compute the following for each vector n:
+
+* Alignment. With d = min(align_delay[c], ALIGN_DEPTH - 1) and ALIGN_DEPTH =
+  16, a[c][n] = x[c][n-d], counted in vectors. A channel with d > 0 therefore
+  gives zero for its first d vectors after r.
+* Sliding sum. With L = sum_length[c] + 1, s[c][n] is the sum of a[c][n-i] for
+  i = 0 to L-1, 6 bits wide.
+* Crossbar. Slot k of patch p adds s[j][n] when crossbar[p][k] has bit 4 set
+  and a channel j = crossbar[p][k][3:0] below 12, and zero otherwise.
+* Patch sum. P[p][n] is the sum of the 7 slots of patch p, 9 bits wide.
+* Discriminators. A low hit is P[p][n] >= threshold_low[p], and a high hit is
+  P[p][n] >= threshold_high[p].
+* Gates. With W = gate_width_low + 1, low_gate[p][n] is 1 when patch p had a
+  low hit in any vector from n-W+1 to n that is not before r. high_gate uses
+  gate_width_high in the same way. A gate is retriggered by every hit.
+* Majority. majority[p][n] is 1 when low_gate[p][n] is 1 and at least
+  majority_count of the patches q other than p with adjacency[p][q] = 1 have
+  low_gate[q][n] = 1.
+* Trigger conditions. trig_major[n] is the OR of majority over all patches, and
+  trig_high[n] the OR of high_gate over all patches.
+
+Each vector leaves the majority stage in one clk cycle. At every launch edge, trig[0] is set to trig_enable[0] AND whether trig_major held for a vector
+that left the majority stage in either clk cycle since the previous launch
+edge, and trig[1] likewise with trig_enable[1] and trig_high. A trigger is
+therefore a level that lasts whole trig_clk periods: a condition that holds in
+N consecutive periods keeps trig high for N periods, and overlapping clusters
+extend the level instead of giving separate pulses. trig_count_major and
+trig_count_high count the launch edges at which trig[0] and trig[1] go from 0
+to 1.
+
+The latency from a sample at the smp_data pads to the trig pad, at zero
+alignment delay, is bounded by the Sector Trigger Chip Specification, section
+5 (16 clk cycles).
+
+Buffers and readout
+===================
+
+Buffers
+-------
+
+Every vector gets a 16-bit timestamp, which counts the vectors since rst_n or
+the last datapath reset, starting at 0. Timestamps continue across gaps and
+wrap at 65,536. The raw words of a vector are written at address
+timestamp[8:0]: raw_mem[0] holds smp_data[31:0] and raw_mem[1] holds
+{timestamp[15:0], smp_data[47:32]}.
+
+The patch word of a vector is written at the same address in patch_mem[0] to
+patch_mem[3], where patch_mem[k] holds bits 32k+31 to 32k. Patch words are not
+written while patch_hold = 1 or while BIST runs. The patch word is laid out as
+below.
+
+.. table:: Patch word
+
+   ==============  ==============================================
+   Bits            Content
+   ==============  ==============================================
+   127:122         timestamp[5:0]
+   121             trig_high
+   120             trig_major
+   10p+9           majority[p]
+   10p+8           high_gate[p]
+   10p+7           low_gate[p]
+   10p+6 to 10p    min(P[p], 127)
+   ==============  ==============================================
+
+The written count counts vectors written since the last restart and saturates
+at 512. rst_n, a datapath reset and the end of a BIST run set it to 0, a gap
+vector sets it to 1, and it is held at 0 while BIST runs.
+
+Accepts
+-------
+
+A rising edge at the accept pad is one accept. The chip sees it 2 to 3 clk
+cycles after the edge. The event vector E is the vector written most recently
+at that time, less lookback: E = timestamp of that vector - lookback (modulo
+65,536). The window is the 16 vectors with timestamps E-8 to E+7.
+
+An accept is dropped at once, and counted in accept_dropped, when any of the
+following holds in the cycle in which it is seen:
+
+* a frame is pending or running
+* BIST is running or starts in the same cycle
+* the chip is in a datapath reset
+* the written count is below lookback + 9, so the oldest window vector was
+  not written since the last restart
+
+The written count is taken before any write in the same cycle. Otherwise the
+frame becomes pending. It starts as soon as vector E+7 has been written, which
+is at once when lookback is 7 or more. If the written count restarts while the
+frame is pending (a gap vector, a datapath reset or a BIST start), the frame is
+dropped and counted in accept_dropped. accept_count counts the frames that
+start, so every accept lands in exactly one of the two counters.
+
+Frame format
+------------
+
+A frame is 132 bytes, launched one per ro_clk period. ro_valid is high for the
+whole frame and low for at least one ro_clk period between frames. ro_data has
+no meaning while ro_valid is low. The byte order is listed below, where word w
+(0 to 15) holds the vector with timestamp E-8+w, oldest first.
+
+.. table:: Frame bytes
+
+   ================  ===================================================================
+   Byte              Content
+   ================  ===================================================================
+   0                 0xA5
+   1                 chip_id
+   2                 E[7:0]
+   3                 E[15:8]
+   4 + 8w + b        smp_data[8b+7:8b] of word w for b = 0 to 5, that is channel 2b in
+                     bits 3:0 and channel 2b+1 in bits 7:4
+   4 + 8w + 6        timestamp[7:0] of word w
+   4 + 8w + 7        timestamp[15:8] of word w
+   ================  ===================================================================
+
+A frame lasts 2.2 us. A datapath reset aborts a running frame: ro_valid falls
+at a launch edge and the board discards the short frame. A gap during a running
+frame does not affect it, because every window word was written before it
+started.
+
+Register ring
+=============
+
+Shifting
+--------
+
+The chip's ring is one shift register SR[1172:0] from ring_in to ring_out. On
+every rising edge of ring_clk with ring_load = 0 it shifts towards bit 0
+(SR = {ring_in, SR[1172:1]}), and ring_out shows SR[0]. After 1173 shifts the
+first bit sent sits in SR[0], so each chip's word is sent least significant
+bit first.
+
+In a chain, ring_out of one chip drives ring_in of the next, and every chip
+shares ring_clk and ring_load. A chain of N chips is one shift register of
+1173N bits, and the word of the last chip in the chain is sent first. At the
+k-th shift edge the board samples bit k-1 of the chain's output stream, which
+begins with SR[0] of the last chip. A full access of a 24-chip chain takes
+28,152 shifts (1.41 ms at 20 MHz) and one ring_load cycle.
+
+Load and capture
+----------------
+
+ring_load is sampled on the rising edge of ring_clk and is high for one cycle.
+At an accepted ring_load the register does not shift. Instead it does the
+following in that edge:
+
+* The update register takes every configuration field and the command field of
+  SR. The status positions are ignored.
+* The configuration fields of SR take the values just loaded, and the command
+  field reads zero.
+* ring_error takes the ring's sticky error flag, which is then cleared.
+* The status fields take the snapshot of the previous handshake.
+* A copy handshake to the clk domain starts.
+
+In the clk domain the update register is copied into the configuration in one
+cycle, the commands whose bits are set each give a one-cycle pulse in the
+following cycle, and 4 cycles after the copy the status snapshot is taken. The
+handshake then ends back in the ring domain. The status read out after load k
+is therefore the snapshot of load k-1, taken 4 clk cycles after that load's
+copy. Every counter in it is a coherent 16-bit value.
+
+The handshake ends before the fourth ring_clk edge after the accepted load, as
+derived in the Sector Trigger Chip Specification, section 8. A ring_load
+sampled at the first, second or third edge after an accepted one is ignored:
+the update register, SR and the configuration are left as they are, SR does not
+shift at that edge, and the sticky error flag is set. From the fourth edge on a
+ring_load is accepted. The update register holds still until the handshake
+ends, so shifting during a handshake is allowed, and the order of shifts and
+the copy is free.
+
+Patch readback
+--------------
+
+A patch word is read over the ring in two loads. Load k sets patch_hold = 1
+and readback_addr to the address, and load k+1 captures the word into
+patch_word. Patch writes stop from the copy of load k until a load clears
+patch_hold, so the patch buffer misses the vectors of that time. patch_word
+reads zero while patch_hold = 0.
+
+Register map
+============
+
+.. include:: ring_map.rst
+
+Commands
+========
+
+The command field gives one-cycle pulses in the clk cycle after the copy. Bits
+set together give their pulses in the same cycle. The commands are listed
+below.
+
+.. table:: Commands
+
+   ===  ===============  =================================================================
+   Bit  Command          Action
+   ===  ===============  =================================================================
+   0    link reset       clears the sample capture, the FIFO and dropped_vectors
+   1    datapath reset   clears the trigger pipeline, buffers, readout and BIST state
+   2    BIST start       starts the memory BIST, unless it is refused
+   3    clear status     clears accept_count, accept_dropped, trig_count_major,
+                         trig_count_high, bist_refused and fifo_overflow
+   ===  ===============  =================================================================
+
+What each reset clears, the sequence of each and its minimum length are given
+in the Sector Trigger Chip Specification, section 9. A datapath reset keeps the
+configuration, the ring, the accept, trigger and drop counters and the sticky
+flags. bist_done, bist_fail and bist_cycles
+are kept until the next BIST start, or until a datapath reset clears them.
+
+A counter and its clear in the same cycle give zero, so that event is not
+counted. A sticky flag set and cleared in the same cycle stays set, so an error
+is never hidden.
+
+Memory BIST and scan
+====================
+
+A BIST start is refused, and bist_refused is set, while a frame is pending or
+running, while a link reset is in progress (24 clk cycles from its command) or
+while a datapath reset is in progress. A BIST start while BIST runs is refused
+in the same way, and the running test continues.
+
+An accepted start clears bist_done, bist_fail and bist_cycles and sets
+bist_running. The test takes about 11,800 clk cycles and at most the
+specification's limit of 40,000. When it ends, bist_running falls and bist_done
+is set one cycle after the last fail-flag update. bist_fail bit 2m + p reports
+macro m and port p, and bist_cycles gives the cycles of the run. While BIST
+runs the trigger outputs keep working, accepts are dropped and no buffer words
+are written. The written count restarts when it ends.
+
+Scan is entered with test_mode = 1. scan_en = 1 shifts every chain by one bit
+per clk pad edge and scan_en = 0 captures. rst_n must be held high during shift
+and capture, because every reset then follows it directly.
+
+Conflicts and order
+===================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that the order is free.
+
+.. table:: Conflicts
+
+   =======================================================  =====================================================================
+   Case                                                     Outcome
+   =======================================================  =====================================================================
+   raw port A write and port B read                         never on one address in one cycle, so the order is free
+   patch port A write and port B read                       port B reads only while patch writes are held, so the order is free
+   BIST write and port B read                               port B reads only in BIST read cycles, so the order is free
+   accept during a pending or running frame                 accept dropped and counted
+   accept during BIST, or with a BIST start                 accept dropped and counted, the BIST start is taken
+   accept before the window is written                      accept dropped and counted (written count below lookback + 9)
+   accept with the window's newest vector still to come     frame pending until vector E+7 is written
+   written count restarts while a frame is pending          frame dropped and counted
+   gap during a running frame                               frame continues
+   accept during a datapath reset or rst_n                  dropped, counted unless rst_n holds the counter
+   accept pad high when the clk domain leaves rst_n         seen as one accept and dropped (written count 0)
+   datapath reset during a frame                            frame aborted, ro_valid falls at a launch edge
+   datapath reset during a trigger                          trig falls at a launch edge
+   ring_load during the copy handshake                      ignored, ring_error read at the next accepted load
+   ring_load while the ring is in reset                     ignored, no error
+   shift during the copy handshake                          allowed, the order is free
+   BIST start during a pending or running frame             refused, bist_refused set
+   BIST start during a link or datapath reset               refused, bist_refused set
+   BIST start together with a link reset                    refused, bist_refused set
+   BIST start together with a datapath reset                started and aborted in the next cycle, status cleared
+   BIST start while BIST runs                               refused, bist_refused set, the test continues
+   link or datapath reset during its own reset              its count restarts
+   link reset and datapath reset together                   both act, each on its own state
+   clear status with a counter event                        counter reads zero, the event is lost
+   clear status with a sticky flag set                      flag stays set
+   samples while the sample side is in reset                ignored, not counted as drops
+   vector arriving at a full FIFO                           dropped and counted, fifo_overflow set, next vector is a gap
+   vector delivered during a datapath reset                 discarded, not counted
+   =======================================================  =====================================================================
