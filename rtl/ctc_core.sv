@@ -142,7 +142,7 @@ module ctc_core
     .vec_valid      (vec_valid),
     .vec_gap        (vec_gap),
     .vec_data       (vec_data),
-    .align_delay    (dp_cfg.align_delay),
+    .delay          (dp_cfg.align_delay),
     .aligned        (aligned)
   );
 
@@ -324,12 +324,14 @@ module ctc_core
   logic                                   patch_read;
 
   // Ring readback reads port B only while patch writes are held, so
-  // port B never meets a port A write on the same address.
-  assign patch_read = ctrl_cfg.patch_hold;
+  // port B never meets a port A write on the same address. BIST owns
+  // the ports, and the edges around its enable, while it is active.
+  assign patch_read = ctrl_cfg.patch_hold & ~bist_active;
 
   for (genvar m = 0; m < RAW_MACROS; m++) begin : raw_mem
     sram_2p_512x32 u_sram (
       .clk       (clk),
+      .clk_rst_n (clk_rst_n),
       .test_mode (test_mode),
       .a_write   (raw_write),
       .a_addr    (raw_waddr),
@@ -346,6 +348,7 @@ module ctc_core
   for (genvar m = 0; m < PATCH_MACROS; m++) begin : patch_mem
     sram_2p_512x32 u_sram (
       .clk       (clk),
+      .clk_rst_n (clk_rst_n),
       .test_mode (test_mode),
       .a_write   (patch_write),
       .a_addr    (patch_waddr),
@@ -394,7 +397,7 @@ module ctc_core
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       fifo_overflow <= 1'b0;
-    end else if (dropped_vectors != dropped_seen) begin
+    end else if (dropped_vectors != dropped_seen && !link_clear) begin
       fifo_overflow <= 1'b1;
     end else if (cmd_clear_status) begin
       fifo_overflow <= 1'b0;
