@@ -45,8 +45,19 @@ module reset_control (
 
   // In test mode every reset comes straight from the pad, so that
   // scan controls it.
-  assign clk_rst_n  = test_mode ? rst_n : clk_rst_sync;
-  assign ring_rst_n = test_mode ? rst_n : ring_rst_sync;
+  reset_mux u_clk_rst_mux (
+    .rst_func_n (clk_rst_sync),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (clk_rst_n)
+  );
+
+  reset_mux u_ring_rst_mux (
+    .rst_func_n (ring_rst_sync),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_rst_n)
+  );
 
   // --------------------------------------------------------------
   // Link reset
@@ -101,7 +112,12 @@ module reset_control (
     end
   end
 
-  assign smp_source_n = test_mode ? rst_n : smp_enable;
+  reset_mux u_smp_source_mux (
+    .rst_func_n (smp_enable),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (smp_source_n)
+  );
 
   sync_2ff u_smp_rst_sync (
     .clk   (smp_clk),
@@ -110,7 +126,12 @@ module reset_control (
     .q     (smp_rst_sync)
   );
 
-  assign smp_rst_n = test_mode ? rst_n : smp_rst_sync;
+  reset_mux u_smp_rst_mux (
+    .rst_func_n (smp_rst_sync),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (smp_rst_n)
+  );
 
   // --------------------------------------------------------------
   // Datapath reset

@@ -1,0 +1,63 @@
+# ==============================================================
+# Makefile  Build, check and sign off the sector trigger chip
+# ==============================================================
+
+TOP      := ctc_chip
+BUILD    := build
+CONFIG   := signoff/$(TOP).toml
+RTL      := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NETLIST  := $(BUILD)/synth/$(TOP).v
+FLOW_SDC := constraints/ctc_chip_flow.sdc
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Placed database for the early constraint check
+EARLY_DEF ?= $(BUILD)/layout/2_place.def
+
+.DEFAULT_GOAL := help
+.PHONY: help synth equiv sim-check early signoff-bench
+
+# --------------------------------------------------------------
+# Help
+# --------------------------------------------------------------
+
+help:
+	@echo "make synth          synthesize the RTL into $(SYNTH_DIR)/$(TOP).v"
+	@echo "make equiv          prove NETLIST equal to the RTL (default: the synthesized one)"
+	@echo "make sim-check      lint and elaborate the RTL"
+	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
+	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+# A netlist from layout is taken as it stands: its own rules depend on
+# NETLIST in turn.
+equiv: $(filter $(SYNTH_DIR)/$(TOP).v,$(NETLIST))
+	$(EQUIV_REFERENCE)
+	$(EQUIV_JOB)
+	$(EQUIV_RUN)
+
+sim-check:
+	$(LINT)
+	$(ELABORATE)
+
+early:
+	signoff run $(CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+
+signoff-bench:
+	signoff run $(CONFIG) --only lock,design,bench
