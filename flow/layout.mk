@@ -1,0 +1,46 @@
+# ==============================================================
+# layout.mk  Make rules for the layout stages
+# ==============================================================
+
+LAYOUT           := $(BUILD)/layout
+FLOORPLAN_FILES  := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl
+PLACED_DEF       ?= $(LAYOUT)/2_place.def
+FLOORPLAN_CASES  := tests/cases/floorplan_swapped_pads.def
+
+.PHONY: floorplan check-floorplan check-floorplan-cases
+
+# --------------------------------------------------------------
+# Floorplan, pad ring and power grid
+# --------------------------------------------------------------
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+
+$(LAYOUT)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES)
+	mkdir -p $(LAYOUT)
+	BUILD=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR) flow/floorplan.tcl >$(LAYOUT)/1_floorplan.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/1_floorplan.log; exit 1; }
+	grep -h '^floorplan:\|^pdn:' $(LAYOUT)/1_floorplan.log
+
+$(LAYOUT)/1_floorplan.def: $(LAYOUT)/1_floorplan.odb
+
+# --------------------------------------------------------------
+# Floorplan check
+# --------------------------------------------------------------
+
+check-floorplan: $(PLACED_DEF)
+	FLOORPLAN_DEF=$(PLACED_DEF) $(PNR) scripts/check_floorplan.tcl
+
+# Each case breaks the plan in one way, which its first line names
+# ('# expect: FAIL item'). The check must fail and report that item.
+check-floorplan-cases: $(FLOORPLAN_CASES)
+	@mkdir -p $(LAYOUT)
+	@for case in $(FLOORPLAN_CASES); do \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if FLOORPLAN_DEF=$$case $(PNR) scripts/check_floorplan.tcl >$(LAYOUT)/check_case.log 2>&1; then \
+	    echo "$$case: the check passed a layout that breaks the plan"; exit 1; \
+	  fi; \
+	  grep "^$$expect" $(LAYOUT)/check_case.log || { echo "$$case: no '$$expect'"; exit 1; }; \
+	done
+
+-include flow/place.mk

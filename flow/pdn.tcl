@@ -1,0 +1,203 @@
+# ==============================================================
+# pdn.tcl  Core supply ring, straps and macro grid
+# ==============================================================
+
+# ==============================================================
+# Supply nets
+# ==============================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==============================================================
+# Core grid
+# ==============================================================
+
+set ring_width   10.0
+set ring_space   5.0
+set ring_offset  6.0
+
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+
+# TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs
+# beside them for over 50 um (TM2.bR). The platform's technology LEF
+# leaves that rule out, so every pair of wide lines is spaced for it
+# here: the ring pair at 5 um, the strap pairs at 30 um. VSS is the
+# inner ring line and VDD the outer.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
+  -widths $ring_width -spacings $ring_space -core_offsets $ring_offset
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 100.0 -offset 22.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 80.0  -offset 15.0 -extend_to_core_ring
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ==============================================================
+# Macro grid
+# ==============================================================
+
+# The buffer macros bring VDD!, VDDARRAY! and VSS! up as Metal4 columns.
+# Metal5 straps across each macro join them to the TopMetal1 straps and
+# keep signal wires off the macro's top.
+define_pdn_grid -name buffers -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} \
+  -grid_over_boundary -obstructions {Metal5}
+
+add_pdn_stripe -grid buffers -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0
+
+add_pdn_connect -grid buffers -layers {Metal4 Metal5}
+add_pdn_connect -grid buffers -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ==============================================================
+# Supply pad feeds
+# ==============================================================
+
+# The grid's own pad connection reaches only the east and west rows,
+# which hold no supply pad. Each core supply pad on the north and south
+# rows is joined to its ring line here, after the grid, since the grid
+# would cut its ring around wires drawn before it. A VDD pad feeds the
+# outer line straight on TopMetal2 from its TopMetal2 pin. A VSS pad
+# feeds the inner line on TopMetal1 from its inner rail, crossing the
+# VDD line, and drops onto it through TopVia2 cuts copied from the grid.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+
+# Pin geometry of the kit's supply pads, measured from the pad's outer
+# edge: the VDD pad's TopMetal2 pin and the VSS pad's inner rail.
+set vdd_pin_lx   7.5
+set vdd_pin_ux   72.5
+set vdd_pin_y    141.5
+set vss_rail_lx  5.0
+set vss_rail_ux  75.0
+set vss_rail_y   160.0
+
+proc supply_box {net layer x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set wire  [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $wire [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
+  return $wire
+}
+
+set feed_via ""
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
+      && [[$via getBBox] getDY] <= $ring_width * $dbu} {
+    set feed_via $via
+  }
+}
+if {$feed_via eq ""} {
+  error "the grid made no TopMetal1 to TopMetal2 via to copy"
+}
+set via_width [expr {[[$feed_via getBBox] getDX] / double($dbu)}]
+
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# Ring lines, inner edge and outer edge from the core, per net.
+set vss_near $ring_offset
+set vss_far  [expr {$ring_offset + $ring_width}]
+set vdd_near [expr {$vss_far + $ring_space}]
+set vdd_far  [expr {$vdd_near + $ring_width}]
+
+# VSS feeds stay inside the ring's east and west VSS lines, clear of
+# the VDD lines outside them.
+set feed_lx [expr {$core_lx - $vss_far}]
+set feed_ux [expr {$core_ux + $vss_far}]
+
+set vdd_straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach shape [$wire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDY] > [$shape getDX]} {
+      lappend vdd_straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+    }
+  }
+}
+
+set feeds 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "sg13g2_IOPadVdd" && $master ne "sg13g2_IOPadVss"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {[$box xMin] / double($dbu)}]
+  switch [$inst getOrient] {
+    R0 {
+      set edge [expr {[$box yMin] / double($dbu)}]
+      set side 1
+      set ring $core_ly
+    }
+    MX {
+      set edge [expr {[$box yMax] / double($dbu)}]
+      set side -1
+      set ring $core_uy
+    }
+    default {
+      error "supply pad [$inst getName] is not on the north or south row"
+    }
+  }
+
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set y1 [expr {$edge + $side * $vdd_pin_y}]
+    set y2 [expr {$ring - $side * $vdd_near}]
+    supply_box VDD TopMetal2 [expr {$x + $vdd_pin_lx}] [expr {min($y1, $y2)}] \
+      [expr {$x + $vdd_pin_ux}] [expr {max($y1, $y2)}]
+  } else {
+    set lx [expr {max($x + $vss_rail_lx, $feed_lx)}]
+    set ux [expr {min($x + $vss_rail_ux, $feed_ux)}]
+    set y1 [expr {$edge + $side * $vss_rail_y}]
+    set y2 [expr {$ring - $side * $vss_near}]
+    set via_y [expr {$ring - $side * ($vss_near + $vss_far) / 2}]
+
+    # VDD straps that run on to the outer ring line cross the feed's
+    # path, so the feed is split around each with 2 um to spare.
+    set pieces [list [list $lx $ux]]
+    foreach strap $vdd_straps {
+      lassign $strap strap_lx strap_ux
+      set next {}
+      foreach piece $pieces {
+        lassign $piece piece_lx piece_ux
+        if {$strap_ux + 2.0 <= $piece_lx || $strap_lx - 2.0 >= $piece_ux} {
+          lappend next $piece
+          continue
+        }
+        lappend next [list $piece_lx [expr {$strap_lx - 2.0}]] [list [expr {$strap_ux + 2.0}] $piece_ux]
+      }
+      set pieces $next
+    }
+
+    foreach piece $pieces {
+      lassign $piece piece_lx piece_ux
+      set count [expr {int(($piece_ux - $piece_lx) / ($via_width + 2.0))}]
+      if {$count == 0} {
+        continue
+      }
+      set wire [supply_box VSS TopMetal1 $piece_lx [expr {min($y1, $y2)}] $piece_ux [expr {max($y1, $y2)}]]
+      for {set i 0} {$i < $count} {incr i} {
+        set via_x [expr {$piece_lx + ($i + 0.5) * ($piece_ux - $piece_lx) / $count}]
+        odb::dbSBox_create $wire $feed_via [expr {round($via_x * $dbu)}] [expr {round($via_y * $dbu)}] STRIPE
+      }
+    }
+  }
+  incr feeds
+}
+puts "pdn: $feeds supply pads fed from the core ring"
+
+check_power_grid -net VDD
+check_power_grid -net VSS

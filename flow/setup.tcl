@@ -1,0 +1,64 @@
+# ==============================================================
+# setup.tcl  Libraries, netlist and constraints for every stage
+# ==============================================================
+
+set_thread_count 8
+
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell     RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# --------------------------------------------------------------
+# Physical views
+# --------------------------------------------------------------
+
+# The sign-off tools read the platform's technology LEF, so the layout
+# is made with that one and not with the kit's own copy.
+if {![info exists ::env(DB_IN)]} {
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
+  read_lef $sram_dir/lef/$sram_cell.lef
+}
+
+# --------------------------------------------------------------
+# Timing views
+# --------------------------------------------------------------
+
+define_corners slow fast
+
+foreach {corner cells pads sram} {
+  slow  slow_1p08V_125C  slow_1p08V_3p0V_125C  slow_1p08V_125C
+  fast  fast_1p32V_m40C  fast_1p32V_3p6V_m40C  fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_io_$pads.lib
+  read_liberty -corner $corner $sram_dir/lib/${sram_cell}_$sram.lib
+}
+
+# --------------------------------------------------------------
+# Design
+# --------------------------------------------------------------
+
+if {[info exists ::env(DB_IN)]} {
+  read_db $::env(DB_IN)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design ctc_chip
+}
+
+read_sdc $::env(FLOW_SDC)
+
+# --------------------------------------------------------------
+# Wire parasitics and layers
+# --------------------------------------------------------------
+
+source $platform_dir/setRC.tcl
+
+# Tracks come with the floorplan, which sets the layers itself.
+if {[info exists ::env(DB_IN)]} {
+  set_routing_layers -signal Metal2-Metal5
+}
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
