@@ -1,0 +1,191 @@
+# ==============================================================
+# place.tcl  Placement, scan chains and design repair
+# ==============================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+set block      [ord::get_db_block]
+set layout_dir $::env(BUILD)/layout
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+proc hook {name} {
+  set file $::flow_dir/../tools/hooks/place_$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# Before the tree a clock forwarded from the divide-by-2 register to a
+# pad has no latency, although the register, the wire and the pad take
+# 4 to 11 ns. Once the cells are placed, each such clock gets the
+# earliest arrival of the register's edge at its pad in the scene, so
+# that the port budgets read as they will behind the tree.
+proc forwarded_clock_latency {scene} {
+  foreach clock [get_clocks *] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    set pad_out [get_pins -of_objects [get_nets -of_objects [get_property $clock sources]] \
+                   -filter "direction == output"]
+    set c2p     [get_pins [get_full_name [get_cells -of_objects $pad_out]]/c2p]
+    set path    [lindex [find_timing_paths -to $c2p -unconstrained -path_delay min -scenes $scene] 0]
+    set edge    [get_timing_edges -from $c2p -to $pad_out]
+    set pad     [expr {min([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+    if {$path ne ""} {
+      set_clock_latency [expr {[get_property $path arrival] + $pad}] $clock
+    }
+  }
+}
+
+# Cells that repairs add take the fence group of their driver, wherever
+# they stand, and cells that repairs move keep theirs. The legalizer
+# would then drag those near far loads back into the fence, so after
+# each repair every cell follows the fence that it stands in.
+proc fence_repair_cells {} {
+  foreach region [$::block getRegions] {
+    set groups [$region getGroups]
+    if {[$region getRegionType] ne "EXCLUSIVE" || [llength $groups] == 0} {
+      continue
+    }
+    set group [lindex $groups 0]
+    foreach inst [$::block getInsts] {
+      if {[$inst isFixed] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      lassign [center $inst] x y
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      set member [expr {[$inst getGroup] eq $group}]
+      if {$inside && !$member} {
+        $group addInst $inst
+      } elseif {!$inside && $member} {
+        $group removeInst $inst
+      }
+    }
+  }
+}
+
+hook setup
+
+# ==============================================================
+# Scan flops
+# ==============================================================
+
+source $flow_dir/scan_insert.tcl
+
+# ==============================================================
+# Global placement
+# ==============================================================
+
+set density 0.60
+
+# The placer is kept from buffering on its own. Its trees on the
+# crossbar's fan-outs came out as chains of the weakest cells, so the
+# repairs below build them on the final places instead.
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+
+# ==============================================================
+# Scan chains
+# ==============================================================
+
+set scan_report $layout_dir/scan_chains.txt
+source $flow_dir/scan_stitch.tcl
+
+# The scan output muxes keep their places between the readout registers
+# and pads, which a chain end far away would pull them from.
+foreach mux $scan_output_muxes {
+  $mux setPlacementStatus FIRM
+}
+global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
+foreach mux $scan_output_muxes {
+  $mux setPlacementStatus PLACED
+}
+
+# ==============================================================
+# Design repair
+# ==============================================================
+
+estimate_parasitics -placement
+forwarded_clock_latency slow
+
+# The liberty's fanout limit of 8 also builds the buffer trees of
+# scan_en, test_mode and the resets.
+repair_design
+fence_repair_cells
+
+# Shift timing needs the scan_en tree, so a net left whole stops the run.
+set scan_enable_loads [llength [net_loads [pad_core_net scan_en p2c]]]
+if {$scan_enable_loads > 8} {
+  error "place: scan_en still drives $scan_enable_loads pins"
+}
+
+repair_timing -setup
+fence_repair_cells
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ==============================================================
+# Results
+# ==============================================================
+
+write_db      $layout_dir/2_place.odb
+write_def     $layout_dir/2_place.def
+write_verilog $layout_dir/2_place.v
+
+set dbu        [$block getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set core_area  [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set cell_count 0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore] && ![regexp {fill|decap} [$master getName]]} {
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set summary [open $report_dir/place_summary.txt w]
+puts $summary [format "%-18s %d"   cells           $cell_count]
+puts $summary [format "%-18s %.0f" cell_area_um2   $cell_area]
+puts $summary [format "%-18s %.0f" macro_area_um2  $macro_area]
+puts $summary [format "%-18s %.1f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# Each mode is timed at the slow corner from the placement estimate.
+# Reading a mode's constraints drops the flow's own, so this comes
+# after the database is written.
+set slow_libraries [lmap library [get_libs *slow*] {get_name $library}]
+foreach {mode sdc} $::env(MODE_SDCS) {
+  read_sdc -mode $mode $sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+}
+estimate_parasitics -placement
+
+foreach {mode sdc} $::env(MODE_SDCS) {
+  set_mode $mode
+  forwarded_clock_latency ${mode}_slow
+}
+foreach {mode sdc} $::env(MODE_SDCS) {
+  set scene [sta::find_scene ${mode}_slow]
+  report_checks -scenes ${mode}_slow -path_delay max -group_path_count 10 \
+    -format full_clock_expanded -fields {slew cap fanout} > $report_dir/place_$mode.txt
+  puts $summary [format "%-18s %.3f" ${mode}_wns_ns [expr {1e9 * [sta::worst_slack_scene $scene max]}]]
+  puts $summary [format "%-18s %.3f" ${mode}_tns_ns [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+  set ::timing_scene ${mode}_slow
+  hook timing
+}
+close $summary
+
+puts [exec cat $report_dir/place_summary.txt]

@@ -1,0 +1,420 @@
+# ==============================================================
+# scan_stitch.tcl  Scan chains stitched by location
+# ==============================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set chain_count 8
+set chain_skew  1.10
+
+# --------------------------------------------------------------
+# Netlist queries
+# --------------------------------------------------------------
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_inst {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return $net
+}
+
+# Core-side net of a pad, found from the port on its pad pin
+proc pad_core_net {port pin} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set net [pin_net [$iterm getInst] $pin]
+    if {$net ne ""} {
+      return $net
+    }
+  }
+  error "scan: no pad with pin $pin on port $port"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_scan_flop {inst} {
+  return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+}
+
+# --------------------------------------------------------------
+# Clock domains
+# --------------------------------------------------------------
+
+# A clock is traced back to its port. Clock gates and buffers are
+# passed through, so gated branches of clk stay in clk. A test clock
+# mux is followed on its functional input A0, so the smp_clk and
+# ring_clk branches keep their names although the clk pad drives
+# them in shift mode.
+array set domain_of_net {}
+
+proc clock_domain {net} {
+  set start [$net getName]
+  if {[info exists ::domain_of_net($start)]} {
+    return $::domain_of_net($start)
+  }
+  set domain $start
+  for {set level 0} {$level < 32} {incr level} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      set domain [[lindex $bterms 0] getName]
+      break
+    }
+    set inst [driver_inst $net]
+    if {$inst eq ""} {
+      set domain [$net getName]
+      break
+    }
+    set pad_net [pin_net $inst pad]
+    if {$pad_net ne ""} {
+      set net $pad_net
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set next ""
+    foreach pin {CLK A0 A} {
+      set next [pin_net $inst $pin]
+      if {$next ne ""} {
+        break
+      }
+    }
+    if {$next eq ""} {
+      set domain [$inst getName]
+      break
+    }
+    # Lockup latches here open on the low phase of a rising-edge clock
+    if {[string match sg13g2_inv* $master]} {
+      error "scan: clock net $start is inverted at [$inst getName]"
+    }
+    set net $next
+  }
+  set ::domain_of_net($start) $domain
+  return $domain
+}
+
+# --------------------------------------------------------------
+# Scan flops and synchronizers
+# --------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend flops $inst
+    set domain($inst) [clock_domain [pin_net $inst CLK]]
+    set place($inst)  [center $inst]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan: only $flop_count scan flops"
+}
+
+# A synchronizer's first stage feeds one flop of its own domain and
+# nothing else, and takes its D from another domain, a pad or a tie
+# (a reset synchronizer). It is kept in front of its second stage, so
+# that no chain ends on it and no lockup latch loads it.
+array set second_stage {}
+foreach inst $flops {
+  set q [pin_net $inst Q]
+  set d [pin_net $inst D]
+  if {$q eq "" || $d eq ""} {
+    continue
+  }
+  set loads [net_loads $q]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load_iterm [lindex $loads 0]
+  set load [$load_iterm getInst]
+  if {![is_scan_flop $load] || [[$load_iterm getMTerm] getName] ne "D"} {
+    continue
+  }
+  if {$domain($load) ne $domain($inst)} {
+    continue
+  }
+  set source [driver_inst $d]
+  if {$source eq ""} {
+    set foreign 1
+  } elseif {[is_scan_flop $source]} {
+    set foreign [expr {$domain($source) ne $domain($inst)}]
+  } else {
+    set foreign [expr {[pin_net $source pad] ne "" ||
+                       [string match sg13g2_tie* [[$source getMaster] getName]]}]
+  }
+  if {$foreign} {
+    set second_stage($inst) $load
+  }
+}
+
+# Units are single flops, or a synchronizer's stages in shift order
+array set is_second {}
+foreach {first second} [array get second_stage] {
+  set is_second($second) 1
+}
+set units {}
+foreach inst $flops {
+  if {[info exists is_second($inst)]} {
+    continue
+  }
+  set unit [list $inst]
+  while {[info exists second_stage([lindex $unit end])]} {
+    lappend unit $second_stage([lindex $unit end])
+  }
+  lappend units $unit
+}
+
+# --------------------------------------------------------------
+# Chain order
+# --------------------------------------------------------------
+
+# Each domain is walked as a snake over columns of the core, and the
+# domains follow one another, turning at the east and west edges, so
+# that a domain is crossed once in the whole order.
+set core       [$block getCoreArea]
+set core_x     [$core xMin]
+set core_area  [expr {double([$core dx]) * [$core dy]}]
+set column     [expr {max(1, int(2.0 * sqrt($core_area / $flop_count)))}]
+
+array set domain_units {}
+foreach unit $units {
+  lappend domain_units($domain([lindex $unit end])) $unit
+}
+
+# The domain with the fewest flops goes first, next to the scan inputs
+set domains {}
+foreach name [array names domain_units] {
+  set size 0
+  foreach unit $domain_units($name) {
+    incr size [llength $unit]
+  }
+  lappend domains [list $name $size]
+}
+set domains [lsort -integer -index 1 [lsort -index 0 $domains]]
+
+set order     {}
+set eastwards 1
+foreach entry $domains {
+  set keyed {}
+  foreach unit $domain_units([lindex $entry 0]) {
+    lassign $place([lindex $unit end]) x y
+    set col [expr {($x - $core_x) / $column}]
+    set x_key [expr {$eastwards ? $col : -$col}]
+    set y_key [expr {$col % 2 == ($eastwards ? 0 : 1) ? $y : -$y}]
+    lappend keyed [list $x_key $y_key $unit]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  set eastwards [expr {!$eastwards}]
+}
+
+# Cut into chains of even length, never inside a unit
+set chains {}
+set chain  {}
+set placed 0
+set cut    1
+foreach unit $order {
+  if {$placed >= round(double($cut) * $flop_count / $chain_count) && $cut < $chain_count} {
+    lappend chains $chain
+    set chain {}
+    incr cut
+  }
+  lappend chain {*}$unit
+  incr placed [llength $unit]
+}
+lappend chains $chain
+
+# --------------------------------------------------------------
+# Stitch
+# --------------------------------------------------------------
+
+set scan_enable [pad_core_net scan_en p2c]
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master   [$db findMaster sg13g2_tiehi]
+
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc output_net {inst pin} {
+  set net [pin_net $inst $pin]
+  if {$net eq ""} {
+    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
+}
+
+set chain_index 0
+set latch_count 0
+set report      {}
+set scan_output_muxes {}
+foreach chain $chains {
+  set scan_in  [pad_core_net "smp_data\[$chain_index\]" p2c]
+  set previous ""
+  set net      $scan_in
+  set crossed  {}
+  set latches  0
+  set cells    {}
+  foreach inst $chain {
+    if {$previous ne "" && $domain($previous) ne $domain($inst)} {
+      # Lockup latch, open while the launching clock is low, so the
+      # capturing domain sees the bit half a cycle later
+      set name  "scan_lockup_$latch_count"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      lassign $place($previous) x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set tie     [odb::dbInst_create $block $tie_master "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_high"]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [pin_net $previous CLK]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $net
+      set group [$previous getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $latch
+        $group addInst $tie
+      }
+      lappend crossed "$domain($previous)>$domain($inst)"
+      lappend cells [list latch $name "$domain($previous)>$domain($inst)"]
+      incr latches
+      incr latch_count
+    }
+    reconnect [$inst findITerm SCD] $net
+    reconnect [$inst findITerm SCE] $scan_enable
+    set net [output_net $inst Q]
+    lappend cells [list flop [$inst getName] $domain($inst)]
+    set previous $inst
+  }
+
+  if {[info exists second_stage($previous)]} {
+    error "scan: chain $chain_index ends on synchronizer stage [$previous getName]"
+  }
+  set mux ""
+  foreach inst [$block getInsts] {
+    if {[regexp "u_test_output_mux\[./\]bit_mux\\\\?\\\[$chain_index\\\\?\\\]\[./\]u_mux\$" [$inst getName]]} {
+      set mux $inst
+    }
+  }
+  if {$mux eq ""} {
+    error "scan: no output mux for chain $chain_index"
+  }
+  reconnect [$mux findITerm A1] $net
+  lappend scan_output_muxes $mux
+
+  set chain_domains [lsort -unique [lmap inst $chain {set domain($inst)}]]
+  lappend report [list $chain_index [llength $chain] $latches \
+                   [join $chain_domains ,] [join $crossed ,] \
+                   "smp_data\[$chain_index\]" "ro_data\[$chain_index\]" \
+                   [$mux getName] $cells]
+  incr chain_index
+}
+
+# Ties left without loads
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [net_loads $net]] > 0} {
+      set loaded 1
+    }
+  }
+  if {!$loaded} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr ties_removed
+  }
+}
+global_connect
+
+# --------------------------------------------------------------
+# Chain report
+# --------------------------------------------------------------
+
+set lengths [lmap row $report {lindex $row 1}]
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > $chain_skew * $shortest} {
+  error "scan: chain lengths $shortest to $longest differ by over 10%"
+}
+
+set file [open $scan_report w]
+# Cells are listed from scan_in to scan_out. Names are spelled as in
+# the layout's Verilog netlist, without its escape backslash.
+puts $file "# $chain_count chains, $flop_count flops, $latch_count lockup latches"
+puts $file "# chain INDEX length FLOPS lockups LATCHES domains LIST crossings FROM>TO scan_in PORT scan_out PORT mux INSTANCE"
+puts $file "# cell INDEX POSITION flop DOMAIN INSTANCE"
+puts $file "# cell INDEX - latch FROM>TO INSTANCE"
+foreach row $report {
+  lassign $row index length latches chain_domains crossed scan_in scan_out mux cells
+  if {$crossed eq ""} {
+    set crossed "-"
+  }
+  puts $file [format "chain %-2d length %-5d lockups %-2d domains %-24s crossings %-24s scan_in %-12s scan_out %-12s mux %s" \
+                $index $length $latches $chain_domains $crossed $scan_in $scan_out [string map {\\ {}} $mux]]
+}
+foreach row $report {
+  lassign $row index length latches chain_domains crossed scan_in scan_out mux cells
+  set position 0
+  foreach cell $cells {
+    lassign $cell kind name detail
+    if {$kind eq "flop"} {
+      incr position
+      puts $file [format "cell %-2d %-5d flop  %-10s %s" $index $position $detail [string map {\\ {}} $name]]
+    } else {
+      puts $file [format "cell %-2d -     latch %-10s %s" $index $detail $name]
+    }
+  }
+}
+close $file
+
+puts "scan: $chain_count chains of $shortest to $longest flops, $latch_count lockup latches, $ties_removed ties removed"
