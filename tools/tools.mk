@@ -83,3 +83,13 @@ EQUIV_RUN       = cd $(EQUIV_DIR) && eqcheck --config job.yaml >equiv.log 2>&1; 
 
 PNR_THREADS    ?= 8
 PNR             = laypnr -threads $(PNR_THREADS) -exit -no_splash
+
+# --------------------------------------------------------------
+# Tool presence
+# --------------------------------------------------------------
+
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
