@@ -10,7 +10,31 @@ set libraries [lrange $argv 8 end]
 # --------------------------------------------------------------
 
 file mkdir $folder/in
-file copy -force $netlist $folder/in/net.v
+
+# The checker keeps pad cells as boxes, so a port held constant would
+# stop at its input pad. Input pads are read as the wires they are, in
+# both designs.
+proc pads_as_wires {text} {
+  regsub -all {sg13g2_IOPadIn\s+\S+\s*\(\s*\.p2c\(([^()]*)\)\s*,\s*\.pad\(([^()]*)\)\s*\)\s*;} $text {assign \1 = \2;} text
+  regsub -all {sg13g2_IOPadIn\s+\S+\s*\(\s*\.pad\(([^()]*)\)\s*,\s*\.p2c\(([^()]*)\)\s*\)\s*;} $text {assign \2 = \1;} text
+  return $text
+}
+
+# Bond pads are cover cells with no function; the copy leaves them out.
+set source [open $netlist]
+set text [read $source]
+close $source
+regsub -all -line {^\s*bondpad_\w+\s+\S+\s*\([^;]*\);\s*$} $text {} text
+set copy [open $folder/in/net.v w]
+puts -nonewline $copy [pads_as_wires $text]
+close $copy
+
+set source [open $folder/in/ref.v]
+set text [read $source]
+close $source
+set copy [open $folder/in/ref.v w]
+puts -nonewline $copy [pads_as_wires $text]
+close $copy
 file delete -force $folder/in/stages
 if {[file isdirectory $stages]} {
   file copy $stages $folder/in/stages
