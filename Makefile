@@ -16,7 +16,7 @@ include tools/tools.mk
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
 
 .DEFAULT_GOAL := help
-.PHONY: help synth equiv sim-check early signoff-bench
+.PHONY: help synth equiv sim-check early signoff-bench test
 
 # --------------------------------------------------------------
 # Help
@@ -28,6 +28,7 @@ help:
 	@echo "make sim-check      lint and elaborate the RTL"
 	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
+	@echo "make test           the test suite that CI runs"
 
 # --------------------------------------------------------------
 # Synthesis
@@ -61,3 +62,10 @@ early:
 
 signoff-bench:
 	signoff run $(CONFIG) --only lock,design,bench
+
+# --------------------------------------------------------------
+# Test suite
+# --------------------------------------------------------------
+
+test:
+	BUILD=$(BUILD) scripts/run_tests.sh
