@@ -16,7 +16,7 @@ include tools/tools.mk
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
 
 .DEFAULT_GOAL := help
-.PHONY: help synth equiv sim-check early signoff-bench test
+.PHONY: help synth equiv sim-check early signoff-bench test doc-pictures
 
 # --------------------------------------------------------------
 # Help
@@ -29,6 +29,7 @@ help:
 	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
 	@echo "make test           the test suite that CI runs"
+	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 
 # --------------------------------------------------------------
 # Synthesis
@@ -69,3 +70,14 @@ signoff-bench:
 
 test:
 	BUILD=$(BUILD) scripts/run_tests.sh
+
+# --------------------------------------------------------------
+# Pictures for the documents
+# --------------------------------------------------------------
+
+# The committed pictures are scaled from the last global route's (make
+# groute draws them) to 1200 pixels wide.
+doc-pictures:
+	mkdir -p doc/images
+	convert $(BUILD)/layout/layout.png -resize 1200x doc/images/layout.png
+	convert $(BUILD)/layout/congestion.png -resize 1200x doc/images/congestion.png
