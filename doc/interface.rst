@@ -264,6 +264,12 @@ ring_load is accepted. The update register holds still until the handshake
 ends, so shifting during a handshake is allowed, and the order of shifts and
 the copy is free.
 
+These edge counts hold while clk runs. The handshake needs clk to copy and to
+answer, and then two ring_clk edges to see the answer, so a host that stops
+clk, or stops ring_clk, before the handshake has ended must give four more
+ring_clk edges with clk running before the next load. A load before that is
+ignored in the same way.
+
 Patch readback
 --------------
 
