@@ -65,10 +65,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
       "+test=readout",
       "+test=ring",
       "+test=bist",
+      "+test=bist +sram_fault=patch_mem[2],B,300,17",
       "+test=resets",
       "+test=reset_sweep",
       "+test=clock_stop",
