@@ -11,6 +11,7 @@ FLOW_SDC := constraints/ctc_chip_flow.sdc
 
 include tools/tools.mk
 -include flow/layout.mk
+include scripts/checks.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def

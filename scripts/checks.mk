@@ -1,0 +1,203 @@
+# ==============================================================
+# checks.mk  Own checks beside sign-off, and their failing cases
+# ==============================================================
+
+include tools/checks_tools.mk
+
+CHECKS          := $(BUILD)/checks
+CHECK_TIMEOUT   ?= 900
+LAYOUT_DIR      := $(BUILD)/layout
+SIGNOFF_OUT     := $(BUILD)/signoff/ctc_chip
+
+FINAL_NETLIST   ?= $(LAYOUT_DIR)/6_final.v
+FINAL_DEF       ?= $(LAYOUT_DIR)/6_final.def
+SCAN_REPORT     ?= $(LAYOUT_DIR)/scan_chains.txt
+
+# Kit models of cells and pads. The bond pad has no function and
+# gets an empty module of its own.
+KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELLS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+KIT_SRAM        := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+SIM_CELLS        = $(addprefix $(SIM_LIBRARY) ,$(KIT_CELLS)) tests/bondpad_70x70.v
+
+CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
+        check-current check-latency check-cases case-scan-report case-scan-netlist case-xprop \
+        case-bist case-current case-latency
+
+checks: check-scan check-xprop check-bist-netlist check-current check-latency
+
+# ==============================================================
+# Helpers
+# ==============================================================
+
+# A simulation passes on its own PASS line and a zero exit, so that a
+# crash, a time-out or a missing verdict fails it.
+# $(1) name, $(2) log, $(3) command
+define simulation
+timeout $(CHECK_TIMEOUT) $(3) >$(2) 2>&1; \
+status=$$?; \
+grep -v 'warning' $(2) | grep -v '^\s' | tail -n 24; \
+if [ $$status -eq 124 ]; then echo "FAIL $(1): no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+grep -q '^PASS $(1)' $(2) || { grep -q '^FAIL $(1)' $(2) || echo "FAIL $(1): no verdict in $(2)"; exit 1; }; \
+[ $$status -eq 0 ] || { echo "FAIL $(1): the simulator ended with status $$status"; exit 1; }
+endef
+
+# A case must make its check fail with the text on its first line
+# ('# expect: TEXT').
+# $(1) case file, $(2) log, $(3) make goal and settings
+define expect_failure
+expect=$$(sed -n '1s/^# expect: //p' $(1)); \
+if $(CHECK_MAKE) $(3) >$(2) 2>&1; then \
+  echo "$(1): the check passed a bad input, see $(2)"; exit 1; \
+fi; \
+grep -F -- "$$expect" $(2) || { echo "$(1): no '$$expect' in $(2)"; exit 1; }; \
+echo "$(1): failed as it must"
+endef
+
+# ==============================================================
+# Scan shift
+# ==============================================================
+
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_OUT     ?= $(CHECKS)/scan
+
+check-scan:
+	@mkdir -p $(SCAN_OUT)
+	@echo "scan: netlist $(SCAN_NETLIST), chains $(SCAN_REPORT)"
+	@test -f $(SCAN_NETLIST) || { echo "FAIL scan: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@tclsh scripts/scan_chains.tcl $(SCAN_REPORT) $(SCAN_OUT)/scan_chains.svh
+	@$(call simulation,scan,$(SCAN_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) scan_shift_tb \
+	  $(SIM_INCLUDE)$(SCAN_OUT) $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) \
+	  $(SCAN_NETLIST) tests/scan_shift_tb.sv)
+
+# ==============================================================
+# Unknown control outputs after reset
+# ==============================================================
+
+XPROP_NETLIST ?= $(FINAL_NETLIST)
+XPROP_OUT     ?= $(CHECKS)/xprop
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	@mkdir -p $(XPROP_OUT)
+	@echo "xprop: RTL"
+	@$(call simulation,xprop,$(XPROP_OUT)/rtl.log,$(SIMULATE) $(SIM_TOP) xprop_tb $(SIM_INCLUDE)tests \
+	  $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) $(RTL) tests/xprop_tb.sv)
+
+check-xprop-netlist:
+	@mkdir -p $(XPROP_OUT)
+	@echo "xprop: netlist $(XPROP_NETLIST)"
+	@test -f $(XPROP_NETLIST) || { echo "FAIL xprop: no netlist $(XPROP_NETLIST)"; exit 1; }
+	@$(call simulation,xprop,$(XPROP_OUT)/netlist.log,$(SIMULATE) $(SIM_TOP) xprop_tb $(SIM_INCLUDE)tests \
+	  $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) $(XPROP_NETLIST) tests/xprop_tb.sv)
+
+# ==============================================================
+# Memory BIST on the netlist
+# ==============================================================
+
+# The testbench's SRAM model takes a fault option, so the good run and
+# the failing case use the same model.
+BIST_NETLIST ?= $(FINAL_NETLIST)
+BIST_OUT     ?= $(CHECKS)/bist
+BIST_ARGS    ?=
+
+check-bist-netlist:
+	@mkdir -p $(BIST_OUT)
+	@echo "bist: netlist $(BIST_NETLIST) $(BIST_ARGS)"
+	@test -f $(BIST_NETLIST) || { echo "FAIL bist: no netlist $(BIST_NETLIST)"; exit 1; }
+	@$(call simulation,bist,$(BIST_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) bist_netlist_tb $(SIM_INCLUDE)tests \
+	  $(SIM_CELLS) tb/sram_2p_model.sv $(BIST_NETLIST) tests/bist_netlist_tb.sv $(BIST_ARGS))
+
+# ==============================================================
+# Supply current density
+# ==============================================================
+
+CURRENT_DEF ?= $(FINAL_DEF)
+CURRENT_DIR ?= $(SIGNOFF_OUT)/ir
+CURRENT_OUT ?= $(CHECKS)/current
+
+check-current:
+	@mkdir -p $(CURRENT_OUT)
+	@echo "current: layout $(CURRENT_DEF), current files in $(CURRENT_DIR)"
+	@CURRENT_DEF=$(CURRENT_DEF) CURRENT_DIR=$(CURRENT_DIR) timeout $(CHECK_TIMEOUT) \
+	  $(CHECK_PNR) scripts/check_current.tcl >$(CURRENT_OUT)/current.log 2>&1; \
+	status=$$?; \
+	grep -v '^\[INFO' $(CURRENT_OUT)/current.log | grep -v '^read .*generated-by' | tail -n 30; \
+	if [ $$status -eq 124 ]; then echo "FAIL current: no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+	grep -q '^PASS current' $(CURRENT_OUT)/current.log && [ $$status -eq 0 ]
+
+# ==============================================================
+# Trigger latency
+# ==============================================================
+
+LATENCY_DEF    ?= $(FINAL_DEF)
+LATENCY_SPEF   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+LATENCY_SDC    ?= constraints/ctc_chip_func.sdc
+LATENCY_OUT    ?= $(CHECKS)/latency
+LATENCY_LOGS   ?= $(shell grep -rl --include='*.log' '^FIGURE trigger_latency_cycles' $(SIGNOFF_OUT) 2>/dev/null)
+LATENCY_DELAYS ?= $(LATENCY_OUT)/pad_delays.txt
+
+check-latency:
+	@mkdir -p $(LATENCY_OUT)
+	@echo "latency: layout $(LATENCY_DEF), parasitics $(LATENCY_SPEF)"
+	@if [ "$(LATENCY_DELAYS)" = "$(LATENCY_OUT)/pad_delays.txt" ]; then \
+	  rm -f $(LATENCY_DELAYS); \
+	  LATENCY_DEF=$(LATENCY_DEF) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_SDC=$(LATENCY_SDC) \
+	  LATENCY_DELAYS=$(LATENCY_DELAYS) timeout $(CHECK_TIMEOUT) $(CHECK_PNR) scripts/latency_timing.tcl \
+	    >$(LATENCY_OUT)/timing.log 2>&1; \
+	  grep '^input\|^output\|^FAIL' $(LATENCY_OUT)/timing.log; \
+	fi
+	@tclsh scripts/check_latency.tcl $(LATENCY_DELAYS) $(LATENCY_LOGS)
+
+# ==============================================================
+# Failing cases
+# ==============================================================
+
+# Each case is a small edit of a real input, or a small input of its
+# own, that breaks one check in one way.
+CASES := $(CHECKS)/cases
+
+check-cases: case-scan-report case-scan-netlist case-xprop case-bist case-current case-latency
+
+case-scan-report:
+	@mkdir -p $(CASES)
+	@awk -f tests/cases/scan_report_short_chain.awk $(SCAN_REPORT) >$(CASES)/scan_report.txt
+	@$(call expect_failure,tests/cases/scan_report_short_chain.awk,$(CASES)/scan_report.log, \
+	  check-scan SCAN_REPORT=$(CASES)/scan_report.txt SCAN_OUT=$(CASES)/scan_report)
+
+case-scan-netlist:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/scan_netlist_swapped_cells.sed $(SCAN_NETLIST) >$(CASES)/scan_swapped.v
+	@$(call expect_failure,tests/cases/scan_netlist_swapped_cells.sed,$(CASES)/scan_netlist.log, \
+	  check-scan SCAN_NETLIST=$(CASES)/scan_swapped.v SCAN_OUT=$(CASES)/scan_netlist)
+
+case-xprop:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/xprop_trig_reset_cut.sed $(XPROP_NETLIST) >$(CASES)/xprop_reset_cut.v
+	@$(call expect_failure,tests/cases/xprop_trig_reset_cut.sed,$(CASES)/xprop.log, \
+	  check-xprop-netlist XPROP_NETLIST=$(CASES)/xprop_reset_cut.v XPROP_OUT=$(CASES)/xprop)
+
+case-bist:
+	@mkdir -p $(CASES)
+	@$(call expect_failure,tests/cases/bist_stuck_bit.args,$(CASES)/bist.log, \
+	  check-bist-netlist BIST_OUT=$(CASES)/bist BIST_ARGS="$$(grep -v '^#' tests/cases/bist_stuck_bit.args)")
+
+case-current:
+	@mkdir -p $(CASES)/current_files
+	@test -f $(CURRENT_DIR)/VDD.current.csv || { echo "FAIL current: no current file $(CURRENT_DIR)/VDD.current.csv"; exit 1; }
+	@awk -f tests/cases/current_segment_over.awk $(CURRENT_DIR)/VDD.current.csv >$(CASES)/current_files/VDD.current.csv
+	@cp $(CURRENT_DIR)/VSS.current.csv $(CASES)/current_files/VSS.current.csv
+	@$(call expect_failure,tests/cases/current_segment_over.awk,$(CASES)/current.log, \
+	  check-current CURRENT_DIR=$(CASES)/current_files CURRENT_OUT=$(CASES)/current)
+
+case-latency:
+	@mkdir -p $(CASES)
+	@$(call expect_failure,tests/cases/latency_over_bound.log,$(CASES)/latency.log, \
+	  check-latency LATENCY_LOGS=tests/cases/latency_over_bound.log LATENCY_DELAYS=$(CASES)/no_pad_delays.txt \
+	  LATENCY_OUT=$(CASES)/latency)

@@ -1,0 +1,216 @@
+// ==============================================================
+// xprop_tb.sv  Control outputs known after reset, four states
+// ==============================================================
+
+`timescale 1ns/1ps
+
+module xprop_tb;
+
+  `include "ring_access.svh"
+
+  localparam real CLK_PERIOD = 8.333;
+  localparam real SMP_PERIOD = 10.0;
+  localparam real RESET_NS   = 600.0;
+  localparam real CHECK_FROM = 300.0;
+  localparam real ACCEPT_GAP = 9000.0;
+  localparam real WATCHDOG   = 400000.0;
+  localparam int  SHOWN      = 10;
+
+  // --------------------------------------------------------------
+  // Pads
+  // --------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        accept;
+  logic        smp_clk;
+  logic        smp_valid;
+  logic [47:0] smp_data;
+  logic        ring_clk;
+  logic        ring_in;
+  logic        ring_load;
+  logic        test_mode;
+  logic        scan_en;
+  wire  [7:0]  ro_data;
+  wire         ro_clk;
+  wire         ro_valid;
+  wire  [1:0]  trig;
+  wire         trig_clk;
+  wire         ring_out;
+
+  ctc_chip dut (
+    .smp_data  (smp_data),
+    .smp_clk   (smp_clk),
+    .smp_valid (smp_valid),
+    .ro_data   (ro_data),
+    .ro_clk    (ro_clk),
+    .ro_valid  (ro_valid),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .accept    (accept),
+    .trig      (trig),
+    .trig_clk  (trig_clk),
+    .ring_clk  (ring_clk),
+    .ring_in   (ring_in),
+    .ring_out  (ring_out),
+    .ring_load (ring_load),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
+  );
+
+  // --------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------
+
+  // The three pad clocks start at unrelated phases
+  initial begin
+    clk = 1'b0;
+    #(1.3);
+    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    smp_clk = 1'b0;
+    #(3.7);
+    forever #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(11.9);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // --------------------------------------------------------------
+  // Samples
+  // --------------------------------------------------------------
+
+  // Low noise with an occasional cluster, so that both triggers fire
+  always @(posedge smp_clk) begin
+    #(2.0);
+    smp_valid = ($urandom_range(99) < 97);
+    for (int c = 0; c < 12; c++) begin
+      smp_data[4 * c +: 4] = ($urandom_range(99) < 3) ? 4'($urandom_range(15, 6))
+                                                      : 4'($urandom_range(2));
+    end
+  end
+
+  // --------------------------------------------------------------
+  // Unknown outputs
+  // --------------------------------------------------------------
+
+  int samples;
+  int unknown;
+  int frame_bytes;
+  int frames;
+  int trig_launches;
+  bit checking;
+
+  function automatic void judge(string name, logic [7:0] value);
+    if ($isunknown(value)) begin
+      unknown++;
+      if (unknown <= SHOWN) begin
+        $display("unknown %s = %b at %0.3f ns", name, value, $realtime);
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking) begin
+      samples++;
+      judge("ro_valid", 8'(ro_valid));
+      judge("ro_clk", 8'(ro_clk));
+      judge("trig", 8'(trig));
+      judge("trig_clk", 8'(trig_clk));
+      judge("ring_out", 8'(ring_out));
+      if (ro_valid === 1'b1) begin
+        frame_bytes++;
+        judge("ro_data", ro_data);
+      end
+    end
+  end
+
+  always @(posedge ro_valid) begin
+    frames++;
+  end
+
+  always @(posedge trig_clk) begin
+    if (trig !== 2'b00) begin
+      trig_launches++;
+    end
+  end
+
+  // --------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------
+
+  ring_word_t config_word;
+  ring_word_t seen;
+
+  initial begin
+    rst_n     = 1'b0;
+    accept    = 1'b0;
+    smp_valid = 1'b0;
+    smp_data  = '0;
+    ring_in   = 1'b0;
+    ring_load = 1'b0;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    checking  = 1'b0;
+    samples   = 0;
+    unknown   = 0;
+
+    // Patch p sums channel p alone, with low and high thresholds
+    config_word = '0;
+    for (int p = 0; p < 12; p++) begin
+      config_word[RING_CROSSBAR + 35 * p +: 5]  = 5'b10000 | 5'(p);
+      config_word[RING_THRESH_LOW + 9 * p +: 9] = 9'd5;
+      config_word[RING_THRESH_HIGH + 9 * p +: 9] = 9'd12;
+    end
+    config_word[RING_TRIG_ENABLE +: 2] = 2'b11;
+
+    #(CHECK_FROM);
+    checking = 1'b1;
+    #(RESET_NS - CHECK_FROM);
+    rst_n = 1'b1;
+    $display("xprop: rst_n released at %0.3f ns, outputs checked from %0.3f ns", $realtime,
+             CHECK_FROM);
+
+    @(posedge ring_clk);
+    #(RING_DRIVE_AT);
+    ring_access(config_word, 1'b1, seen);
+    fork
+      begin
+        repeat (8) begin
+          #(ACCEPT_GAP);
+          accept = 1'b1;
+          #(40.0);
+          accept = 1'b0;
+        end
+      end
+      begin
+        ring_access(config_word, 1'b1, seen);
+        ring_access(config_word, 1'b0, seen);
+      end
+    join
+
+    $display("xprop: %0d samples, %0d frames with %0d bytes, %0d trigger launches, last status word %0s",
+             samples, frames, frame_bytes, trig_launches,
+             $isunknown(seen) ? "has unknown bits" : "known");
+    if (unknown == 0 && samples > 0) begin
+      $display("PASS xprop: ro_valid, ro_clk, trig, trig_clk and ring_out known in %0d samples from %0.0f ns",
+               samples, CHECK_FROM);
+    end else begin
+      $display("FAIL xprop: %0d unknown output samples of %0d", unknown, samples);
+      $error("unknown control outputs");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG);
+    $display("FAIL xprop: no end after %0.0f ns", WATCHDOG);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
