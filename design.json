@@ -71,6 +71,7 @@
       "+test=ring",
       "+test=bist",
       "+test=bist +sram_fault=patch_mem[2],B,300,17",
+      "+test=bist +sram_fault=patch_mem[1],AB,300,17,1",
       "+test=resets",
       "+test=reset_sweep",
       "+test=clock_stop",
