@@ -37,7 +37,7 @@ step() {
 # Function: lock, design description, testbench, mutants
 # --------------------------------------------------------------
 
-step function signoff run signoff/ctc_chip.toml --only "${FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step function signoff run signoff/ctc_chip.toml --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
   --out "$BUILD/signoff/function"
 grep -E '^(PASS|FAIL|OPEN|N/A|ERROR)|^SIGNOFF' "$LOGS/function.log" || true
 
