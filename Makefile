@@ -17,7 +17,7 @@ include scripts/checks.mk
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
 
 .DEFAULT_GOAL := help
-.PHONY: help synth equiv sim-check early signoff-bench test doc-pictures
+.PHONY: help synth equiv sim-check early signoff-bench test signoff doc-pictures
 
 # --------------------------------------------------------------
 # Help
@@ -30,6 +30,7 @@ help:
 	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
 	@echo "make test           the test suite that CI runs"
+	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 
 # --------------------------------------------------------------
@@ -71,6 +72,9 @@ signoff-bench:
 
 test:
 	BUILD=$(BUILD) scripts/run_tests.sh
+
+signoff:
+	BUILD=$(BUILD) scripts/run_signoff.sh
 
 # --------------------------------------------------------------
 # Pictures for the documents

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ==============================================================
+# run_signoff.sh  Clean rebuild, sign-off run and own checks
+# ==============================================================
+
+# Every step runs even when an earlier one failed, so that one run
+# reports every miss. The sign-off command's verdict and each own
+# check count apart; the last line counts them.
+
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/signoff_logs
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log"
+  fi
+}
+
+# --------------------------------------------------------------
+# Clean rebuild to GDS
+# --------------------------------------------------------------
+
+rm -rf "$BUILD/synth" "$BUILD/layout" "$BUILD/equiv"
+step layout make gds
+
+# --------------------------------------------------------------
+# Sign-off command
+# --------------------------------------------------------------
+
+# SIGNOFF OPEN exits 0 with every miss on the pending list; only the
+# verdict line SIGNOFF PASS signs the design off.
+step signoff signoff run signoff/ctc_chip.toml --out "$BUILD/signoff/ctc_chip"
+grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
+
+# --------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------
+
+step floorplan make check-floorplan PLACED_DEF="$BUILD/layout/6_final.def"
+step checks make checks
+step check_cases make check-cases check-floorplan-cases
+
+# --------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
