@@ -98,6 +98,7 @@ set core_margin    45.0
 set site_width     0.48
 set row_height     3.78
 set utilization    0.52
+set layout_growth  1.11
 
 # Bond pads sit outside the pad cells and the seal ring outside them,
 # so the pad rows start this far inside the die edge.
@@ -133,7 +134,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+# Utilization is met on the routed layout. The clock trees, the
+# control trees and the setup and hold repairs grow the synthesized
+# cell area by about 11% (the last routed layout had 726,000 um2 of
+# cells against 655,000 counted here), so the rows hold the grown area.
+set rows [expr {int(ceil(($cell_area * $layout_growth + $macro_area) / $utilization / $core_width / $row_height))}]
 
 # The side rows need six pads at the bond pitch.
 set side_pads [expr {max([llength $pad_plan(west)], [llength $pad_plan(east)])}]
@@ -212,6 +217,41 @@ connect_by_abutment
 
 set pad_names [concat $pad_row(south) $pad_row(west) $pad_row(east) $pad_row(north)]
 place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bond_size) / 2}] -$bond_size] $pad_names
+
+# A bond pad only abuts its pad cell's pin, and an edge joins nothing
+# for a trace of the metal. Each signal pad gets a TopMetal2 strip over
+# its pin that reaches a few microns into the bond pad.
+set joint       3.0
+set joint_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+foreach pad $pad_names {
+  set pin [[$block findInst $pad] findITerm pad]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$pin getNet]
+  set bond_box ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond_box [[$iterm getInst] getBBox]
+    }
+  }
+  if {$bond_box eq ""} {
+    error "pad $pad has no bond pad on its net"
+  }
+  set pin_box [$pin getBBox]
+  set grow    [expr {round($joint * $dbu)}]
+  lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] lx ly ux uy
+  if {[$bond_box yMax] <= $ly} {
+    set ly [expr {$ly - $grow}]
+  } elseif {[$bond_box yMin] >= $uy} {
+    set uy [expr {$uy + $grow}]
+  } elseif {[$bond_box xMax] <= $lx} {
+    set lx [expr {$lx - $grow}]
+  } else {
+    set ux [expr {$ux + $grow}]
+  }
+  odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $joint_layer $lx $ly $ux $uy STRIPE
+}
 
 remove_io_rows
 

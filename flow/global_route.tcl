@@ -71,6 +71,10 @@ close $settings
 # Global route
 # ==============================================================
 
+# The router writes the report only where it finds overflow, so an
+# old one must not stand in for this run's.
+file delete $report_dir/groute_congestion.rpt
+
 global_route -allow_congestion -congestion_iterations 100 -skip_large_fanout_nets $large_fanout \
   -congestion_report_file $report_dir/groute_congestion.rpt
 

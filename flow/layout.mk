@@ -44,3 +44,4 @@ check-floorplan-cases: $(FLOORPLAN_CASES)
 	done
 
 -include flow/place.mk
+-include flow/route.mk

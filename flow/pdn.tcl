@@ -37,7 +37,11 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_co
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 100.0 -offset 22.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 80.0  -offset 15.0 -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail reaches the TopMetal1 straps through a stack of two cut
+# columns. A stack as wide as the strap closed every Metal2 and Metal4
+# track below it, and the crossbar's vertical wires in the west block
+# overflowed there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ==============================================================
@@ -45,10 +49,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ==============================================================
 
 # The buffer macros bring VDD!, VDDARRAY! and VSS! up as Metal4 columns.
-# Metal5 straps across each macro join them to the TopMetal1 straps and
-# keep signal wires off the macro's top.
+# Metal5 straps across each macro join them to the TopMetal1 straps.
 define_pdn_grid -name buffers -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} \
-  -grid_over_boundary -obstructions {Metal5}
+  -grid_over_boundary
 
 add_pdn_stripe -grid buffers -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0
 
@@ -56,6 +59,18 @@ add_pdn_connect -grid buffers -layers {Metal4 Metal5}
 add_pdn_connect -grid buffers -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Signal wires stay off the macros: each gets a Metal5 blockage over its
+# whole outline. The grid's own blockages closed only every other track,
+# and wires crossed the first macro on the rest. The final views drop
+# these again once routing is done.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 # ==============================================================
 # Supply pad feeds
@@ -120,11 +135,13 @@ set vdd_far  [expr {$vdd_near + $ring_width}]
 set feed_lx [expr {$core_lx - $vss_far}]
 set feed_ux [expr {$core_ux + $vss_far}]
 
-set vdd_straps {}
-foreach wire [[$block findNet VDD] getSWires] {
-  foreach shape [$wire getWires] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDY] > [$shape getDX]} {
-      lappend vdd_straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+set ring_straps {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDY] > [$shape getDX]} {
+        lappend ring_straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+      }
     }
   }
 }
@@ -166,9 +183,10 @@ foreach inst [$block getInsts] {
     set via_y [expr {$ring - $side * ($vss_near + $vss_far) / 2}]
 
     # VDD straps that run on to the outer ring line cross the feed's
-    # path, so the feed is split around each with 2 um to spare.
+    # path, and VSS straps already have their own cuts onto the VSS
+    # line, so the feed is split around both with 2 um to spare.
     set pieces [list [list $lx $ux]]
-    foreach strap $vdd_straps {
+    foreach strap $ring_straps {
       lassign $strap strap_lx strap_ux
       set next {}
       foreach piece $pieces {
@@ -190,7 +208,7 @@ foreach inst [$block getInsts] {
       }
       set wire [supply_box VSS TopMetal1 $piece_lx [expr {min($y1, $y2)}] $piece_ux [expr {max($y1, $y2)}]]
       for {set i 0} {$i < $count} {incr i} {
-        set via_x [expr {$piece_lx + ($i + 0.5) * ($piece_ux - $piece_lx) / $count}]
+        set via_x [expr {round(100 * ($piece_lx + ($i + 0.5) * ($piece_ux - $piece_lx) / $count)) / 100.0}]
         odb::dbSBox_create $wire $feed_via [expr {round($via_x * $dbu)}] [expr {round($via_y * $dbu)}] STRIPE
       }
     }

@@ -71,6 +71,74 @@ proc fence_repair_cells {} {
   }
 }
 
+# Splits located items {object x y} into groups of at most size,
+# cutting each set across its longer side so that every group gets
+# an equal share.
+proc split_by_location {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set groups [expr {int(ceil(double($count) / $size))}]
+  set cut    [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+                 [split_by_location [lrange $sorted $cut end] $size]]
+}
+
+# Builds a buffer tree on a control net from the locations of its
+# loads, one level at a time: each group of up to eight pins gets a
+# buffer at its centre, and the buffers are grouped again until the
+# driver is left with eight loads at most. Every load then sits behind
+# the same number of buffers.
+proc build_control_tree {net leaf_master trunk_master} {
+  set db     [ord::get_db]
+  set name   [$net getName]
+  set items  [lmap iterm [net_loads $net] {list $iterm {*}[center [$iterm getInst]]}]
+  set master [$db findMaster $leaf_master]
+  set level  0
+  set added  0
+  while {[llength $items] > 8} {
+    set next {}
+    foreach group [split_by_location $items 8] {
+      set x [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $::block $master "${name}_tree_${level}_$added"]
+      set branch [odb::dbNet_create $::block "${name}_tree_${level}_$added"]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr added
+    }
+    set items  $next
+    set master [$db findMaster $trunk_master]
+    incr level
+  }
+
+  # A reset mux follows its tree to the middle of the loads. Its test
+  # input from the rst_n pad then runs long, but only shift mode at
+  # 25 MHz times that branch.
+  set driver [driver_inst $net]
+  if {$driver ne "" && ![[$driver getMaster] isPad] && ![$driver isFixed]} {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double([llength $items]))}]
+    $driver setLocation $x $y
+  }
+  puts "place: $name gets $added buffers in $level levels"
+}
+
 hook setup
 
 # ==============================================================
@@ -111,11 +179,28 @@ foreach mux $scan_output_muxes {
 # Design repair
 # ==============================================================
 
+# Control trees
+
+# Left to repair_design, the resets and scan_en became chains of 30 and
+# more buffers across the core, so their trees are built here from the
+# load locations. Each synchronized reset leaves its test bypass mux.
+set control_nets [list [pad_core_net scan_en p2c] [pad_core_net test_mode p2c]]
+foreach inst [$block getInsts] {
+  if {[string match *_rst_mux.u_mux [$inst getName]]} {
+    lappend control_nets [pin_net $inst X]
+  }
+}
+foreach net $control_nets {
+  if {[llength [net_loads $net]] > 8} {
+    build_control_tree $net sg13g2_buf_4 sg13g2_buf_8
+  }
+}
+global_connect
+fence_repair_cells
+
 estimate_parasitics -placement
 forwarded_clock_latency slow
 
-# The liberty's fanout limit of 8 also builds the buffer trees of
-# scan_en, test_mode and the resets.
 repair_design
 fence_repair_cells
 

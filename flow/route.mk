@@ -1,0 +1,85 @@
+# ==============================================================
+# route.mk  Make rules for clock trees, routing and the GDS
+# ==============================================================
+
+CTS_FILES     := flow/setup.tcl flow/modes.tcl flow/cts.tcl $(wildcard tools/hooks/cts_*.tcl)
+ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl $(wildcard tools/hooks/route_*.tcl) \
+                 tools/hooks/extract_options.tcl
+FINISH_FILES  := flow/setup.tcl flow/modes.tcl flow/finish.tcl tools/hooks/extract_options.tcl
+SIGNOFF_MODES := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc \
+                 shift constraints/ctc_chip_shift.sdc
+STAGE_ENV      = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MODE_SDCS="$(SIGNOFF_MODES)"
+
+# KLayout runs the kit's seal ring and fill scripts in its own
+# technology, which it finds through these.
+KIT_KLAYOUT   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_ENV    = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+STREAM_LEFS   := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM)/lef/bondpad_70x70.lef $(SRAM_LEF)
+STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
+                 $(PLATFORM)/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+
+.PHONY: cts route final gds
+
+# --------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------
+
+cts: $(LAYOUT)/4_cts.odb
+
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/2_place.odb $(CTS_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) DB_IN=$< $(PNR) flow/cts.tcl >$(LAYOUT)/4_cts.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/4_cts.log; exit 1; }
+
+$(LAYOUT)/4_cts.def: $(LAYOUT)/4_cts.odb
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+route: $(LAYOUT)/5_route.odb
+
+$(LAYOUT)/5_route.odb: $(LAYOUT)/4_cts.odb $(ROUTE_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) DB_IN=$< $(PNR) flow/route.tcl >$(LAYOUT)/5_route.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/5_route.log; exit 1; }
+
+$(LAYOUT)/5_route.def: $(LAYOUT)/5_route.odb
+
+# --------------------------------------------------------------
+# Fill cells and final views
+# --------------------------------------------------------------
+
+final: $(LAYOUT)/6_final.odb
+
+$(LAYOUT)/6_final.odb: $(LAYOUT)/5_route.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) DB_IN=$< $(PNR) flow/finish.tcl >$(LAYOUT)/6_final.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/6_final.log; exit 1; }
+
+$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
+
+# --------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------
+
+# The seal ring covers the whole die, and metal fill goes only inside
+# it. The kit's seal ring cell draws its width along y, so it gets the
+# die's height as width. Activ and poly fill are left out: on a die of this size they take
+# most of an hour and are not needed for the density rules that
+# sign-off runs.
+gds: $(LAYOUT)/6_final.gds
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/stream.py flow/route.mk
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$< -rd top=$(TOP) \
+	  -rd allow_empty='RM_IHPSG13_.*BITKIT.*' -rd out=$(LAYOUT)/6_merged.gds \
+	  >$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
+	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $<); \
+	die_x=$$(echo $$die | awk '{print $$1 / 1000}'); die_y=$$(echo $$die | awk '{print $$2 / 1000}'); \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd input=$(LAYOUT)/6_merged.gds -rd output=$(LAYOUT)/6_sealed.gds \
+	  -rd width=$$die_y -rd height=$$die_x \
+	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd output_file=$(abspath $@) -rd no_activ $(LAYOUT)/6_sealed.gds \
+	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
+	grep -h '^stream:' $(LAYOUT)/6_gds.log
