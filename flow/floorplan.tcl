@@ -219,10 +219,11 @@ set pad_names [concat $pad_row(south) $pad_row(west) $pad_row(east) $pad_row(nor
 place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bond_size) / 2}] -$bond_size] $pad_names
 
 # A bond pad only abuts its pad cell's pin, and an edge joins nothing
-# for a trace of the metal. Each signal pad gets a TopMetal2 strip over
-# its pin that reaches a few microns into the bond pad.
+# for a trace of the metal. Each signal pad gets a Metal5 strip over
+# its pin that reaches a few microns into the bond pad. Metal5 is the
+# highest layer that the specification gives to signals.
 set joint       3.0
-set joint_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set joint_layer [[[ord::get_db] getTech] findLayer Metal5]
 foreach pad $pad_names {
   set pin [[$block findInst $pad] findITerm pad]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
@@ -255,13 +256,30 @@ foreach pad $pad_names {
 
 remove_io_rows
 
-set terminals {}
-foreach side {south west east} {
-  foreach pad $pad_row($side) {
-    lappend terminals [get_pins -of_objects [get_cells $pad] -filter "lib_pin_name == pad"]
+# One terminal a port, on Metal5 over its bond pad: the bond wire
+# lands there, and the routing checker takes one pin a port.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
   }
+  set bond_box ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond_box [[$iterm getInst] getBBox]
+    }
+  }
+  if {$bond_box eq ""} {
+    error "port [$port getName] has no bond pad"
+  }
+  foreach old [$port getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set terminal [odb::dbBPin_create $port]
+  odb::dbBox_create $terminal $port_layer [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]
+  $terminal setPlacementStatus FIRM
 }
-place_io_terminals $terminals
 
 # ==============================================================
 # Macro row

@@ -108,8 +108,8 @@ proc build_control_tree {net leaf_master trunk_master} {
     foreach group [split_by_location $items 8] {
       set x [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       set y [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
-      set buffer [odb::dbInst_create $::block $master "${name}_tree_${level}_$added"]
-      set branch [odb::dbNet_create $::block "${name}_tree_${level}_$added"]
+      set buffer [odb::dbInst_create $::block $master "${name}_tree_buffer_${level}_$added"]
+      set branch [odb::dbNet_create $::block "${name}_tree_net_${level}_$added"]
       foreach item $group {
         set iterm [lindex $item 0]
         $iterm disconnect
