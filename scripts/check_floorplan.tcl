@@ -244,18 +244,31 @@ foreach file [glob -nocomplain $flow_dir/*.tcl] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+# Routed wires and port terminals, read from the DEF text, since the
+# database gives a routed net's wire only as an opcode stream.
+set channel [open $::env(FLOORPLAN_DEF)]
+set section ""
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(PINS|NETS|SPECIALNETS)\s} $line -> section]} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-      lappend misses "[$net getName] has wire on [$layer getName]"
-      break
-    }
+  if {[regexp {^END (PINS|NETS|SPECIALNETS)} $line]} {
+    set section ""
+    continue
+  }
+  if {$section eq ""} {
+    continue
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  if {$section ne "NETS" && [regexp {^(VDD|VSS|IOVDD|IOVSS)(\.|$)} $net_name]} {
+    continue
+  }
+  foreach layer [regexp -all -inline {TopMetal\d} $line] {
+    lappend misses "$net_name ([string tolower $section]) on $layer"
   }
 }
+close $channel
 result "signal layers" [expr {$settings > 0 && [llength $misses] == 0}] \
   [expr {[llength $misses] ? [join [lrange $misses 0 4] "; "] : "$settings settings, all within Metal1 to $top_signal_layer"}]
 

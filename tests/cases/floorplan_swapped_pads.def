@@ -104,78 +104,78 @@ COMPONENTS 94 ;
     - u_pad_w06_trig_clk sg13g2_IOPadOut30mA + FIXED ( 140000 837000 ) FW ;
 END COMPONENTS
 PINS 72 ;
-    - accept + NET accept + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 573000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 573000 ) N ;
-    - clk + NET clk + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 371000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 371000 ) N ;
-    - ring_clk + NET ring_clk + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 371000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 371000 ) N ;
-    - ring_in + NET ring_in + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 472000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 472000 ) N ;
-    - ring_load + NET ring_load + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 674000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 674000 ) N ;
-    - ring_out + NET ring_out + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 573000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 573000 ) N ;
-    - ro_clk + NET ro_clk + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5585000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5585000 105000 ) N ;
-    - ro_data[0] + NET ro_data[0] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4865000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4865000 105000 ) N ;
-    - ro_data[1] + NET ro_data[1] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4955000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4955000 105000 ) N ;
-    - ro_data[2] + NET ro_data[2] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5045000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5045000 105000 ) N ;
-    - ro_data[3] + NET ro_data[3] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5135000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5135000 105000 ) N ;
-    - ro_data[4] + NET ro_data[4] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5225000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5225000 105000 ) N ;
-    - ro_data[5] + NET ro_data[5] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5315000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5315000 105000 ) N ;
-    - ro_data[6] + NET ro_data[6] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5405000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5405000 105000 ) N ;
-    - ro_data[7] + NET ro_data[7] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5495000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5495000 105000 ) N ;
-    - ro_valid + NET ro_valid + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5675000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5675000 105000 ) N ;
-    - rst_n + NET rst_n + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 472000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 472000 ) N ;
-    - scan_en + NET scan_en + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 877000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 877000 ) N ;
-    - smp_clk + NET smp_clk + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4685000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4685000 105000 ) N ;
-    - smp_data[0] + NET smp_data[0] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 365000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 365000 105000 ) N ;
-    - smp_data[10] + NET smp_data[10] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1265000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1265000 105000 ) N ;
-    - smp_data[11] + NET smp_data[11] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1355000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1355000 105000 ) N ;
-    - smp_data[12] + NET smp_data[12] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1445000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1445000 105000 ) N ;
-    - smp_data[13] + NET smp_data[13] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1535000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1535000 105000 ) N ;
-    - smp_data[14] + NET smp_data[14] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1625000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1625000 105000 ) N ;
-    - smp_data[15] + NET smp_data[15] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1715000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1715000 105000 ) N ;
-    - smp_data[16] + NET smp_data[16] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1805000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1805000 105000 ) N ;
-    - smp_data[17] + NET smp_data[17] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1895000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1895000 105000 ) N ;
-    - smp_data[18] + NET smp_data[18] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1985000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1985000 105000 ) N ;
-    - smp_data[19] + NET smp_data[19] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2075000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2075000 105000 ) N ;
-    - smp_data[1] + NET smp_data[1] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 455000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 455000 105000 ) N ;
-    - smp_data[20] + NET smp_data[20] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2165000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2165000 105000 ) N ;
-    - smp_data[21] + NET smp_data[21] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2255000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2255000 105000 ) N ;
-    - smp_data[22] + NET smp_data[22] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2345000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2345000 105000 ) N ;
-    - smp_data[23] + NET smp_data[23] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2435000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2435000 105000 ) N ;
-    - smp_data[24] + NET smp_data[24] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2525000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2525000 105000 ) N ;
-    - smp_data[25] + NET smp_data[25] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2615000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2615000 105000 ) N ;
-    - smp_data[26] + NET smp_data[26] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2705000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2705000 105000 ) N ;
-    - smp_data[27] + NET smp_data[27] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2795000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2795000 105000 ) N ;
-    - smp_data[28] + NET smp_data[28] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2885000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2885000 105000 ) N ;
-    - smp_data[29] + NET smp_data[29] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2975000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2975000 105000 ) N ;
-    - smp_data[2] + NET smp_data[2] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 545000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 545000 105000 ) N ;
-    - smp_data[30] + NET smp_data[30] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3065000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3065000 105000 ) N ;
-    - smp_data[31] + NET smp_data[31] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3155000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3155000 105000 ) N ;
-    - smp_data[32] + NET smp_data[32] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3245000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3245000 105000 ) N ;
-    - smp_data[33] + NET smp_data[33] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3335000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3335000 105000 ) N ;
-    - smp_data[34] + NET smp_data[34] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3425000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3425000 105000 ) N ;
-    - smp_data[35] + NET smp_data[35] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3515000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3515000 105000 ) N ;
-    - smp_data[36] + NET smp_data[36] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3605000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3605000 105000 ) N ;
-    - smp_data[37] + NET smp_data[37] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3695000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3695000 105000 ) N ;
-    - smp_data[38] + NET smp_data[38] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3785000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3785000 105000 ) N ;
-    - smp_data[39] + NET smp_data[39] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3875000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3875000 105000 ) N ;
-    - smp_data[3] + NET smp_data[3] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 635000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 635000 105000 ) N ;
-    - smp_data[40] + NET smp_data[40] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3965000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3965000 105000 ) N ;
-    - smp_data[41] + NET smp_data[41] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4055000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4055000 105000 ) N ;
-    - smp_data[42] + NET smp_data[42] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4145000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4145000 105000 ) N ;
-    - smp_data[43] + NET smp_data[43] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4235000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4235000 105000 ) N ;
-    - smp_data[44] + NET smp_data[44] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4325000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4325000 105000 ) N ;
-    - smp_data[45] + NET smp_data[45] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4415000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4415000 105000 ) N ;
-    - smp_data[46] + NET smp_data[46] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4505000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4505000 105000 ) N ;
-    - smp_data[47] + NET smp_data[47] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4595000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4595000 105000 ) N ;
-    - smp_data[4] + NET smp_data[4] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 725000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 725000 105000 ) N ;
-    - smp_data[5] + NET smp_data[5] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 815000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 815000 105000 ) N ;
-    - smp_data[6] + NET smp_data[6] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 905000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 905000 105000 ) N ;
-    - smp_data[7] + NET smp_data[7] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 995000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 995000 105000 ) N ;
-    - smp_data[8] + NET smp_data[8] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1085000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1085000 105000 ) N ;
-    - smp_data[9] + NET smp_data[9] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1175000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1175000 105000 ) N ;
-    - smp_valid + NET smp_valid + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4775000 141500 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4775000 105000 ) N ;
-    - test_mode + NET test_mode + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 776000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 776000 ) N ;
-    - trig[0] + NET trig[0] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 674000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 674000 ) N ;
-    - trig[1] + NET trig[1] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 776000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 776000 ) N ;
-    - trig_clk + NET trig_clk + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 877000 ) N + PORT + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 877000 ) N ;
+    - accept + NET accept + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 573000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 573000 ) N ;
+    - clk + NET clk + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 371000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 371000 ) N ;
+    - ring_clk + NET ring_clk + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 371000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 371000 ) N ;
+    - ring_in + NET ring_in + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 472000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 472000 ) N ;
+    - ring_load + NET ring_load + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 674000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 674000 ) N ;
+    - ring_out + NET ring_out + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 573000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 573000 ) N ;
+    - ro_clk + NET ro_clk + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5585000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5585000 105000 ) N ;
+    - ro_data[0] + NET ro_data[0] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4865000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4865000 105000 ) N ;
+    - ro_data[1] + NET ro_data[1] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4955000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4955000 105000 ) N ;
+    - ro_data[2] + NET ro_data[2] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5045000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5045000 105000 ) N ;
+    - ro_data[3] + NET ro_data[3] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5135000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5135000 105000 ) N ;
+    - ro_data[4] + NET ro_data[4] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5225000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5225000 105000 ) N ;
+    - ro_data[5] + NET ro_data[5] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5315000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5315000 105000 ) N ;
+    - ro_data[6] + NET ro_data[6] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5405000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5405000 105000 ) N ;
+    - ro_data[7] + NET ro_data[7] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5495000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5495000 105000 ) N ;
+    - ro_valid + NET ro_valid + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 5675000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 5675000 105000 ) N ;
+    - rst_n + NET rst_n + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 472000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 472000 ) N ;
+    - scan_en + NET scan_en + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 877000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 877000 ) N ;
+    - smp_clk + NET smp_clk + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4685000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4685000 105000 ) N ;
+    - smp_data[0] + NET smp_data[0] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 365000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 365000 105000 ) N ;
+    - smp_data[10] + NET smp_data[10] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1265000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1265000 105000 ) N ;
+    - smp_data[11] + NET smp_data[11] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1355000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1355000 105000 ) N ;
+    - smp_data[12] + NET smp_data[12] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1445000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1445000 105000 ) N ;
+    - smp_data[13] + NET smp_data[13] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1535000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1535000 105000 ) N ;
+    - smp_data[14] + NET smp_data[14] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1625000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1625000 105000 ) N ;
+    - smp_data[15] + NET smp_data[15] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1715000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1715000 105000 ) N ;
+    - smp_data[16] + NET smp_data[16] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1805000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1805000 105000 ) N ;
+    - smp_data[17] + NET smp_data[17] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1895000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1895000 105000 ) N ;
+    - smp_data[18] + NET smp_data[18] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1985000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1985000 105000 ) N ;
+    - smp_data[19] + NET smp_data[19] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2075000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2075000 105000 ) N ;
+    - smp_data[1] + NET smp_data[1] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 455000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 455000 105000 ) N ;
+    - smp_data[20] + NET smp_data[20] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2165000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2165000 105000 ) N ;
+    - smp_data[21] + NET smp_data[21] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2255000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2255000 105000 ) N ;
+    - smp_data[22] + NET smp_data[22] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2345000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2345000 105000 ) N ;
+    - smp_data[23] + NET smp_data[23] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2435000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2435000 105000 ) N ;
+    - smp_data[24] + NET smp_data[24] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2525000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2525000 105000 ) N ;
+    - smp_data[25] + NET smp_data[25] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2615000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2615000 105000 ) N ;
+    - smp_data[26] + NET smp_data[26] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2705000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2705000 105000 ) N ;
+    - smp_data[27] + NET smp_data[27] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2795000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2795000 105000 ) N ;
+    - smp_data[28] + NET smp_data[28] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2885000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2885000 105000 ) N ;
+    - smp_data[29] + NET smp_data[29] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 2975000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 2975000 105000 ) N ;
+    - smp_data[2] + NET smp_data[2] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 545000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 545000 105000 ) N ;
+    - smp_data[30] + NET smp_data[30] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3065000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3065000 105000 ) N ;
+    - smp_data[31] + NET smp_data[31] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3155000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3155000 105000 ) N ;
+    - smp_data[32] + NET smp_data[32] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3245000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3245000 105000 ) N ;
+    - smp_data[33] + NET smp_data[33] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3335000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3335000 105000 ) N ;
+    - smp_data[34] + NET smp_data[34] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3425000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3425000 105000 ) N ;
+    - smp_data[35] + NET smp_data[35] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3515000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3515000 105000 ) N ;
+    - smp_data[36] + NET smp_data[36] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3605000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3605000 105000 ) N ;
+    - smp_data[37] + NET smp_data[37] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3695000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3695000 105000 ) N ;
+    - smp_data[38] + NET smp_data[38] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3785000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3785000 105000 ) N ;
+    - smp_data[39] + NET smp_data[39] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3875000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3875000 105000 ) N ;
+    - smp_data[3] + NET smp_data[3] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 635000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 635000 105000 ) N ;
+    - smp_data[40] + NET smp_data[40] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 3965000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 3965000 105000 ) N ;
+    - smp_data[41] + NET smp_data[41] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4055000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4055000 105000 ) N ;
+    - smp_data[42] + NET smp_data[42] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4145000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4145000 105000 ) N ;
+    - smp_data[43] + NET smp_data[43] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4235000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4235000 105000 ) N ;
+    - smp_data[44] + NET smp_data[44] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4325000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4325000 105000 ) N ;
+    - smp_data[45] + NET smp_data[45] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4415000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4415000 105000 ) N ;
+    - smp_data[46] + NET smp_data[46] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4505000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4505000 105000 ) N ;
+    - smp_data[47] + NET smp_data[47] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4595000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4595000 105000 ) N ;
+    - smp_data[4] + NET smp_data[4] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 725000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 725000 105000 ) N ;
+    - smp_data[5] + NET smp_data[5] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 815000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 815000 105000 ) N ;
+    - smp_data[6] + NET smp_data[6] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 905000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 905000 105000 ) N ;
+    - smp_data[7] + NET smp_data[7] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 995000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 995000 105000 ) N ;
+    - smp_data[8] + NET smp_data[8] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1085000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1085000 105000 ) N ;
+    - smp_data[9] + NET smp_data[9] + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 1175000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 1175000 105000 ) N ;
+    - smp_valid + NET smp_valid + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( 4775000 141500 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 4775000 105000 ) N ;
+    - test_mode + NET test_mode + SPECIAL + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 6438500 776000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 6475000 776000 ) N ;
+    - trig[0] + NET trig[0] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 674000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 674000 ) N ;
+    - trig[1] + NET trig[1] + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 776000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 776000 ) N ;
+    - trig_clk + NET trig_clk + SPECIAL + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal5 ( -1500 -35000 ) ( 1500 35000 ) + FIXED ( 141500 877000 ) N + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( 105000 877000 ) N ;
 END PINS
 NETS 72 ;
     - accept ( PIN accept ) ( u_pad_w03_accept pad ) ;
