@@ -25,7 +25,8 @@ set_output_delay -clock ro_clk -min -1.0 $readout_outputs
 # The readout registers load only on the clk edge at which ro_clk
 # falls, so no data leaves on the edge where ro_clk rises. Move the
 # hold check one clk period on, to the next real launch, which must
-# not reach the pad before 1.0 ns after that ro_clk rising edge.
+# not reach the pad before 1.0 ns after that ro_clk rising edge. The
+# testbench asserts that ro_data and ro_valid change only on those edges.
 set_multicycle_path -hold 1 -from [get_clocks clk] -to [get_clocks ro_clk]
 
 # --------------------------------------------------------------
@@ -38,7 +39,8 @@ set_output_delay -clock trig_clk -max 7.0 $trigger_outputs
 set_output_delay -clock trig_clk -min 0.0 $trigger_outputs
 
 # The trigger registers also load only where trig_clk falls, so the
-# hold check moves one clk period on, as for the readout.
+# hold check moves one clk period on, as for the readout. The same
+# testbench assertion covers trig.
 set_multicycle_path -hold 1 -from [get_clocks clk] -to [get_clocks trig_clk]
 
 # --------------------------------------------------------------

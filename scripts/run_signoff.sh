@@ -47,7 +47,9 @@ step layout make gds
 
 # SIGNOFF OPEN exits 0 with every miss on the pending list; only the
 # verdict line SIGNOFF PASS signs the design off.
-step signoff signoff run signoff/ctc_chip.toml --out "$BUILD/signoff/ctc_chip"
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
+step signoff signoff run signoff/ctc_chip.toml --out "$BUILD/signoff/ctc_chip" ${SIGNOFF_FLAGS:-}
 grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
 
 # --------------------------------------------------------------
