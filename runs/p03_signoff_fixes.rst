@@ -45,7 +45,7 @@ bench, which this run left out. The table compares the two runs.
 The worst setup path is the read of an SRAM into its output register
 (patch_mem[1] B_DOUT[22] into b_q[22]), whose macro clock-to-output is
 6.98 ns at the slow corner. P2's worst path was of the same kind. The
-0.5 ns between the runs lies in six inverters that hold repair put
+0.5 ns between the runs lies in six inverters that timing repair put
 behind DOUT (0.45 ns) and in the clock tree to the register, both of
 which moved with the new placement. Hold is thinnest in shift mode, on
 the scan input of a chain head from the smp_data pads.
