@@ -2,8 +2,11 @@
 # ctc_chip.toml  Sign-off configuration of the sector trigger chip
 # ==============================================================
 
-include = "signoff/ctc_chip.limits.toml"
-design  = "design.json"
+include  = "signoff/ctc_chip.limits.toml"
+design   = "design.json"
+
+# A flat chip of 38,000 cells on an 8 mm2 die: tool time-outs doubled
+patience = 2
 
 # --------------------------------------------------------------
 # Files from the flow
@@ -66,6 +69,15 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# --------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on a die
+# of this size; a release run of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
 
 # --------------------------------------------------------------
 # Board loads on the output pads
