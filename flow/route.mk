@@ -62,12 +62,12 @@ $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
 
 # The seal ring covers the whole die, and metal fill goes only inside
 # it. The kit's seal ring cell draws its width along y, so it gets the
-# die's height as width. Activ and poly fill are left out: on a die of this size they take
-# most of an hour and are not needed for the density rules that
-# sign-off runs.
+# die's height as width. The kit's filler runs with no_activ, since its
+# Activ and poly step takes most of an hour on a die of this size;
+# fill_active.py then tiles Activ and poly fill around the cells.
 gds: $(LAYOUT)/6_final.gds
 
-$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/stream.py flow/route.mk
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/stream.py flow/fill_active.py flow/route.mk
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$< -rd top=$(TOP) \
@@ -80,6 +80,9 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/stream.py flow/route.mk
 	  -rd width=$$die_y -rd height=$$die_x \
 	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(abspath $@) -rd no_activ $(LAYOUT)/6_sealed.gds \
+	  -rd output_file=$(abspath $(LAYOUT)/6_filled.gds) -rd no_activ $(LAYOUT)/6_sealed.gds \
 	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
-	grep -h '^stream:' $(LAYOUT)/6_gds.log
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/fill_active.py \
+	  -rd input=$(LAYOUT)/6_filled.gds -rd output=$@ \
+	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
+	grep -h -e '^stream:' -e '^fill:' $(LAYOUT)/6_gds.log
