@@ -15,8 +15,8 @@ Chip
 
 ``ctc_chip`` is a complete die with its own 88-pad ring, delivered for a
 wire-bonded 100-ball BGA. A camera carries 24 of them, one per sector, on one
-register ring. The die is 6,300 um by 935.2 um (an estimate until the first
-synthesis has fixed the core height). All sizes, budgets and the pad map are
+register ring. The die is 6,580 um by 1,270.08 um, with the seal ring and the
+bond pads inside that outline. All sizes, budgets and the pad map are
 given in the Sector Trigger Chip Specification, and the port timing, registers
 and frame format in the Sector Trigger Chip Interface.
 
