@@ -31,6 +31,8 @@ help:
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
 	@echo "make test           the test suite that CI runs"
 	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks"
+	@echo "make gds            synthesis through the GDS into build/layout"
+	@echo "make views          hand-off views of the routed die into build/views"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 
 # --------------------------------------------------------------
