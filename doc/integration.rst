@@ -172,6 +172,12 @@ The build delivers the following views of ``ctc_chip``:
    ring map          every ring field with its bit positions
    ================  =================================================================
 
-The Makefile builds every view from the checkout. None has been produced yet,
-and every figure in these notes that depends on layout is an estimate until
-the routed die has been signed off.
+``make views`` builds every view from the checkout into build/views, after
+``make gds``, and reads each back: the LEF in a fresh session, each Liberty
+model against the LEF's pins, each SPEF onto the final netlist. The pad map is
+the one in the Sector Trigger Chip Specification, section 3.2, and the ring
+map is doc/ring_map.rst. The three SPEF files carry the same wire RC, because
+the kit's extraction rules hold one process corner; sign-off scales them by
+0.88 and 1.12 for its fast and slow corners. The Liberty models leave out the
+clock-crossing bounds of the mode constraints (set_max_delay with -to), so
+they can be tighter than those constraints.
