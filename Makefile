@@ -82,9 +82,13 @@ signoff:
 # Pictures for the documents
 # --------------------------------------------------------------
 
-# The committed pictures are scaled from the last global route's (make
-# groute draws them) to 1200 pixels wide.
+# The committed layout picture is drawn from the final DEF, the
+# congestion map from the last global route (make groute), both scaled
+# to 1200 pixels wide.
 doc-pictures:
 	mkdir -p doc/images
-	convert $(BUILD)/layout/layout.png -resize 1200x doc/images/layout.png
+	PICTURE_DEF=$(BUILD)/layout/6_final.def PICTURE_LAYOUT=$(abspath $(BUILD))/layout/final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/picture.tcl \
+	  >$(BUILD)/layout/final_picture.log 2>&1
+	convert $(BUILD)/layout/final.png -resize 1200x doc/images/layout.png
 	convert $(BUILD)/layout/congestion.png -resize 1200x doc/images/congestion.png

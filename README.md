@@ -10,50 +10,71 @@ accept. Configuration and status travel over a register ring that threads
 every chip of the camera. The chip has an 88-pad ring, memory BIST over the
 macros' own BIST ports and 8 scan chains.
 
-![Layout after global route, run P1](doc/images/layout.png)
+![Routed layout of run P4](doc/images/layout.png)
 
-The design is **not signed off**. The full-size design is placed on its
-floorplan; clock trees, routing and the sign-off run are still open.
+The design is **signed off**: run P4 (`make signoff` at commit cbd138f)
+gave `SIGNOFF PASS ctc_chip: 29 passed` in all three modes (func, bist,
+shift), and every one of the project's own checks passed. The RTL is frozen
+at commit d57b28d.
 
 ## Targets and results
 
-Figures come from commit e524d63 unless a row says otherwise. The run names
-refer to `runs/`.
+Figures come from commit cbd138f (run P4) unless a row says otherwise; the run names
+refer to `runs/`. Sign-off figures are the `signoff` command's own, on
+parasitics extracted from the routed layout, over the func, bist and shift
+modes at the slow (1.08 V, 125 C), typical and fast corners with 5% OCV. The
+chip is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, func | 0 ns or better | +0.136 ns placed, +0.307 ns at global route (flow timer) | P1 |
-| Setup, same, bist | 0 ns or better | +0.136 ns placed, +0.307 ns at global route (flow timer) | P1 |
-| Hold, slow and fast corners | 0 ns or better | not run (no clock tree yet) | |
-| Core clock | 120 MHz, uncertainty 250 ps setup, 50 ps hold | constrained in all three modes; early sign-off check passes | P1 |
-| Sample input | 1.0 to 4.0 ns after smp_clk | constrained; not yet timed on a routed layout | |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk | constrained; not yet timed with a clock tree | |
-| Trigger outputs | 7.0 ns against trig_clk, 10 pF | constrained; not yet timed with a clock tree | |
-| Ring | 20 MHz, 22 ns in and out | constrained | |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained and exceptions pass in the early check | P1 |
-| Core utilization | 52% | 53.3% (placed) | P1 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, checked by check_floorplan | P1 |
-| Power grid layers | Metal5, TopMetal1, TopMetal2 | as specified; TopMetal2 spacing check passes | P1 |
-| Static IR drop | 3% per rail | not run | |
-| DC electromigration | technology LEF limits | not run | |
-| Trigger latency | 16 core cycles, pad to pad | testbench figure pending | |
-| BIST | six macros, under 40,000 cycles | testbench figure pending | |
-| Scan | 8 chains within 10% | 8 chains of 855 to 856 flops, 2 lockup latches | P1 |
-| Size | about 32,000 cells as placed | 29,232 synthesized, 34,870 placed | P1 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift | +0.227 ns (func, bist), +18.35 ns (shift) | P4 |
+| Hold, slow and fast corners | 0 ns or better | +0.033 ns (shift, slow), +0.084 ns (func and bist, fast) | P4 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.72 ns, skew 0.59 ns | P4 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; capture flops within 0.18 ns of their mean | P4 |
+| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P4 |
+| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P4 |
+| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P4 |
+| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P4 |
+| Core utilization | 52% | 52.2% (cells without fill plus macros over the core) | P4 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and check_floorplan pass | P4 |
+| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 21 TopMetal2 lines, none closer than 5 um | P4 |
+| Static IR drop | 3% per rail | 0.44% (5.2 mV), pads as the only sources | P4 |
+| DC electromigration | technology LEF limits | met on every supply segment and via (worst TopMetal2 0.89 mA/um of 16) | P4 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.65 cycles (113.7 ns): 12.25 from the testbench plus slow-corner pad delays | P4 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P4 |
+| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P4 |
+| Scan | 8 chains within 10% | 8 chains of 855 to 856 flops, 2 lockup latches; shift simulation passes | P4 |
+| Size | about 32,000 cells | 29,210 synthesized, 38,349 routed | P4 |
+| Testbench quality | mutants 85% and 70%, coverage 90% | 93% and 95%; 99.2% of lines, 99.3% of branches | P4 |
+| DRC and LVS | no violation | 0 and clean (kit deck without its extra rules) | P4 |
 
 ## Status
 
-Closed: specification and interface (`doc/`), reference model and RTL of
-every unit, constraints for the three modes, synthesis, equivalence of the
-placed netlist with the RTL, floorplan with the pad ring in the plan's order,
-power grid, scan insertion and stitching, placement and global route of the
-full-size design.
+Closed: the specification and interface (`doc/`), the reference model and
+the self-checking testbench, the RTL of every unit (frozen), constraints for
+the three modes, synthesis, equivalence of the placed and final netlists with
+the RTL, the floorplan with the pad ring in the plan's order, the power grid,
+scan, placement, clock trees, routing, fill, the GDS with seal ring, the whole
+sign-off run, the project's own checks and the hand-off views (`make views`).
 
-Open: the testbench run in CI with mutants, clock trees, detailed routing,
-GDS, the sign-off command's full run in all three modes, the project's own
-sign-off scripts (scan shift, four-state simulation, netlist BIST, current
-density, latency), RTL freeze. `signoff/pending` lists every sign-off check
-that is not met yet, with its reason.
+Open, and what a reader should know:
+
+- The kit's extra DRC rules were not run (`[decks] extra_rules = false`,
+  as a release of over 10,000 cells does), and the 955 Pad.fR markers where
+  a bond pad meets its I/O cell are the kit's and not counted.
+- The antenna check cannot see the inputs of the bond pads and output pads,
+  whose LEF gives no gate area; the kit's stricter antenna deck was not run.
+- Hold slack is thin in shift mode (+0.033 ns at the slow corner, on scan
+  inputs from the smp_data pads).
+- The flow's own timer reads -0.166 ns of setup where sign-off reads
+  +0.227 ns; run P4 gives the cause.
+- Three mutants survive in test-mode and counter-timing logic; runs/P4 and
+  the mutant report list them.
+- The locked limits give a planned size of 64,000 cells, twice the
+  specification's 32,000; `signoff/pending` lists it as the project's own
+  row, and it changes no verdict.
+- The congestion map in `doc/images` is that of run P1; later runs have no
+  overflow.
 
 ## Use
 
@@ -62,11 +83,11 @@ The sign-off command `signoff` is required, beside the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: sign-off function checks, synthesis, flow through placement, equivalence, early constraint check, floorplan check |
-| `make synth` | synthesis into `build/synth/` |
-| `make place groute` | floorplan, scan, placement and global route into `build/layout/` |
+| `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check and its bad cases |
+| `make signoff` | clean rebuild to GDS, the whole sign-off run, then the project's own checks (scan shift, four-state run, netlist BIST, current density, latency, floorplan) and their bad cases |
+| `make gds` | synthesis through the GDS into `build/layout/` |
+| `make views` | hand-off views of the routed die into `build/views/` |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
-| `make early` | sign-off's early constraint check on the placed DEF |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
 
@@ -76,11 +97,11 @@ The sign-off command `signoff` is required, beside the tools listed in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ctc_pkg.sv` holds the ring layout |
 | `tb/` | reference model, testbench and SRAM model |
-| `doc/` | specification, interface, design review, integration notes |
+| `tests/` | benches of the own checks; `tests/cases/` holds bad inputs they must reject |
+| `doc/` | specification, interface, ring map, design review, integration notes |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, grid, scan, placement and routing scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, fill and view scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, specification limits and the pending list |
-| `scripts/` | the project's own checks and generators |
+| `scripts/` | the project's own checks, test runners and generators |
 | `runs/` | run table and run records |
-| `tests/cases/` | bad inputs that the project's own checks must reject |
