@@ -30,7 +30,7 @@ chip is one flat level, so its timing is flat.
 | Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift | +0.227 ns (func, bist), +18.35 ns (shift) | P4 |
 | Hold, slow and fast corners | 0 ns or better | +0.033 ns (shift, slow), +0.084 ns (func and bist, fast) | P4 |
 | Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.72 ns, skew 0.59 ns | P4 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; capture flops within 0.18 ns of their mean | P4 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; the 49 capture flops spread over 0.20 ns | P4 |
 | Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P4 |
 | Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P4 |
 | Ring | 20 MHz, asynchronous, 22 ns in and out | met | P4 |
