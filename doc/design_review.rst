@@ -142,8 +142,9 @@ Cases R11 to R14 were found in the plan after the first ten were fixed.
      - A gap bit travels with each vector through the FIFO. A gap vector sets
        the written count to 1 and clears the gates, the alignment line and the
        sliding-sum history.
-     - Testbench gap runs and link reset runs, with accepts and triggers
-       across a gap checked against the model.
+     - Testbench readout run (accepts after a gap and after a link reset
+       must be dropped) and config runs with smp_valid gaps, checked against
+       the model.
    * - R12
      - The asynchronous link reset could clear the FIFO read register's valid
        near a clk edge and corrupt the buffer address.
@@ -151,21 +152,23 @@ Cases R11 to R14 were found in the plan after the first ten were fixed.
      - Command resets reach running clk logic only through the synchronous
        link_clear, and the sample side's asynchronous reset is asserted one
        cycle after it. Only rst_n is asynchronous.
-     - Testbench reset runs with a link reset in each cycle of a FIFO
-       transfer; reset crossing check in sign-off.
+     - Testbench readout run (a link reset in mid-traffic may lose vectors
+       but never move the timestamp-to-address mapping) and reset_sweep run;
+       reset crossing check in sign-off (run P4).
    * - R13
      - Scan capture between clock domains was untimed in every mode.
      - serious
      - The shift-mode constraints leave scan_en free, so shift and capture
        paths are both timed at 25 MHz, and hold between the domains is
        repaired there.
-     - Shift-mode setup and hold at the slow and fast corners; scan shift
-       simulation through every chain.
+     - Shift-mode setup and hold at all three corners in sign-off (run P4:
+       +18.35 ns and +0.033 ns); scan shift simulation through every
+       chain.
    * - R14
      - It was not defined whether a trigger is a single pulse or lasts as long
        as the gate.
      - minor
      - trig is a level per trig_clk period, high while the condition held in
        that period.
-     - Testbench trigger runs with short, long and overlapping clusters,
-       checked against the model and the trigger counters.
+     - Testbench config and workload runs, which compare trig with the model
+       in every trig_clk period, and the trigger counters.
