@@ -72,7 +72,7 @@ check-scan:
 	@test -f $(SCAN_NETLIST) || { echo "FAIL scan: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@tclsh scripts/scan_chains.tcl $(SCAN_REPORT) $(SCAN_OUT)/scan_chains.svh
 	@$(call simulation,scan,$(SCAN_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) scan_shift_tb \
-	  $(SIM_INCLUDE)$(SCAN_OUT) $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) \
+	  $(SIM_INCLUDE)$(SCAN_OUT) $(SIM_INCLUDE)tests $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) \
 	  $(SCAN_NETLIST) tests/scan_shift_tb.sv)
 
 # ==============================================================
