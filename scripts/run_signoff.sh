@@ -14,25 +14,7 @@ BUILD=${BUILD:-build}
 LOGS=$BUILD/signoff_logs
 mkdir -p "$LOGS"
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log"
-  fi
-}
+source scripts/steps.sh
 
 # --------------------------------------------------------------
 # Clean rebuild to GDS
@@ -64,8 +46,4 @@ step check_cases make check-cases check-floorplan-cases
 # Summary
 # --------------------------------------------------------------
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -13,25 +13,7 @@ BUILD=${BUILD:-build}
 LOGS=$BUILD/tests
 mkdir -p "$LOGS"
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log"
-  fi
-}
+source scripts/steps.sh
 
 # --------------------------------------------------------------
 # Function: lock, design description, testbench, mutants
@@ -56,8 +38,4 @@ step floorplan_cases make check-floorplan-cases
 # Summary
 # --------------------------------------------------------------
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
