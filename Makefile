@@ -12,6 +12,7 @@ FLOW_SDC := constraints/ctc_chip_flow.sdc
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/ring_map.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
@@ -32,7 +33,8 @@ help:
 	@echo "make test           the test suite that CI runs"
 	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks"
 	@echo "make gds            synthesis through the GDS into build/layout"
-	@echo "make views          hand-off views of the routed die into build/views"
+	@echo "make views          hand-off views of the routed die into build/views, read back"
+	@echo "make check-ring-map committed ring map against the one generated from the package"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 
 # --------------------------------------------------------------

@@ -2,46 +2,51 @@
 # views.mk  Make rules for the hand-off views
 # ==============================================================
 
-VIEWS          := $(BUILD)/views
-VIEW_CORNERS   := slow typ fast
-VIEW_SDCS      := $(filter %.sdc,$(SIGNOFF_MODES))
-VIEW_DOCS      := doc/specification.rst doc/ring_map.rst
-VIEW_ENV        = VIEWS_DIR=$(VIEWS) DB_IN=$(LAYOUT)/6_final.odb
+VIEWS            := $(BUILD)/views
+VIEW_CORNERS     := slow typ fast
+VIEW_MODES       := func bist shift
+VIEW_SDCS        := $(filter %.sdc,$(SIGNOFF_MODES))
+VIEW_ENV          = VIEWS_DIR=$(VIEWS) DB_IN=$(LAYOUT)/6_final.odb
+VIEW_OPENROAD     = $(OPENROAD) -threads $(PNR_THREADS) -exit -no_splash
 
-VIEW_FILES     := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-                  $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) \
-                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+# Setup and hold of every mode are read back at the two sign-off
+# corners and must agree with sign-off's within 2% of the 8.333 ns
+# core period.
+READBACK_CORNERS := slow fast
+READBACK_NS      := 0.167
+SIGNOFF_REPORT   ?= $(BUILD)/signoff/$(TOP)/report.json
+READBACK         := $(VIEWS)/readback
 
-.PHONY: views
+VIEW_FILES       := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
+                    $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+                    $(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst
+
+.PHONY: views check-views
 
 # --------------------------------------------------------------
 # All views
 # --------------------------------------------------------------
 
-# The pad map is a table of the specification, and the ring map is
-# generated into the documents, so both are handed off from doc/.
-views: $(VIEW_FILES) $(VIEWS)/readback.log $(VIEW_DOCS)
+# The ring map is generated into the documents and handed off from
+# there (make check-ring-map).
+views: $(VIEW_FILES) check-views
 	@ls -l $(VIEW_FILES)
-	@echo "pad map:  doc/specification.rst (Pad map)"
 	@echo "ring map: doc/ring_map.rst"
 
 # --------------------------------------------------------------
-# GDS and netlist
+# GDS
 # --------------------------------------------------------------
 
 $(VIEWS)/$(TOP).gds: $(LAYOUT)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v: $(LAYOUT)/6_final.v
-	mkdir -p $(VIEWS)
-	cp $< $@
-
 # --------------------------------------------------------------
-# Abstract and mode constraints
+# Abstract, netlists and mode constraints
 # --------------------------------------------------------------
 
-$(VIEWS)/$(TOP).lef $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) &: \
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) &: \
     $(LAYOUT)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS)
 	$(VIEW_ENV) VIEW_STEP=abstract MODE_SDC_FILES="$(VIEW_SDCS)" \
@@ -49,30 +54,70 @@ $(VIEWS)/$(TOP).lef $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) &: \
 	  || { tail -n 30 $(VIEWS)/abstract.log; exit 1; }
 
 # --------------------------------------------------------------
-# Timing models and parasitics
+# Parasitics and timing models
 # --------------------------------------------------------------
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(LAYOUT)/6_final.def flow/views.tcl
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW_STEP=parasitics DEF_IN=$(LAYOUT)/6_final.def \
+	  $(VIEW_OPENROAD) flow/views.tcl >$(VIEWS)/parasitics.log 2>&1 \
+	  || { tail -n 30 $(VIEWS)/parasitics.log; exit 1; }
 
 # One session a corner, each with that corner's libraries alone, timed
 # in func mode.
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc \
-    flow/views.tcl tools/hooks/extract_options.tcl
+$(VIEWS)/$(TOP)_%.lib: $(LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef flow/views.tcl
 	$(VIEW_ENV) VIEW_STEP=corner VIEW_CORNER=$* MODEL_SDC=$(VIEWS)/$(TOP)_func.sdc \
 	  $(PNR) flow/views.tcl >$(VIEWS)/corner_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/corner_$*.log; exit 1; }
 
 # --------------------------------------------------------------
+# Pad map
+# --------------------------------------------------------------
+
+$(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst &: $(LAYOUT)/6_final.odb flow/pad_map.tcl
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) $(PNR) flow/pad_map.tcl >$(VIEWS)/pad_map.log 2>&1 \
+	  || { tail -n 30 $(VIEWS)/pad_map.log; exit 1; }
+	grep -h '^pad map:' $(VIEWS)/pad_map.log
+
+# --------------------------------------------------------------
 # Read-back
 # --------------------------------------------------------------
 
-# Each view is read in a new session: the abstract with each timing
-# model, and each corner's parasitics onto the final netlist.
-$(VIEWS)/readback.log: $(VIEW_FILES) flow/views.tcl
-	rm -f $@.part
+# Each view is read in a new session: each timing model against the
+# abstract, each corner's parasitics onto the final netlist, and the
+# netlist with the parasitics and libraries of each sign-off corner in
+# each mode, whose slack is compared with sign-off's report. The
+# abstract's pins are compared with the GDS labels and the netlist
+# ports. Every step runs, and any failure fails the target.
+check-views: $(VIEW_FILES)
+	@rm -rf $(READBACK)
+	@mkdir -p $(READBACK)
+	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  for step in check_model check_parasitics; do \
-	    $(VIEW_ENV) VIEW_STEP=$$step VIEW_CORNER=$$corner $(PNR) flow/views.tcl >>$@.part 2>&1 \
-	    || { tail -n 30 $@.part; exit 1; }; \
+	    $(VIEW_ENV) VIEW_STEP=$$step VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
+	      >$(READBACK)/$${step}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(READBACK)/$${step}_$$corner.log; echo "FAIL views: $$step $$corner"; status=1; }; \
 	  done; \
-	done
-	mv $@.part $@
-	grep -h '^views:' $@
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(READBACK_CORNERS); do \
+	    $(VIEW_ENV) VIEW_STEP=check_timing VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
+	      >$(READBACK)/timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(READBACK)/timing_$${mode}_$$corner.log; echo "FAIL views: timing $$mode $$corner"; status=1; }; \
+	  done; \
+	done; \
+	python3 flow/view_pins.py --top $(TOP) --lef $(VIEWS)/$(TOP).lef --gds $(VIEWS)/$(TOP).gds \
+	  --layer-map $(PLATFORM)/sg13g2.map --netlist $(VIEWS)/$(TOP).v --pg-netlist $(VIEWS)/$(TOP)_pg.v \
+	  >$(READBACK)/pins.log 2>&1 \
+	  || { grep -q '^FAIL' $(READBACK)/pins.log || tail -n 5 $(READBACK)/pins.log; status=1; }; \
+	VIEWS_DIR=$(VIEWS) VIEW_STEP=compare SIGNOFF_REPORT=$(SIGNOFF_REPORT) READBACK_TOLERANCE_NS=$(READBACK_NS) \
+	  VIEW_MODES="$(VIEW_MODES)" READBACK_CORNERS="$(READBACK_CORNERS)" \
+	  TIMING_LOGS="$(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS),$(READBACK)/timing_$(mode)_$(corner).log))" \
+	  tclsh flow/views.tcl >$(READBACK)/compare.log 2>&1 \
+	  || { grep -q '^FAIL' $(READBACK)/compare.log || tail -n 5 $(READBACK)/compare.log; status=1; }; \
+	for log in $(READBACK)/check_*.log $(READBACK)/pins.log $(READBACK)/compare.log; do \
+	  grep -h '^views:\|^FAIL' $$log; \
+	done | tee $(READBACK)/summary.log; \
+	exit $$status

@@ -2,7 +2,6 @@
 # views.tcl  Hand-off views of the finished chip
 # ==============================================================
 
-set flow_dir     [file dirname [file normalize [info script]]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell    RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -10,12 +9,11 @@ set top          ctc_chip
 set views_dir    $::env(VIEWS_DIR)
 set step         $::env(VIEW_STEP)
 
-proc hook {name} {
-  set file $::flow_dir/../tools/hooks/$name.tcl
-  if {[file exists $file]} {
-    uplevel #0 [list source $file]
-  }
-}
+set physical_lefs [list $platform_dir/lef/sg13g2_tech.lef \
+                        $platform_dir/lef/sg13g2_stdcell.lef \
+                        $platform_dir/lef/sg13g2_io.lef \
+                        $platform_dir/lef/bondpad_70x70.lef \
+                        $sram_dir/lef/$sram_cell.lef]
 
 # Inlines every file that an SDC sources from its own folder
 proc flatten_sdc {file} {
@@ -31,6 +29,31 @@ proc flatten_sdc {file} {
   }
   close $channel
   return $text
+}
+
+proc read_file {file} {
+  set channel [open $file]
+  set text    [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_file {file text} {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# The final netlist with one corner's libraries
+proc load_netlist {} {
+  foreach lef $::physical_lefs {
+    read_lef $lef
+  }
+  foreach library $::corner_libs {
+    read_liberty $library
+  }
+  read_verilog $::views_dir/$::top.v
+  link_design $::top
 }
 
 # ==============================================================
@@ -49,31 +72,81 @@ set corner_libraries {
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   lassign [dict get $corner_libraries $corner] cells pads sram
+  set pad_library $platform_dir/lib/sg13g2_io_$pads.lib
   set corner_libs [list $platform_dir/lib/sg13g2_stdcell_$cells.lib \
-                        $platform_dir/lib/sg13g2_io_$pads.lib \
+                        $pad_library \
                         $sram_dir/lib/${sram_cell}_$sram.lib]
 }
 
 # ==============================================================
-# Abstract and mode constraints
+# Abstract, netlists and mode constraints
 # ==============================================================
 
 if {$step eq "abstract"} {
   read_db $::env(DB_IN)
+  set block [ord::get_db_block]
 
   # Each layer that the die uses is blocked whole rather than shape by
-  # shape, which keeps the abstract to one rectangle a layer.
+  # shape, which keeps the abstract to one rectangle a layer. The pins
+  # are the bond pads, and the supply pins carry the core ring and
+  # straps as well, as the GDS marks them.
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 
+  # Cells without a signal pin (fill, pad fillers, corners) stay out of
+  # both netlists.
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[info exists seen($name)]} {
+      continue
+    }
+    set seen($name) 1
+    set signal_pins [lsearch -all -not -regexp [lmap term [$master getMTerms] {$term getSigType}] {POWER|GROUND}]
+    if {[llength $signal_pins] == 0} {
+      lappend physical $name
+    }
+  }
+  write_verilog -remove_cells $physical $views_dir/$top.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $views_dir/${top}_pg.v
+
   foreach sdc $::env(MODE_SDC_FILES) {
-    set channel [open $views_dir/[file tail $sdc] w]
-    puts -nonewline $channel [flatten_sdc $sdc]
-    close $channel
+    write_file $views_dir/[file tail $sdc] [flatten_sdc $sdc]
   }
 }
 
 # ==============================================================
-# Parasitics and timing model of one corner
+# Parasitics
+# ==============================================================
+
+# The router's extractor charges each pad net with the metal of the
+# pad pin and the bond pad (about 1.6 pF a net), which sign-off leaves
+# out. The hand-off parasitics are therefore extracted by the open
+# extractor from the final DEF, as sign-off does, and the pad nets
+# carry none.
+if {$step eq "parasitics"} {
+  foreach lef $physical_lefs {
+    read_lef $lef
+  }
+  read_def $::env(DEF_IN)
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/${top}_typ.spef
+
+  # The rules hold one process corner. The slow and fast files scale
+  # every capacitance by 1.12 and 0.88, the max and min RC corners that
+  # sign-off times with.
+  set nominal [read_file $views_dir/${top}_typ.spef]
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+      error "views: ${top}_typ.spef has no capacitance unit of 1 PF"
+    }
+    write_file $views_dir/${top}_$corner.spef $scaled
+  }
+}
+
+# ==============================================================
+# Timing model of one corner
 # ==============================================================
 
 if {$step eq "corner"} {
@@ -84,9 +157,7 @@ if {$step eq "corner"} {
 
   # The board driver comes out of the model's constraints, or its
   # delay is counted into every input arc of the model.
-  set channel [open $::env(MODEL_SDC)]
-  set lines   [split [read -nonewline $channel] \n]
-  close $channel
+  set lines [split [read_file $::env(MODEL_SDC)] \n]
   set channel [file tempfile model_sdc model.sdc]
   puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
   close $channel
@@ -94,15 +165,20 @@ if {$step eq "corner"} {
   file delete $model_sdc
   set_propagated_clock [all_clocks]
 
-  # The platform's rules hold a single process corner, so the three
-  # corners' files carry the same wires.
-  set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-  hook extract_options
-  extract_parasitics {*}$extract_options
-  write_spef $views_dir/${top}_$corner.spef
-  read_spef  $views_dir/${top}_$corner.spef
+  read_spef $views_dir/${top}_$corner.spef
 
-  write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
+  set model $views_dir/${top}_$corner.lib
+  write_timing_model -library_name ${top}_$corner $model
+
+  # The model gives every supply the core voltage. IOVDD takes the
+  # pad library's own.
+  if {![regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} [read_file $pad_library] -> io_voltage]} {
+    error "views: [file tail $pad_library] gives no iovdd voltage"
+  }
+  if {![regsub {voltage_map\("IOVDD", [0-9.]+\)} [read_file $model] "voltage_map(\"IOVDD\", [format %.2f $io_voltage])" text]} {
+    error "views: [file tail $model] has no IOVDD voltage"
+  }
+  write_file $model $text
 }
 
 # ==============================================================
@@ -160,27 +236,121 @@ if {$step eq "check_model"} {
 # Read-back of the parasitics
 # ==============================================================
 
+# Only the pad nets may go without parasitics, since their one wire is
+# the joint between pad and bond pad.
 if {$step eq "check_parasitics"} {
-  read_lef $platform_dir/lef/sg13g2_tech.lef
-  read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $platform_dir/lef/sg13g2_io.lef
-  read_lef $platform_dir/lef/bondpad_70x70.lef
-  read_lef $sram_dir/lef/$sram_cell.lef
-  foreach library $corner_libs {
-    read_liberty $library
-  }
-  read_verilog $views_dir/$top.v
-  link_design $top
+  load_netlist
 
   set parasitics ${top}_$corner.spef
   read_spef $views_dir/$parasitics
   with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
   }
-  if {![regexp {Found 0 unannotated} $annotation]
-      || ![regexp {Found 0 partially unannotated} $annotation]} {
-    error "views: $parasitics leaves drivers without parasitics\n$annotation"
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation \
+          -> unannotated drivers partial]} {
+    error "views: no annotation report for $parasitics\n$annotation"
   }
-  puts [format "views: %-20s every driver annotated, %d nets of %s.v" $parasitics \
-          [llength [get_nets -hierarchical *]] $top]
+  if {$partial != 0} {
+    error "views: $parasitics annotates $partial drivers in part"
+  }
+
+  set ports    [lmap port [get_ports *] {get_full_name $port}]
+  set pad_nets {}
+  set others   {}
+  foreach driver [split [string trim $drivers] \n] {
+    set driver [string trim $driver]
+    if {$driver in $ports} {
+      set net $driver
+    } else {
+      set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+    }
+    if {$net in $ports} {
+      lappend pad_nets $net
+    } else {
+      lappend others $net
+    }
+  }
+  if {[llength $others] > 0} {
+    error "views: $parasitics leaves nets without parasitics: [join [lrange [lsort -unique $others] 0 9] {, }]"
+  }
+  puts [format "views: %-20s every net annotated but %d pad nets, %d nets in %s.v" $parasitics \
+          [llength [lsort -unique $pad_nets]] [llength [get_nets *]] $top]
+}
+
+# ==============================================================
+# Read-back of the timing in one mode and corner
+# ==============================================================
+
+if {$step eq "check_timing"} {
+  load_netlist
+
+  set mode $::env(VIEW_MODE)
+  read_sdc $views_dir/${top}_$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $views_dir/${top}_$corner.spef
+
+  foreach {check kind} {setup max hold min} {
+    puts [format "figure %s %s %s %.4f" $check $mode $corner [expr {1e9 * [sta::worst_slack_cmd $kind]}]]
+  }
+}
+
+# ==============================================================
+# Comparison with sign-off
+# ==============================================================
+
+# Runs in a plain Tcl shell. Each figure must be found on both sides
+# and agree within the tolerance.
+if {$step eq "compare"} {
+  package require json
+
+  set report    $::env(SIGNOFF_REPORT)
+  set tolerance $::env(READBACK_TOLERANCE_NS)
+  set failures  0
+
+  if {[catch {dict get [json::json2dict [read_file $report]] figures} signoff]} {
+    puts "FAIL views: no sign-off figures in $report ($signoff)"
+    exit 1
+  }
+
+  set readback {}
+  foreach file $::env(TIMING_LOGS) {
+    foreach line [split [read_file $file] \n] {
+      if {[regexp {^figure (\w+) (\w+) (\w+) (\S+)$} $line -> check mode corner value]} {
+        dict set readback $check $mode $corner $value
+      }
+    }
+  }
+
+  foreach mode $::env(VIEW_MODES) {
+    foreach corner $::env(READBACK_CORNERS) {
+      foreach check {setup hold} {
+        set name "$check $mode $corner"
+        set keys [dict keys $signoff ${check}_slack_${mode}_${corner}_*_ns]
+        if {[llength $keys] != 1} {
+          puts [format "FAIL views: %-18s sign-off gives %d figures for it in %s" $name [llength $keys] $report]
+          incr failures
+          continue
+        }
+        if {![dict exists $readback $check $mode $corner]} {
+          puts [format "FAIL views: %-18s no read-back figure" $name]
+          incr failures
+          continue
+        }
+        set views_ns   [dict get $readback $check $mode $corner]
+        set signoff_ns [dict get $signoff [lindex $keys 0]]
+        set difference [expr {abs($views_ns - $signoff_ns)}]
+        set verdict    [expr {$difference <= $tolerance ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+          incr failures
+        }
+        puts [format "views: %-18s views %+8.3f ns  sign-off %+8.3f ns  difference %.3f ns  %s" \
+                $name $views_ns $signoff_ns $difference $verdict]
+      }
+    }
+  }
+
+  if {$failures > 0} {
+    puts "FAIL views: $failures timing figures differ from sign-off by more than $tolerance ns or are missing"
+    exit 1
+  }
 }

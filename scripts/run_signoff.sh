@@ -40,7 +40,15 @@ grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
 
 step floorplan make check-floorplan PLACED_DEF="$BUILD/layout/6_final.def"
 step checks make checks
-step check_cases make check-cases check-floorplan-cases
+step check_cases make check-cases check-floorplan-cases check-ring-map-cases
+step ring_map make check-ring-map
+
+# --------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------
+
+# The views are read back against the sign-off report above.
+step views make views
 
 # --------------------------------------------------------------
 # Summary

@@ -33,6 +33,8 @@ step equiv make equiv NETLIST="$BUILD/layout/2_place.v"
 step early make early
 step floorplan make check-floorplan
 step floorplan_cases make check-floorplan-cases
+step ring_map make check-ring-map
+step ring_map_cases make check-ring-map-cases
 
 # --------------------------------------------------------------
 # Summary
