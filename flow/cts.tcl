@@ -28,9 +28,162 @@ foreach region [$block getRegions] {
 }
 
 # ==============================================================
-# Clock trees
+# clk trunk
 # ==============================================================
 
+# clk enters at W1, in the south-west corner, and reaches registers
+# and macros over the whole 5.8 mm core. A trunk of strong buffers
+# carries it from the pad to a root at the centroid of the pad's loads,
+# and the leaf trees grow under that root, so that the far east end of
+# the macro row is no deeper in the tree than the west block.
+set dbu        [$block getDbUnitsPerMicron]
+set trunk_cell sg13g2_buf_16
+set trunk_step 400.0
+
+set clk_port [$block findBTerm clk]
+set clk_pad  ""
+foreach iterm [[$clk_port getNet] getITerms] {
+  if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+    set clk_pad [$iterm getInst]
+  }
+}
+if {$clk_pad eq ""} {
+  error "cts: no pad on port clk"
+}
+set pad_output [$clk_pad findITerm p2c]
+set pad_net    [$pad_output getNet]
+
+set sinks {}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach sink $sinks {
+  set box [$sink getBBox]
+  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set root_x [expr {round($sum_x / double([llength $sinks]))}]
+set root_y [expr {round($sum_y / double([llength $sinks]))}]
+
+# The root stays in the rows below the macro halo.
+set row_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {min($row_top, [[$inst getBBox] yMin] - round(25.0 * $dbu))}]
+  }
+}
+set root_y [expr {min($root_y, $row_top)}]
+
+set pad_box [$pad_output getBBox]
+set start_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set start_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set length  [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
+set stages  [expr {max(1, int(ceil($length / ($trunk_step * $dbu))))}]
+
+# Each stage drives the next along the straight line from pad to root,
+# and the last one is the root, which takes every load of the pad.
+set master [[ord::get_db] findMaster $trunk_cell]
+set net    $pad_net
+set trunk_insts {}
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set x      [expr {$start_x + ($root_x - $start_x) * $stage / $stages}]
+  set y      [expr {$start_y + ($root_y - $start_y) * $stage / $stages}]
+  set buffer [odb::dbInst_create $block $master clk_trunk_$stage]
+  set output [odb::dbNet_create $block clk_trunk_net_$stage]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_insts $buffer
+  set net $output
+}
+set root_net $net
+foreach sink $sinks {
+  $sink disconnect
+  $sink connect $root_net
+}
+
+# Clock gates and test clock muxes move to the centroid of the
+# registers they drive. The placer put them by their enables and pad
+# inputs, up to 4 mm from their registers, and the tree builder holds
+# every other branch back to the latency of the deepest one.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match *_clk_mux.u_mux [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {round($sum_x / double([llength $loads]))}]
+  set y [expr {min(round($sum_y / double([llength $loads])), $row_top)}]
+  $inst setLocation $x $y
+  puts [format "cts: %s to (%.0f, %.0f) um for %d registers" [$inst getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
+}
+global_connect
+detailed_placement
+foreach buffer $trunk_insts {
+  $buffer setPlacementStatus FIRM
+}
+set_dont_touch [lmap buffer $trunk_insts {get_cells [$buffer getName]}]
+puts [format "cts: clk trunk of %d %s over %.0f um to a root at (%.0f, %.0f) um for %d loads" \
+        $stages $trunk_cell [expr {$length / double($dbu)}] [expr {$root_x / double($dbu)}] \
+        [expr {$root_y / double($dbu)}] [llength $sinks]]
+
+# ==============================================================
+# Macro clock pins and read registers
+# ==============================================================
+
+# The read registers take DOUT about 7 ns into the cycle, and their own
+# loads, the BIST comparators, status snapshot and readout, have over
+# 2.5 ns to spare. They get their clock 0.3 ns after the other
+# registers, and the macro clock pins 0.1 ns before them, which the
+# tree builds as skew. Paths into the macros have over 2.5 ns to spare
+# as well.
+set read_delay  0.3
+set macro_delay -0.1
+set read_clock_pins  {}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach register [macro_read_registers $inst] {
+      lappend read_clock_pins [get_pins [$register getName]/CLK]
+    }
+    foreach port {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+      lappend macro_clock_pins [get_pins [$inst getName]/$port]
+    }
+  }
+}
+set_clock_latency $read_delay  $read_clock_pins
+set_clock_latency $macro_delay $macro_clock_pins
+
+# ==============================================================
+# Leaf trees
+# ==============================================================
+
+# The tree builder grows the leaf trees under the root. It follows the
+# clock through the clock gates and the test clock muxes and balances
+# their branches against the rest, as it cannot when it is handed the
+# nets one by one.
 # The Liberty's fanout limit of 8 holds on clock nets too, so no
 # cluster is larger. Where the tree builder takes bounds on skew and
 # sink slew, the hook passes these: the skew bound keeps it from

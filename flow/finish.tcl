@@ -1,23 +1,15 @@
 # ==============================================================
-# finish.tcl  Fill cells, final views and timing by mode
+# finish.tcl  Fill cells and final views
 # ==============================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-set_propagated_clock [all_clocks]
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set layout_dir $::env(BUILD)/layout
 set report_dir $layout_dir/reports
 file mkdir $report_dir
-
-proc hook {name} {
-  set file $::flow_dir/../tools/hooks/$name.tcl
-  if {[file exists $file]} {
-    uplevel #0 [list source $file]
-  }
-}
 
 # ==============================================================
 # Fill cells
@@ -75,33 +67,6 @@ puts $summary [format "%-26s %.0f" macro_area_um2  $macro_area]
 puts $summary [format "%-26s %.0f" core_area_um2   $core_area]
 puts $summary [format "%-26s %.1f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
-# ==============================================================
-# Timing by mode and corner
-# ==============================================================
-
-# Each mode's constraints replace the flow's, so this comes after the
-# views are written.
-source $flow_dir/modes.tcl
-
-set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-hook extract_options
-extract_parasitics {*}$extract_options
-write_spef $layout_dir/6_final.spef
-read_spef  $layout_dir/6_final.spef
-
-foreach {mode sdc} $::env(MODE_SDCS) {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene ${mode}_$corner]
-    foreach {check kind} {setup max hold min} {
-      puts $summary [format "%-26s %.3f" ${check}_wns_${mode}_${corner}_ns \
-                       [expr {1e9 * [sta::worst_slack_scene $scene $kind]}]]
-      puts $summary [format "%-26s %.3f" ${check}_tns_${mode}_${corner}_ns \
-                       [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $kind]}]]
-    }
-    report_checks -scenes ${mode}_$corner -path_delay min_max -group_path_count 5 \
-      -format full_clock_expanded -fields {slew cap fanout} > $report_dir/final_${mode}_$corner.txt
-  }
-}
 close $summary
 
 puts [exec cat $report_dir/final_summary.txt]

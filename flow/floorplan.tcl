@@ -418,6 +418,37 @@ puts [format "floorplan: west block fence %.2f x %.2f um, %d cells after %d roun
         [expr {$fence_ux - $core_lx}] [expr {$core_uy - $fence_ly}] $members $round]
 
 # ==============================================================
+# Macro read bands
+# ==============================================================
+
+# Read data leave a macro about 7 ns after the clock edge at the slow
+# corner. Each macro's a_q and b_q registers are therefore held to the
+# rows right below its halo, across the width of its DOUT pins, so that
+# no wire or repair buffer lies between pin and register. Other cells
+# may use the band too.
+set read_band_height [expr {4 * $row_height}]
+
+foreach macro_name $macro_order {
+  set macro     [$block findInst $macro_name]
+  set box       [$macro getBBox]
+  set band_uy   [expr {[$box yMin] - round($macro_halo * $dbu)}]
+  set band_ly   [expr {$band_uy - round($read_band_height * $dbu)}]
+  set registers [macro_read_registers $macro]
+  if {[llength $registers] != 64} {
+    error "$macro_name has [llength $registers] read registers, expected 64"
+  }
+  set band_name "[string map {[ _ ] _ . _} $macro_name]read_band"
+  set region [odb::dbRegion_create $block $band_name]
+  odb::dbBox_create $region [$box xMin] $band_ly [$box xMax] $band_uy
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $band_name]
+  foreach register $registers {
+    $group addInst $register
+  }
+}
+puts [format "floorplan: read bands of %.2f um below %d macros" $read_band_height [llength $macro_order]]
+
+# ==============================================================
 # Power grid
 # ==============================================================
 

@@ -5,7 +5,9 @@
 CTS_FILES     := flow/setup.tcl flow/modes.tcl flow/cts.tcl $(wildcard tools/hooks/cts_*.tcl)
 ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl $(wildcard tools/hooks/route_*.tcl) \
                  tools/hooks/extract_options.tcl
-FINISH_FILES  := flow/setup.tcl flow/modes.tcl flow/finish.tcl tools/hooks/extract_options.tcl
+ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl
+FINISH_FILES  := flow/setup.tcl flow/finish.tcl
+TIMING_FILES  := flow/setup.tcl flow/modes.tcl flow/final_timing.tcl
 SIGNOFF_MODES := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc \
                  shift constraints/ctc_chip_shift.sdc
 STAGE_ENV      = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MODE_SDCS="$(SIGNOFF_MODES)"
@@ -18,7 +20,7 @@ STREAM_LEFS   := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM)/lef/bondpad_70x70
 STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
                  $(PLATFORM)/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 # --------------------------------------------------------------
 # Clock trees
@@ -45,16 +47,40 @@ $(LAYOUT)/5_route.odb: $(LAYOUT)/4_cts.odb $(ROUTE_FILES) $(wildcard constraints
 $(LAYOUT)/5_route.def: $(LAYOUT)/5_route.odb
 
 # --------------------------------------------------------------
-# Fill cells and final views
+# Parasitics as sign-off extracts them
 # --------------------------------------------------------------
 
-final: $(LAYOUT)/6_final.odb
+$(LAYOUT)/%.rcx.spef: $(LAYOUT)/%.def flow/extract.tcl
+	DEF_IN=$< SPEF_OUT=$@ $(OPENROAD) -threads 4 -exit -no_splash flow/extract.tcl \
+	  >$(LAYOUT)/$*.extract.log 2>&1 || { tail -n 30 $(LAYOUT)/$*.extract.log; exit 1; }
 
-$(LAYOUT)/6_final.odb: $(LAYOUT)/5_route.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
+# --------------------------------------------------------------
+# Repair on the routed die
+# --------------------------------------------------------------
+
+eco: $(LAYOUT)/5_eco.odb
+
+$(LAYOUT)/5_eco.odb: $(LAYOUT)/5_route.odb $(LAYOUT)/5_route.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/5_route.rcx.spef $(PNR) flow/eco.tcl >$(LAYOUT)/5_eco.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/5_eco.log; exit 1; }
+
+$(LAYOUT)/5_eco.def: $(LAYOUT)/5_eco.odb
+
+# --------------------------------------------------------------
+# Fill cells, final views and timing by mode
+# --------------------------------------------------------------
+
+final: $(LAYOUT)/6_final.odb $(LAYOUT)/reports/final_timing.txt
+
+$(LAYOUT)/6_final.odb: $(LAYOUT)/5_eco.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/finish.tcl >$(LAYOUT)/6_final.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/6_final.log; exit 1; }
 
 $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
+
+$(LAYOUT)/reports/final_timing.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef $(TIMING_FILES)
+	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef $(PNR) flow/final_timing.tcl \
+	  >$(LAYOUT)/6_timing.log 2>&1 || { tail -n 30 $(LAYOUT)/6_timing.log; exit 1; }
 
 # --------------------------------------------------------------
 # GDS
@@ -67,7 +93,7 @@ $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
 # fill_active.py then tiles Activ and poly fill around the cells.
 gds: $(LAYOUT)/6_final.gds
 
-$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/stream.py flow/fill_active.py flow/route.mk
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def $(LAYOUT)/reports/final_timing.txt flow/stream.py flow/fill_active.py flow/route.mk
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$< -rd top=$(TOP) \

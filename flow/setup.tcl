@@ -62,3 +62,86 @@ if {[info exists ::env(DB_IN)]} {
 }
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# --------------------------------------------------------------
+# Macro read registers
+# --------------------------------------------------------------
+
+# Registers that take a macro's A_DOUT and B_DOUT, found through any
+# buffers or inverters that repair put on the way
+proc macro_read_registers {macro} {
+  set registers {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst   [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend registers $inst
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# --------------------------------------------------------------
+# Extracted parasitics by corner
+# --------------------------------------------------------------
+
+# Sign-off times the slow corner with 12% more wire capacitance than
+# the extraction gives and the fast corner with 12% less, so each
+# corner reads a copy of the SPEF with its unit scaled. The extractor
+# also takes the bond pad and the pad cell's pad pin as wire, about
+# 1.6 pF on each port net, which the pad cell's Liberty already counts
+# as pin capacitance; sign-off leaves those nets with their pin loads,
+# and so do the copies. modes.tcl hands the copies to the scenes.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc read_corner_spefs {file} {
+  foreach {corner scale} $::corner_capacitance {
+    set input   [open $file]
+    set output  [open $file.$corner w]
+    set section {}
+    set dropped 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      } elseif {[string match {\*D_NET *} $line]} {
+        set section [list $line]
+      } elseif {[llength $section] > 0} {
+        lappend section $line
+        if {[string match {\*END*} $line]} {
+          if {[string match {*\*D bondpad_*} [join $section \n]]} {
+            incr dropped
+          } else {
+            puts $output [join $section \n]
+          }
+          set section {}
+        }
+      } else {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
+    read_spef -name ${corner}_wires $file.$corner
+    set ::corner_spef($corner) ${corner}_wires
+    puts "spef: $corner corner at $scale times the capacitance, $dropped port nets left to their pin loads"
+  }
+}

@@ -1,0 +1,92 @@
+# ==============================================================
+# eco.tcl  Timing repair on the routed die, sign-off parasitics
+# ==============================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+set block      [ord::get_db_block]
+set layout_dir $::env(BUILD)/layout
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+read_corner_spefs $::env(SPEF_IN)
+source $flow_dir/modes.tcl
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach {mode sdc} $::env(MODE_SDCS) {
+    foreach corner {slow fast} {
+      set scene [sta::find_scene ${mode}_$corner]
+      lappend slacks ${mode}_$corner [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+                                     [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+    }
+  }
+  return $slacks
+}
+
+# ==============================================================
+# Repair
+# ==============================================================
+
+# The routed-stage repair reads the router's own extraction, which
+# puts the clock tree 0.1 ns early against sign-off at the slow
+# corner, so hold on the pad inputs of shift mode came out short.
+# Here hold is repaired once more on the parasitics that sign-off
+# reads, with the margin of the routed stage.
+set hold_margin 0.05
+set before [worst_slacks]
+
+foreach inst [$block getInsts] {
+  set place_before([$inst getName]) [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Nets of new or moved cells lose their wires and are routed again.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place_before($name)] && $place_before($name) eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [info exists rerouted([$net getName])]} {
+      continue
+    }
+    set rerouted([$net getName]) 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+set drc_report [open $report_dir/eco_drc.rpt]
+set markers    [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+set antennas [check_antennas]
+
+write_db  $layout_dir/5_eco.odb
+write_def $layout_dir/5_eco.def
+
+# ==============================================================
+# Results
+# ==============================================================
+
+set summary [open $report_dir/eco_summary.txt w]
+puts $summary [format "%-28s %d" rerouted_nets $touched]
+puts $summary [format "%-28s %d" router_markers $markers]
+puts $summary [format "%-28s %d" antenna_violations $antennas]
+foreach {scene setup hold} $before {
+  puts $summary [format "%-28s %.3f" setup_wns_${scene}_before_ns $setup]
+  puts $summary [format "%-28s %.3f" hold_wns_${scene}_before_ns  $hold]
+}
+close $summary
+puts [exec cat $report_dir/eco_summary.txt]

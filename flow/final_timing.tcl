@@ -1,0 +1,36 @@
+# ==============================================================
+# final_timing.tcl  Timing of the finished die by mode and corner
+# ==============================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+set layout_dir $::env(BUILD)/layout
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+read_corner_spefs $::env(SPEF_IN)
+source $flow_dir/modes.tcl
+
+# ==============================================================
+# Slack by mode and corner
+# ==============================================================
+
+set summary [open $report_dir/final_timing.txt.part w]
+foreach {mode sdc} $::env(MODE_SDCS) {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene ${mode}_$corner]
+    foreach {check kind} {setup max hold min} {
+      puts $summary [format "%-26s %.3f" ${check}_wns_${mode}_${corner}_ns \
+                       [expr {1e9 * [sta::worst_slack_scene $scene $kind]}]]
+      puts $summary [format "%-26s %.3f" ${check}_tns_${mode}_${corner}_ns \
+                       [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $kind]}]]
+    }
+    report_checks -scenes ${mode}_$corner -path_delay min_max -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} > $report_dir/final_${mode}_$corner.txt
+  }
+}
+close $summary
+file rename -force $report_dir/final_timing.txt.part $report_dir/final_timing.txt
+
+puts [exec cat $report_dir/final_timing.txt]
