@@ -83,6 +83,32 @@ A gap vector restarts the trigger function and the readout window, as given in
 sections 4 and 5. When the FIFO is full, the vector is dropped,
 dropped_vectors counts it and fifo_overflow is set.
 
+A vector is written into the FIFO at the smp_clk edge after its capture. Its
+write pointer reaches clk through two synchronizer stages and the vector is
+read at the next clk edge, so it leaves the FIFO at the third clk edge after
+its write. With smp_clk at 100 MHz and clk at 120 MHz it holds at most 3
+vectors.
+
+When clk stops, the FIFO holds exactly 8 vectors before it drops one. These
+are the vectors written after the third-last clk edge before the stop, because
+every earlier vector was read by the last edge. The cases are listed below.
+
+.. table:: FIFO filling while clk is stopped
+
+   ==============  ====================================================  ==============
+   State           Vectors written after the third-last clk edge         Vectors taken
+   ==============  ====================================================  ==============
+   empty           0, after a reset or a pause of 3 clk cycles           8
+   stream running  k = 1 or 2 at 100 MS/s and 120 MHz                    8 - k
+   ==============  ====================================================  ==============
+
+The write side sees the read pointer of the last clk edge two smp_clk edges
+later, before the FIFO can fill, so that synchronizer does not lower the count.
+Every vector after the first drop is dropped too until clk runs again. After
+the restart, the write side sees each freed entry two smp_clk edges after the
+read that frees it, so up to 4 more vectors at 100 MS/s are dropped after the
+restart.
+
 Trigger function
 ================
 
@@ -95,9 +121,11 @@ trigger function is the same for any clock phase and any pattern of smp_valid.
 
 The stages compute the following for each vector n:
 
-* Alignment. With d = min(align_delay[c], ALIGN_DEPTH - 1) and ALIGN_DEPTH =
-  16, a[c][n] = x[c][n-d], counted in vectors. A channel with d > 0 therefore
-  gives zero for its first d vectors after r.
+* Alignment. With d = min(align_delay[c], ALIGN_DEPTH - 1), a[c][n] =
+  x[c][n-d], counted in vectors. A channel with d > 0 therefore gives zero
+  for its first d vectors after r. The chip is built with ALIGN_DEPTH = 8, so
+  the largest delay is 7. The align_delay field is 5 bits wide for every
+  ALIGN_DEPTH, and values from 8 to 31 act as 7.
 * Sliding sum. With L = sum_length[c] + 1, s[c][n] is the sum of a[c][n-i] for
   i = 0 to L-1, 6 bits wide.
 * Crossbar. Slot k of patch p adds s[j][n] when crossbar[p][k] has bit 4 set
@@ -178,6 +206,14 @@ following holds in the cycle in which it is seen:
 * the chip is in a datapath reset
 * the written count is below lookback + 9, so the oldest window vector was
   not written since the last restart
+
+BIST counts as running from the clk cycle in which its start command pulses,
+although bist_running reads 1 only from the next cycle. An accept seen in that
+cycle is dropped and counted, and the start is taken. An accept seen one cycle
+earlier makes its frame pending in the cycle of the start, so the start is
+refused (section 9) and the frame goes ahead. The accept_dropped count of an
+accept that BIST drops is taken after the status snapshot of the load that
+started BIST, so the count is first read with the snapshot of the next load.
 
 The written count is taken before any write in the same cycle. Otherwise the
 frame becomes pending. It starts as soon as vector E+7 has been written, which
@@ -333,6 +369,16 @@ Scan is entered with test_mode = 1. scan_en = 1 shifts every chain by one bit
 per clk pad edge and scan_en = 0 captures. rst_n must be held high during shift
 and capture, because every reset then follows it directly.
 
+test_mode may also change while rst_n is high, but only while the clk, smp_clk
+and ring_clk pads are all low, so that the test-mode clock and reset muxes
+switch without an edge. No register is reset by the change, and every domain
+goes on from its state when its clock runs again. While test_mode = 1, every
+register runs on the clk pad, and both enables of each macro port are held low.
+The macros then keep their contents and hold their outputs. A BIST run goes on
+through test mode, and every BIST read that falls into it compares the held
+outputs. These are the same for every port of good macros, so such a run sets
+the fail flags of all ports or of none.
+
 Conflicts and order
 ===================
 
@@ -349,6 +395,7 @@ address or resource, or states that the order is free.
    BIST write and port B read                               port B reads only in BIST read cycles, so the order is free
    accept during a pending or running frame                 accept dropped and counted
    accept during BIST, or with a BIST start                 accept dropped and counted, the BIST start is taken
+   accept one cycle before a BIST start                     frame pending, BIST start refused, bist_refused set
    accept before the window is written                      accept dropped and counted (written count below lookback + 9)
    accept with the window's newest vector still to come     frame pending until vector E+7 is written
    written count restarts while a frame is pending          frame dropped and counted
@@ -372,4 +419,6 @@ address or resource, or states that the order is free.
    samples while the sample side is in reset                ignored, not counted as drops
    vector arriving at a full FIFO                           dropped and counted, fifo_overflow set, next vector is a gap
    vector delivered during a datapath reset                 discarded, not counted
+   test_mode change with rst_n high and every clock low     nothing is reset, every domain goes on
+   BIST read while test_mode = 1                            compares the macro's held output
    =======================================================  =====================================================================

@@ -26,7 +26,7 @@ SIM_CELLS        = $(addprefix $(SIM_LIBRARY) ,$(KIT_CELLS)) tests/bondpad_70x70
 CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
-        check-current check-latency check-cases case-scan-report case-scan-netlist case-xprop \
+        check-current check-latency check-cases case-scan-report case-scan-netlist case-xprop case-xprop-frames \
         case-bist case-current case-latency
 
 checks: check-scan check-xprop check-bist-netlist check-current check-latency
@@ -163,7 +163,8 @@ check-latency:
 # own, that breaks one check in one way.
 CASES := $(CHECKS)/cases
 
-check-cases: case-scan-report case-scan-netlist case-xprop case-bist case-current case-latency
+check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-current \
+             case-latency
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -182,6 +183,12 @@ case-xprop:
 	@sed -f tests/cases/xprop_trig_reset_cut.sed $(XPROP_NETLIST) >$(CASES)/xprop_reset_cut.v
 	@$(call expect_failure,tests/cases/xprop_trig_reset_cut.sed,$(CASES)/xprop.log, \
 	  check-xprop-netlist XPROP_NETLIST=$(CASES)/xprop_reset_cut.v XPROP_OUT=$(CASES)/xprop)
+
+case-xprop-frames:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/xprop_accept_cut.sed $(XPROP_NETLIST) >$(CASES)/xprop_accept_cut.v
+	@$(call expect_failure,tests/cases/xprop_accept_cut.sed,$(CASES)/xprop_frames.log, \
+	  check-xprop-netlist XPROP_NETLIST=$(CASES)/xprop_accept_cut.v XPROP_OUT=$(CASES)/xprop_frames)
 
 case-bist:
 	@mkdir -p $(CASES)

@@ -13,6 +13,10 @@ module xprop_tb;
   localparam real RESET_NS   = 600.0;
   localparam real CHECK_FROM = 300.0;
   localparam real ACCEPT_GAP = 9000.0;
+  localparam real STEADY     = 2000.0;
+  localparam int  ACCEPTS    = 8;
+  localparam int  FRAME_SIZE = 132;
+  localparam real FRAME_TIME = 2200.0;
   localparam real WATCHDOG   = 400000.0;
   localparam int  SHOWN      = 10;
 
@@ -49,10 +53,16 @@ module xprop_tb;
   // Samples
   // --------------------------------------------------------------
 
-  // Low noise with an occasional cluster, so that both triggers fire
+  // Low noise with an occasional cluster, so that both triggers fire.
+  // An invalid sample restarts the readout window, and with lookback 0
+  // an accept needs 9 vectors before it and 7 after it without one, or
+  // it is dropped. Invalid samples are therefore left out from STEADY
+  // before each accept until its frame is over.
+  bit gaps_allowed;
+
   always @(posedge smp_clk) begin
     #(2.0);
-    smp_valid = ($urandom_range(99) < 97);
+    smp_valid = !gaps_allowed || ($urandom_range(99) < 97);
     for (int c = 0; c < 12; c++) begin
       smp_data[4 * c +: 4] = ($urandom_range(99) < 3) ? 4'($urandom_range(15, 6))
                                                       : 4'($urandom_range(2));
@@ -88,9 +98,15 @@ module xprop_tb;
       judge("trig_clk", 8'(trig_clk));
       judge("ring_out", 8'(ring_out));
       if (ro_valid === 1'b1) begin
-        frame_bytes++;
         judge("ro_data", ro_data);
       end
+    end
+  end
+
+  // Bytes as the board takes them, on the rising edge of ro_clk
+  always @(posedge ro_clk) begin
+    if (ro_valid === 1'b1) begin
+      frame_bytes++;
     end
   end
 
@@ -112,17 +128,20 @@ module xprop_tb;
   ring_word_t seen;
 
   initial begin
-    rst_n     = 1'b0;
-    accept    = 1'b0;
-    smp_valid = 1'b0;
-    smp_data  = '0;
-    ring_in   = 1'b0;
-    ring_load = 1'b0;
-    test_mode = 1'b0;
-    scan_en   = 1'b0;
-    checking  = 1'b0;
-    samples   = 0;
-    unknown   = 0;
+    rst_n        = 1'b0;
+    accept       = 1'b0;
+    smp_valid    = 1'b0;
+    smp_data     = '0;
+    ring_in      = 1'b0;
+    ring_load    = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    checking     = 1'b0;
+    samples      = 0;
+    unknown      = 0;
+    frames       = 0;
+    frame_bytes  = 0;
+    gaps_allowed = 1'b1;
 
     // Patch p sums channel p alone, with low and high thresholds
     config_word = '0;
@@ -143,13 +162,19 @@ module xprop_tb;
     @(posedge ring_clk);
     #(RING_DRIVE_AT);
     ring_access(config_word, 1'b1, seen);
+    // No frame is running at an accept, no BIST is started and no reset
+    // comes in between, so every accept must give one frame.
     fork
       begin
-        repeat (8) begin
-          #(ACCEPT_GAP);
+        repeat (ACCEPTS) begin
+          #(ACCEPT_GAP - STEADY);
+          gaps_allowed = 1'b0;
+          #(STEADY);
           accept = 1'b1;
           #(40.0);
           accept = 1'b0;
+          #(FRAME_TIME + STEADY);
+          gaps_allowed = 1'b1;
         end
       end
       begin
@@ -158,15 +183,19 @@ module xprop_tb;
       end
     join
 
-    $display("xprop: %0d samples, %0d frames with %0d bytes, %0d trigger launches, last status word %0s",
-             samples, frames, frame_bytes, trig_launches,
+    $display("xprop: %0d samples, %0d frames with %0d bytes for %0d accepts, %0d trigger launches, last status word %0s",
+             samples, frames, frame_bytes, ACCEPTS, trig_launches,
              $isunknown(seen) ? "has unknown bits" : "known");
-    if (unknown == 0 && samples > 0) begin
-      $display("PASS xprop: ro_valid, ro_clk, trig, trig_clk and ring_out known in %0d samples from %0.0f ns",
-               samples, CHECK_FROM);
-    end else begin
+    if (unknown != 0 || samples == 0) begin
       $display("FAIL xprop: %0d unknown output samples of %0d", unknown, samples);
       $error("unknown control outputs");
+    end else if (frames != ACCEPTS || frame_bytes != ACCEPTS * FRAME_SIZE) begin
+      $display("FAIL xprop: %0d frames with %0d bytes, expected %0d with %0d", frames, frame_bytes,
+               ACCEPTS, ACCEPTS * FRAME_SIZE);
+      $error("frames missing");
+    end else begin
+      $display("PASS xprop: ro_valid, ro_clk, trig, trig_clk and ring_out known in %0d samples from %0.0f ns, %0d frames for %0d accepts",
+               samples, CHECK_FROM, frames, ACCEPTS);
     end
     $finish;
   end
