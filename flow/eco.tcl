@@ -33,16 +33,24 @@ proc worst_slacks {} {
 # puts the clock tree 0.1 ns early against sign-off at the slow
 # corner, so hold on the pad inputs of shift mode came out short.
 # Here hold is repaired once more on the parasitics that sign-off
-# reads, with the margin of the routed stage.
-set hold_margin 0.05
+# reads. The repair takes one set of parasitics for every scene, not
+# the scenes' own, so it runs once with each corner's: the slow one
+# for the pad inputs behind 2.7 ns of clock tree, the fast one for
+# the macro inputs. Rerouting the touched nets moved the macro inputs
+# by up to 0.06 ns, so the fast pass keeps the 0.1 ns of the tree
+# stage, which the kit's SRAM inputs need.
+set hold_margin {slow 0.05 fast 0.1}
 set before [worst_slacks]
 
-foreach inst [$block getInsts] {
-  set place_before([$inst getName]) [$inst getLocation]
+foreach cell [$block getInsts] {
+  set place_before([$cell getName]) [$cell getLocation]
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+foreach {corner margin} $hold_margin {
+  read_spef $::env(SPEF_IN).$corner
+  repair_timing -hold -hold_margin $margin
+}
 detailed_placement
 check_placement -verbose
 
