@@ -34,3 +34,27 @@ close $summary
 file rename -force $report_dir/final_timing.txt.part $report_dir/final_timing.txt
 
 puts [exec cat $report_dir/final_timing.txt]
+
+# ==============================================================
+# Memory read paths
+# ==============================================================
+
+# The ten worst paths out of each macro, at the slow corner in
+# functional mode
+set_mode func
+set memory_report [open $report_dir/memory_paths.txt w]
+puts $memory_report [format "%-18s %-44s %9s %9s" macro endpoint slack_ns arrival_ns]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [get_cells [$inst getName]]
+  foreach path [find_timing_paths -from $macro -scenes func_slow -path_delay max \
+                  -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    puts $memory_report [format "%-18s %-44s %9.3f %9.3f" \
+      [string map {\\ {} u_core. {} .u_sram.u_macro {}} [$inst getName]] \
+      [string map {u_core. {}} [get_full_name [get_property $path endpoint]]] \
+      [get_property $path slack] [get_property $path arrival]]
+  }
+}
+close $memory_report

@@ -70,7 +70,7 @@ $(LAYOUT)/5_eco.def: $(LAYOUT)/5_eco.odb
 # Fill cells, final views and timing by mode
 # --------------------------------------------------------------
 
-final: $(LAYOUT)/6_final.odb $(LAYOUT)/reports/final_timing.txt
+final: $(LAYOUT)/6_final.odb $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt
 
 $(LAYOUT)/6_final.odb: $(LAYOUT)/5_eco.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/finish.tcl >$(LAYOUT)/6_final.log 2>&1 \
@@ -81,6 +81,11 @@ $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
 $(LAYOUT)/reports/final_timing.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef $(TIMING_FILES)
 	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef $(PNR) flow/final_timing.tcl \
 	  >$(LAYOUT)/6_timing.log 2>&1 || { tail -n 30 $(LAYOUT)/6_timing.log; exit 1; }
+
+# clk arrival by core region, from the same parasitics
+$(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/clock_report.tcl flow/setup.tcl
+	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef CLOCK_REPORT=$@ \
+	  $(PNR) flow/clock_report.tcl >$(LAYOUT)/6_clock.log 2>&1 || { tail -n 30 $(LAYOUT)/6_clock.log; exit 1; }
 
 # --------------------------------------------------------------
 # GDS
@@ -93,7 +98,7 @@ $(LAYOUT)/reports/final_timing.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.
 # fill_active.py then tiles Activ and poly fill around the cells.
 gds: $(LAYOUT)/6_final.gds
 
-$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def $(LAYOUT)/reports/final_timing.txt flow/stream.py flow/fill_active.py flow/route.mk
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt flow/stream.py flow/fill_active.py flow/route.mk
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$< -rd top=$(TOP) \
