@@ -97,6 +97,24 @@ set vss_rail_lx  5.0
 set vss_rail_ux  75.0
 set vss_rail_y   160.0
 
+# The kit's extra rules want a slit in any TopMetal1 or TopMetal2 shape
+# that is over 30 um wide both ways (Slt.c), so each feed is drawn as
+# fingers no wider than 29 um. Their 7 um gaps also keep TM2.bR.
+set finger_width 29.0
+set finger_gap   7.0
+
+proc fingers {lx ux widest gap} {
+  set count [expr {int(ceil(($ux - $lx + $gap) / ($widest + $gap)))}]
+  set width [expr {($ux - $lx - ($count - 1) * $gap) / $count}]
+  set result {}
+  for {set i 0} {$i < $count} {incr i} {
+    set finger_lx [expr {round(100 * ($lx + $i * ($width + $gap))) / 100.0}]
+    set finger_ux [expr {round(100 * ($lx + $i * ($width + $gap) + $width)) / 100.0}]
+    lappend result [list $finger_lx $finger_ux]
+  }
+  return $result
+}
+
 proc supply_box {net layer x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -173,8 +191,12 @@ foreach inst [$block getInsts] {
   if {$master eq "sg13g2_IOPadVdd"} {
     set y1 [expr {$edge + $side * $vdd_pin_y}]
     set y2 [expr {$ring - $side * $vdd_near}]
-    supply_box VDD TopMetal2 [expr {$x + $vdd_pin_lx}] [expr {min($y1, $y2)}] \
-      [expr {$x + $vdd_pin_ux}] [expr {max($y1, $y2)}]
+    set lx [expr {$x + $vdd_pin_lx}]
+    set ux [expr {$x + $vdd_pin_ux}]
+    foreach finger [fingers $lx $ux $finger_width $finger_gap] {
+      lassign $finger finger_lx finger_ux
+      supply_box VDD TopMetal2 $finger_lx [expr {min($y1, $y2)}] $finger_ux [expr {max($y1, $y2)}]
+    }
   } else {
     set lx [expr {max($x + $vss_rail_lx, $feed_lx)}]
     set ux [expr {min($x + $vss_rail_ux, $feed_ux)}]
@@ -200,7 +222,7 @@ foreach inst [$block getInsts] {
       set pieces $next
     }
 
-    foreach piece $pieces {
+    foreach piece [concat {*}[lmap piece $pieces {fingers {*}$piece $finger_width $finger_gap}]] {
       lassign $piece piece_lx piece_ux
       set count [expr {int(($piece_ux - $piece_lx) / ($via_width + 2.0))}]
       if {$count == 0} {
