@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/ring_map.mk
+include scripts/antenna.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
@@ -35,6 +36,7 @@ help:
 	@echo "make gds            synthesis through the GDS into build/layout"
 	@echo "make views          hand-off views of the routed die into build/views, read back"
 	@echo "make check-ring-map committed ring map against the one generated from the package"
+	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 
 # --------------------------------------------------------------

@@ -40,7 +40,7 @@ grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
 
 step floorplan make check-floorplan PLACED_DEF="$BUILD/layout/6_final.def"
 step checks make checks
-step check_cases make check-cases check-floorplan-cases check-ring-map-cases
+step check_cases make check-cases check-floorplan-cases check-ring-map-cases case-antenna
 step ring_map make check-ring-map
 
 # --------------------------------------------------------------
@@ -49,6 +49,16 @@ step ring_map make check-ring-map
 
 # The views are read back against the sign-off report above.
 step views make views
+step views_case make case-views
+
+# --------------------------------------------------------------
+# Antennas at the pad inputs
+# --------------------------------------------------------------
+
+# The sign-off antenna check cannot see the pad cells' and bond pads'
+# inputs, so the kit's deck runs in its strict form on the final GDS.
+# It takes about 20 minutes.
+step antenna make check-antenna
 
 # --------------------------------------------------------------
 # Summary
