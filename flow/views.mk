@@ -22,7 +22,7 @@ VIEW_FILES       := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
                     $(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst
 
-.PHONY: views check-views
+.PHONY: views check-views case-views
 
 # --------------------------------------------------------------
 # All views
@@ -121,3 +121,21 @@ check-views: $(VIEW_FILES)
 	  grep -h '^views:\|^FAIL' $$log; \
 	done | tee $(READBACK)/summary.log; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Failing case
+# --------------------------------------------------------------
+
+# The read-back must fail against a sign-off report whose func setup
+# slack at the slow corner is moved by 0.2 ns.
+VIEW_CASE := tests/cases/views_report_shift.py
+
+case-views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS)/case
+	@python3 $(VIEW_CASE) $(SIGNOFF_REPORT) $(VIEWS)/case/report.json
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views \
+	    SIGNOFF_REPORT=$(VIEWS)/case/report.json READBACK=$(VIEWS)/case/readback >$(VIEWS)/case/case.log 2>&1; then \
+	  echo "$(VIEW_CASE): the read-back passed a report with a moved figure"; exit 1; \
+	fi
+	@grep -h '^FAIL views:' $(VIEWS)/case/case.log || { echo "$(VIEW_CASE): no 'FAIL views:' in $(VIEWS)/case/case.log"; exit 1; }
+	@echo "$(VIEW_CASE): failed as it must"
