@@ -1,0 +1,11 @@
+# ==============================================================
+# ctc_chip_drc_extra.toml  Chip with the kit's extra DRC rules
+# ==============================================================
+
+# The main configuration with the kit's extra rules turned on, for a
+# drc run of its own (--only drc and its own --out): they take almost
+# two hours on this die.
+include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+
+[decks]
+extra_rules = true
