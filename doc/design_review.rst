@@ -17,7 +17,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was shown with a concrete failing
 case, and the plan was then fixed. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-Cases R11 to R14 were found in the plan after the first ten were fixed.
+Cases R11 to R14 were found in the plan after the first ten were fixed, and
+cases R15 to R21 in a review of the signed-off layout of run P4, which
+changed the sizing parameter and the clock structure.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -172,3 +174,68 @@ Cases R11 to R14 were found in the plan after the first ten were fixed.
        that period.
      - Testbench config and workload runs, which compare trig with the model
        in every trig_clk period, and the trigger counters.
+   * - R15
+     - Every stage was over the planned size of about 32,000 cells at
+       ALIGN_DEPTH = 16 (34,870 placed in run P1, 38,349 routed in run P4).
+     - minor
+     - ALIGN_DEPTH set to 8, the low end of the accepted range; the planned
+       size corrected to 33,400 cells as placed, with the crossbar's 7,200
+       named as the cause. No logic added or cut.
+     - Cell counts at synthesis, placement and routing of run P5; every
+       testbench run at depth 8, with delays above 7 clamped.
+   * - R16
+     - The clk tree, grown from the W1 pad by the tree builder alone, spread
+       the registers' clocks over 0.25 ns and put the macro clock pins 0.2 ns
+       early by accident, on a chip whose worst path had 0.227 ns.
+     - moderate
+     - A trunk from the pad to a root at the centroid of the clk loads, the
+       clock gates and test clock muxes moved to the centroid of their
+       registers, and designed offsets for the macro clock pins and the read
+       registers.
+     - Arrivals by region of runs P4 and P5 in the specification's Clock
+       trees section; sign-off clocks check (run P5).
+   * - R17
+     - The worst setup path was patch_mem[1] B_DOUT[22] into b_q[22], with
+       six repair inverters behind DOUT (+0.227 ns).
+     - moderate
+     - Read bands hold each macro's 64 read registers at its pin edge; the
+       read registers are clocked 0.3 ns after the other registers and the
+       macros 0.1 ns before them.
+     - Ten worst read paths of each macro before and after (run P5 record):
+       worst +0.966 ns, against +0.217 ns in run P4; setup +0.647 ns.
+   * - R18
+     - The flow's timer read -0.166 ns where sign-off read +0.227 ns, so a
+       judgment at placement or routing could not be trusted.
+     - moderate
+     - The router's extraction put the bond pad and pad pin metal on each pad
+       net and missed sign-off's corner scaling of capacitance. The hold
+       repair on the routed die and the final timing read OpenROAD's
+       extraction, scaled by corner as sign-off does.
+     - Flow and sign-off slack of every mode in the run table (run P5:
+       within 10 ps).
+   * - R19
+     - The antenna check cannot see the gate inputs of the output pads and
+       bond pads, whose LEF gives no gate area.
+     - moderate
+     - The kit's antenna deck in its strict form runs on the final GDS as a
+       stand-in (make check-antenna), listed as a 'tool:' row in
+       signoff/pending.
+     - check-antenna on the GDS of run P5 and its failing case.
+   * - R20
+     - Hold in shift mode was +0.033 ns at the slow corner on the smp_data
+       scan inputs, below the 0.1 ns that the tree stage repairs with.
+     - moderate
+     - The routed-stage repair read the router's extraction, which put the
+       clock tree 0.1 ns early against sign-off. A hold ECO on the routed
+       die reads the parasitics that sign-off reads, at each corner.
+     - Hold slack of run P5, at least +0.13 ns in every mode and corner.
+   * - R21
+     - Mutants 18, 24 and 104 survived, and the FIFO's capacity with clk
+       stopped and the four-state run's missing frames were unexplained.
+     - minor
+     - Tests for 18 and 24; the accept in the first BIST cycle settled in the
+       interface and tested (104 changes no port and stays listed); the
+       FIFO's capacity stated and tested exactly; the four-state run keeps
+       its windows clean and expects all 8 frames.
+     - Testbench bist and clock_stop runs, the mutants check and the
+       four-state check of run P5.
