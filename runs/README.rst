@@ -27,11 +27,35 @@ standard-cell area without fill, decap or tap.
    P2     6a2cd61     GDS           +0.744     0.000     +0.085    0         0 router   37977  729873 um2   52.0%
    P3     4417790     GDS           +0.227     0.000     +0.033    0         0 router   38349  734752 um2   52.2%
    P4     cbd138f     sign-off      +0.227     0.000     +0.033    0         0          38349  734752 um2   52.2%
+   P5     d41686a     placement     -0.205     -0.278    not run   n/a       not run    33437  664319 um2   51.0%
+   P5     d41686a     sign-off      +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Slack is the same in func and bist, because the two modes differ only
 in which memory ports are active, and both port sets are timed in each
-mode.
+mode. Row P5 at placement gives the flow's estimate before the clock tree,
+whose worst path is the ro_data[7] output against an estimated ro_clk
+latency; it is met once the tree is built.
+
+The flow's own timer at the final stage and the sign-off command read the
+worst slack of each mode at the slow corner as below. From run P5 on, the
+flow's final stage reads parasitics extracted as sign-off extracts them.
+
+.. table:: Flow and sign-off, worst slack by mode at the slow corner
+
+   =====  ======  ============  ===============  ===========  ===============
+   Run    Mode    Setup, flow   Setup, sign-off  Hold, flow   Hold, sign-off
+   =====  ======  ============  ===============  ===========  ===============
+   P4     func    -0.166 ns     +0.227 ns        +0.214 ns    +0.224 ns
+   P4     bist    -0.166 ns     +0.227 ns        +0.214 ns    +0.224 ns
+   P4     shift   +17.756 ns    +18.354 ns       +0.065 ns    +0.033 ns
+   P5     func    +0.645 ns     +0.647 ns        +0.374 ns    +0.374 ns
+   P5     bist    +0.645 ns     +0.647 ns        +0.374 ns    +0.374 ns
+   P5     shift   +18.055 ns    +18.055 ns       +0.418 ns    +0.411 ns
+   =====  ======  ============  ===============  ===========  ===============
+
+At the fast corner run P5 reads +0.973 ns of setup and +0.142 ns of hold
+in the flow, against +0.972 ns and +0.142 ns at sign-off.
 
 Records of the runs that decided something:
 
@@ -39,3 +63,4 @@ Records of the runs that decided something:
 * `P2, first full pass to the GDS <p02_first_full_pass.rst>`_
 * `P3, the sign-off fixes <p03_signoff_fixes.rst>`_
 * `P4, sign-off of the GDS <p04_signoff_pass.rst>`_
+* `P5, closure of the P4 review: depth 8, clock structure, read bands <p05_closure.rst>`_
