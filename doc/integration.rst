@@ -13,39 +13,113 @@ Sector Trigger Chip Integration Notes
 Chip
 ====
 
-``ctc_chip`` is a complete die with its own 88-pad ring, delivered for a
-wire-bonded 100-ball BGA. A camera carries 24 of them, one per sector, on one
-register ring. The die is 6,580 um by 1,270.08 um, with the seal ring and the
-bond pads inside that outline. All sizes, budgets and the pad map are
-given in the Sector Trigger Chip Specification, and the port timing, registers
-and frame format in the Sector Trigger Chip Interface.
+``ctc_chip`` is the cluster trigger of one hexagonal sector of a Cherenkov
+telescope camera, built in IHP SG13G2 with a 120 MHz core clock. It is a
+complete die with its own ring of 88 pads, delivered for a wire-bonded
+100-ball BGA, and a camera carries 24 of them on one register ring. The die
+holds six two-port 512x32 SRAMs, a memory BIST that is started and read over
+the ring, and 8 scan chains. The behaviour at the ports, the registers and the
+readout frame are given in the Sector Trigger Chip Interface, and the budgets
+behind them in the Sector Trigger Chip Specification.
 
-Pads
-====
+Each measured figure in these notes is followed by the name of the run that
+made it, in braces. The Run Record gives the commit and the stage of every
+run. Figures without a run name are targets or constraints.
 
-Every signal is on the south, west or east edge, and the north edge carries
-only supplies. The pads are grouped by board as listed below. The position of
-every pad is given in the Sector Trigger Chip Specification, section 3.2.
+Outline and pads
+================
 
-.. table:: Pad groups
+Outline
+-------
 
-   ===========  ==================================================  ===================
-   Positions    Signals                                             Board
-   ===========  ==================================================  ===================
-   S1 to S50    smp_data[47:0], smp_clk, smp_valid                  ADC board
-   S51 to S60   ro_data[7:0], ro_clk, ro_valid                      readout board
-   W1 to W3     clk, rst_n, accept                                  camera trigger
-   W4 to W6     trig[1:0], trig_clk                                 camera trigger
-   E1 to E4     ring_clk, ring_in, ring_out, ring_load              register ring
-   E5, E6       test_mode, scan_en                                  tied low in use
-   ===========  ==================================================  ===================
+The outline of the die is given below. The seal ring and the bond pads lie
+inside it.
 
-The south row keeps the previous revision's order, so the ADC and readout
-boards of that revision fit unchanged. test_mode and scan_en must be tied low
-on the camera boards.
+.. table:: Outline
+
+   ===========================  ==================================================
+   Item                         Value
+   ===========================  ==================================================
+   die (um)                     6,580.00 x 1,258.74 {P5}
+   seal ring                    70 um band along the die edge
+   bond pads                    bondpad_70x70, in a 70 um band inside the seal ring
+   pad cells                    80 um wide and 180 um deep
+   corner cells                 180 x 180 um
+   south edge                   66 pads at a 90 um pitch (10 um filler between)
+   west and east edges          6 pads each, spread evenly between the corners
+   north edge                   10 supply pads, spread evenly
+   ===========================  ==================================================
+
+The south row sets the die's width and keeps the previous revision's pin
+order, so the ADC and readout boards of that revision fit unchanged. Positions
+count from the west on the south and north edges and from the south on the
+west and east edges. ``make views`` writes the pad map into build/views, with
+the side, position, bond-pad centre and cell of every one of the 88 pads.
+Package and board drawings should take their coordinates from it.
+
+Signal ports
+------------
+
+The signal pads are listed below with the board that each one faces. The
+function of every port is given in the Sector Trigger Chip Interface,
+section 1.
+
+.. table:: Signal ports
+
+   ================  ===  ==========  =====================  ====================
+   Port              Dir  Position    Pad cell (sg13g2\_)    Board
+   ================  ===  ==========  =====================  ====================
+   smp_data[47:0]    in   S1 to S48   IOPadIn                ADC board
+   smp_clk           in   S49         IOPadIn                ADC board
+   smp_valid         in   S50         IOPadIn                ADC board
+   ro_data[7:0]      out  S51 to S58  IOPadOut16mA           readout board
+   ro_clk            out  S59         IOPadOut16mA           readout board
+   ro_valid          out  S60         IOPadOut16mA           readout board
+   clk               in   W1          IOPadIn                camera trigger
+   rst_n             in   W2          IOPadIn                camera trigger
+   accept            in   W3          IOPadIn                camera trigger
+   trig[1:0]         out  W4, W5      IOPadOut30mA           camera trigger
+   trig_clk          out  W6          IOPadOut30mA           camera trigger
+   ring_clk          in   E1          IOPadIn                register ring
+   ring_in           in   E2          IOPadIn                register ring
+   ring_out          out  E3          IOPadOut16mA           register ring
+   ring_load         in   E4          IOPadIn                register ring
+   test_mode         in   E5          IOPadIn                tied low, tester
+   scan_en           in   E6          IOPadIn                tied low, tester
+   ================  ===  ==========  =====================  ====================
+
+trig[0] is the majority trigger and trig[1] the high-threshold trigger.
+test_mode and scan_en must be tied low on the camera boards. On a tester the
+scan chains use smp_data[7:0] and ro_data[7:0] (section 8).
+
+Board drivers and loads
+-----------------------
+
+Sign-off assumed the board drivers and loads below. A load above these values
+is outside what was timed.
+
+.. table:: Board drivers and loads
+
+   ========================================  ============  ==============================================
+   Ports                                     Pad cell      Board side
+   ========================================  ============  ==============================================
+   every input                               IOPadIn       driven as by an sg13g2_buf_8, which sets the
+                                                           transition at the pad
+   ro_data[7:0], ro_clk, ro_valid, ring_out  IOPadOut16mA  5 pF
+   trig[1:0], trig_clk                       IOPadOut30mA  10 pF
+   ========================================  ============  ==============================================
+
+Both board loads exceed the Liberty capacitance limits of the pad cells (2.1 pF
+for IOPadOut16mA and 2.6 pF for IOPadOut30mA) but lie inside their delay
+tables, which reach 15 pF and 30 pF, so the delays at these loads are timed.
+The traces of ro_data and
+ro_valid must match ro_clk, and those of trig[1:0] must match trig_clk.
 
 Supplies
 ========
+
+Supply pads
+-----------
 
 The chip has two supply domains. The core supply feeds the standard cells and
 the six macros (both VDD and VDDARRAY), and the I/O supply feeds the pad
@@ -63,94 +137,358 @@ drivers and receivers. The supply pads are listed below.
    ======  =======  ==========================  ===================================
 
 Only the core supply pads feed the core grid. N1 and N2 feed the west block,
-N5 and N6 the middle and S63 to S66 the east. The static IR-drop budget of 3%
-(36 mV) per rail is spent inside the chip and is counted from the supply pads,
-so the package and board must hold 1.2 V at the pads.
+N5 and N6 the middle and S63 to S66 the east. The timing corners span 1.08 V
+to 1.32 V on VDD and 3.0 V to 3.6 V on IOVDD at the cells.
+
+IR drop, current and power
+--------------------------
+
+The static IR drop, the DC current density of the core grid and the power of
+the workload are given below. The IR drop is counted from the core supply
+pads with ideal supplies there, so the drop in the package and on the board
+comes on top of it.
+
+.. table:: Supply figures
+
+   ===============================================  ============  ==========
+   Figure                                           Measured      Limit
+   ===============================================  ============  ==========
+   static IR drop, VDD (mV)                         4.48 {P5}     36 (3%)
+   static IR drop, VSS (mV)                         5.17 {P5}     36 (3%)
+   DC current density, worst TopMetal2 (mA/um)      0.79 {P5}     16
+   DC current density, worst Metal1 rail (mA/um)    0.13 {P5}     1
+   power of the workload, total (mW)                56.5 {P5}
+   power of the workload, six macros (mW)           10.1 {P5}
+   power of the workload, pad cells (mW)            14.8 {P5}
+   ===============================================  ============  ==========
+
+Every supply wire and via of VDD and VSS is within the technology LEF's DC
+current limit of its layer. The power is that of func mode at the typical
+corner (1.2 V, 25 C), with the activity of the testbench's sustained workload.
+That run sends samples at 100 MS/s with both triggers enabled, gives an accept
+with its readout frame every 3 to 9 us and makes repeated ring accesses.
+
+Clocks and board timing
+=======================
 
 Clocks
+------
+
+The chip takes three clocks and forwards two, as listed below.
+
+.. table:: Clocks
+
+   ========  ======  =========  ==========  ==============================================
+   Clock     Pad     Frequency  Period      Source
+   ========  ======  =========  ==========  ==============================================
+   clk       W1      120 MHz    8.333 ns    board, core clock
+   smp_clk   S49     100 MHz    10.0 ns     ADC board with its data, any phase to clk
+   ring_clk  E1      20 MHz     50.0 ns     shared by every chip on the ring, asynchronous
+   ro_clk    S59     60 MHz     16.667 ns   clk divided by 2
+   trig_clk  W6      60 MHz     16.667 ns   clk divided by 2
+   ========  ======  =========  ==========  ==============================================
+
+Every clock has a setup uncertainty of 250 ps and a hold uncertainty of 50 ps,
+and cell and wire delays are derated by 5% either way. In shift mode clk runs
+at 25 MHz (40 ns) and clocks every register.
+
+Inputs
+------
+
+Input delays are measured at the pad from the rising edge of the named clock
+at its own pad. The budgets of func and bist mode are listed below.
+
+.. table:: Input budgets
+
+   ==========================  ===============  =========  =========
+   Ports                       Clock            Min delay  Max delay
+   ==========================  ===============  =========  =========
+   smp_data[47:0], smp_valid   smp_clk rising   1.0 ns     4.0 ns
+   ring_in, ring_load          ring_clk rising  0 ns       22.0 ns
+   ==========================  ===============  =========  =========
+
+rst_n and accept have no clock. Each reaches only two-flop synchronizers on
+clk and is timed to reach them within one clk period (8.333 ns), with no hold
+check. An accept must be high and low for at least 16.7 ns each. test_mode and
+scan_en are held at 0 in func and bist mode and have no timing there.
+
+Outputs
+-------
+
+Output requirements are given at the pad as the setup and hold that the board
+needs around the rising edge of the named clock at its pad.
+
+.. table:: Output budgets
+
+   ======================  ===============  ===========  ==========
+   Ports                   Clock            Board setup  Board hold
+   ======================  ===============  ===========  ==========
+   ro_data[7:0], ro_valid  ro_clk rising    7.0 ns       1.0 ns
+   trig[1:0]               trig_clk rising  7.0 ns       0 ns
+   ring_out                ring_clk rising  22.0 ns      0 ns
+   ======================  ===============  ===========  ==========
+
+ro_data, ro_valid and trig change only at the clk edge at which ro_clk and
+trig_clk fall. The board samples them on the rising edge, 8.3 ns after they
+changed, and they hold for 8.3 ns after it. Hold is therefore checked against
+the next falling edge. Both forwarded clocks are low while rst_n is low.
+
+Ring between chips
+------------------
+
+Each chip's ring_out drives the next chip's ring_in, and every chip shares
+ring_clk and ring_load. The budgets above time each chip against the board and
+not one chip against the next. Sign-off holds ring_out within 27.75 ns of
+ring_clk at the pad (50 ns less the board's 22 ns and the 0.25 ns
+uncertainty), while the next chip takes ring_in up to 22 ns after its own
+ring_clk edge. The board design must therefore take ring_out's delay from the
+hand-off Liberty models and check that this delay, the trace delay and any
+lead of the receiving chip's ring_clk over the sending chip's add up to less
+than 22 ns at the slow corner. At the fast corner the delay and the trace
+delay together must exceed any lag of the receiving chip's ring_clk, because
+ring_in has no minimum delay. ring_load comes from the board and must meet the
+input budget at every chip.
+
+Corners and results
+-------------------
+
+Sign-off timed every mode at the three corners below. The parasitics are
+extracted once from the routed layout and scaled by 1.12 and 0.88 for the slow
+and fast corners, because the kit's extraction rules hold one process corner.
+
+.. table:: Corners
+
+   ========  ============  ============  ===========
+   Corner    VDD           IOVDD         Temperature
+   ========  ============  ============  ===========
+   slow      1.08 V        3.0 V         125 C
+   typical   1.2 V         3.3 V         25 C
+   fast      1.32 V        3.6 V         -40 C
+   ========  ============  ============  ===========
+
+The worst results over all corners are given below.
+
+.. table:: Timing results
+
+   ================================================  ============  ===================
+   Figure                                            Measured      Bound
+   ================================================  ============  ===================
+   setup slack, func and bist, slow corner (ns)      +0.647 {P5}   0
+   hold slack, func and bist, fast corner (ns)       +0.142 {P5}   0
+   setup slack, shift, slow corner (ns)              +18.06 {P5}   0
+   hold slack, shift, slow corner (ns)               +0.411 {P5}   0
+   trigger latency, sample pad to trigger pad (ns)   112.9 {P5}    133.3 (16 cycles)
+   ================================================  ============  ===================
+
+The latency is taken at zero alignment delay, and an alignment delay of d
+vectors adds d sample periods. It is the testbench's cycle count plus the
+slow-corner delays of the smp_data and trig pads and their wiring.
+
+Resets
 ======
 
-The chip takes three clocks and forwards two. The board must provide them as
-follows:
+Power-up sequence
+-----------------
 
-* clk at 120 MHz on W1. It clocks the whole trigger pipeline, and in test mode
-  every register.
-* smp_clk at 100 MHz on S49, forwarded by the ADC board with its data. It may
-  have any phase against clk.
-* ring_clk at 20 MHz on E1, shared by every chip on the ring.
+The board brings the chip up as follows:
 
-ro_clk and trig_clk are clk divided by 2. Data on the readout and trigger pads
-changes when the forwarded clock falls, so the receiving board samples on its
-rising edge and has half a period (8.3 ns) on each side. The traces of
-ro_data and ro_valid must match ro_clk, and those of trig[1:0] must match
-trig_clk. trig_clk and both trigger outputs drive IOPadOut30mA into up to
-10 pF.
+1. Apply both supplies with rst_n, accept and ring_load low, and with
+   test_mode and scan_en tied low.
+2. Start clk, smp_clk and ring_clk, and keep rst_n low for at least 500 ns
+   once all three run.
+3. Release rst_n. The first shift or ring_load may come at the third ring_clk
+   edge after the release, and the first accept at the third clk edge.
+4. Load the configuration of every chip with trig_enable = 0 (section 6).
+5. Load again with trig_enable set, and check the configuration that comes
+   back.
 
-Each chip's ring_out drives the next chip's ring_in. The next chip expects
-ring_in within 22 ns after its own ring_clk edge, and with no minimum delay.
-The board's trace delay and the ring_clk skew between neighbouring chips must
-therefore fit inside that window together with the chip's clock-to-output
-time, which the routed timing reports, and the skew must stay below the
-chip's minimum clock-to-output time.
+Every configuration field resets to zero, and both trigger outputs stay low
+until trig_enable is set. A configuration change takes effect at the copy into
+the clk domain, so the few vectors in flight mix old and new settings. The
+board should change thresholds, selects, adjacency or delays only with the
+triggers disabled, or give a datapath reset in the same load.
 
-Reset sequence
-==============
+Reset lengths
+-------------
 
-The board resets the chip as follows:
+The chip has one reset pad and two resets that are ring commands. A link reset
+restarts the sample link alone, for example after the ADC board has lost its
+clock. A datapath reset restarts the trigger pipeline, the buffers, the
+readout and a running BIST, and keeps the configuration and the counters. The
+minimum length of each reset and the first transfer taken after it are listed
+below. Their derivation and what each reset clears are given in the Sector
+Trigger Chip Specification, section 9.
 
-1. Apply both supplies with rst_n, accept and ring_load low, and test_mode and
-   scan_en tied low.
-2. Start clk, smp_clk and ring_clk, and keep rst_n low for at least the
-   specification's minimum (500 ns) once all three clocks are stable.
-3. Release rst_n and wait at least 3 ring_clk periods before the first shift
-   or ring_load.
-4. Shift the configuration of every chip with trig_enable = 0 and give one
-   ring_load.
-5. Shift again with trig_enable set, check the configuration that comes back,
-   and give the next ring_load.
+.. table:: Resets
 
-Every configuration field resets to zero, and both trigger outputs are
-disabled until trig_enable is set. A configuration change takes effect at the
-copy for every vector already in the pipeline, so the few vectors in flight
-mix old and new settings. The board should change thresholds, selects,
-adjacency or delays only with the triggers disabled, or give a datapath reset
-in the same load.
+   ==============  ==========  ======================  ===================  ==========================================
+   Reset           Given by    Minimum                 Built                First transfer taken after it
+   ==============  ==========  ======================  ===================  ==========================================
+   rst_n           W2 low      500 ns (10 ring_clk     set by the board     ring at the third ring_clk edge, accept
+                               periods), clocks                             at the third clk edge, samples once the
+                               running                                      sample side is released (at most 3 clk
+                                                                            and 3 smp_clk periods)
+   link reset      command 0   8 clk cycles            16 clk cycles        samples at most 250 ns after the
+                                                       (busy 24)            ring_load edge
+   datapath reset  command 1   3 clk cycles            4 clk cycles         vectors and accepts in the first cycle
+                                                                            after the clear
+   ==============  ==========  ======================  ===================  ==========================================
 
-A link reset restarts the sample link alone, for example after the ADC board
-has lost its clock. Samples are taken again at most 250 ns after the
-ring_load that carries it. A datapath reset restarts the trigger pipeline and
-the buffers without touching the configuration.
+rst_n asserts asynchronously in every domain, so it also clears a domain whose
+clock is stopped. That domain then stays in reset until its clock runs.
 
 Register ring in a camera
 =========================
 
-The 24 chips form one ring of 24 x 1173 = 28,152 bits. The board sends the word
-of the last chip in the chain first, each word least significant bit first, and
-reads the words back in the same order. One access (a full shift and one
-ring_load) takes 1.41 ms at 20 MHz. Each chip gets its own chip_id, which
-marks its frames.
+The 24 chips form one shift register. Chips are counted along the ring from
+the board, so chip 1 takes ring_in from the board and chip 24 drives ring_out
+back to it. The figures of the ring are listed below.
 
-At every accepted ring_load each chip captures the configuration just loaded,
-its ring_error bit and the status of the previous load. The board compares the
-configuration read back with what it sent, which checks the whole chain on
-every access. ring_error shows a ring_load that came within 4 ring_clk periods
-of the previous one. Status is one load old, so a counter read after load k
-was taken at load k-1.
+.. table:: Ring figures
 
-BIST and scan
-=============
+   ================================================  ===========================
+   Item                                              Value
+   ================================================  ===========================
+   ring_clk                                          20 MHz (50 ns)
+   bits per chip                                     1173
+   bits in a ring of 24 chips                        28,152
+   one access (28,152 shifts and one load edge)      1.408 ms
+   spacing of accepted ring_load edges               at least 4 ring_clk edges
+   alignment delay (ALIGN_DEPTH = 8)                 0 to 7 vectors, more acts as 7
+   ================================================  ===========================
 
-BIST is started by the command bit in one load and takes about 98 us, during
-which accepts are dropped and the buffers are not written. In a 24-chip ring
-the load after the start still reads bist_running. The load after that, 2.8 ms
-after the start, reads bist_done, bist_fail and bist_cycles. A start is refused
-while a frame is pending or running, so BIST is best run at power-up or between
-camera runs.
+An access loads and reads back the whole ring as follows:
 
-Scan is run on a tester with test_mode = 1, rst_n high and the clk pad at
-25 MHz. scan_en = 1 shifts and scan_en = 0 captures. The 8 chains enter on
-smp_data[7:0] and leave on ro_data[7:0]. The chain lengths and order come from
-the scan insertion report of the build.
+1. Build one 1173-bit word per chip, with its configuration, its own chip_id,
+   which marks its readout frames, and a command field that is zero for a
+   plain load. The fields are given in the Sector Trigger Chip Interface,
+   section 7.
+2. Shift 28,152 bits into ring_in with ring_load low, the word of chip 24
+   first and each word least significant bit first.
+3. While shifting, sample ring_out at every rising ring_clk edge. The k-th
+   edge gives bit k-1 of the stream, which begins with bit 0 of chip 24, so
+   the words come back in the order in which they were sent.
+4. Give one ring_load, high at exactly the one rising edge after the last
+   shift. No chip shifts at that edge. Each takes its configuration and
+   commands, and its copy handshake into the clk domain ends within 4
+   ring_clk periods.
+5. Keep clk running until the fourth ring_clk edge after the load, which is
+   the earliest edge at which the next ring_load is accepted.
+6. Shift the next access in the same way. The words that come out carry each
+   chip's configuration as loaded, a command field of zero, its ring_error
+   bit and the status snapshot of the load before.
+
+The board compares the configuration read back with what it sent, which checks
+every link of the ring on every access. ring_error shows that a ring_load came
+at the first, second or third edge after an accepted one and was ignored.
+Status is one load old, so a counter read out after load k was taken 4 clk
+cycles after load k-1.
+
+Memory BIST
+===========
+
+BIST is started in a chip by setting command bit 2 (BIST start) in its word,
+with its configuration unchanged, and giving the ring_load. Every chip of the
+camera can be started by the same load. A start is refused, and bist_refused
+is set, while a frame is pending or running, while a link or datapath reset is
+in progress, or while BIST runs, so BIST is best run at power-up or between
+camera runs. While BIST runs the trigger outputs keep working, accepts are
+dropped and the buffers are not written.
+
+The duration of a run is given below against the specification's limit.
+
+.. table:: BIST duration
+
+   ===========================  ==================  ===========
+   Figure                       Measured            Limit
+   ===========================  ==================  ===========
+   clk cycles                   12,296 {P5}         40,000
+   time at 120 MHz (us)         102.5 {P5}          333.3
+   ===========================  ==================  ===========
+
+The snapshot of a load is captured at the next load and shifted out in the
+access after that. In a ring of 24 chips every access lasts longer than the
+longest permitted run, so the board reads the result as listed below. Times
+count from the start load.
+
+.. table:: BIST over a ring of 24 chips
+
+   ======  ================  ========================================================  ==========
+   Access  Command field     Status read out while shifting                            Ends at
+   ======  ================  ========================================================  ==========
+   1       BIST start        snapshot of an earlier load                               0 ms
+   2       zero              snapshot of the load before the start                     1.408 ms
+   3       zero              snapshot of the start load, bist_running = 1 (or          2.815 ms
+                             bist_refused = 1)
+   4       zero              snapshot of the load of access 2, with bist_done,         4.223 ms
+                             bist_fail and bist_cycles
+   ======  ================  ========================================================  ==========
+
+Access 4 needs no ring_load of its own, since the result is complete when its
+shift ends. bist_fail bit 2m + p is the fail flag of macro m (raw_mem[0],
+raw_mem[1], patch_mem[0] to patch_mem[3]) on port p (A = 0, B = 1).
+bist_done, bist_fail and bist_cycles are kept until the next start or a
+datapath reset. In a shorter ring an access can end before the run does, and
+the board repeats accesses with a zero command field until bist_done reads 1.
+
+Scan
+====
+
+Scan runs on a tester with the chip in test mode. The clk pad then clocks
+every register at 25 MHz, every reset follows the rst_n pad directly and the
+macros are disabled. The scan ports are listed below.
+
+.. table:: Scan ports
+
+   ================  ==========  ================================================
+   Signal            Pad         Use
+   ================  ==========  ================================================
+   test_mode         E5          1 for the whole test
+   scan_en           E6          1 shifts, 0 captures
+   clk               W1          shift and capture clock, 25 MHz (40 ns)
+   rst_n             W2          held high in shift and capture
+   scan_in[7:0]      S1 to S8    shared with smp_data[7:0]
+   scan_out[7:0]     S51 to S58  shared with ro_data[7:0]
+   ================  ==========  ================================================
+
+Every input but clk and test_mode, including scan_en and the scan inputs,
+must change between 1.0 ns and 10.0 ns after a rising clk edge (2.5% to 25%
+of the period). Every output is valid from 10.0 ns before the next rising
+edge, so the tester strobes ro_data between 30 ns after an edge and the next
+edge. smp_clk and ring_clk are not used and may be held low.
+
+A pattern is applied as follows:
+
+1. Set test_mode = 1, rst_n = 1 and scan_en = 1, and run clk at 25 MHz.
+2. Shift for as many edges as the longest chain has flops, driving the scan
+   inputs and strobing the scan outputs at every edge.
+3. Set scan_en = 0 for one clk edge to capture, then set it back to 1.
+4. Shift the captured values out while the next pattern shifts in.
+
+Capture is timed at the same 25 MHz as shift, including the paths between the
+clk, smp_clk and ring_clk domains. The a_q and b_q registers at the macro
+outputs capture unknown values, because the macros are disabled, and must be
+masked. The chains are listed below.
+
+.. table:: Scan chains
+
+   =====  ===========  ===========  ============
+   Chain  Scan in      Scan out     Flops
+   =====  ===========  ===========  ============
+   0      smp_data[0]  ro_data[0]   808 {P5}
+   1      smp_data[1]  ro_data[1]   807 {P5}
+   2      smp_data[2]  ro_data[2]   808 {P5}
+   3      smp_data[3]  ro_data[3]   808 {P5}
+   4      smp_data[4]  ro_data[4]   807 {P5}
+   5      smp_data[5]  ro_data[5]   808 {P5}
+   6      smp_data[6]  ro_data[6]   807 {P5}
+   7      smp_data[7]  ro_data[7]   808 {P5}
+   =====  ===========  ===========  ============
+
+The chains hold 6,461 {P5} flops and 2 {P5} lockup latches, which are placed
+where a chain passes from one clock domain to another. They are stitched in
+placement order, and the layout build writes the order of every chain to
+build/layout/scan_chains.txt, from which the test patterns are generated.
 
 Hand-off views
 ==============
@@ -163,21 +501,100 @@ The build delivers the following views of ``ctc_chip``:
    View              Contents
    ================  =================================================================
    GDS               full die with pad ring, seal ring and fill
-   LEF               die outline and pad pins
-   Liberty           timing model of the chip's ports at the slow and fast corners
-   netlist           Verilog netlist after routing, with scan chains
-   SPEF              extracted parasitics of the routed die
+   LEF               die outline and one pin per signal port over its bond pad
+   Liberty           timing model of the chip's ports at the slow, typical and fast
+                     corners
+   netlist           Verilog netlist after routing, with scan chains, without and with
+                     supply pins
+   SPEF              extracted parasitics of the routed die at the three corners
    SDC               constraints of the func, bist and shift modes
-   pad map           side, position and cell of every pad
+   pad map           side, position, bond-pad centre and cell of every pad
    ring map          every ring field with its bit positions
    ================  =================================================================
 
 ``make views`` builds every view from the checkout into build/views, after
-``make gds``, and reads each back: the LEF in a fresh session, each Liberty
-model against the LEF's pins, each SPEF onto the final netlist. The pad map is
-the one in the Sector Trigger Chip Specification, section 3.2, and the ring
-map is doc/ring_map.rst. The three SPEF files carry the same wire RC, because
-the kit's extraction rules hold one process corner; sign-off scales them by
-0.88 and 1.12 for its fast and slow corners. The Liberty models leave out the
-clock-crossing bounds of the mode constraints (set_max_delay with -to), so
-they can be tighter than those constraints.
+``make gds`` and a sign-off run, and reads each back in a fresh session: each
+Liberty model against the LEF's pins, each SPEF onto the final netlist, and
+the netlist with each corner's SPEF and Liberty in every mode, whose worst
+setup and hold slack must lie within 2% of the period of sign-off's (run P5:
+within 0.010 ns). The LEF's pins are compared with the GDS labels and the
+netlist's ports. The pad map (ctc_chip_pads.rst and .csv) gives the side,
+position, bond-pad centre, cell, net, direction, drive and supply domain of
+every pad, written from the routed database. The ring map is the register map
+of the Sector Trigger Chip Interface, section 7, generated from the RTL
+package. The SPEF files are extracted as sign-off extracts them, the slow and
+fast ones with 1.12 and 0.88 times the typical capacitance, and leave the pad
+nets to their pin loads. The Liberty models leave out the clock-crossing
+bounds of the mode constraints (set_max_delay with -to), so they can be
+tighter than those constraints.
+
+Sign-off coverage
+=================
+
+What was left out
+-----------------
+
+The sign-off checks and the project's own checks left out the items below,
+which integration should know.
+
+.. table:: Items left out of sign-off
+
+   ==============  ==========================================================================
+   Check           Item left out
+   ==============  ==========================================================================
+   DRC             The kit's extra rules are left out of the main run, as a release of
+                   over 10,000 cells leaves them out, and run in a configuration of their
+                   own (signoff/ctc_chip_drc_extra.toml); the Run Record gives the result.
+   DRC             955 {P5} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
+                   the kit's cells and are not counted.
+   DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
+                   and are checked as black boxes.
+   antenna         The inputs of the bond pads and of the output pad cells (IOPadOut16mA,
+                   IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
+                   check cannot see the wires that reach them. The kit's antenna deck in
+                   its strict form stands in (make check-antenna); it found
+                   0 markers on the GDS of run P5.
+   output pads     The slew of the 14 pad pins that face the board is not judged.
+   IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
+                   current is left out, and IOVDD and IOVSS are not analysed.
+   power           The activity comes from a simulation without cell delays, so glitch
+                   power is left out.
+   equivalence     The netlists are compared with scan_en = 0 and test_mode = 0 only.
+   scan            Shift is simulated through every chain on the final netlist. Capture
+                   is timed but not simulated, and no test patterns are delivered.
+   ==============  ==========================================================================
+
+Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.
+Timing and power use its Liberty models at 1.08 V and 125 C, at 1.2 V and
+25 C, and at 1.32 V and -55 C, the last standing in for the fast corner at
+-40 C, for which the kit has no model. The testbench, the gate-level runs and
+the netlist BIST check drive a behavioural model of the macro written for the
+project (tb/sram_2p_model.sv), and the scan and four-state checks use the
+kit's behavioural Verilog. A BIST pass in simulation therefore shows that the
+BIST drives and compares every port correctly, not that the macro itself
+behaves as modelled.
+
+What the figures rest on
+------------------------
+
+Every measured figure in these notes comes from one run, named after it. The
+checks that produced each figure are listed below.
+
+.. table:: Sources of the figures
+
+   ==================================  ================================================================
+   Figures                             Rest on
+   ==================================  ================================================================
+   die outline, pad positions          the routed layout
+   slack                               sign-off static timing on parasitics extracted from the routed
+                                       layout, in every mode at the three corners
+   trigger latency                     the testbench's cycle count on the RTL, plus slow-corner pad
+                                       and wire delays from the routed layout
+   IR drop                             sign-off's static IR analysis of VDD and VSS
+   current density                     the project's current-density check on the currents of that
+                                       IR analysis, against the technology LEF's limits
+   power                               sign-off's power analysis with the workload's activity
+   BIST cycles                         the netlist BIST check on the final netlist
+   scan chains                         the scan insertion report of the routed layout
+   Pad.fR markers                      sign-off's DRC on the final GDS
+   ==================================  ================================================================
