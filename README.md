@@ -10,71 +10,102 @@ accept. Configuration and status travel over a register ring that threads
 every chip of the camera. The chip has an 88-pad ring, memory BIST over the
 macros' own BIST ports and 8 scan chains.
 
-![Routed layout of run P4](doc/images/layout.png)
+![Routed layout of run P5](doc/images/layout.png)
 
-The design is **signed off**: run P4 (`make signoff` at commit cbd138f)
-gave `SIGNOFF PASS ctc_chip: 29 passed` in all three modes (func, bist,
-shift), and every one of the project's own checks passed. The RTL is frozen
-at commit d57b28d.
+The design is **signed off**: run P5 (`make signoff` at commit d41686a, from
+a clean checkout) gave `SIGNOFF PASS ctc_chip: 29 passed` in all three modes
+(func, bist, shift), and every one of the project's own checks passed. The
+RTL was frozen at commit d57b28d and changed once after, to set the sizing
+parameter ALIGN_DEPTH to 8 (commit 0415c9e, reason in the specification).
 
 ## Targets and results
 
-Figures come from commit cbd138f (run P4) unless a row says otherwise; the run names
-refer to `runs/`. Sign-off figures are the `signoff` command's own, on
-parasitics extracted from the routed layout, over the func, bist and shift
-modes at the slow (1.08 V, 125 C), typical and fast corners with 5% OCV. The
-chip is one flat level, so its timing is flat.
+Figures come from run P5 (`make signoff` at commit d41686a); the run names
+refer to `runs/`. Sign-off figures are the
+`signoff` command's own, on parasitics extracted from the routed layout, over
+the func, bist and shift modes at the slow (1.08 V, 125 C), typical and fast
+corners with 5% OCV. The chip is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift | +0.227 ns (func, bist), +18.35 ns (shift) | P4 |
-| Hold, slow and fast corners | 0 ns or better | +0.033 ns (shift, slow), +0.084 ns (func and bist, fast) | P4 |
-| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.72 ns, skew 0.59 ns | P4 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; the 49 capture flops spread over 0.20 ns | P4 |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P4 |
-| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P4 |
-| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P4 |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P4 |
-| Core utilization | 52% | 52.2% (cells without fill plus macros over the core) | P4 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and check_floorplan pass | P4 |
-| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 21 TopMetal2 lines, none closer than 5 um | P4 |
-| Static IR drop | 3% per rail | 0.44% (5.2 mV), pads as the only sources | P4 |
-| DC electromigration | technology LEF limits | met on every supply segment and via (worst TopMetal2 0.89 mA/um of 16) | P4 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.65 cycles (113.7 ns): 12.25 from the testbench plus slow-corner pad delays | P4 |
-| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P4 |
-| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P4 |
-| Scan | 8 chains within 10% | 8 chains of 855 to 856 flops, 2 lockup latches; shift simulation passes | P4 |
-| Size | about 32,000 cells | 29,210 synthesized, 38,349 routed | P4 |
-| Testbench quality | mutants 85% and 70%, coverage 90% | 93% and 95%; 99.2% of lines, 99.3% of branches | P4 |
-| DRC and LVS | no violation | 0 and clean (kit deck without its extra rules) | P4 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift | +0.647 ns (func, bist), +18.06 ns (shift) | P5 |
+| Hold, slow and fast corners | 0 ns or better | +0.142 ns (fast, every mode), +0.374 ns (func, slow), +0.411 ns (shift, slow) | P5 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.72 ns; registers within 0.09 ns per region | P5 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.36 ns of each other | P5 |
+| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P5 |
+| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P5 |
+| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P5 |
+| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P5 |
+| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,258.74 um, 8,282,509 um2 | P5 |
+| Core utilization | 52% | 52.5% (cells without fill plus macros over the core) | P5 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P5 |
+| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P5 |
+| Static IR drop | 3% per rail | 0.43% (5.2 mV), pads as the only sources | P5 |
+| DC electromigration | technology LEF limits | met on every supply segment and via | P5 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.54 cycles (112.9 ns): 12.25 from the testbench plus slow-corner pad delays | P5 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P5 |
+| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P5 |
+| Scan | 8 chains within 10% | 8 chains of 807 to 808 flops, 2 lockup latches; shift simulation passes | P5 |
+| Size | about 32,000 cells, corrected to 33,400 as placed | 27,668 synthesized, 33,437 placed, 37,985 routed at ALIGN_DEPTH = 8 | P5 |
+| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 95%; 99.2% of lines, 99.3% of branches | P5 |
+| DRC and LVS | no violation | 0 and clean (kit deck without its extra rules in the main run) | P5 |
+| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P5 |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the reference model and
-the self-checking testbench, the RTL of every unit (frozen), constraints for
-the three modes, synthesis, equivalence of the placed and final netlists with
-the RTL, the floorplan with the pad ring in the plan's order, the power grid,
-scan, placement, clock trees, routing, fill, the GDS with seal ring, the whole
-sign-off run, the project's own checks and the hand-off views (`make views`).
+the self-checking testbench, the RTL of every unit, constraints for the three
+modes, synthesis, equivalence of the placed and final netlists with the RTL,
+the floorplan with the pad ring in the plan's order, the power grid, scan,
+placement with read bands at the macros, the designed clk tree, routing, the
+hold repair on the routed die, fill, the GDS with seal ring, the whole
+sign-off run, the project's own checks, the hand-off views with their
+read-back, the pad map and the ring map. Run P5 closed the review of run P4
+(findings R15 to R21 in `doc/design_review.rst`).
 
 Open, and what a reader should know:
 
-- The kit's extra DRC rules were not run (`[decks] extra_rules = false`,
-  as a release of over 10,000 cells does), and the 955 Pad.fR markers where
-  a bond pad meets its I/O cell are the kit's and not counted.
-- The antenna check cannot see the inputs of the bond pads and output pads,
-  whose LEF gives no gate area; the kit's stricter antenna deck was not run.
-- Hold slack is thin in shift mode (+0.033 ns at the slow corner, on scan
-  inputs from the smp_data pads).
-- The flow's own timer reads -0.166 ns of setup where sign-off reads
-  +0.227 ns; run P4 gives the cause.
-- Three mutants survive in test-mode and counter-timing logic; runs/P4 and
-  the mutant report list them.
-- The locked limits give a planned size of 64,000 cells, twice the
-  specification's 32,000; `signoff/pending` lists it as the project's own
-  row, and it changes no verdict.
-- The congestion map in `doc/images` is that of run P1; later runs have no
-  overflow.
+- The sign-off antenna check cannot see the inputs of the bond pads and
+  output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
+  `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
+  stands in and finds 0 markers on the GDS of run P5 (1,177 s).
+- The kit's extra DRC rules are left out of the main run, as a release of
+  over 10,000 cells does. They run in a configuration of their own
+  (`signoff/ctc_chip_drc_extra.toml`). On run P4's GDS they found 7 Slt.c
+  markers on the supply pad feeds, which are now drawn as fingers; the run
+  on the release GDS is recorded in `runs/` once it has ended.
+- The 955 Pad.fR markers where a bond pad meets its I/O cell are the kit's
+  and not counted by sign-off.
+- Mutant 104 survives: it moves a status count by one clk cycle between two
+  snapshots that are at least 24 cycles apart, so no port can see it.
+- The routed layout holds 37,985 cells, 4,548 over placement; the clock trees
+  take 1,308 and hold repair 3,306, 1,665 of them from the repair on the
+  routed die with 0.1 ns in hand at the fast corner.
+
+## Release 1.0
+
+Release 1.0 is handed to chip integration from the release commit, once its
+`make signoff` run with the release bars (`SIGNOFF_FLAGS=--release`) has
+passed from a clean checkout; `runs/` records it. Integration receives the
+views that `make views` builds from the routed database of that run, and
+reads `doc/integration.rst`:
+
+| View | File in `build/views/` |
+|---|---|
+| GDS with seal ring and fill | `ctc_chip.gds` |
+| LEF abstract | `ctc_chip.lef` |
+| Liberty, slow, typical and fast | `ctc_chip_slow.lib`, `ctc_chip_typ.lib`, `ctc_chip_fast.lib` |
+| netlist, without and with supply pins | `ctc_chip.v`, `ctc_chip_pg.v` |
+| SPEF, slow, typical and fast | `ctc_chip_slow.spef`, `ctc_chip_typ.spef`, `ctc_chip_fast.spef` |
+| SDC of each mode | `ctc_chip_func.sdc`, `ctc_chip_bist.sdc`, `ctc_chip_shift.sdc` |
+| pad map | `ctc_chip_pads.rst`, `ctc_chip_pads.csv` |
+| ring register map | `doc/ring_map.rst`, generated from `rtl/ctc_pkg.sv` |
+
+The views are built, not committed: `make signoff` builds and reads them
+back, or `make gds views` after a sign-off run. The read-back holds each
+mode's setup and hold at the slow and fast corners within 2% of the period
+of sign-off's (run P5: within 0.010 ns), and the LEF's pins to the GDS labels
+and the netlist's ports.
 
 ## Use
 
@@ -83,10 +114,13 @@ The sign-off command `signoff` is required, beside the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check and its bad cases |
-| `make signoff` | clean rebuild to GDS, the whole sign-off run, then the project's own checks (scan shift, four-state run, netlist BIST, current density, latency, floorplan) and their bad cases |
+| `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
+| `make signoff` | clean rebuild to GDS, the whole sign-off run, the project's own checks (scan shift, four-state run, netlist BIST, current density, latency, floorplan, ring map) and their bad cases, the hand-off views with their read-back, and the strict antenna deck; `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
 | `make gds` | synthesis through the GDS into `build/layout/` |
-| `make views` | hand-off views of the routed die into `build/views/` |
+| `make views` | hand-off views of the routed die into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
+| `make check-ring-map` | the committed ring map against the one generated from `rtl/ctc_pkg.sv` |
+| `make check-antenna` | the kit's antenna deck in its strict form on the final GDS (about 20 minutes) |
+| `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS (about two hours) |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -100,8 +134,8 @@ The sign-off command `signoff` is required, beside the tools listed in
 | `tests/` | benches of the own checks; `tests/cases/` holds bad inputs they must reject |
 | `doc/` | specification, interface, ring map, design review, integration notes |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, fill and view scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, fill and view scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, specification limits and the pending list |
+| `signoff/` | sign-off configurations, specification limits and the pending list |
 | `scripts/` | the project's own checks, test runners and generators |
 | `runs/` | run table and run records |
