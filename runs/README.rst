@@ -13,8 +13,8 @@ commit named, with 8 router threads. Setup slack is at the slow corner
 hold slack is the worst over the three corners. Rows at placement and
 global route give the flow's own timer; rows at the GDS give the
 sign-off command's figures on extracted parasitics, over the func, bist
-and shift modes. DRC counts the router's markers, and in row P4 also
-the kit's deck. Area is
+and shift modes. DRC counts the router's markers, and in rows P4 to R1 also
+the kit's deck (in row R1 with its extra rules, in a run of their own). Area is
 standard-cell area without fill, decap or tap.
 
 .. table:: Runs
@@ -29,6 +29,7 @@ standard-cell area without fill, decap or tap.
    P4     cbd138f     sign-off      +0.227     0.000     +0.033    0         0          38349  734752 um2   52.2%
    P5     d41686a     placement     -0.205     -0.278    not run   n/a       not run    33437  664319 um2   51.0%
    P5     d41686a     sign-off      +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
+   R1     426de11     release       +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Slack is the same in func and bist, because the two modes differ only
@@ -64,3 +65,4 @@ Records of the runs that decided something:
 * `P3, the sign-off fixes <p03_signoff_fixes.rst>`_
 * `P4, sign-off of the GDS <p04_signoff_pass.rst>`_
 * `P5, closure of the P4 review: depth 8, clock structure, read bands <p05_closure.rst>`_
+* `R1, release 1.0 with the release bars and the kit's extra DRC rules <r1_release.rst>`_

@@ -11,7 +11,7 @@ Run P5 is ``make signoff`` with ``SIGNOFF_FLAGS=--record`` at commit
 d41686a, from a clean checkout with an empty build folder: the rebuild to
 the GDS (602 s), the whole sign-off run (1,496 s), the project's own
 checks, the hand-off views and the strict antenna deck. The kit's extra DRC
-rules ran on the same GDS in a run of their own (record R1 gives the result).
+rules ran on the same GDS in a run of their own and found no marker (record R1).
 
 Changes since run P4
 ====================
@@ -194,7 +194,7 @@ stands in for each.
 
 * The kit's extra DRC rules were left out of the main run
   (``extra_rules = false``). They ran on the same GDS in a run of their own
-  (``signoff/ctc_chip_drc_extra.toml``); release record R1 gives the result.
+  (``signoff/ctc_chip_drc_extra.toml``) and found no marker (record R1).
   The 955 Pad.fR markers where a bond pad meets its I/O cell lie inside the
   kit's cells and are not counted.
 * The antenna check cannot see the inputs of the bond pads and of the output
