@@ -10,6 +10,7 @@ module align_delay
   input  logic                     clk,
   input  logic                     clk_rst_n,
   input  logic                     datapath_clear,
+  input  logic                     scan_en,
   input  logic                     vec_valid,
   input  logic                     vec_gap,
   input  logic [VECTOR_BITS-1:0]   vec_data,
@@ -26,13 +27,21 @@ module align_delay
 
   // line[c][k] holds the sample of channel c from k valid vectors ago.
   logic [CHANNELS-1:0][LAST_TAP:1][SAMPLE_BITS-1:0] line;
+  logic                                              line_clk;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (vec_valid | datapath_clear),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       line <= '0;
     end else if (datapath_clear) begin
       line <= '0;
-    end else if (vec_valid) begin
+    end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         line[c][1] <= vec_data[c*SAMPLE_BITS +: SAMPLE_BITS];
         for (int k = 2; k <= LAST_TAP; k++) begin

@@ -7,6 +7,7 @@ module bist_pair
 (
   input  logic                          clk,
   input  logic                          clk_rst_n,
+  input  logic                          scan_en,
   input  logic                          enable,
   input  logic                          write,
   input  logic                          read,
@@ -37,8 +38,18 @@ module bist_pair
   logic [1:0]           pair_pattern;
   logic [1:0]           pair_mask;
   logic                 pair_clear;
+  logic                 pair_clk;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  // Outside a run and its clears the issue registers hold their idle
+  // values, which these registers already took on the last open edge.
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (enable | pair_enable | clear | pair_clear),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       pair_enable  <= 1'b0;
       pair_write   <= 1'b0;

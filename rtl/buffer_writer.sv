@@ -8,6 +8,7 @@ module buffer_writer
   input  logic                                   clk,
   input  logic                                   clk_rst_n,
   input  logic                                   datapath_clear,
+  input  logic                                   scan_en,
   input  logic                                   vec_valid,
   input  logic                                   vec_gap,
   input  logic [VECTOR_BITS-1:0]                 vec_data,
@@ -39,18 +40,42 @@ module buffer_writer
   assign patch_take = nm_valid & ~datapath_clear;
 
   // --------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------
+
+  // The registers of each port load only with a vector or a clear;
+  // the write addresses and data are read by a macro only under its
+  // write enable, which follows the same vector.
+  logic raw_clk;
+  logic patch_clk;
+
+  clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (vec_valid | datapath_clear),
+    .test_enable (scan_en),
+    .gclk        (raw_clk)
+  );
+
+  clock_gate u_patch_gate (
+    .clk         (clk),
+    .enable      (nm_valid | datapath_clear),
+    .test_enable (scan_en),
+    .gclk        (patch_clk)
+  );
+
+  // --------------------------------------------------------------
   // Timestamp and last address
   // --------------------------------------------------------------
 
   // last_addr always equals the low bits of timestamp - 1.
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge raw_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       timestamp <= '0;
       last_addr <= '1;
     end else if (datapath_clear) begin
       timestamp <= '0;
       last_addr <= '1;
-    end else if (raw_take) begin
+    end else begin
       timestamp <= timestamp + 1'b1;
       last_addr <= timestamp[ADDR_BITS-1:0];
     end
@@ -88,7 +113,7 @@ module buffer_writer
 
   assign raw_written = raw_write;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge raw_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       raw_waddr <= '0;
       raw_wdata <= '0;
@@ -105,12 +130,12 @@ module buffer_writer
 
   logic [ADDR_BITS-1:0] patch_count;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge patch_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       patch_count <= '0;
     end else if (datapath_clear) begin
       patch_count <= '0;
-    end else if (patch_take) begin
+    end else begin
       patch_count <= patch_count + 1'b1;
     end
   end
@@ -123,7 +148,7 @@ module buffer_writer
     end
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge patch_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       patch_waddr <= '0;
       patch_wdata <= '0;

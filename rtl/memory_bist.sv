@@ -9,6 +9,7 @@ module memory_bist
   input  logic                             clk_rst_n,
   input  logic                             datapath_clear,
   input  logic                             clear_status,
+  input  logic                             scan_en,
   input  logic                             start,
   input  logic                             frame_active,
   input  logic                             link_busy,
@@ -262,6 +263,7 @@ module memory_bist
     bist_pair u_pair (
       .clk       (clk),
       .clk_rst_n (clk_rst_n),
+      .scan_en   (scan_en),
       .enable    (issue_enable),
       .write     (issue_write),
       .read      (issue_read),
@@ -306,12 +308,21 @@ module memory_bist
     end
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  logic cycles_clk;
+
+  clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (begin_run | datapath_clear | (active & ~aborting)),
+    .test_enable (scan_en),
+    .gclk        (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       cycles <= '0;
     end else if (begin_run || datapath_clear) begin
       cycles <= '0;
-    end else if (active && !aborting) begin
+    end else begin
       cycles <= cycles + 1'b1;
     end
   end

@@ -8,6 +8,7 @@ module neighbor_majority
   input  logic                               clk,
   input  logic                               clk_rst_n,
   input  logic                               datapath_clear,
+  input  logic                               scan_en,
   input  logic                               in_valid,
   input  logic [PATCHES-1:0][PATCH_BITS-1:0] patch_sums,
   input  logic [PATCHES-1:0]                 low_gate,
@@ -75,10 +76,27 @@ module neighbor_majority
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       nm_valid <= 1'b0;
-      nm_word  <= '0;
     end else begin
       nm_valid <= in_valid && !datapath_clear;
-      nm_word  <= word_next;
+    end
+  end
+
+  // The word loads only with a vector, as nothing reads it without
+  // nm_valid.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      nm_word <= '0;
+    end else begin
+      nm_word <= word_next;
     end
   end
 

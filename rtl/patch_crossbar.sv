@@ -8,6 +8,7 @@ module patch_crossbar
   input  logic                                        clk,
   input  logic                                        clk_rst_n,
   input  logic                                        datapath_clear,
+  input  logic                                        scan_en,
   input  logic                                        in_valid,
   input  logic                                        in_gap,
   input  logic [CHANNELS-1:0][SUM_BITS-1:0]           sums,
@@ -48,12 +49,29 @@ module patch_crossbar
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      xb_valid  <= 1'b0;
-      xb_gap    <= 1'b0;
+      xb_valid <= 1'b0;
+      xb_gap   <= 1'b0;
+    end else begin
+      xb_valid <= in_valid && !datapath_clear;
+      xb_gap   <= in_gap;
+    end
+  end
+
+  // Slot sums load only with a vector, as nothing reads them without
+  // xb_valid.
+  logic slots_clk;
+
+  clock_gate u_slots_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
       slot_sums <= '0;
     end else begin
-      xb_valid  <= in_valid && !datapath_clear;
-      xb_gap    <= in_gap;
       slot_sums <= selected;
     end
   end

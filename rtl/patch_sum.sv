@@ -8,6 +8,7 @@ module patch_sum
   input  logic                                        clk,
   input  logic                                        clk_rst_n,
   input  logic                                        datapath_clear,
+  input  logic                                        scan_en,
   input  logic                                        in_valid,
   input  logic                                        in_gap,
   input  logic [PATCHES-1:0][SLOTS-1:0][SUM_BITS-1:0] slot_sums,
@@ -42,18 +43,34 @@ module patch_sum
   logic                              part_gap;
   logic [PATCHES-1:0][PART_BITS-1:0] front_sum;
   logic [PATCHES-1:0][PART_BITS-1:0] back_sum;
+  logic                              part_clk;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       part_valid <= 1'b0;
       part_gap   <= 1'b0;
-      front_sum  <= '0;
-      back_sum   <= '0;
     end else begin
       part_valid <= in_valid && !datapath_clear;
       part_gap   <= in_gap;
-      front_sum  <= front_next;
-      back_sum   <= back_next;
+    end
+  end
+
+  // Data registers of both stages load only with a vector, as nothing
+  // reads them without the stage's valid bit.
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (part_clk)
+  );
+
+  always_ff @(posedge part_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      front_sum <= '0;
+      back_sum  <= '0;
+    end else begin
+      front_sum <= front_next;
+      back_sum  <= back_next;
     end
   end
 
@@ -103,12 +120,21 @@ module patch_sum
     end
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (part_valid | datapath_clear),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       count <= '0;
     end else if (datapath_clear) begin
       count <= '0;
-    end else if (part_valid) begin
+    end else begin
       count <= count_next;
     end
   end
@@ -117,14 +143,29 @@ module patch_sum
   // Output register
   // --------------------------------------------------------------
 
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (part_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      ps_valid   <= 1'b0;
+      ps_valid <= 1'b0;
+    end else begin
+      ps_valid <= part_valid && !datapath_clear;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
       patch_sums <= '0;
       low_gate   <= '0;
       high_gate  <= '0;
     end else begin
-      ps_valid   <= part_valid && !datapath_clear;
       patch_sums <= total;
       low_gate   <= gate_next[LOW];
       high_gate  <= gate_next[HIGH];

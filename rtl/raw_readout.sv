@@ -9,6 +9,7 @@ module raw_readout
   input  logic                                 clk_rst_n,
   input  logic                                 datapath_clear,
   input  logic                                 clear_status,
+  input  logic                                 scan_en,
   input  logic                                 out_phase,
   input  logic                                 accept,
   input  logic [7:0]                           lookback,
@@ -104,11 +105,19 @@ module raw_readout
   end
 
   logic [15:0] event_timestamp;
+  logic        event_clk;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (take_accept),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       event_timestamp <= '0;
-    end else if (take_accept) begin
+    end else begin
       event_timestamp <= timestamp - 16'd1 - {8'd0, lookback};
     end
   end
@@ -198,15 +207,23 @@ module raw_readout
   // --------------------------------------------------------------
 
   logic [2*WORD_BITS-1:0] frame_word;
+  logic                   frame_clk;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (start_frame | launch),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       frame_word <= '0;
     end else if (start_frame) begin
       frame_word <= {32'd0, event_timestamp, chip_id, SYNC_BYTE};
-    end else if (launch && word_boundary) begin
+    end else if (word_boundary) begin
       frame_word <= {8'd0, raw_rdata[1], raw_rdata[0][31:8]};
-    end else if (launch) begin
+    end else begin
       frame_word <= {8'd0, frame_word[2*WORD_BITS-1:8]};
     end
   end
@@ -249,17 +266,34 @@ module raw_readout
     end
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  logic count_clk;
+  logic dropped_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear_status | start_frame),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (clear_status | (drop_events != 2'd0)),
+    .test_enable (scan_en),
+    .gclk        (dropped_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       accept_count <= '0;
     end else if (clear_status) begin
       accept_count <= '0;
-    end else if (start_frame) begin
+    end else begin
       accept_count <= accept_count + 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge dropped_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       accept_dropped <= '0;
     end else if (clear_status) begin

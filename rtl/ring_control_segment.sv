@@ -98,10 +98,19 @@ module ring_control_segment
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic update_clk;
+
+  clock_gate u_update_gate (
+    .clk         (ring_clk),
+    .enable      (load_accept),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       update_reg <= '0;
-    end else if (load_accept) begin
+    end else begin
       update_reg <= shift_reg[CTRL_CFG_BITS-1:0];
     end
   end

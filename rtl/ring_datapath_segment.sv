@@ -36,10 +36,19 @@ module ring_datapath_segment
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic update_clk;
+
+  clock_gate u_update_gate (
+    .clk         (ring_clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       update_reg <= '0;
-    end else if (update_enable) begin
+    end else begin
       update_reg <= shift_reg;
     end
   end

@@ -8,6 +8,7 @@ module sample_fifo_storage #(
 ) (
   input  logic                     write_clk,
   input  logic                     write_rst_n,
+  input  logic                     test_enable,
   input  logic                     write_enable,
   input  logic [$clog2(DEPTH)-1:0] write_index,
   input  logic [WIDTH-1:0]         write_data,
@@ -19,12 +20,25 @@ module sample_fifo_storage #(
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
-  // Entries on the write clock
+  // Entries on the write clock, one clock gate each, so that an entry
+  // is clocked only on the pushes that write it
   for (genvar i = 0; i < DEPTH; i++) begin : slot
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
+    logic slot_enable;
+    logic slot_clk;
+
+    assign slot_enable = write_enable && write_index == INDEX_BITS'(i);
+
+    clock_gate u_slot_gate (
+      .clk         (write_clk),
+      .enable      (slot_enable),
+      .test_enable (test_enable),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge write_rst_n) begin
       if (!write_rst_n) begin
         entry[i] <= '0;
-      end else if (write_enable && write_index == INDEX_BITS'(i)) begin
+      end else begin
         entry[i] <= write_data;
       end
     end

@@ -12,6 +12,7 @@ module sample_input
   input  logic                   clk,
   input  logic                   clk_rst_n,
   input  logic                   link_clear,
+  input  logic                   scan_en,
   output logic                   vec_valid,
   output logic                   vec_gap,
   output logic [VECTOR_BITS-1:0] vec_data,
@@ -131,6 +132,7 @@ module sample_input
   ) u_storage (
     .write_clk    (smp_clk),
     .write_rst_n  (smp_rst_n),
+    .test_enable  (scan_en),
     .write_enable (push),
     .write_index  (write_binary[INDEX_BITS-1:0]),
     .write_data   ({gap_pending, capture_data}),
@@ -196,11 +198,20 @@ module sample_input
 
   // Load only on a pop: the entry under the read pointer of an empty
   // FIFO may be changing on the sample clock.
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       vec_gap  <= 1'b0;
       vec_data <= '0;
-    end else if (pop) begin
+    end else begin
       vec_gap  <= read_entry[VECTOR_BITS];
       vec_data <= read_entry[VECTOR_BITS-1:0];
     end

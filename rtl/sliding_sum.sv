@@ -8,6 +8,7 @@ module sliding_sum
   input  logic                              clk,
   input  logic                              clk_rst_n,
   input  logic                              datapath_clear,
+  input  logic                              scan_en,
   input  logic                              in_valid,
   input  logic                              in_gap,
   input  logic [VECTOR_BITS-1:0]            in_sample,
@@ -18,6 +19,27 @@ module sliding_sum
 );
 
   logic [CHANNELS-1:0][SUM_BITS-1:0] window_sum;
+
+  // --------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------
+
+  logic history_clk;
+  logic sums_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (in_valid | datapath_clear),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (sums_clk)
+  );
 
   // --------------------------------------------------------------
   // Window sums
@@ -56,7 +78,7 @@ module sliding_sum
     assign keep_one = in_gap ? '0 : prior_one;
     assign keep_two = in_gap ? '0 : prior_two;
 
-    always_ff @(posedge clk or negedge clk_rst_n) begin
+    always_ff @(posedge history_clk or negedge clk_rst_n) begin
       if (!clk_rst_n) begin
         prior_one   <= '0;
         prior_two   <= '0;
@@ -65,7 +87,7 @@ module sliding_sum
         prior_one   <= '0;
         prior_two   <= '0;
         prior_three <= '0;
-      end else if (in_valid) begin
+      end else begin
         prior_one   <= current;
         prior_two   <= (SAMPLE_BITS+1)'(current) + (SAMPLE_BITS+1)'(keep_one);
         prior_three <= (SAMPLE_BITS+2)'(current) + (SAMPLE_BITS+2)'(keep_two);
@@ -77,15 +99,23 @@ module sliding_sum
   // Output register
   // --------------------------------------------------------------
 
+  // The sums load only with a vector, as nothing reads them without
+  // sum_valid.
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       sum_valid <= 1'b0;
       sum_gap   <= 1'b0;
-      sums      <= '0;
     end else begin
       sum_valid <= in_valid && !datapath_clear;
       sum_gap   <= in_gap;
-      sums      <= window_sum;
+    end
+  end
+
+  always_ff @(posedge sums_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      sums <= '0;
+    end else begin
+      sums <= window_sum;
     end
   end
 

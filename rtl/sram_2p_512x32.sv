@@ -8,6 +8,7 @@ module sram_2p_512x32
   input  logic                 clk,
   input  logic                 clk_rst_n,
   input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 a_write,
   input  logic [ADDR_BITS-1:0] a_addr,
   input  logic [WORD_BITS-1:0] a_data,
@@ -64,7 +65,7 @@ module sram_2p_512x32
     .B_CLK       (clk),
     .B_MEN       (b_enable),
     .B_WEN       (1'b0),
-    .B_REN       (1'b1),
+    .B_REN       (b_enable),
     .B_ADDR      (b_addr),
     .B_DIN       ({WORD_BITS{1'b0}}),
     .B_DLY       (1'b1),
@@ -74,7 +75,7 @@ module sram_2p_512x32
     .B_BIST_EN   (bist.enable),
     .B_BIST_MEN  (b_bist_enable),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (1'b1),
+    .B_BIST_REN  (b_bist_enable),
     .B_BIST_ADDR (bist.b_addr),
     .B_BIST_DIN  ({WORD_BITS{1'b0}}),
     .B_BIST_BM   ({WORD_BITS{1'b0}})
@@ -84,14 +85,52 @@ module sram_2p_512x32
   // Output registers
   // --------------------------------------------------------------
 
-  // DOUT arrives about 7.1 ns after the edge at the slow corner, so
-  // it goes straight into these registers.
+  // DOUT changes only on a read and holds until the next one, so each
+  // output register is clocked only on the edge after a read of its
+  // port. Port A reads only for BIST.
+  logic a_load;
+  logic b_load;
+  logic a_clk;
+  logic b_clk;
+
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
+      a_load <= 1'b0;
+      b_load <= 1'b0;
+    end else begin
+      a_load <= a_bist_enable & bist.a_read;
+      b_load <= b_enable | b_bist_enable;
+    end
+  end
+
+  clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (a_load),
+    .test_enable (scan_en),
+    .gclk        (a_clk)
+  );
+
+  clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (b_load),
+    .test_enable (scan_en),
+    .gclk        (b_clk)
+  );
+
+  // DOUT arrives about 7.1 ns after the edge at the slow corner, so
+  // it goes straight into these registers.
+  always_ff @(posedge a_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
       a_q <= '0;
-      b_q <= '0;
     end else begin
       a_q <= a_dout;
+    end
+  end
+
+  always_ff @(posedge b_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      b_q <= '0;
+    end else begin
       b_q <= b_dout;
     end
   end

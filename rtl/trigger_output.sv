@@ -7,6 +7,7 @@ module trigger_output (
   input  logic        clk_rst_n,
   input  logic        datapath_clear,
   input  logic        clear_status,
+  input  logic        scan_en,
   input  logic        out_phase,
   input  logic        nm_valid,
   input  logic [1:0]  nm_trig,
@@ -60,7 +61,16 @@ module trigger_output (
   // A launch in the cycle of a status clear counts after the clear.
   assign rise = out_phase ? launch & ~trig : 2'b00;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear_status | (rise != 2'b00)),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       trig_count_major <= 16'd0;
       trig_count_high  <= 16'd0;
