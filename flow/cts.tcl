@@ -28,6 +28,53 @@ foreach region [$block getRegions] {
 }
 
 # ==============================================================
+# Clock gates and test clock muxes
+# ==============================================================
+
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock cells stay in the rows below the macro halo.
+set row_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {min($row_top, [[$inst getBBox] yMin] - round(25.0 * $dbu))}]
+  }
+}
+
+# Clock gates and test clock muxes move to the centroid of the
+# registers they drive. The placer put them by their enables and pad
+# inputs, up to 4 mm from their registers, and the tree builder holds
+# every other branch back to the latency of the deepest one.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match *_clk_mux.u_mux [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {round($sum_x / double([llength $loads]))}]
+  set y [expr {min(round($sum_y / double([llength $loads])), $row_top)}]
+  $inst setLocation $x $y
+  set behind([$inst getName]) [llength $loads]
+  puts [format "cts: %s to (%.0f, %.0f) um for %d registers" [$inst getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
+}
+
+# ==============================================================
 # clk trunk
 # ==============================================================
 
@@ -36,7 +83,6 @@ foreach region [$block getRegions] {
 # carries it from the pad to a root at the centroid of the pad's loads,
 # and the leaf trees grow under that root, so that the far east end of
 # the macro row is no deeper in the tree than the west block.
-set dbu        [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
 set trunk_step 400.0
 
@@ -59,24 +105,25 @@ foreach iterm [$pad_net getITerms] {
     lappend sinks $iterm
   }
 }
-set sum_x 0
-set sum_y 0
+# A clock gate weighs as much as the registers behind it, so that the
+# root follows the registers and not the count of gates. A test clock
+# mux counts once, as clk reaches its registers only in test mode.
+set sum_x  0
+set sum_y  0
+set weight 0
 foreach sink $sinks {
-  set box [$sink getBBox]
-  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set root_x [expr {round($sum_x / double([llength $sinks]))}]
-set root_y [expr {round($sum_y / double([llength $sinks]))}]
-
-# The root stays in the rows below the macro halo.
-set row_top [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set row_top [expr {min($row_top, [[$inst getBBox] yMin] - round(25.0 * $dbu))}]
+  set box   [$sink getBBox]
+  set name  [[$sink getInst] getName]
+  set share 1
+  if {[info exists behind($name)] && [string match sg13g2_slgcp_* [[[$sink getInst] getMaster] getName]]} {
+    set share $behind($name)
   }
+  incr sum_x  [expr {$share * ([$box xMin] + [$box xMax]) / 2}]
+  incr sum_y  [expr {$share * ([$box yMin] + [$box yMax]) / 2}]
+  incr weight $share
 }
-set root_y [expr {min($root_y, $row_top)}]
+set root_x [expr {round($sum_x / double($weight))}]
+set root_y [expr {min(round($sum_y / double($weight)), $row_top)}]
 
 set pad_box [$pad_output getBBox]
 set start_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
@@ -108,46 +155,15 @@ foreach sink $sinks {
   $sink connect $root_net
 }
 
-# Clock gates and test clock muxes move to the centroid of the
-# registers they drive. The placer put them by their enables and pad
-# inputs, up to 4 mm from their registers, and the tree builder holds
-# every other branch back to the latency of the deepest one.
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match *_clk_mux.u_mux [$inst getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads $load
-        }
-      }
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    set box [[$load getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {round($sum_x / double([llength $loads]))}]
-  set y [expr {min(round($sum_y / double([llength $loads])), $row_top)}]
-  $inst setLocation $x $y
-  puts [format "cts: %s to (%.0f, %.0f) um for %d registers" [$inst getName] \
-          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
-}
 global_connect
 detailed_placement
 foreach buffer $trunk_insts {
   $buffer setPlacementStatus FIRM
 }
 set_dont_touch [lmap buffer $trunk_insts {get_cells [$buffer getName]}]
-puts [format "cts: clk trunk of %d %s over %.0f um to a root at (%.0f, %.0f) um for %d loads" \
+puts [format "cts: clk trunk of %d %s over %.0f um to a root at (%.0f, %.0f) um for %d loads, %d registers" \
         $stages $trunk_cell [expr {$length / double($dbu)}] [expr {$root_x / double($dbu)}] \
-        [expr {$root_y / double($dbu)}] [llength $sinks]]
+        [expr {$root_y / double($dbu)}] [llength $sinks] $weight]
 
 # ==============================================================
 # Macro clock pins and read registers
