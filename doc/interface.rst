@@ -284,12 +284,32 @@ following in that edge:
 * The status fields take the snapshot of the previous handshake.
 * A copy handshake to the clk domain starts.
 
-In the clk domain the update register is copied into the configuration in one
-cycle, the commands whose bits are set each give a one-cycle pulse in the
-following cycle, and 4 cycles after the copy the status snapshot is taken. The
-handshake then ends back in the ring domain. The status read out after load k
-is therefore the snapshot of load k-1, taken 4 clk cycles after that load's
-copy. Every counter in it is a coherent 16-bit value.
+In the clk domain the handshake takes the cycles listed below. Cycle C is the
+copy cycle, the first clk cycle in which the load's request has passed its
+2-flop synchronizer. It begins at the second or third clk edge after the
+ring_clk edge that sampled ring_load.
+
+.. table:: Copy handshake in clk
+
+   =====  =====================================================================
+   Cycle  Event
+   =====  =====================================================================
+   C      copy cycle, the configuration still holds the previous load's values
+   C+1    the new configuration is in effect, in the datapath and control
+          fields alike
+   C+2    one-cycle pulse of every command whose bit is set
+   C+3    first cycle of each command's effect: link_clear or datapath_clear
+          high, bist_running = 1 after an accepted start, counters and flags
+          cleared by clear status
+   C+4    status snapshot taken at the end of the cycle
+   C+5    acknowledge sent back to the ring domain at the end of the cycle
+   =====  =====================================================================
+
+The snapshot comes after the first effect of every command, so the status of
+a load that clears status or starts BIST already shows the clear or the running
+test. The handshake then ends back in the ring domain. The status read out
+after load k is therefore the snapshot of load k-1, taken at the end of that
+load's cycle C+4. Every counter in it is a coherent 16-bit value.
 
 The handshake ends before the fourth ring_clk edge after the accepted load, as
 derived in the Sector Trigger Chip Specification, section 8. A ring_load
@@ -323,9 +343,11 @@ Register map
 Commands
 ========
 
-The command field gives one-cycle pulses in the clk cycle after the copy. Bits
-set together give their pulses in the same cycle. The commands are listed
-below.
+The command field gives one-cycle pulses in cycle C+2 of the copy handshake
+(section 6.2), one clk cycle after the load's configuration has taken effect. A
+command therefore acts under the configuration of its own load. Bits set
+together give their pulses in the same cycle, and the effect of each command
+begins in cycle C+3. The commands are listed below.
 
 .. table:: Commands
 
