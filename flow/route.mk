@@ -2,7 +2,7 @@
 # route.mk  Make rules for clock trees, routing and the GDS
 # ==============================================================
 
-CTS_FILES     := flow/setup.tcl flow/modes.tcl flow/cts.tcl $(wildcard tools/hooks/cts_*.tcl)
+CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl $(wildcard tools/hooks/cts_*.tcl)
 ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl $(wildcard tools/hooks/route_*.tcl) \
                  tools/hooks/extract_options.tcl
 ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl

@@ -27,7 +27,7 @@ CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
         check-current check-latency check-cases case-scan-report case-scan-netlist case-xprop case-xprop-frames \
-        case-bist case-current case-latency
+        case-bist case-current case-latency hold-causes case-hold-causes
 
 checks: check-scan check-xprop check-bist-netlist check-current check-latency
 
@@ -156,6 +156,25 @@ check-latency:
 	@tclsh scripts/check_latency.tcl $(LATENCY_DELAYS) $(LATENCY_LOGS)
 
 # ==============================================================
+# Hold-repair cells by cause
+# ==============================================================
+
+# A report, not a pass or fail check: it fails only where the design
+# cannot be read or holds no hold-repair cell.
+HOLD_DEF ?= $(FINAL_DEF)
+HOLD_OUT ?= $(CHECKS)/hold_causes
+
+hold-causes:
+	@mkdir -p $(HOLD_OUT)
+	@echo "hold causes: layout $(HOLD_DEF)"
+	@HOLD_DEF=$(HOLD_DEF) HOLD_OUT=$(HOLD_OUT) timeout $(CHECK_TIMEOUT) \
+	  $(CHECK_PNR) scripts/hold_causes.tcl >$(HOLD_OUT)/hold_causes.log 2>&1; \
+	status=$$?; \
+	grep -v -e '^\[' -e '^read ' -e 'generated-by' $(HOLD_OUT)/hold_causes.log | tail -n 30; \
+	if [ $$status -eq 124 ]; then echo "FAIL hold causes: no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+	[ $$status -eq 0 ]
+
+# ==============================================================
 # Failing cases
 # ==============================================================
 
@@ -164,7 +183,7 @@ check-latency:
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-current \
-             case-latency
+             case-latency case-hold-causes
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -208,3 +227,8 @@ case-latency:
 	@$(call expect_failure,tests/cases/latency_over_bound.log,$(CASES)/latency.log, \
 	  check-latency LATENCY_LOGS=tests/cases/latency_over_bound.log LATENCY_DELAYS=$(CASES)/no_pad_delays.txt \
 	  LATENCY_OUT=$(CASES)/latency)
+
+case-hold-causes:
+	@mkdir -p $(CASES)
+	@$(call expect_failure,tests/cases/hold_causes_placed.def,$(CASES)/hold_causes.log, \
+	  hold-causes HOLD_DEF=tests/cases/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)

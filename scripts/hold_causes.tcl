@@ -1,0 +1,337 @@
+# ==============================================================
+# hold_causes.tcl  Hold-repair cells sorted by the paths they serve
+# ==============================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_dir     [file normalize [file dirname [info script]]/../flow]
+set design       $::env(HOLD_DEF)
+set out_dir      $::env(HOLD_OUT)
+
+source $flow_dir/read_registers.tcl
+
+proc fail {message} {
+  puts "FAIL hold causes: $message"
+  exit 1
+}
+
+# The cell Liberty marks the registers, which the walks stop at.
+if {[catch {
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
+  read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  read_def $design
+} message]} {
+  fail "cannot read $design: $message"
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "no design in $design"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# ==============================================================
+# Netlist queries
+# ==============================================================
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc pin_name {iterm} {
+  return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# Cells that pass a signal on unchanged in function
+proc is_buffer {master} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+}
+
+proc is_logic {master} {
+  return [expr {[$master isCore] && ![$master isSequential] && ![$master isBlock]}]
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Port on the pad side of a pad cell, or empty
+proc pad_port {inst} {
+  set pad [$inst findITerm pad]
+  if {$pad eq "NULL" || [$pad getNet] eq "NULL"} {
+    return ""
+  }
+  foreach bterm [[$pad getNet] getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+# --------------------------------------------------------------
+# Forward to the endpoints
+# --------------------------------------------------------------
+
+# The walk passes buffers and logic and stops at register, latch,
+# macro and pad inputs, which are the ends of timing paths. The limit
+# keeps a wide logic cone from running on; a cell that reaches it is
+# reported as cut.
+set cone_limit 2000
+
+proc endpoints {inst} {
+  set visited($inst) 1
+  set nets    [output_nets $inst]
+  set ends    {}
+  set buffers 0
+  set cut     0
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend ends [list port [$bterm getName]]
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell   [$load getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$master isPad]} {
+        lappend ends [list pin $load]
+        continue
+      }
+      if {![is_logic $master] || [info exists visited($cell)]} {
+        continue
+      }
+      set visited($cell) 1
+      if {[array size visited] > $::cone_limit} {
+        set cut 1
+        break
+      }
+      if {[is_buffer $master]} {
+        incr buffers
+      }
+      lappend nets {*}[output_nets $cell]
+    }
+    if {$cut} {
+      break
+    }
+  }
+  return [list $ends $buffers $cut]
+}
+
+# --------------------------------------------------------------
+# Back to the start
+# --------------------------------------------------------------
+
+# The buffer chain is followed back to the first cell that is not a
+# buffer, an inverter or a delay cell. Its output is the start.
+proc start_of {inst} {
+  set buffers 0
+  set cell    $inst
+  for {set level 0} {$level < 256} {incr level} {
+    set input ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    if {$input eq ""} {
+      return [list none "" $buffers]
+    }
+    foreach bterm [$input getBTerms] {
+      return [list port [$bterm getName] $buffers]
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list none "" $buffers]
+    }
+    set cell   [$driver getInst]
+    set master [$cell getMaster]
+    if {[$master isPad]} {
+      return [list pad [pad_port $cell] $buffers]
+    }
+    if {![is_buffer $master]} {
+      return [list pin [pin_name $driver] $buffers]
+    }
+    incr buffers
+  }
+  return [list none "" $buffers]
+}
+
+# ==============================================================
+# Read registers and lockup latches
+# ==============================================================
+
+array set read_register {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach register [macro_read_registers $inst] {
+      set read_register($register) 1
+    }
+  }
+}
+
+# A lockup latch is a latch whose output feeds a scan input, so its
+# data input is a scan input too.
+proc is_scan_input {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  if {$pin in {SCD SCE}} {
+    return 1
+  }
+  if {$pin ne "D"} {
+    return 0
+  }
+  set inst [$iterm getInst]
+  if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm Q] eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ==============================================================
+# Causes
+# ==============================================================
+
+# Each cell takes the first cause in this order that its paths fit.
+set causes {read_register_scan scan sample_input macro_input reset functional unclassified}
+
+proc end_class {end} {
+  lassign $end kind object
+  if {$kind eq "port"} {
+    return functional
+  }
+  set inst [$object getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return macro_input
+  }
+  if {[is_scan_input $object]} {
+    if {[[$object getMTerm] getName] eq "SCD" && [info exists ::read_register($inst)]} {
+      return read_register_scan
+    }
+    return scan
+  }
+  if {[[$object getMTerm] getName] in {RESET_B SET_B}} {
+    return reset
+  }
+  return functional
+}
+
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+if {[llength $hold_cells] == 0} {
+  fail "no hold-repair cells (hold*) in $design"
+}
+
+foreach cause $causes {
+  set count($cause) 0
+  set weak($cause)  0
+  set delay($cause) 0
+  set area($cause)  0.0
+}
+set cut_cells 0
+
+file mkdir $out_dir
+set table [open $out_dir/hold_cells.tsv w]
+puts $table [join {cell master area_um2 cause start_kind start buffers_before buffers_after endpoints end_classes first_endpoint} \t]
+
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $hold_cells] {
+  set master [$inst getMaster]
+  lassign [start_of $inst] start_kind start before
+  lassign [endpoints $inst] ends after cut
+  incr cut_cells $cut
+
+  array unset seen
+  foreach end $ends {
+    set seen([end_class $end]) 1
+  }
+  set sample [expr {$start_kind eq "pad" && [regexp {^smp_(data\[[0-9]+\]|valid)$} $start]}]
+  if {[llength $ends] == 0} {
+    set cause unclassified
+  } elseif {[info exists seen(read_register_scan)]} {
+    set cause read_register_scan
+  } elseif {[info exists seen(scan)]} {
+    set cause scan
+  } elseif {$sample} {
+    set cause sample_input
+  } elseif {[info exists seen(macro_input)]} {
+    set cause macro_input
+  } elseif {[info exists seen(reset)]} {
+    set cause reset
+  } else {
+    set cause functional
+  }
+
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  incr count($cause)
+  set area($cause) [expr {$area($cause) + $cell_area}]
+  if {[$master getName] eq "sg13g2_buf_1"} {
+    incr weak($cause)
+  }
+  if {[string match sg13g2_dlygate* [$master getName]]} {
+    incr delay($cause)
+  }
+
+  set first ""
+  if {[llength $ends] > 0} {
+    lassign [lindex $ends 0] kind object
+    set first [expr {$kind eq "port" ? $object : [pin_name $object]}]
+  }
+  if {$start eq ""} {
+    set start -
+  }
+  puts $table [join [list [plain [$inst getName]] [$master getName] [format %.2f $cell_area] $cause \
+                      $start_kind $start $before $after [llength $ends] \
+                      [join [lsort [array names seen]] ,] $first] \t]
+}
+close $table
+
+# ==============================================================
+# Summary
+# ==============================================================
+
+set summary [open $out_dir/hold_summary.txt w]
+puts $summary "# $design"
+puts $summary [format "%-20s %7s %7s %7s %10s" cause cells buf_1 delay area_um2]
+set total_cells 0
+set total_weak  0
+set total_delay 0
+set total_area  0.0
+foreach cause $causes {
+  puts $summary [format "%-20s %7d %7d %7d %10.1f" $cause $count($cause) $weak($cause) $delay($cause) $area($cause)]
+  incr total_cells $count($cause)
+  incr total_weak  $weak($cause)
+  incr total_delay $delay($cause)
+  set total_area [expr {$total_area + $area($cause)}]
+}
+puts $summary [format "%-20s %7d %7d %7d %10.1f" total $total_cells $total_weak $total_delay $total_area]
+close $summary
+
+puts [exec cat $out_dir/hold_summary.txt]
+puts "hold causes: [array size read_register] macro read registers, $cut_cells cells with a cone cut at $cone_limit cells"
+puts "hold causes: $total_cells cells, table in $out_dir/hold_cells.tsv"
