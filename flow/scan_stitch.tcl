@@ -193,6 +193,51 @@ foreach inst $flops {
 }
 
 # --------------------------------------------------------------
+# Macro read groups
+# --------------------------------------------------------------
+
+# The read registers of a macro take their clock 0.3 ns after the
+# other registers, so every scan path from an ordinary register into
+# one needs that much more hold delay. The read registers of each
+# macro therefore form one group, which the chain enters once and
+# walks along the read band.
+array set read_group {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach register [macro_read_registers $inst] {
+      set read_group($register) [$inst getName]
+    }
+  }
+}
+
+array set domain_units {}
+array set group_units  {}
+foreach unit $units {
+  set last [lindex $unit end]
+  set key  ""
+  if {[llength $unit] == 1 && [info exists read_group($last)]} {
+    set key [list $read_group($last) $domain($last)]
+  }
+  if {$key ne ""} {
+    lappend group_units($key) $unit
+  } else {
+    lappend domain_units($domain($last)) $unit
+  }
+}
+foreach key [array names group_units] {
+  set name [lindex $key 1]
+  if {![info exists domain_units($name)]} {
+    set domain_units($name) {}
+  }
+}
+
+proc distance {first second} {
+  lassign $::place($first)  x1 y1
+  lassign $::place($second) x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# --------------------------------------------------------------
 # Chain order
 # --------------------------------------------------------------
 
@@ -204,11 +249,6 @@ set core_x     [$core xMin]
 set core_area  [expr {double([$core dx]) * [$core dy]}]
 set column     [expr {max(1, int(2.0 * sqrt($core_area / $flop_count)))}]
 
-array set domain_units {}
-foreach unit $units {
-  lappend domain_units($domain([lindex $unit end])) $unit
-}
-
 # The domain with the fewest flops goes first, next to the scan inputs
 set domains {}
 foreach name [array names domain_units] {
@@ -216,42 +256,134 @@ foreach name [array names domain_units] {
   foreach unit $domain_units($name) {
     incr size [llength $unit]
   }
+  foreach key [array names group_units] {
+    if {[lindex $key 1] eq $name} {
+      incr size [llength $group_units($key)]
+    }
+  }
   lappend domains [list $name $size]
 }
 set domains [lsort -integer -index 1 [lsort -index 0 $domains]]
 
+# Each read group goes, ordered along its band, into the gap of its
+# domain's walk where it adds the least wire, west to east or east to
+# west. Blocks are single units or whole groups, so that no group
+# opens inside another.
 set order     {}
 set eastwards 1
 foreach entry $domains {
+  set name  [lindex $entry 0]
   set keyed {}
-  foreach unit $domain_units([lindex $entry 0]) {
+  foreach unit $domain_units($name) {
     lassign $place([lindex $unit end]) x y
     set col [expr {($x - $core_x) / $column}]
     set x_key [expr {$eastwards ? $col : -$col}]
     set y_key [expr {$col % 2 == ($eastwards ? 0 : 1) ? $y : -$y}]
     lappend keyed [list $x_key $y_key $unit]
   }
+  set blocks {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+    lappend blocks [list [lindex $item 2]]
+  }
+
+  foreach key [lsort [array names group_units]] {
+    if {[lindex $key 1] ne $name} {
+      continue
+    }
+    set keyed {}
+    foreach unit $group_units($key) {
+      lappend keyed [list {*}$place([lindex $unit 0]) $unit]
+    }
+    set along [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set best {}
+    foreach group [list $along [lreverse $along]] {
+      set head [lindex $group 0 0]
+      set tail [lindex $group end end]
+      if {[llength $blocks] == 0} {
+        set best [list 0 -1 $group]
+        break
+      }
+      for {set index 0} {$index < [llength $blocks]} {incr index} {
+        set before [lindex $blocks $index end end]
+        set cost   [distance $before $head]
+        if {$index + 1 < [llength $blocks]} {
+          set after [lindex $blocks [expr {$index + 1}] 0 0]
+          set cost  [expr {$cost + [distance $tail $after] - [distance $before $after]}]
+        }
+        if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+          set best [list $cost $index $group]
+        }
+      }
+    }
+    set blocks [linsert $blocks [expr {[lindex $best 1] + 1}] [lindex $best 2]]
+  }
+
+  foreach block_units $blocks {
+    lappend order {*}$block_units
   }
   set eastwards [expr {!$eastwards}]
 }
 
 # Cut into chains of even length, never inside a unit
-set chains {}
-set chain  {}
-set placed 0
-set cut    1
+set chain_units {}
+set chain       {}
+set placed      0
+set cut         1
 foreach unit $order {
   if {$placed >= round(double($cut) * $flop_count / $chain_count) && $cut < $chain_count} {
-    lappend chains $chain
+    lappend chain_units $chain
     set chain {}
     incr cut
   }
-  lappend chain {*}$unit
+  lappend chain $unit
   incr placed [llength $unit]
 }
-lappend chains $chain
+lappend chain_units $chain
+
+# A cut inside a read group would hand the scan input pad straight to
+# a late register. The chain then starts on the first ordinary unit of
+# the same domain behind the group instead, which enters the group.
+proc is_read_unit {unit} {
+  return [expr {[llength $unit] == 1 && [info exists ::read_group([lindex $unit 0])]}]
+}
+
+set chains {}
+foreach chain $chain_units {
+  if {[is_read_unit [lindex $chain 0]]} {
+    set first_domain $domain([lindex $chain 0 0])
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      set unit [lindex $chain $index]
+      if {![is_read_unit $unit] && $domain([lindex $unit 0]) eq $first_domain} {
+        set chain [linsert [lreplace $chain $index $index] 0 $unit]
+        break
+      }
+    }
+  }
+  lappend chains [concat {*}$chain]
+}
+
+# Every group is entered once in each chain that it runs through
+set group_entries 0
+foreach chain $chains {
+  if {[info exists read_group([lindex $chain 0])]} {
+    error "scan: a chain starts on read register [[lindex $chain 0] getName]"
+  }
+  array unset entered
+  set previous ""
+  foreach inst $chain {
+    if {[info exists read_group($inst)]} {
+      set group $read_group($inst)
+      if {![info exists read_group($previous)] || $read_group($previous) ne $group} {
+        if {[info exists entered($group)]} {
+          error "scan: read group of $group entered twice in one chain"
+        }
+        set entered($group) 1
+        incr group_entries
+      }
+    }
+    set previous $inst
+  }
+}
 
 # --------------------------------------------------------------
 # Stitch
@@ -418,3 +550,4 @@ foreach row $report {
 close $file
 
 puts "scan: $chain_count chains of $shortest to $longest flops, $latch_count lockup latches, $ties_removed ties removed"
+puts "scan: [array size read_group] read registers in [llength [array names group_units]] groups, entered $group_entries times"
