@@ -79,12 +79,23 @@ foreach inst [$block getInsts] {
 # ==============================================================
 
 # clk enters at W1, in the south-west corner, and reaches registers
-# and macros over the whole 5.8 mm core. A trunk of strong buffers
-# carries it from the pad to a root at the centroid of the pad's loads,
-# and the leaf trees grow under that root, so that the far east end of
-# the macro row is no deeper in the tree than the west block.
-set trunk_cell sg13g2_buf_16
-set trunk_step 400.0
+# and macros over the whole 5.8 mm core. A trunk carries it from the pad
+# to a root at the centroid of the registers, and the leaf trees grow
+# under that root, so that the far east end of the macro row is no
+# deeper in the tree than the west block.
+#
+# Each trunk stage drives one step of wire and the next stage's input.
+# The trunk is estimated on Metal3 and Metal4 at about 0.17 fF per um,
+# so a 600 um step is 105 fF, and with a buf_8 input (8 fF) 113 fF. A
+# buf_8 drives that with at most 105 ps of slew at the slow corner, and
+# a buf_16 with 65 ps while its own 16 fF input doubles the pin load of
+# the stage before it. The trunk therefore takes buf_8 at up to 600 um,
+# inside the tree's sink slew bound of 0.15 ns. The root drives the top
+# of the tree, whose cells the tree builder spreads up to 900 um away
+# (about 200 fF), and stays a buf_16.
+set trunk_cell sg13g2_buf_8
+set root_cell  sg13g2_buf_16
+set trunk_step 600.0
 
 set clk_port [$block findBTerm clk]
 set clk_pad  ""
@@ -125,20 +136,28 @@ foreach sink $sinks {
 set root_x [expr {round($sum_x / double($weight))}]
 set root_y [expr {min(round($sum_y / double($weight)), $row_top)}]
 
+# The first stage stands at the core edge next to the pad, which drives
+# only a short wire.
 set pad_box [$pad_output getBBox]
+set core    [$block getCoreArea]
+set margin  [[[ord::get_db] findMaster $root_cell] getWidth]
 set start_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
 set start_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-set length  [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
-set stages  [expr {max(1, int(ceil($length / ($trunk_step * $dbu))))}]
+set first_x [expr {max([$core xMin] + $margin, min($start_x, [$core xMax] - $margin))}]
+set first_y [expr {max([$core yMin] + $margin, min($start_y, $row_top))}]
+set length  [expr {abs($root_x - $first_x) + abs($root_y - $first_y)}]
+set steps   [expr {max(1, int(ceil($length / ($trunk_step * $dbu))))}]
+set stages  [expr {$steps + 1}]
 
-# Each stage drives the next along the straight line from pad to root,
-# and the last one is the root, which takes every load of the pad.
-set master [[ord::get_db] findMaster $trunk_cell]
+# Each stage drives the next along the straight line from the first
+# stage to the root, and the last one is the root, which takes every
+# load of the pad.
 set net    $pad_net
 set trunk_insts {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
-  set x      [expr {$start_x + ($root_x - $start_x) * $stage / $stages}]
-  set y      [expr {$start_y + ($root_y - $start_y) * $stage / $stages}]
+  set master [[ord::get_db] findMaster [expr {$stage == $stages ? $root_cell : $trunk_cell}]]
+  set x      [expr {$first_x + ($root_x - $first_x) * ($stage - 1) / $steps}]
+  set y      [expr {$first_y + ($root_y - $first_y) * ($stage - 1) / $steps}]
   set buffer [odb::dbInst_create $block $master clk_trunk_$stage]
   set output [odb::dbNet_create $block clk_trunk_net_$stage]
   $output setSigType CLOCK
@@ -161,9 +180,9 @@ foreach buffer $trunk_insts {
   $buffer setPlacementStatus FIRM
 }
 set_dont_touch [lmap buffer $trunk_insts {get_cells [$buffer getName]}]
-puts [format "cts: clk trunk of %d %s over %.0f um to a root at (%.0f, %.0f) um for %d loads, %d registers" \
-        $stages $trunk_cell [expr {$length / double($dbu)}] [expr {$root_x / double($dbu)}] \
-        [expr {$root_y / double($dbu)}] [llength $sinks] $weight]
+puts [format "cts: clk trunk of %d %s and a %s root over %.0f um to (%.0f, %.0f) um for %d loads, %d registers" \
+        [expr {$stages - 1}] $trunk_cell $root_cell [expr {$length / double($dbu)}] \
+        [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [llength $sinks] $weight]
 
 # ==============================================================
 # Macro clock pins and read registers
