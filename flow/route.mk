@@ -20,7 +20,10 @@ STREAM_LEFS   := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM)/lef/bondpad_70x70
 STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
                  $(PLATFORM)/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
-.PHONY: cts route eco final gds
+GATE_CASES    := tests/cases/gate_enable_cut.tcl tests/cases/gate_none.tcl
+GATE_CASE_DB  ?= $(LAYOUT)/4_cts.odb
+
+.PHONY: cts route eco final gds check-gate-report-cases
 
 # --------------------------------------------------------------
 # Clock trees
@@ -70,7 +73,8 @@ $(LAYOUT)/5_eco.def: $(LAYOUT)/5_eco.odb
 # Fill cells, final views and timing by mode
 # --------------------------------------------------------------
 
-final: $(LAYOUT)/6_final.odb $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt
+final: $(LAYOUT)/6_final.odb $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt \
+       $(LAYOUT)/reports/clock_gates.txt
 
 $(LAYOUT)/6_final.odb: $(LAYOUT)/5_eco.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/finish.tcl >$(LAYOUT)/6_final.log 2>&1 \
@@ -87,6 +91,26 @@ $(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx
 	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef CLOCK_REPORT=$@ \
 	  $(PNR) flow/clock_report.tcl >$(LAYOUT)/6_clock.log 2>&1 || { tail -n 30 $(LAYOUT)/6_clock.log; exit 1; }
 
+# Clock gates with their registers, latency and enable slack. A gate
+# that cannot be timed fails the stage.
+$(LAYOUT)/reports/clock_gates.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/gate_report.tcl flow/setup.tcl flow/modes.tcl
+	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef GATE_REPORT=$@ \
+	  $(PNR) flow/gate_report.tcl >$(LAYOUT)/6_gates.log 2>&1 || { rm -f $@; tail -n 30 $(LAYOUT)/6_gates.log; exit 1; }
+
+# Each case script spoils the clock gates of a database in one way,
+# which its expect line names. The report must fail with that message.
+check-gate-report-cases: $(GATE_CASE_DB) $(GATE_CASES)
+	@for case in $(GATE_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  DB_IN=$(GATE_CASE_DB) CASE_DB=$(LAYOUT)/gate_case.odb $(PNR) $$case >$(LAYOUT)/gate_case.log 2>&1 \
+	    || { echo "$$case: the case database was not written"; exit 1; }; \
+	  if $(STAGE_ENV) DB_IN=$(LAYOUT)/gate_case.odb GATE_REPORT=$(LAYOUT)/gate_case.txt \
+	       $(PNR) flow/gate_report.tcl >$(LAYOUT)/gate_case.log 2>&1; then \
+	    echo "$$case: the report passed clock gates that it cannot time"; exit 1; \
+	  fi; \
+	  grep "$$expect" $(LAYOUT)/gate_case.log | head -n 1 || { echo "$$case: no '$$expect'"; exit 1; }; \
+	done
+
 # --------------------------------------------------------------
 # GDS
 # --------------------------------------------------------------
@@ -98,7 +122,8 @@ $(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx
 # fill_active.py then tiles Activ and poly fill around the cells.
 gds: $(LAYOUT)/6_final.gds
 
-$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt flow/stream.py flow/fill_active.py flow/route.mk
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt \
+                       $(LAYOUT)/reports/clock_gates.txt flow/stream.py flow/fill_active.py flow/route.mk
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$< -rd top=$(TOP) \

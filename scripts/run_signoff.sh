@@ -40,7 +40,7 @@ grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
 
 step floorplan make check-floorplan PLACED_DEF="$BUILD/layout/6_final.def"
 step checks make checks
-step check_cases make check-cases check-floorplan-cases check-ring-map-cases case-antenna
+step check_cases make check-cases check-floorplan-cases check-ring-map-cases check-gate-report-cases case-antenna
 step ring_map make check-ring-map
 
 # --------------------------------------------------------------
