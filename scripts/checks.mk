@@ -26,10 +26,11 @@ SIM_CELLS        = $(addprefix $(SIM_LIBRARY) ,$(KIT_CELLS)) tests/bondpad_70x70
 CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
-        check-current check-latency check-cases case-scan-report case-scan-netlist case-xprop case-xprop-frames \
-        case-bist case-current case-latency hold-causes case-hold-causes
+        check-bist-accept check-current check-latency check-cases case-scan-report case-scan-netlist \
+        case-xprop case-xprop-frames case-bist case-bist-accept case-current case-latency hold-causes \
+        case-hold-causes
 
-checks: check-scan check-xprop check-bist-netlist check-current check-latency
+checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency
 
 # ==============================================================
 # Helpers
@@ -115,6 +116,20 @@ check-bist-netlist:
 	  $(SIM_CELLS) tb/sram_2p_model.sv $(BIST_NETLIST) tests/bist_netlist_tb.sv $(BIST_ARGS))
 
 # ==============================================================
+# Accept against a BIST start
+# ==============================================================
+
+BIST_ACCEPT_RTL ?= $(RTL)
+BIST_ACCEPT_OUT ?= $(CHECKS)/bist_accept
+
+check-bist-accept:
+	@mkdir -p $(BIST_ACCEPT_OUT)
+	@echo "bist accept: RTL$(if $(filter-out $(RTL),$(BIST_ACCEPT_RTL)), with $(filter-out $(RTL),$(BIST_ACCEPT_RTL)))"
+	@$(call simulation,bist_accept,$(BIST_ACCEPT_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) bist_accept_tb \
+	  $(SIM_INCLUDE)tests $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) $(BIST_ACCEPT_RTL) \
+	  tests/bist_accept_tb.sv)
+
+# ==============================================================
 # Supply current density
 # ==============================================================
 
@@ -182,8 +197,8 @@ hold-causes:
 # own, that breaks one check in one way.
 CASES := $(CHECKS)/cases
 
-check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-current \
-             case-latency case-hold-causes
+check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-bist-accept \
+             case-current case-latency case-hold-causes
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -213,6 +228,13 @@ case-bist:
 	@mkdir -p $(CASES)
 	@$(call expect_failure,tests/cases/bist_stuck_bit.args,$(CASES)/bist.log, \
 	  check-bist-netlist BIST_OUT=$(CASES)/bist BIST_ARGS="$$(grep -v '^#' tests/cases/bist_stuck_bit.args)")
+
+case-bist-accept:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/bist_accept_start_over_frame.sed rtl/memory_bist.sv >$(CASES)/memory_bist.sv
+	@$(call expect_failure,tests/cases/bist_accept_start_over_frame.sed,$(CASES)/bist_accept.log, \
+	  check-bist-accept BIST_ACCEPT_RTL="$(filter-out rtl/memory_bist.sv,$(RTL)) $(CASES)/memory_bist.sv" \
+	  BIST_ACCEPT_OUT=$(CASES)/bist_accept)
 
 case-current:
 	@mkdir -p $(CASES)/current_files
