@@ -85,6 +85,7 @@ module ctc_core
   dp_cfg_t   dp_cfg;
   ctrl_cfg_t ctrl_cfg;
   status_t   status;
+  logic      readback_enable;
 
   register_ring u_register_ring (
     .ring_clk           (ring_clk_int),
@@ -101,6 +102,7 @@ module ctc_core
     .cmd_datapath_reset (cmd_datapath_reset),
     .cmd_bist_start     (cmd_bist_start),
     .cmd_clear_status   (cmd_clear_status),
+    .readback_enable    (readback_enable),
     .status             (status)
   );
 
@@ -330,12 +332,17 @@ module ctc_core
   logic                                   bist_refused;
   logic [2*MACROS-1:0]                    bist_fail;
   logic [15:0]                            bist_cycles;
+  logic                                   patch_hold;
   logic                                   patch_read;
 
   // Ring readback reads port B only while patch writes are held, so
   // port B never meets a port A write on the same address. BIST owns
   // the ports, and the edges around its enable, while it is active.
-  assign patch_read = ctrl_cfg.patch_hold & ~bist_active;
+  // The word is read once a load, two cycles after the copy, when the
+  // last write issued before the hold is done, and b_q holds it for
+  // the snapshot two cycles later.
+  assign patch_hold = ctrl_cfg.patch_hold & ~bist_active;
+  assign patch_read = patch_hold & readback_enable;
 
   for (genvar m = 0; m < RAW_MACROS; m++) begin : raw_mem
     sram_2p_512x32 u_sram (
@@ -416,7 +423,7 @@ module ctc_core
     end
   end
 
-  assign status.patch_word       = patch_read ? mem_b_q[MACROS-1:RAW_MACROS] : '0;
+  assign status.patch_word       = patch_hold ? mem_b_q[MACROS-1:RAW_MACROS] : '0;
   assign status.trig_count_high  = trig_count_high;
   assign status.trig_count_major = trig_count_major;
   assign status.accept_dropped   = accept_dropped;

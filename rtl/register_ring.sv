@@ -20,6 +20,7 @@ module register_ring
   output logic      cmd_datapath_reset,
   output logic      cmd_bist_start,
   output logic      cmd_clear_status,
+  output logic      readback_enable,
   input  status_t   status
 );
 
@@ -61,8 +62,9 @@ module register_ring
     .clk           (clk),
     .clk_rst_n     (clk_rst_n),
     .scan_en       (scan_en),
-    .copy_enable   (copy_enable),
-    .ctrl_cfg      (ctrl_cfg),
+    .copy_enable     (copy_enable),
+    .readback_enable (readback_enable),
+    .ctrl_cfg        (ctrl_cfg),
     .status        (status)
   );
 

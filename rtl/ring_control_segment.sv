@@ -16,6 +16,7 @@ module ring_control_segment
   input  logic      clk_rst_n,
   input  logic      scan_en,
   output logic      copy_enable,
+  output logic      readback_enable,
   output ctrl_cfg_t ctrl_cfg,
   input  status_t   status
 );
@@ -42,6 +43,7 @@ module ring_control_segment
     .clk_rst_n       (clk_rst_n),
     .copy_enable     (copy_enable),
     .command_enable  (command_enable),
+    .readback_enable (readback_enable),
     .snapshot_enable (snapshot_enable)
   );
 

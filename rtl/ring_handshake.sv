@@ -13,11 +13,12 @@ module ring_handshake (
   input  logic clk_rst_n,
   output logic copy_enable,
   output logic command_enable,
+  output logic readback_enable,
   output logic snapshot_enable
 );
 
-  // Steps after the copy cycle: commands at 0, snapshot at 3,
-  // acknowledge toggles at 4
+  // Steps after the copy cycle: commands at 0, patch readback at 1,
+  // snapshot at 3, acknowledge toggles at 4
   localparam int STEPS = 5;
 
   // --------------------------------------------------------------
@@ -84,6 +85,7 @@ module ring_handshake (
   end
 
   assign command_enable  = step[0];
+  assign readback_enable = step[1];
   assign snapshot_enable = step[3];
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
