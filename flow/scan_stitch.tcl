@@ -340,6 +340,29 @@ foreach unit $order {
 }
 lappend chain_units $chain
 
+# The scan input pads sit at the west end of the south row, and in
+# functional mode the path from each pad into its chain's first flop
+# is timed at the core period behind the 4 ns input delay. Each chain
+# therefore starts at whichever of its two ends lies nearer its pad;
+# units keep their own order, so a synchronizer still shifts first
+# into its first stage.
+set oriented {}
+set reversed 0
+for {set index 0} {$index < [llength $chain_units]} {incr index} {
+  set chain [lindex $chain_units $index]
+  set pad   [driver_inst [pad_core_net "smp_data\[$index\]" p2c]]
+  set place($pad) [center $pad]
+  set head  [distance $pad [lindex $chain 0 0]]
+  set tail  [distance $pad [lindex $chain end 0]]
+  if {$tail < $head} {
+    set chain [lreverse $chain]
+    incr reversed
+  }
+  lappend oriented $chain
+}
+set chain_units $oriented
+puts "scan: $reversed chains start at their far end, nearer their scan input"
+
 # A cut inside a read group would hand the scan input pad straight to
 # a late register. The chain then starts on the first ordinary unit of
 # the same domain behind the group instead, which enters the group.
