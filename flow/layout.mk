@@ -15,14 +15,13 @@ FLOORPLAN_CASES  := tests/cases/floorplan_swapped_pads.def tests/cases/floorplan
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 
-$(LAYOUT)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES)
+$(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def &: $(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES)
 	mkdir -p $(LAYOUT)
 	BUILD=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	  $(PNR) flow/floorplan.tcl >$(LAYOUT)/1_floorplan.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/1_floorplan.log; exit 1; }
 	grep -h '^floorplan:\|^pdn:' $(LAYOUT)/1_floorplan.log
 
-$(LAYOUT)/1_floorplan.def: $(LAYOUT)/1_floorplan.odb
 
 # --------------------------------------------------------------
 # Floorplan check

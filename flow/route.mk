@@ -31,11 +31,10 @@ GATE_CASE_DB  ?= $(LAYOUT)/4_cts.odb
 
 cts: $(LAYOUT)/4_cts.odb
 
-$(LAYOUT)/4_cts.odb: $(LAYOUT)/2_place.odb $(CTS_FILES) $(wildcard constraints/*.sdc)
+$(LAYOUT)/4_cts.odb $(LAYOUT)/4_cts.def &: $(LAYOUT)/2_place.odb $(CTS_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/cts.tcl >$(LAYOUT)/4_cts.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/4_cts.log; exit 1; }
 
-$(LAYOUT)/4_cts.def: $(LAYOUT)/4_cts.odb
 
 # --------------------------------------------------------------
 # Routing
@@ -43,11 +42,10 @@ $(LAYOUT)/4_cts.def: $(LAYOUT)/4_cts.odb
 
 route: $(LAYOUT)/5_route.odb
 
-$(LAYOUT)/5_route.odb: $(LAYOUT)/4_cts.odb $(ROUTE_FILES) $(wildcard constraints/*.sdc)
+$(LAYOUT)/5_route.odb $(LAYOUT)/5_route.def &: $(LAYOUT)/4_cts.odb $(ROUTE_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/route.tcl >$(LAYOUT)/5_route.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/5_route.log; exit 1; }
 
-$(LAYOUT)/5_route.def: $(LAYOUT)/5_route.odb
 
 # --------------------------------------------------------------
 # Parasitics as sign-off extracts them
@@ -63,11 +61,10 @@ $(LAYOUT)/%.rcx.spef: $(LAYOUT)/%.def flow/extract.tcl
 
 eco: $(LAYOUT)/5_eco.odb
 
-$(LAYOUT)/5_eco.odb: $(LAYOUT)/5_route.odb $(LAYOUT)/5_route.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
+$(LAYOUT)/5_eco.odb $(LAYOUT)/5_eco.def &: $(LAYOUT)/5_route.odb $(LAYOUT)/5_route.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/5_route.rcx.spef $(PNR) flow/eco.tcl >$(LAYOUT)/5_eco.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/5_eco.log; exit 1; }
 
-$(LAYOUT)/5_eco.def: $(LAYOUT)/5_eco.odb
 
 # --------------------------------------------------------------
 # Fill cells, final views and timing by mode
@@ -76,11 +73,10 @@ $(LAYOUT)/5_eco.def: $(LAYOUT)/5_eco.odb
 final: $(LAYOUT)/6_final.odb $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt \
        $(LAYOUT)/reports/clock_gates.txt
 
-$(LAYOUT)/6_final.odb: $(LAYOUT)/5_eco.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
+$(LAYOUT)/6_final.odb $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v &: $(LAYOUT)/5_eco.odb $(FINISH_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/finish.tcl >$(LAYOUT)/6_final.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/6_final.log; exit 1; }
 
-$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb
 
 $(LAYOUT)/reports/final_timing.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef $(TIMING_FILES)
 	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef $(PNR) flow/final_timing.tcl \
