@@ -19,7 +19,8 @@ case, and the plan was then fixed. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Cases R11 to R14 were found in the plan after the first ten were fixed, and
 cases R15 to R21 in a review of the signed-off layout of run P4, which
-changed the sizing parameter and the clock structure.
+changed the sizing parameter and the clock structure. Cases R22 to R28 come
+from a review of the clock gates and port-enable changes of release 1.1.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -239,3 +240,69 @@ changed the sizing parameter and the clock structure.
        its windows clean and expects all 8 frames.
      - Testbench bist and clock_stop runs, the mutants check and the
        four-state check of run P5.
+   * - R22
+     - The specification still described the design before the gates. It said
+       that every pipeline register and the a_q and b_q registers load on
+       every cycle, that port B of the patch macros reads in every cycle of a
+       hold, and that the clk tree has three clock gates. The RTL loads a
+       stage's data registers only with a vector and a_q and b_q only after a
+       read of their port, reads the patch word once per load, and the layout
+       has 45 gates.
+     - documentation
+     - The specification gives the gated loads, a table of the 45 gates and
+       their enables, the patch readback in cycle C+2, and the gates and the
+       trunk root at the centroids of their registers.
+     - This text. The review's side-by-side simulation of the RTL before and
+       after the change compared every output at every clock edge over 70
+       random seeds (about 9.7 million compares) with 0 mismatches. It was a
+       review tool, not a project check.
+   * - R23
+     - The specification said that a_q and b_q capture unknown values in scan
+       capture. The port enables are held at 0 in test mode, so a_load and
+       b_load are 0 from the second capture edge on, and a_q and b_q keep
+       their shifted-in values.
+     - documentation
+     - Reworded in the Scan section, which also says that every clock gate is
+       open in shift through scan_en and follows its functional enable in
+       capture.
+     - The scan shift simulation through every chain covers shift only.
+       Capture is not simulated.
+   * - R24
+     - Commit messages of the change quoted 41 and 44 clock gates. The layout
+       has 45, of which 42 were added.
+     - documentation
+     - The figures are corrected in the documents (35 on clk, 8 on smp_clk, 2
+       on ring_clk). Commit messages cannot be changed.
+     - Clock gate report of the final stage, which lists every gate.
+   * - R25
+     - The timing of the enables at the clock gates had not been shown.
+     - timing risk
+     - The final stage's clock gate report gives each gate's enable slack in
+       func at the slow corner, and sign-off's slack check times the gating
+       checks in every mode and corner.
+     - Run record of the release 1.1 runs.
+   * - R26
+     - No run of the gated RTL was recorded.
+     - test gap
+     - Runs P6 to P9 and R2 are recorded in runs/.
+     - Run table and records of runs P6 to P9 and R2.
+   * - R27
+     - A trigger launched in the cycle of a status clear is counted after the
+       clear, so the counter reads 1, where the interface said that every
+       counter reads zero and loses the event. The mismatch predates the
+       gates.
+     - interface mismatch
+     - The interface is corrected to the RTL and gives the outcome for each
+       counter. The RTL is unchanged.
+     - The testbench does not check that cycle.
+   * - R28
+     - The snapshot of a load that starts BIST shows the previous run's
+       bist_fail, because bist_fail is cleared only at the end of cycle C+4,
+       where the interface said that the start clears it for that snapshot.
+       The mismatch predates the gates.
+     - interface mismatch
+     - The interface is corrected to the RTL and gives that snapshot
+       (bist_running = 1, bist_done = 0, bist_cycles = 1) and the next one,
+       from which bist_fail is cleared. The RTL is unchanged.
+     - The review's side-by-side simulation of the RTL before and after the
+       gates (70 seeds, 0 mismatches at the ports) saw it in two seeds.

@@ -220,7 +220,8 @@ frame becomes pending. It starts as soon as vector E+7 has been written, which
 is at once when lookback is 7 or more. If the written count restarts while the
 frame is pending (a gap vector, a datapath reset or a BIST start), the frame is
 dropped and counted in accept_dropped. accept_count counts the frames that
-start, so every accept lands in exactly one of the two counters.
+start, so every accept lands in exactly one of the two counters, apart from
+the events that a status clear loses (section 8).
 
 Frame format
 ------------
@@ -301,15 +302,19 @@ ring_clk edge that sampled ring_load.
    C+3    first cycle of each command's effect: link_clear or datapath_clear
           high, bist_running = 1 after an accepted start, counters and flags
           cleared by clear status
-   C+4    status snapshot taken at the end of the cycle
+   C+4    status snapshot taken at the end of the cycle, on the edge that
+          clears bist_fail after an accepted start
    C+5    acknowledge sent back to the ring domain at the end of the cycle
    =====  =====================================================================
 
-The snapshot comes after the first effect of every command, so the status of
-a load that clears status or starts BIST already shows the clear or the running
-test. The handshake then ends back in the ring domain. The status read out
-after load k is therefore the snapshot of load k-1, taken at the end of that
-load's cycle C+4. Every counter in it is a coherent 16-bit value.
+The snapshot comes after the first effect of every command. The status of a
+load that clears status therefore shows the cleared counters and flags, with
+the events counted after the clear as given in section 8. The status of a load
+that starts BIST shows the running test but still the previous run's
+bist_fail, as given in section 9. The handshake then ends back in the ring
+domain. The status read out after load k is therefore the snapshot of load
+k-1, taken at the end of that load's cycle C+4. Every counter in it is a
+coherent 16-bit value.
 
 The handshake ends before the fourth ring_clk edge after the accepted load, as
 derived in the Sector Trigger Chip Specification, section 8. A ring_load
@@ -364,12 +369,38 @@ begins in cycle C+3. The commands are listed below.
 What each reset clears, the sequence of each and its minimum length are given
 in the Sector Trigger Chip Specification, section 9. A datapath reset keeps the
 configuration, the ring, the accept, trigger and drop counters and the sticky
-flags. bist_done, bist_fail and bist_cycles
-are kept until the next BIST start, or until a datapath reset clears them.
+flags. bist_done, bist_fail and bist_cycles are kept until the next BIST
+start, or until a datapath reset clears them. A datapath reset clears bist_done
+and bist_cycles at the end of cycle C+3 but bist_fail only at the end of C+5,
+so the status of its own load still shows the previous bist_fail.
 
-A counter and its clear in the same cycle give zero, so that event is not
-counted. A sticky flag set and cleared in the same cycle stays set, so an error
-is never hidden.
+Each counter has its own clear, and an event can fall into the cycle of that
+clear. For clear status this is cycle C+2, the cycle of the pulse. The outcome
+for each counter is listed below.
+
+.. table:: Counter events at a clear
+
+   ================  ===============  ============================================================
+   Counter           Cleared by       Event at the clear
+   ================  ===============  ============================================================
+   accept_count      clear status     a frame that starts in the clear cycle is not counted, and
+                                      the counter reads zero
+   accept_dropped    clear status     each drop is added one cycle after the accept is seen or the
+                                      pending frame is dropped, so a drop from the cycle before the
+                                      clear is lost and a drop from the clear cycle is counted
+                                      after the clear
+   trig_count_major  clear status     a rise of trig[0] at the launch edge that ends the clear
+                                      cycle is counted after the clear, and the counter reads 1
+   trig_count_high   clear status     as trig_count_major, for trig[1]
+   dropped_vectors   link reset       reads zero while link_clear is high, and every drop counted
+                                      before the sample side's reset is lost
+   bist_cycles       BIST start       set to zero, and counting from the next cycle, because no
+                                      run counts in the cycle of an accepted start
+   bist_cycles       datapath reset   held at zero, and an aborted run does not count on
+   ================  ===============  ============================================================
+
+A sticky flag set and cleared in the same cycle stays set, so an error is never
+hidden.
 
 Memory BIST and scan
 ====================
@@ -379,8 +410,13 @@ running, while a link reset is in progress (24 clk cycles from its command) or
 while a datapath reset is in progress. A BIST start while BIST runs is refused
 in the same way, and the running test continues.
 
-An accepted start clears bist_done, bist_fail and bist_cycles and sets
-bist_running. The test takes about 11,800 clk cycles and at most the
+An accepted start sets bist_running and clears bist_done and bist_cycles at
+the end of cycle C+2, and bist_cycles counts every cycle of the run from C+3
+on. bist_fail is cleared two cycles later, at the end of C+4, on the edge that
+takes the status snapshot. The snapshot of the start load therefore shows
+bist_running = 1, bist_done = 0, bist_cycles = 1 and the bist_fail of the
+previous run. From the snapshot of the next load on, bist_fail shows only the
+fails of the new run. The test takes 12,296 clk cycles, within the
 specification's limit of 40,000. When it ends, bist_running falls and bist_done
 is set one cycle after the last fail-flag update. bist_fail bit 2m + p reports
 macro m and port p, and bist_cycles gives the cycles of the run. While BIST
@@ -436,7 +472,10 @@ address or resource, or states that the order is free.
    BIST start while BIST runs                               refused, bist_refused set, the test continues
    link or datapath reset during its own reset              its count restarts
    link reset and datapath reset together                   both act, each on its own state
-   clear status with a counter event                        counter reads zero, the event is lost
+   clear status with a frame start                          frame not counted, accept_count reads zero
+   clear status with an accept drop                         counted if in the clear cycle, lost if one cycle before it
+   clear status with a trigger launch                       launch counted after the clear, the counter reads 1
+   link reset with a vector drop                            drop lost, dropped_vectors restarts at zero
    clear status with a sticky flag set                      flag stays set
    samples while the sample side is in reset                ignored, not counted as drops
    vector arriving at a full FIFO                           dropped and counted, fifo_overflow set, next vector is a gap
