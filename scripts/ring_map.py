@@ -59,8 +59,8 @@ MEANING = {
         "Bit 0 enables trig[0] (majority), bit 1 enables trig[1] "
         "(high threshold).",
     "patch_hold":
-        "1 suspends patch buffer writes and reads port B of the patch "
-        "macros at readback_addr in every cycle.",
+        "1 suspends patch buffer writes, and each load then reads port B "
+        "of the patch macros at readback_addr once, for its snapshot.",
     "readback_addr":
         "Patch buffer address read while patch_hold is 1.",
     "lookback":
