@@ -194,11 +194,18 @@ proc inside {shape x y} {
   return [expr {$x >= $left - $slack && $x <= $right + $slack && $y >= $bottom - $slack && $y <= $top + $slack}]
 }
 
-# Some via resistors end on nodes beside their array
+# Some via resistors end on nodes beside their array, which may lie in
+# the next tile
 proc nearest_via {key x y} {
   set best     ""
   set distance $::via_reach
-  foreach shape [shapes_at via_shapes $key $x $y] {
+  set near     {}
+  foreach dx [list -$::via_reach 0 $::via_reach] {
+    foreach dy [list -$::via_reach 0 $::via_reach] {
+      lappend near {*}[shapes_at via_shapes $key [expr {$x + $dx}] [expr {$y + $dy}]]
+    }
+  }
+  foreach shape [lsort -unique $near] {
     lassign $shape left bottom right top
     set dx [expr {max(0.0, max($left - $x, $x - $right))}]
     set dy [expr {max(0.0, max($bottom - $y, $y - $top))}]
