@@ -30,7 +30,19 @@ standard-cell area without fill, decap or tap.
    P5     d41686a     placement     -0.205     -0.278    not run   n/a       not run    33437  664319 um2   51.0%
    P5     d41686a     sign-off      +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
    R1     426de11     release       +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
+   P6     c9147cc     GDS, flow     -0.413     -0.413    +0.115    n/a       0 router   34115  684468 um2   53.2%
+   P7     795e633     slack only    +0.407     0.000     +0.042    n/a       0 router   34587  692009 um2   53.5%
+   P8     f8e0da2     GDS, flow     +0.686     0.000     +0.125    n/a       0 router   33778  681079 um2   53.1%
+   P9     f8e0da2     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
+   P10    1fa15c8     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
+
+Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10).
+Rows marked flow give the flow's own timer at the final stage, and row P7
+the sign-off command's slack, electrical and clocks checks alone. Run P8
+took the RTL of commit 795e633 with the flow of commit f8e0da2. The flow's
+final stage of run P7 read run P6's SPEF, so only sign-off's figures stand
+for it.
 
 Slack is the same in func and bist, because the two modes differ only
 in which memory ports are active, and both port sets are timed in each
@@ -66,3 +78,4 @@ Records of the runs that decided something:
 * `P4, sign-off of the GDS <p04_signoff_pass.rst>`_
 * `P5, closure of the P4 review: depth 8, clock structure, read bands <p05_closure.rst>`_
 * `R1, release 1.0 with the release bars and the kit's extra DRC rules <r1_release.rst>`_
+* `P6 to P10, power recovery of release 1.1: clock gates, patch readback, clk trunk <p06_power.rst>`_
