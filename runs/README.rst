@@ -65,10 +65,14 @@ flow's final stage reads parasitics extracted as sign-off extracts them.
    P5     func    +0.645 ns     +0.647 ns        +0.374 ns    +0.374 ns
    P5     bist    +0.645 ns     +0.647 ns        +0.374 ns    +0.374 ns
    P5     shift   +18.055 ns    +18.055 ns       +0.418 ns    +0.411 ns
+   P10    func    +0.824 ns     +0.824 ns        +0.293 ns    +0.293 ns
+   P10    bist    +0.824 ns     +0.824 ns        +0.293 ns    +0.293 ns
+   P10    shift   +14.951 ns    +14.950 ns       +0.300 ns    +0.300 ns
    =====  ======  ============  ===============  ===========  ===============
 
 At the fast corner run P5 reads +0.973 ns of setup and +0.142 ns of hold
-in the flow, against +0.972 ns and +0.142 ns at sign-off.
+in the flow, against +0.972 ns and +0.142 ns at sign-off, and run P10 reads
++1.367 ns and +0.129 ns in the flow, against +1.367 ns and +0.129 ns.
 
 Records of the runs that decided something:
 
