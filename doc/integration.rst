@@ -37,18 +37,19 @@ inside it.
 
 .. table:: Outline
 
-   ===========================  ==================================================
+   ===========================  ===================================================
    Item                         Value
-   ===========================  ==================================================
-   die (um)                     6,580.00 x 1,258.74 {P5}
+   ===========================  ===================================================
+   die (um)                     6,580.00 x 1,243.62 {P10}
    seal ring                    70 um band along the die edge
    bond pads                    bondpad_70x70, in a 70 um band inside the seal ring
    pad cells                    80 um wide and 180 um deep
    corner cells                 180 x 180 um
    south edge                   66 pads at a 90 um pitch (10 um filler between)
-   west and east edges          6 pads each, spread evenly between the corners
+   west and east edges          6 pads each, spread evenly over the 603.62 um
+                                between the corners
    north edge                   10 supply pads, spread evenly
-   ===========================  ==================================================
+   ===========================  ===================================================
 
 The south row sets the die's width and keeps the previous revision's pin
 order, so the ADC and readout boards of that revision fit unchanged. Positions
@@ -153,20 +154,21 @@ comes on top of it.
    ===============================================  ============  ==========
    Figure                                           Measured      Limit
    ===============================================  ============  ==========
-   static IR drop, VDD (mV)                         4.48 {P5}     36 (3%)
-   static IR drop, VSS (mV)                         5.17 {P5}     36 (3%)
-   DC current density, worst TopMetal2 (mA/um)      0.79 {P5}     16
-   DC current density, worst Metal1 rail (mA/um)    0.13 {P5}     1
-   power of the workload, total (mW)                56.5 {P5}
-   power of the workload, six macros (mW)           10.1 {P5}
-   power of the workload, pad cells (mW)            14.8 {P5}
+   static IR drop, VDD (mV)                         3.08 {P10}    36 (3%)
+   static IR drop, VSS (mV)                         3.63 {P10}    36 (3%)
+   DC current density, worst TopMetal2 (mA/um)      0.49 {P10}    16
+   DC current density, worst Metal1 rail (mA/um)    0.12 {P10}    1
+   power of the workload, total (mW)                39.29 {P10}
+   power of the workload, six macros (mW)           5.04 {P10}
+   power of the workload, pad cells (mW)            14.84 {P10}
    ===============================================  ============  ==========
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
 current limit of its layer. The power is that of func mode at the typical
 corner (1.2 V, 25 C), with the activity of the testbench's sustained workload.
 That run sends samples at 100 MS/s with both triggers enabled, gives an accept
-with its readout frame every 3 to 9 us and makes repeated ring accesses.
+with its readout frame every 3 to 9 us and makes repeated ring accesses, with
+patch_hold set for 27% of the run.
 
 Clocks and board timing
 =======================
@@ -189,8 +191,10 @@ The chip takes three clocks and forwards two, as listed below.
    ========  ======  =========  ==========  ==============================================
 
 Every clock has a setup uncertainty of 250 ps and a hold uncertainty of 50 ps,
-and cell and wire delays are derated by 5% either way. In shift mode clk runs
-at 25 MHz (40 ns) and clocks every register.
+and cell and wire delays are derated by 5% either way. Inside the chip, 45
+clock gates stop the clock of each register bank between its loads (35 on
+clk, 8 on smp_clk and 2 on ring_clk). In shift mode clk runs at 25 MHz (40 ns)
+and clocks every register, because scan_en = 1 holds every gate open.
 
 Inputs
 ------
@@ -266,18 +270,19 @@ and fast corners, because the kit's extraction rules hold one process corner.
    fast      1.32 V        3.6 V         -40 C
    ========  ============  ============  ===========
 
-The worst results over all corners are given below.
+The results are given below. In every mode setup is worst at the slow corner
+and hold at the fast corner.
 
 .. table:: Timing results
 
    ================================================  ============  ===================
    Figure                                            Measured      Bound
    ================================================  ============  ===================
-   setup slack, func and bist, slow corner (ns)      +0.647 {P5}   0
-   hold slack, func and bist, fast corner (ns)       +0.142 {P5}   0
-   setup slack, shift, slow corner (ns)              +18.06 {P5}   0
-   hold slack, shift, slow corner (ns)               +0.411 {P5}   0
-   trigger latency, sample pad to trigger pad (ns)   112.9 {P5}    133.3 (16 cycles)
+   setup slack, func and bist, slow corner (ns)      +0.824 {P10}  0
+   hold slack, func and bist, fast corner (ns)       +0.129 {P10}  0
+   setup slack, shift, slow corner (ns)              +14.95 {P10}  0
+   hold slack, shift, slow corner (ns)               +0.300 {P10}  0
+   trigger latency, sample pad to trigger pad (ns)   113.3 {P10}   133.3 (16 cycles)
    ================================================  ============  ===================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
@@ -402,8 +407,8 @@ The duration of a run is given below against the specification's limit.
    ===========================  ==================  ===========
    Figure                       Measured            Limit
    ===========================  ==================  ===========
-   clk cycles                   12,296 {P5}         40,000
-   time at 120 MHz (us)         102.5 {P5}          333.3
+   clk cycles                   12,296 {P10}        40,000
+   time at 120 MHz (us)         102.5 {P10}         333.3
    ===========================  ==================  ===========
 
 The snapshot of a load is captured at the next load and shifted out in the
@@ -436,7 +441,9 @@ Scan
 
 Scan runs on a tester with the chip in test mode. The clk pad then clocks
 every register at 25 MHz, every reset follows the rst_n pad directly and the
-macros are disabled. The scan ports are listed below.
+macros are disabled. Every clock gate is open while scan_en is 1, and at a
+capture edge each gate follows its functional enable. The scan ports are
+listed below.
 
 .. table:: Scan ports
 
@@ -466,26 +473,28 @@ A pattern is applied as follows:
 4. Shift the captured values out while the next pattern shifts in.
 
 Capture is timed at the same 25 MHz as shift, including the paths between the
-clk, smp_clk and ring_clk domains. The a_q and b_q registers at the macro
-outputs capture unknown values, because the macros are disabled, and must be
-masked. The chains are listed below.
+clk, smp_clk and ring_clk domains. At a capture edge the a_q and b_q
+registers at the macro outputs keep their shifted-in values unless the
+shifted-in read enable of their port (a_load or b_load) is 1. They then take
+the disabled macro's held output, which is unknown and must be masked. The
+chains are listed below.
 
 .. table:: Scan chains
 
    =====  ===========  ===========  ============
    Chain  Scan in      Scan out     Flops
    =====  ===========  ===========  ============
-   0      smp_data[0]  ro_data[0]   808 {P5}
-   1      smp_data[1]  ro_data[1]   807 {P5}
-   2      smp_data[2]  ro_data[2]   808 {P5}
-   3      smp_data[3]  ro_data[3]   808 {P5}
-   4      smp_data[4]  ro_data[4]   807 {P5}
-   5      smp_data[5]  ro_data[5]   808 {P5}
-   6      smp_data[6]  ro_data[6]   807 {P5}
-   7      smp_data[7]  ro_data[7]   808 {P5}
+   0      smp_data[0]  ro_data[0]   809 {P10}
+   1      smp_data[1]  ro_data[1]   809 {P10}
+   2      smp_data[2]  ro_data[2]   809 {P10}
+   3      smp_data[3]  ro_data[3]   810 {P10}
+   4      smp_data[4]  ro_data[4]   809 {P10}
+   5      smp_data[5]  ro_data[5]   809 {P10}
+   6      smp_data[6]  ro_data[6]   809 {P10}
+   7      smp_data[7]  ro_data[7]   809 {P10}
    =====  ===========  ===========  ============
 
-The chains hold 6,461 {P5} flops and 2 {P5} lockup latches, which are placed
+The chains hold 6,473 {P10} flops and 2 {P10} lockup latches, which are placed
 where a chain passes from one clock domain to another. They are stitched in
 placement order, and the layout build writes the order of every chain to
 build/layout/scan_chains.txt, from which the test patterns are generated.
@@ -516,8 +525,8 @@ The build delivers the following views of ``ctc_chip``:
 ``make gds`` and a sign-off run, and reads each back in a fresh session: each
 Liberty model against the LEF's pins, each SPEF onto the final netlist, and
 the netlist with each corner's SPEF and Liberty in every mode, whose worst
-setup and hold slack must lie within 2% of the period of sign-off's (run P5:
-within 0.010 ns). The LEF's pins are compared with the GDS labels and the
+setup and hold slack must lie within 2% of the period of sign-off's (run P10:
+within 0.009 ns). The LEF's pins are compared with the GDS labels and the
 netlist's ports. The pad map (ctc_chip_pads.rst and .csv) gives the side,
 position, bond-pad centre, cell, net, direction, drive and supply domain of
 every pad, written from the routed database. The ring map is the register map
@@ -546,7 +555,7 @@ which integration should know.
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml), which found no marker on the
                    release GDS {R1}.
-   DRC             955 {P5} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
+   DRC             955 {P10} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
                    the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
@@ -561,9 +570,18 @@ which integration should know.
    power           The activity comes from a simulation without cell delays, so glitch
                    power is left out.
    equivalence     The netlists are compared with scan_en = 0 and test_mode = 0 only.
-   scan            Shift is simulated through every chain on the final netlist. Capture
-                   is timed but not simulated, and no test patterns are delivered.
+   scan            Shift is simulated through every chain on the final netlist, with
+                   every clock gate held open by scan_en. Capture, in which the gates
+                   follow their enables, is timed but not simulated, and no test patterns
+                   are delivered.
    ==============  ==========================================================================
+
+The clk tree misses the specification's targets of at most 3.0 ns latency to
+any register and 0.15 ns spread within a region (slow corner, func mode). With
+the designed offsets of the read registers and macro clock pins set aside, clk
+reaches the registers up to 3.242 ns after the pad, and the widest spread is
+0.281 ns in the west block {P10}. Sign-off's port skew and slack checks pass
+in every mode and corner, and the miss is listed in signoff/pending.
 
 Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.
 Timing and power use its Liberty models at 1.08 V and 125 C, at 1.2 V and
@@ -596,6 +614,8 @@ checks that produced each figure are listed below.
                                        IR analysis, against the technology LEF's limits
    power                               sign-off's power analysis with the workload's activity
    BIST cycles                         the netlist BIST check on the final netlist
+   clk arrivals                        the clock region report of the routed layout, on extracted
+                                       parasitics at the slow corner
    scan chains                         the scan insertion report of the routed layout
    Pad.fR markers                      sign-off's DRC on the final GDS
    ==================================  ================================================================
