@@ -280,12 +280,13 @@ from a review of the clock gates and port-enable changes of release 1.1.
      - The final stage's clock gate report gives each gate's enable slack in
        func at the slow corner, and sign-off's slack check times the gating
        checks in every mode and corner.
-     - Run record of the release 1.1 runs.
+     - Record of runs P6 to P10: 45 gates, worst enable slack +2.521 ns.
+       Sign-off's slack check of run P10 passes in every mode and corner.
    * - R26
      - No run of the gated RTL was recorded.
      - test gap
-     - Runs P6 to P9 and R2 are recorded in runs/.
-     - Run table and records of runs P6 to P9 and R2.
+     - Runs P6 to P10 and R2 are recorded in runs/.
+     - Run table and records of runs P6 to P10 and R2.
    * - R27
      - A trigger launched in the cycle of a status clear is counted after the
        clear, so the counter reads 1, where the interface said that every
