@@ -35,7 +35,7 @@ The figures below are the flow's own, at the slow corner with 5% OCV.
    Overflow              n/a                   5 gcells, 1 track each
    Cells                 34,870                34,870
    Utilization           53.3%                 53.3%
-   Scan chains           8 of 855 to 856 flops, 2 lockup latches
+   Scan chains           8, 855 to 856 flops   8, 855 to 856 flops
    ====================  ====================  ====================
 
 The worst placed path is a recovery check from the clk reset
