@@ -161,6 +161,7 @@ comes on top of it.
    power of the workload, total (mW)                39.29 {P10}
    power of the workload, six macros (mW)           5.04 {P10}
    power of the workload, pad cells (mW)            14.84 {P10}
+   VDD current of core cells and macros (mA)        20.4 {P10}
    ===============================================  ============  ==========
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
@@ -168,7 +169,11 @@ current limit of its layer. The power is that of func mode at the typical
 corner (1.2 V, 25 C), with the activity of the testbench's sustained workload.
 That run sends samples at 100 MS/s with both triggers enabled, gives an accept
 with its readout frame every 3 to 9 us and makes repeated ring accesses, with
-patch_hold set for 27% of the run.
+patch_hold set for 27% of the run. The VDD current is the power of every
+cell but the pad cells (24.46 mW) over 1.2 V. The pad cells draw from VDD and
+IOVDD, and the power check does not split their 14.84 mW between the two, so
+their share of either current is left out. Release 1.0 drew 56.5 mW on the
+same workload (run R1).
 
 Clocks and board timing
 =======================
