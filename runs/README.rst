@@ -13,9 +13,9 @@ commit named, with 8 router threads. Setup slack is at the slow corner
 hold slack is the worst over the three corners. Rows at placement and
 global route give the flow's own timer; rows at the GDS give the
 sign-off command's figures on extracted parasitics, over the func, bist
-and shift modes. DRC counts the router's markers, and in rows P4 to R1 also
-the kit's deck (in row R1 with its extra rules, in a run of their own). Area is
-standard-cell area without fill, decap or tap.
+and shift modes. DRC counts the router's markers, and in rows P4 to R1 and
+P9 to R2 also the kit's deck (in rows R1 and R2 with its extra rules, in a
+run of their own). Area is standard-cell area without fill, decap or tap.
 
 .. table:: Runs
 
@@ -35,9 +35,11 @@ standard-cell area without fill, decap or tap.
    P8     f8e0da2     GDS, flow     +0.686     0.000     +0.125    n/a       0 router   33778  681079 um2   53.1%
    P9     f8e0da2     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
    P10    1fa15c8     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
+   R2     e581b5d     release       +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
-Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10).
+Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
+and run R2 is its release run.
 Rows marked flow give the flow's own timer at the final stage, and row P7
 the sign-off command's slack, electrical and clocks checks alone. Run P8
 took the RTL of commit 795e633 with the flow of commit f8e0da2. The flow's
@@ -83,3 +85,4 @@ Records of the runs that decided something:
 * `P5, closure of the P4 review: depth 8, clock structure, read bands <p05_closure.rst>`_
 * `R1, release 1.0 with the release bars and the kit's extra DRC rules <r1_release.rst>`_
 * `P6 to P10, power recovery of release 1.1: clock gates, patch readback, clk trunk <p06_power.rst>`_
+* `R2, release 1.1 with the release bars and the kit's extra DRC rules <r2_release.rst>`_
