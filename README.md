@@ -12,11 +12,13 @@ macros' own BIST ports and 8 scan chains.
 
 ![Routed layout of run P10](doc/images/layout.png)
 
-**Release 1.1 is signed off in run P10.** `make signoff` with `--record` at
-commit 1fa15c8, from a clean checkout, gave `SIGNOFF PASS ctc_chip: 28
-passed` in all three modes (func, bist, shift), and every one of the
-project's own checks passed. The release run with the release bars (R2) runs
-at the release commit and is recorded in `runs/`.
+**Release 1.1 is signed off.** Release run R2 (`make signoff` with
+`SIGNOFF_FLAGS=--release` at the release commit e581b5d, from a clean
+checkout) gave `SIGNOFF PASS ctc_chip: 30 passed` with the release bars in
+all three modes (func, bist, shift), and every one of the project's own
+checks passed; the kit's extra DRC rules, run on the same GDS in a run of
+their own, found no marker. Run P10 (commit 1fa15c8) had signed off
+the same layout and recorded its figures, which R2 reproduced exactly.
 
 Release 1.1 recovers power with the function, the outline rule and every
 other target of release 1.0 held. Clock gates stop register banks that hold
@@ -29,37 +31,38 @@ section; record `runs/p06_power.rst`).
 ## Targets and results
 
 Figures come from run P10 (`make signoff` with `--record` at commit 1fa15c8,
-from a clean checkout), whose layout run P9 had built first; the run names
-refer to `runs/`. Sign-off figures are the
+from a clean checkout) and release run R2 (commit e581b5d), which rebuilt
+the identical layout (same DEF, GDS equal by strmcmp) and agreed on all 19
+recorded figures; the run names refer to `runs/`. Sign-off figures are the
 `signoff` command's own, on parasitics extracted from the routed layout, over
 the func, bist and shift modes at the slow (1.08 V, 125 C), typical and fast
 corners with 5% OCV. The chip is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power | release 1.1: at most 50.8 mW on the workload (func, typical corner) | 39.29 mW (release 1.0: 56.45 mW); pads 14.84, macros 5.04, registers 11.15, clock tree 5.44 | P10 |
-| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; release 1.1 holds +0.4 ns in func and bist | +0.824 ns (func, bist), +14.95 ns (shift) | P10 |
-| Hold, slow and fast corners | 0 ns or better | +0.129 ns (fast, every mode), +0.293 ns (func, slow), +0.300 ns (shift, slow) | P10 |
-| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.94 ns; port registers within 0.11 ns of their mean | P10 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P10 |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P10 |
-| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P10 |
-| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P10 |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P10 |
-| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,243.62 um, 8,183,020 um2 | P10 |
-| Core utilization | 52% | 52.9% (cells without fill plus macros over the core) | P10 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P10 |
-| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P10 |
-| Static IR drop | 3% per rail | 0.30% (3.6 mV, VSS), 0.26% (3.1 mV, VDD), pads as the only sources | P10 |
-| DC electromigration | technology LEF limits | met on every supply segment and via | P10 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.60 cycles (113.3 ns): 12.25 from the testbench plus slow-corner pad delays | P10 |
-| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P10 |
-| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P10 |
-| Scan | 8 chains within 10% | 8 chains of 809 to 810 flops, 2 lockup latches; shift simulation passes | P10 |
-| Size | about 32,000 cells, corrected to 33,400 as placed | 23,324 synthesized, 28,256 placed, 33,218 routed at ALIGN_DEPTH = 8 | P10 |
-| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 90%; 99.3% of lines, 99.3% of branches | P10 |
-| DRC and LVS | no violation | 0 and clean; the kit's extra rules run apart on the release GDS | P10 |
-| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P10 |
+| Power | release 1.1: at most 50.8 mW on the workload (func, typical corner) | 39.29 mW (release 1.0: 56.45 mW); pads 14.84, macros 5.04, registers 11.15, clock tree 5.44 | P10, R2 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; release 1.1 holds +0.4 ns in func and bist | +0.824 ns (func, bist), +14.95 ns (shift) | P10, R2 |
+| Hold, slow and fast corners | 0 ns or better | +0.129 ns (fast, every mode), +0.293 ns (func, slow), +0.300 ns (shift, slow) | P10, R2 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.94 ns; port registers within 0.11 ns of their mean | P10, R2 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P10, R2 |
+| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P10, R2 |
+| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P10, R2 |
+| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P10, R2 |
+| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P10, R2 |
+| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,243.62 um, 8,183,020 um2 | P10, R2 |
+| Core utilization | 52% | 52.9% (cells without fill plus macros over the core) | P10, R2 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P10, R2 |
+| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P10, R2 |
+| Static IR drop | 3% per rail | 0.30% (3.6 mV, VSS), 0.26% (3.1 mV, VDD), pads as the only sources | P10, R2 |
+| DC electromigration | technology LEF limits | met on every supply segment and via | P10, R2 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.60 cycles (113.3 ns): 12.25 from the testbench plus slow-corner pad delays | P10, R2 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P10, R2 |
+| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P10, R2 |
+| Scan | 8 chains within 10% | 8 chains of 809 to 810 flops, 2 lockup latches; shift simulation passes | P10, R2 |
+| Size | about 32,000 cells, corrected to 33,400 as placed | 23,324 synthesized, 28,256 placed, 33,218 routed at ALIGN_DEPTH = 8 | P10, R2 |
+| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 90%; 99.3% of lines, 99.3% of branches | P10, R2 |
+| DRC and LVS | no violation | 0 and clean; the kit's extra rules, run apart, 0 markers | P10, R2 |
+| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P10, R2 |
 
 ## Status
 
@@ -86,7 +89,7 @@ Open, and what a reader should know:
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
-  stands in and finds 0 markers on the GDS of run P10.
+  stands in and finds 0 markers on the release GDS (runs P10 and R2).
 - The kit's extra DRC rules are left out of the main run, as a release of
   over 10,000 cells does. They run in a configuration of their own
   (`signoff/ctc_chip_drc_extra.toml`, about 1 h 40 min).
@@ -108,11 +111,11 @@ Open, and what a reader should know:
 
 ## Release 1.1
 
-Release 1.1 is the release commit that follows run P10 and carries its
-figures. Its `make signoff` run with the release bars (run R2) and the kit's
-extra DRC rules on its GDS are recorded in `runs/`. Integration receives the
-views that `make views` builds from the routed database, and reads
-`doc/integration.rst`:
+Release 1.1 is commit e581b5d. Its `make signoff` run with the release bars
+(run R2, `runs/r2_release.rst`) passed from a clean checkout, and the pending
+list holds the antenna check's `tool:` row and the clk tree targets' row.
+Integration receives the views that `make views` builds from the routed
+database of that run, and reads `doc/integration.rst`:
 
 | View | File in `build/views/` |
 |---|---|
