@@ -64,18 +64,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=config +seed=1",
-      "+test=config +seed=2",
-      "+test=readout",
-      "+test=ring",
-      "+test=bist",
-      "+test=bist +sram_fault=patch_mem[2],B,300,17",
-      "+test=bist +sram_fault=patch_mem[1],AB,300,17,1",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=clock_stop",
-      "+test=abort"
+      "+test=workload +align_depth=24",
+      "+test=config +seed=1 +align_depth=24",
+      "+test=config +seed=2 +align_depth=24",
+      "+test=readout +align_depth=24",
+      "+test=ring +align_depth=24",
+      "+test=bist +align_depth=24",
+      "+test=bist +sram_fault=patch_mem[2],B,300,17 +align_depth=24",
+      "+test=bist +sram_fault=patch_mem[1],AB,300,17,1 +align_depth=24",
+      "+test=resets +align_depth=24",
+      "+test=reset_sweep +align_depth=24",
+      "+test=clock_stop +align_depth=24",
+      "+test=abort +align_depth=24"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@
 module align_delay
   import ctc_pkg::*;
 #(
-  parameter int ALIGN_DEPTH = 8
+  parameter int ALIGN_DEPTH = 24
 ) (
   input  logic                     clk,
   input  logic                     clk_rst_n,

@@ -4,7 +4,7 @@
 
 // Ports are nets because every pad pin on the package side is inout.
 module ctc_chip #(
-  parameter int ALIGN_DEPTH = 8
+  parameter int ALIGN_DEPTH = 24
 ) (
   input  wire [47:0] smp_data,
   input  wire        smp_clk,

@@ -5,7 +5,7 @@
 module ctc_core
   import ctc_pkg::*;
 #(
-  parameter int ALIGN_DEPTH = 8
+  parameter int ALIGN_DEPTH = 24
 ) (
   input  logic                   clk,
   input  logic                   smp_clk,
