@@ -81,6 +81,9 @@ set markers    [regexp -all -line {^violation type} [read $drc_report]]
 close $drc_report
 set antennas [check_antennas]
 
+source $flow_dir/spares.tcl
+check_spares eco
+
 write_db  $layout_dir/5_eco.odb
 write_def $layout_dir/5_eco.def
 

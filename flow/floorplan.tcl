@@ -138,18 +138,54 @@ foreach inst [$block getInsts] {
 # control trees and the setup and hold repairs grow the synthesized
 # cell area by about 11% (the last routed layout had 726,000 um2 of
 # cells against 655,000 counted here), so the rows hold the grown area.
-set rows [expr {int(ceil(($cell_area * $layout_growth + $macro_area) / $utilization / $core_width / $row_height))}]
+# The spare clusters count as cells. Their number follows from the
+# core's height, so the rows are counted again until it settles.
+source [file dirname [info script]]/spares.tcl
+
+set macro_gap    20.0
+set macro_halo   20.0
+set macro_insts  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_insts $inst
+  }
+}
+set macro_width  [expr {[[[lindex $macro_insts 0] getMaster] getWidth]  / double($dbu)}]
+set macro_height [expr {[[[lindex $macro_insts 0] getMaster] getHeight] / double($dbu)}]
+set macro_row_lx [expr {$core_ux - [llength $macro_insts] * $macro_width - ([llength $macro_insts] - 1) * $macro_gap}]
+set macro_row_lx [expr {floor($macro_row_lx / $site_width) * $site_width}]
 
 # The side rows need six pads at the bond pitch.
 set side_pads [expr {max([llength $pad_plan(west)], [llength $pad_plan(east)])}]
 set min_rows  [expr {int(ceil(($side_pads * $pad_pitch - 2 * $core_margin) / $row_height))}]
-set rows      [expr {max($rows, $min_rows)}]
+
+set spare_area 0.0
+set rows       0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set counted   [expr {$cell_area + $spare_area}]
+  set new_rows  [expr {int(ceil(($counted * $layout_growth + $macro_area) / $utilization / $core_width / $row_height))}]
+  set new_rows  [expr {max($new_rows, $min_rows)}]
+  if {$new_rows == $rows} {
+    break
+  }
+  set rows     $new_rows
+  set core_uy  [expr {$core_ly + $rows * $row_height}]
+  set blocked  [list [expr {$macro_row_lx - $macro_halo}] [expr {$core_uy - $macro_height - $macro_halo}] \
+                     [expr {$core_ux + $macro_halo}] [expr {$core_uy + $macro_halo}]]
+  set clusters [llength [spare_sites $core_lx $core_ly $core_ux $core_uy $blocked $row_height]]
+  set spare_area [expr {$clusters * [spare_cluster_area]}]
+}
+if {$new_rows != $rows} {
+  error "floorplan: the row count does not settle with the spare clusters"
+}
 
 set core_uy    [expr {$core_ly + $rows * $row_height}]
 set die_height [expr {$core_uy + $core_ly}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %d rows, die %.2f x %.2f um" \
-        $cell_area $macro_area $core_width [expr {$core_uy - $core_ly}] $rows $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 and %d spare clusters of %.0f um2, macros %.0f um2" \
+        $cell_area $clusters [spare_cluster_area] $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, %d rows, die %.2f x %.2f um" \
+        $core_width [expr {$core_uy - $core_ly}] $rows $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -287,9 +323,6 @@ foreach port [$block getBTerms] {
 
 # Patch buffers fill the row from the west block eastward and the raw
 # buffers close it at the east edge, next to the readout pads.
-set macro_gap  20.0
-set macro_halo 20.0
-
 set macro_order {}
 foreach group {patch_mem raw_mem} {
   set found {}
@@ -306,13 +339,8 @@ if {[llength $macro_order] != 6} {
   error "expected six buffer macros, found [llength $macro_order]"
 }
 
-set macro_master [[[$block findInst [lindex $macro_order 0]] getMaster] getName]
-set macro_width  [expr {[[[ord::get_db] findMaster $macro_master] getWidth]  / double($dbu)}]
-set macro_height [expr {[[[ord::get_db] findMaster $macro_master] getHeight] / double($dbu)}]
-
 set macro_y [expr {$core_uy - $macro_height}]
-set macro_x [expr {$core_ux - [llength $macro_order] * $macro_width - ([llength $macro_order] - 1) * $macro_gap}]
-set macro_x [expr {floor($macro_x / $site_width) * $site_width}]
+set macro_x $macro_row_lx
 
 foreach macro $macro_order {
   place_macro -macro_name $macro -location [list $macro_x $macro_y] -orientation R0 -exact

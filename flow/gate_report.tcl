@@ -46,7 +46,7 @@ proc gated_sinks {net} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend gates $inst
   }
 }

@@ -3,7 +3,7 @@
 # ==============================================================
 
 LAYOUT           := $(BUILD)/layout
-FLOORPLAN_FILES  := flow/setup.tcl flow/read_registers.tcl flow/floorplan.tcl flow/pdn.tcl
+FLOORPLAN_FILES  := flow/setup.tcl flow/read_registers.tcl flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl
 PLACED_DEF       ?= $(LAYOUT)/2_place.def
 FLOORPLAN_CASES  := tests/cases/floorplan_swapped_pads.def tests/cases/floorplan_port_topmetal2.def
 

@@ -176,6 +176,16 @@ foreach mux $scan_output_muxes {
 }
 
 # ==============================================================
+# Spare cells
+# ==============================================================
+
+# The clusters come after the chains are stitched, so that no spare
+# flop joins a chain, and are fixed before the repairs and the
+# legalizer, which then work around them.
+source $flow_dir/spares.tcl
+place_spares
+
+# ==============================================================
 # Design repair
 # ==============================================================
 
@@ -216,6 +226,7 @@ fence_repair_cells
 detailed_placement
 improve_placement
 check_placement -verbose
+check_spares place
 
 # ==============================================================
 # Results
@@ -228,25 +239,34 @@ write_verilog $layout_dir/2_place.v
 set dbu        [$block getDbUnitsPerMicron]
 set core       [$block getCoreArea]
 set core_area  [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set cell_count 0
-set cell_area  0.0
-set macro_area 0.0
+set cell_count  0
+set cell_area   0.0
+set spare_count 0
+set spare_area  0.0
+set macro_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[$master isCore] && ![regexp {fill|decap} [$master getName]]} {
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
   }
 }
 
+# The design's own cells and the spares are counted apart, and the
+# utilization takes both.
 set summary [open $report_dir/place_summary.txt w]
 puts $summary [format "%-18s %d"   cells           $cell_count]
 puts $summary [format "%-18s %.0f" cell_area_um2   $cell_area]
+puts $summary [format "%-18s %d"   spare_cells     $spare_count]
+puts $summary [format "%-18s %.0f" spare_area_um2  $spare_area]
 puts $summary [format "%-18s %.0f" macro_area_um2  $macro_area]
-puts $summary [format "%-18s %.1f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-18s %.1f" utilization_pct [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 
 # Each mode is timed at the slow corner from the placement estimate.
 # Reading a mode's constraints drops the flow's own, so this comes

@@ -2,11 +2,11 @@
 # route.mk  Make rules for clock trees, routing and the GDS
 # ==============================================================
 
-CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl $(wildcard tools/hooks/cts_*.tcl)
-ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl $(wildcard tools/hooks/route_*.tcl) \
+CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl $(wildcard tools/hooks/cts_*.tcl)
+ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl flow/spares.tcl $(wildcard tools/hooks/route_*.tcl) \
                  tools/hooks/extract_options.tcl
-ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl
-FINISH_FILES  := flow/setup.tcl flow/finish.tcl
+ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl flow/spares.tcl
+FINISH_FILES  := flow/setup.tcl flow/finish.tcl flow/spares.tcl
 TIMING_FILES  := flow/setup.tcl flow/modes.tcl flow/final_timing.tcl
 SIGNOFF_MODES := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc \
                  shift constraints/ctc_chip_shift.sdc
@@ -83,7 +83,7 @@ $(LAYOUT)/reports/final_timing.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.
 	  >$(LAYOUT)/6_timing.log 2>&1 || { tail -n 30 $(LAYOUT)/6_timing.log; exit 1; }
 
 # clk arrival by core region, from the same parasitics
-$(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/clock_report.tcl flow/setup.tcl
+$(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/clock_report.tcl flow/test_clock.tcl flow/setup.tcl
 	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef CLOCK_REPORT=$@ \
 	  $(PNR) flow/clock_report.tcl >$(LAYOUT)/6_clock.log 2>&1 || { tail -n 30 $(LAYOUT)/6_clock.log; exit 1; }
 

@@ -96,6 +96,9 @@ if {[info exists route_markers]} {
 }
 set antennas [check_antennas]
 
+source $flow_dir/spares.tcl
+check_spares route
+
 write_db  $layout_dir/5_route.odb
 write_def $layout_dir/5_route.def
 
