@@ -103,3 +103,14 @@ foreach name {"west block" "under patch macros" "under raw macros" "macro read r
 }
 close $out
 puts [exec cat $::env(CLOCK_REPORT)]
+
+# ==============================================================
+# Ring test clock
+# ==============================================================
+
+# The table above covers functional mode, where the ring has its own
+# pad clock. In test mode the ring's registers take clk through the
+# ring clock mux, and these arrivals stand beside their clk copies.
+source $flow_dir/test_clock.tcl
+set_mode shift
+ring_test_arrivals [file join [file dirname $::env(CLOCK_REPORT)] ring_test_clock.txt]

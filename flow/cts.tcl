@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match *_clk_mux.u_mux [$inst getName]]} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set loads {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -244,6 +247,21 @@ source $flow_dir/modes.tcl
 estimate_parasitics -placement
 
 # ==============================================================
+# Test clock of the ring
+# ==============================================================
+
+# The tree builder hangs the ring clock mux's clk input at the top of
+# the clk tree, and the ring's update registers then reached their clk
+# copies over two separate branches: 1,287 hold buffers in release
+# 1.1, one for each copy bit. The input moves to the copy gate's
+# branch.
+source $flow_dir/test_clock.tcl
+set_mode shift
+tap_ring_test_clock $cluster_size
+estimate_parasitics -placement
+ring_test_arrivals $report_dir/cts_ring_test_clock.txt
+
+# ==============================================================
 # Timing repair
 # ==============================================================
 
@@ -258,6 +276,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
+source $flow_dir/spares.tcl
+check_spares cts
 
 # ==============================================================
 # Results

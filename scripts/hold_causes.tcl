@@ -9,6 +9,7 @@ set design       $::env(HOLD_DEF)
 set out_dir      $::env(HOLD_OUT)
 
 source $flow_dir/read_registers.tcl
+source $flow_dir/test_clock.tcl
 
 proc fail {message} {
   puts "FAIL hold causes: $message"
@@ -164,7 +165,7 @@ proc start_of {inst} {
       return [list pad [pad_port $cell] $buffers]
     }
     if {![is_buffer $master]} {
-      return [list pin [pin_name $driver] $buffers]
+      return [list pin [pin_name $driver] $buffers $cell]
     }
     incr buffers
   }
@@ -215,7 +216,7 @@ proc is_scan_input {iterm} {
 # ==============================================================
 
 # Each cell takes the first cause in this order that its paths fit.
-set causes {read_register_scan scan sample_input macro_input reset functional unclassified}
+set causes {read_register_scan scan sample_input macro_input reset ring_to_clk clk_to_ring functional unclassified}
 
 proc end_class {end} {
   lassign $end kind object
@@ -235,6 +236,9 @@ proc end_class {end} {
   if {[[$object getMTerm] getName] in {RESET_B SET_B}} {
     return reset
   }
+  if {[info exists ::ring_register($inst)]} {
+    return ring_register
+  }
   return functional
 }
 
@@ -246,6 +250,21 @@ foreach inst [$block getInsts] {
 }
 if {[llength $hold_cells] == 0} {
   fail "no hold-repair cells (hold*) in $design"
+}
+
+# Registers that take clk through the ring clock mux in test mode.
+# Captures between them and the other clk registers are counted apart,
+# in each direction: the ring's update registers into their clk copies,
+# and the clk side (acknowledge, snapshot) into the ring.
+if {[catch {ring_test_branches} branches]} {
+  fail "no ring test clock in $design: $branches"
+}
+array set ring_register {}
+foreach sink [lindex $branches 1] {
+  set ring_register([$sink getInst]) 1
+}
+if {[array size ring_register] == 0} {
+  fail "no register behind the ring clock mux in $design"
 }
 
 foreach cause $causes {
@@ -262,7 +281,7 @@ puts $table [join {cell master area_um2 cause start_kind start buffers_before bu
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $hold_cells] {
   set master [$inst getMaster]
-  lassign [start_of $inst] start_kind start before
+  lassign [start_of $inst] start_kind start before start_cell
   lassign [endpoints $inst] ends after cut
   incr cut_cells $cut
 
@@ -271,6 +290,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set seen([end_class $end]) 1
   }
   set sample [expr {$start_kind eq "pad" && [regexp {^smp_(data\[[0-9]+\]|valid)$} $start]}]
+  set from_ring [expr {$start_kind eq "pin" && [info exists ring_register($start_cell)]}]
+  set from_clk  [expr {$start_kind eq "pin" && !$from_ring && [[$start_cell getMaster] isSequential]}]
   if {[llength $ends] == 0} {
     set cause unclassified
   } elseif {[info exists seen(read_register_scan)]} {
@@ -283,6 +304,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set cause macro_input
   } elseif {[info exists seen(reset)]} {
     set cause reset
+  } elseif {$from_ring && [info exists seen(functional)]} {
+    set cause ring_to_clk
+  } elseif {$from_clk && [info exists seen(ring_register)]} {
+    set cause clk_to_ring
   } else {
     set cause functional
   }
