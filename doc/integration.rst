@@ -364,7 +364,7 @@ back to it. The figures of the ring are listed below.
    bits in a ring of 24 chips                        28,152
    one access (28,152 shifts and one load edge)      1.408 ms
    spacing of accepted ring_load edges               at least 4 ring_clk edges
-   alignment delay (ALIGN_DEPTH = 8)                 0 to 7 vectors, more acts as 7
+   alignment delay (ALIGN_DEPTH = 24)                0 to 23 vectors, more acts as 23
    ================================================  ===========================
 
 An access loads and reads back the whole ring as follows:

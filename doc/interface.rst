@@ -123,9 +123,9 @@ The stages compute the following for each vector n:
 
 * Alignment. With d = min(align_delay[c], ALIGN_DEPTH - 1), a[c][n] =
   x[c][n-d], counted in vectors. A channel with d > 0 therefore gives zero
-  for its first d vectors after r. The chip is built with ALIGN_DEPTH = 8, so
-  the largest delay is 7. The align_delay field is 5 bits wide for every
-  ALIGN_DEPTH, and values from 8 to 31 act as 7.
+  for its first d vectors after r. The chip is built with ALIGN_DEPTH = 24, so
+  the delays run from 0 to 23. The align_delay field is 5 bits wide for every
+  ALIGN_DEPTH, and values from 24 to 31 act as 23.
 * Sliding sum. With L = sum_length[c] + 1, s[c][n] is the sum of a[c][n-i] for
   i = 0 to L-1, 6 bits wide.
 * Crossbar. Slot k of patch p adds s[j][n] when crossbar[p][k] has bit 4 set

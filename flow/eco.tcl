@@ -43,10 +43,23 @@ set hold_margin {slow 0.05 fast 0.1}
 set before [worst_slacks]
 
 foreach cell [$block getInsts] {
-  set place_before([$cell getName]) [$cell getLocation]
+  set place_before([$cell getName]) [list [$cell getLocation] [[$cell getMaster] getName]]
 }
 
 global_route -start_incremental
+
+# Setup is repaired first, on the slow corner's parasitics, to the
+# specification's 0.4 ns and 0.1 ns in hand. The earlier stages repair
+# hold on estimated wires and padded some paths far past their need,
+# among them the scan inputs from the sample pads, which func mode
+# bounds to one core period. The moves are kept to sizes, buffers and
+# pin swaps, so that no other cell moves and the clock tree stays. The
+# repair estimates the nets that it changes, and a path it left at
+# +0.453 ns read +0.416 ns once rerouted and extracted.
+set setup_margin 0.5
+read_spef $::env(SPEF_IN).slow
+repair_timing -setup -setup_margin $setup_margin -sequence {size buffer unbuffer swap} -skip_last_gasp
+
 foreach {corner margin} $hold_margin {
   read_spef $::env(SPEF_IN).$corner
   repair_timing -hold -hold_margin $margin
@@ -54,11 +67,13 @@ foreach {corner margin} $hold_margin {
 detailed_placement
 check_placement -verbose
 
-# Nets of new or moved cells lose their wires and are routed again.
+# Nets of new, resized or moved cells lose their wires and are routed
+# again.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists place_before($name)] && $place_before($name) eq [$inst getLocation]} {
+  if {[info exists place_before($name)]
+      && $place_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

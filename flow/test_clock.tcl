@@ -140,20 +140,60 @@ proc tap_ring_test_clock {max_loads} {
 # Arrival table
 # --------------------------------------------------------------
 
-# Arrivals in shift mode of the ring's registers and of their clk
-# copies, late at the slow corner and early at the fast one
+proc sta_cells {iterms} {
+  return [get_cells [lmap iterm $iterms {get_full_name [get_cells [[$iterm getInst] getName]]}]]
+}
+
+# Worst hold slack of the data captures from one set of registers into
+# another, scan inputs aside, in each corner of shift mode
+proc worst_hold {from to} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set worst ""
+    foreach path [find_timing_paths -from $from -to $to -scenes shift_$corner -path_delay min \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      if {[get_property [get_property $path endpoint] lib_pin_name] ne "D"} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+  }
+  return $slacks
+}
+
+# Arrivals in shift mode, slow corner, of the ring's registers and of
+# their clk copies, and the worst hold checks between the ring and the
+# other clk registers in each direction
 proc ring_test_arrivals {file} {
   lassign [ring_test_branches] mux ring_sinks gate copy_sinks
   set out [open $file w]
-  puts $out [format "%-26s %6s %9s %9s %9s %9s %9s %9s" group sinks slow_min slow_mean slow_max fast_min fast_mean fast_max]
+  puts $out [format "%-34s %6s %9s %9s %9s" "shift mode, slow corner" sinks min_ns mean_ns max_ns]
   foreach {name sinks} [list "ring registers" $ring_sinks "clk copy registers" $copy_sinks] {
-    set late  [lmap iterm $sinks {late_arrival $iterm}]
-    set early [lmap iterm $sinks {get_property [sta_pin $iterm] arrival_min_rise}]
-    puts $out [format "%-26s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name [llength $sinks] \
-                 [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late] \
-                 [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [tcl::mathfunc::max {*}$early]]
+    set late [lmap iterm $sinks {late_arrival $iterm}]
+    puts $out [format "%-34s %6d %9.3f %9.3f %9.3f" $name [llength $sinks] \
+                 [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late]]
   }
   puts $out "ring mux clk input: [[[$mux findITerm A1] getNet] getName]"
+
+  array set in_ring {}
+  foreach sink $ring_sinks {
+    set in_ring([$sink getInst]) 1
+  }
+  set others {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm SCD] ne "NULL" && ![info exists in_ring($inst)]} {
+      lappend others [$inst findITerm CLK]
+    }
+  }
+  set ring  [sta_cells $ring_sinks]
+  set clk   [sta_cells $others]
+  puts $out [format "%-34s %9s %9s" "worst hold slack, shift mode" slow_ns fast_ns]
+  puts $out [format "%-34s %9s %9s" "ring registers into clk registers" {*}[worst_hold $ring $clk]]
+  puts $out [format "%-34s %9s %9s" "clk registers into ring registers" {*}[worst_hold $clk $ring]]
   close $out
   puts [exec cat $file]
 }
