@@ -84,15 +84,16 @@ def table(title, names, before, after, width):
     print()
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: power_groups.py BEFORE/instances.tsv AFTER/instances.tsv")
+if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit("usage: power_groups.py BEFORE/instances.tsv AFTER/instances.tsv")
 
-groups_before, units_before, total_before = read(sys.argv[1])
-groups_after, units_after, total_after = read(sys.argv[2])
+    groups_before, units_before, total_before = read(sys.argv[1])
+    groups_after, units_after, total_after = read(sys.argv[2])
 
-table("Power by group (mW, cells)", [group for group, rule in GROUPS], groups_before, groups_after, 24)
-names = sorted(set(units_before) | set(units_after),
-               key=lambda unit: -max(units_before.get(unit, (0, 0.0))[1], units_after.get(unit, (0, 0.0))[1]))
-table("Registers and clock gates by unit (mW, cells)", names, units_before, units_after, 40)
-print(f"{'total':24s} {total_before * 1e3:7.2f}        {total_after * 1e3:7.2f}        "
-      f"{(total_after - total_before) * 1e3:+9.2f}")
+    table("Power by group (mW, cells)", [group for group, rule in GROUPS], groups_before, groups_after, 24)
+    names = sorted(set(units_before) | set(units_after),
+                   key=lambda unit: -max(units_before.get(unit, (0, 0.0))[1], units_after.get(unit, (0, 0.0))[1]))
+    table("Registers and clock gates by unit (mW, cells)", names, units_before, units_after, 40)
+    print(f"{'total':24s} {total_before * 1e3:7.2f}        {total_after * 1e3:7.2f}        "
+          f"{(total_after - total_before) * 1e3:+9.2f}")
