@@ -1,0 +1,27 @@
+# ==============================================================
+# ctc_chip_bist_power.toml  Chip power over one memory BIST run
+# ==============================================================
+
+# For a power run of its own (--only power and its own --out). The
+# corner is the typical one unless -D corner=fast_1p32V_m40C is given.
+include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+
+[vars]
+corner      = "typ_1p20V_25C"
+align_depth = "24"
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# The window holds the first March run of the testbench's bist run and
+# no ring load. BIST_EN of the macros is high from 304,203.5 ns to
+# 406,645.0 ns, 12,292 clk cycles of which 12,288 access all six
+# macros. The ring keeps shifting inside the window, because the
+# testbench polls it for done while BIST runs.
+[power]
+mode     = "bist"
+corner   = "$corner"
+workload = "+test=bist +align_depth=$align_depth"
+from_ns  = 304203.5
+to_ns    = 406645.5
