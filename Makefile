@@ -14,6 +14,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/ring_map.mk
 include scripts/antenna.mk
+include scripts/power.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def

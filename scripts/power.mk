@@ -1,0 +1,84 @@
+# ==============================================================
+# power.mk  Power runs of the workload and of BIST
+# ==============================================================
+
+# Included after checks.mk, whose failure helper and folders it uses.
+# Each run has a folder of its own, which the sign-off command empties
+# first, and its log beside it. The runs take some minutes each and go
+# one at a time.
+
+POWER_OUT         := $(BUILD)/signoff
+POWER_JOBS        ?= 4
+POWER_ALIGN_DEPTH ?= 24
+POWER_FULL_RATE   ?= 100
+TYPICAL_CORNER    := typ_1p20V_25C
+FAST_CORNER       := fast_1p32V_m40C
+POWER_STREAM_RUN  ?= $(POWER_OUT)/power_workload
+
+.PHONY: power power-workload power-workload-fast power-bist power-bist-fast power-stream case-power-stream
+
+# --------------------------------------------------------------
+# Helper
+# --------------------------------------------------------------
+
+# A run passes only on the power check's PASS line and a zero exit.
+# $(1) configuration, $(2) run name, $(3) corner
+define power_run
+@mkdir -p $(POWER_OUT)
+@echo "power: $(1), corner $(3), alignment depth $(POWER_ALIGN_DEPTH)"
+@signoff run $(1) --only power -j $(POWER_JOBS) --out $(POWER_OUT)/$(2) \
+  -D corner=$(3) -D align_depth=$(POWER_ALIGN_DEPTH) >$(POWER_OUT)/$(2).log 2>&1; \
+status=$$?; \
+grep -E '^(PASS|FAIL|ERROR|N/A) +power|^ +(fail|note):|^figures:' $(POWER_OUT)/$(2).log; \
+if [ $$status -ne 0 ] || ! grep -Eq '^PASS +power' $(POWER_OUT)/$(2).log; then \
+  echo "FAIL power $(2): see $(POWER_OUT)/$(2).log"; exit 1; \
+fi
+endef
+
+# --------------------------------------------------------------
+# Workload and BIST
+# --------------------------------------------------------------
+
+power:
+	@$(CHECK_MAKE) power-workload
+	@$(CHECK_MAKE) power-workload-fast
+	@$(CHECK_MAKE) power-bist
+	@$(CHECK_MAKE) power-bist-fast
+
+power-workload:
+	$(call power_run,signoff/ctc_chip_power.toml,power_workload,$(TYPICAL_CORNER))
+	@$(CHECK_MAKE) power-stream POWER_STREAM_RUN=$(POWER_OUT)/power_workload
+
+power-workload-fast:
+	$(call power_run,signoff/ctc_chip_power.toml,power_workload_fast,$(FAST_CORNER))
+	@$(CHECK_MAKE) power-stream POWER_STREAM_RUN=$(POWER_OUT)/power_workload_fast
+
+power-bist:
+	$(call power_run,signoff/ctc_chip_bist_power.toml,power_bist,$(TYPICAL_CORNER))
+	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist
+
+power-bist-fast:
+	$(call power_run,signoff/ctc_chip_bist_power.toml,power_bist_fast,$(FAST_CORNER))
+	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist_fast
+
+# --------------------------------------------------------------
+# Full input rate
+# --------------------------------------------------------------
+
+# Reads a finished workload run again, without running it.
+power-stream:
+	@python3 scripts/power_stream.py $(POWER_STREAM_RUN) --full-rate $(POWER_FULL_RATE)
+
+# --------------------------------------------------------------
+# Failing case
+# --------------------------------------------------------------
+
+case-power-stream:
+	@test -f $(POWER_STREAM_RUN)/activity/activity.tcl || { echo "FAIL power stream: no run in $(POWER_STREAM_RUN)"; exit 1; }
+	@mkdir -p $(CASES)/power_stream/power $(CASES)/power_stream/activity
+	@cp $(POWER_STREAM_RUN)/report.json $(CASES)/power_stream/report.json
+	@cp $(POWER_STREAM_RUN)/power/instances.tsv $(CASES)/power_stream/power/instances.tsv
+	@sed -f tests/cases/power_stream_no_vectors.sed $(POWER_STREAM_RUN)/activity/activity.tcl \
+	  >$(CASES)/power_stream/activity/activity.tcl
+	@$(call expect_failure,tests/cases/power_stream_no_vectors.sed,$(CASES)/power_stream.log, \
+	  power-stream POWER_STREAM_RUN=$(CASES)/power_stream)
