@@ -144,10 +144,10 @@ to 1.32 V on VDD and 3.0 V to 3.6 V on IOVDD at the cells.
 IR drop, current and power
 --------------------------
 
-The static IR drop, the DC current density of the core grid and the power of
-the workload are given below. The IR drop is counted from the core supply
-pads with ideal supplies there, so the drop in the package and on the board
-comes on top of it.
+The static IR drop and the DC current density of the core grid are given
+below, at the power of the workload. The IR drop is counted from the core
+supply pads with ideal supplies there, so the drop in the package and on the
+board comes on top of it.
 
 .. table:: Supply figures
 
@@ -158,22 +158,75 @@ comes on top of it.
    static IR drop, VSS (mV)                         3.63 {P10}    36 (3%)
    DC current density, worst TopMetal2 (mA/um)      0.49 {P10}    16
    DC current density, worst Metal1 rail (mA/um)    0.12 {P10}    1
-   power of the workload, total (mW)                39.29 {P10}
-   power of the workload, six macros (mW)           5.04 {P10}
-   power of the workload, pad cells (mW)            14.84 {P10}
-   VDD current of core cells and macros (mA)        20.4 {P10}
    ===============================================  ============  ==========
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
-current limit of its layer. The power is that of func mode at the typical
-corner (1.2 V, 25 C), with the activity of the testbench's sustained workload.
-That run sends samples at 100 MS/s with both triggers enabled, gives an accept
-with its readout frame every 3 to 9 us and makes repeated ring accesses, with
-patch_hold set for 27% of the run. The VDD current is the power of every
-cell but the pad cells (24.46 mW) over 1.2 V. The pad cells draw from VDD and
-IOVDD, and the power check does not split their 14.84 mW between the two, so
-their share of either current is left out. Release 1.0 drew 56.5 mW on the
-same workload (run R1).
+current limit of its layer.
+
+The power of three kinds of activity is given below, each at the typical
+corner (1.2 V, 25 C) and at the fast corner (1.32 V, -40 C), from the
+sign-off power check on the final netlist with extracted wires. The VDD
+current is the power of every cell but the pad cells over the supply voltage.
+The pad cells draw from VDD and IOVDD, and the power check does not split
+their power between the two, so their share of either current is left out.
+
+.. table:: Power and VDD current
+
+   ================================  =======  ===========  ===========  ===========  ==========
+   Activity                          Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
+   ================================  =======  ===========  ===========  ===========  ==========
+   workload                          typical  39.29 {P10}  5.04 {P10}   14.84 {P10}  20.4 {P10}
+   workload                          fast     48.31 {R3}   6.67 {R3}    18.16 {R3}   22.8 {R3}
+   one BIST run                      typical  73.21 {R3}   31.16 {R3}   14.27 {R3}   49.1 {R3}
+   one BIST run                      fast     90.96 {R3}   39.99 {R3}   17.47 {R3}   55.7 {R3}
+   full input rate, upper estimate   typical  54.51 {R3}   10.38 {R3}   15.45 {R3}   32.6 {R3}
+   full input rate, upper estimate   fast     67.36 {R3}   13.80 {R3}   18.90 {R3}   36.7 {R3}
+   ================================  =======  ===========  ===========  ===========  ==========
+
+The workload is the testbench's sustained workload run in func mode, over its
+whole length of 658 us. After the configuration loads it sends samples at
+100 MS/s with both triggers enabled, gives an accept with its readout frame
+every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
+of the run. Over the whole run a vector reaches the core in 52.8% of clk
+cycles {R3}, where the full input rate fills 83.3% of them. Release 1.0 drew
+56.5 mW on the same workload (run R1).
+
+The BIST figure is taken in bist mode over the first March run of the
+testbench's bist run, from the clk edge at which BIST_EN of the macros rises
+to the one at which it falls, 12,292 clk cycles in all. Every macro is
+accessed in 12,288 of them, and the macros draw most of the difference to the
+workload. The sample stream runs on at 100 MS/s during BIST, so the datapath
+is at the full input rate as well. The ring transfers that start BIST and read
+its result lie outside the window, but the testbench polls the ring for done
+while BIST runs, so ring shifts and one ring load fall inside it.
+
+The full input rate is a stream of 100 M vectors/s. Its upper estimate is
+scaled from the workload run at the same corner by ``make power-stream``
+(scripts/power_stream.py), which reads the run's instance table and
+activity as follows:
+
+1. The vector rate of the window is the share of clk cycles in which the raw
+   macros take a port A write, one per vector, times the clk frequency.
+2. Leakage is kept. So is the dynamic power of every cell whose switching
+   pins all run at the rate of a clock pad or of half of clk, which holds the
+   free-running parts of the clock trees and the forwarded clocks with their
+   pads.
+3. The dynamic power of each macro is multiplied by 100 M/s over its own
+   port A write rate in the window, because the patch macros are not written
+   while patch_hold is set.
+4. The dynamic power of every other cell is multiplied by 100 M/s over the
+   vector rate of the window.
+
+The estimate is an upper bound, because the registers' clock pin power, the
+readout frames and the ring accesses are scaled with the data although they
+do not grow with the vector rate. In the BIST window, where the datapath
+already runs at the full rate, the cells other than the macros and the pad
+cells draw 27.8 mW {R3} at the typical corner, against 28.7 mW {R3} in the
+estimate.
+
+The board's VDD regulator must be sized on the largest current, which is that
+of the BIST run at the fast corner. ``make power`` repeats the four power runs
+and prints their figures, and ``make power-stream`` the estimate.
 
 Clocks and board timing
 =======================
