@@ -87,13 +87,16 @@ signoff:
 # Pictures for the documents
 # --------------------------------------------------------------
 
-# The committed layout picture is drawn from the final DEF, the
-# congestion map from the last global route (make groute), both scaled
-# to 1200 pixels wide.
+# The committed layout picture and the spare cluster picture are drawn
+# from the final DEF, the congestion map from the last global route
+# (make groute), all scaled to 1200 pixels wide.
 doc-pictures:
 	mkdir -p doc/images
 	PICTURE_DEF=$(BUILD)/layout/6_final.def PICTURE_LAYOUT=$(abspath $(BUILD))/layout/final.png \
+	  PICTURE_SPARES=$(abspath $(BUILD))/layout/spares.draw \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/picture.tcl \
 	  >$(BUILD)/layout/final_picture.log 2>&1
 	convert $(BUILD)/layout/final.png -resize 1200x doc/images/layout.png
+	convert $(BUILD)/layout/final.png -fill none -stroke yellow -strokewidth 6 \
+	  -draw "$$(cat $(BUILD)/layout/spares.draw)" -resize 1200x doc/images/spares.png
 	convert $(BUILD)/layout/congestion.png -resize 1200x doc/images/congestion.png

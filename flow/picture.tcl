@@ -20,12 +20,53 @@ read_def $::env(PICTURE_DEF)
 # the cells and macros below it. Cells narrower than about two pixels
 # are not drawn, hence 2 um a pixel.
 set resolution 2.0
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set die        [$block getDieArea]
+set die_area   [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-save_image -resolution $resolution \
+save_image -resolution $resolution -area $die_area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_LAYOUT)
+
+# ==============================================================
+# Spare cells
+# ==============================================================
+
+# The GUI's highlight is not available here, so the box of each spare
+# cluster, grown to 60 um to show at this scale, is written out as
+# drawing commands in the layout picture's pixels.
+if {[info exists ::env(PICTURE_SPARES)]} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![info exists extent($cluster)]} {
+      set extent($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $extent($cluster) lx ly ux uy
+    set extent($cluster) [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+                               [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+  }
+  if {[array size extent] == 0} {
+    error "picture: no spare cells in $::env(PICTURE_DEF)"
+  }
+  set top  [lindex $die_area 3]
+  set grow 30.0
+  set draw [open $::env(PICTURE_SPARES) w]
+  foreach cluster [lsort [array names extent]] {
+    lassign $extent($cluster) lx ly ux uy
+    set x [expr {($lx + $ux) / 2.0 / $dbu}]
+    set y [expr {($ly + $uy) / 2.0 / $dbu}]
+    puts $draw [format "rectangle %d,%d %d,%d" \
+                  [expr {round(($x - $grow) / $resolution)}] [expr {round(($top - $y - $grow) / $resolution)}] \
+                  [expr {round(($x + $grow) / $resolution)}] [expr {round(($top - $y + $grow) / $resolution)}]]
+  }
+  close $draw
+}
 
 # ==============================================================
 # Congestion

@@ -14,9 +14,10 @@ from collections import defaultdict
 
 # The first rule that matches takes the instance. Clock tree cells are
 # named by the tree builder (clkbuf_*) and the trunk (clk_trunk_*);
-# repair cells by the repair that placed them.
+# repair cells by the repair that placed them, spare cells by the flow.
 GROUPS = [
     ("output and input pads", lambda name, cell: cell.startswith("sg13g2_IOPad")),
+    ("spare cells",           lambda name, cell: name.startswith("spare_")),
     ("SRAM macros",           lambda name, cell: cell.startswith("RM_IHPSG13")),
     ("clock gates",           lambda name, cell: cell.startswith("sg13g2_slgcp")),
     ("registers",             lambda name, cell: re.match(r"sg13g2_(s?dfr|dllr|dlh)", cell)),

@@ -44,6 +44,15 @@ step check_cases make check-cases check-floorplan-cases check-ring-map-cases che
 step ring_map make check-ring-map
 
 # --------------------------------------------------------------
+# Power of the workload and of BIST at both corners
+# --------------------------------------------------------------
+
+# Each power run has a configuration and a folder of its own. The
+# regulators are sized on the largest figure.
+step power make power
+step power_case make case-power-stream
+
+# --------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------
 
