@@ -20,7 +20,9 @@ severity, the fix or the reason for none, and the test or run that covers it.
 Cases R11 to R14 were found in the plan after the first ten were fixed, and
 cases R15 to R21 in a review of the signed-off layout of run P4, which
 changed the sizing parameter and the clock structure. Cases R22 to R28 come
-from a review of the clock gates and port-enable changes of release 1.1.
+from a review of the clock gates and port-enable changes of release 1.1, and
+cases R29 to R33 from a review of the plan of release 1.2 (alignment depth,
+spare cells, the ring's test clock and the supply current).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -307,3 +309,64 @@ from a review of the clock gates and port-enable changes of release 1.1.
        from which bist_fail is cleared. The RTL is unchanged.
      - The review's side-by-side simulation of the RTL before and after the
        gates (70 seeds, 0 mismatches at the ports) saw it in two seeds.
+   * - R29
+     - At ALIGN_DEPTH = 24 the deeper alignment line takes most of the room
+       that the outline goal leaves, and the spare cells take more. A depth
+       table that leaves the spares out shows the goal met where the
+       floorplan, which counts them, may need a 143rd row.
+     - outline risk
+     - The floorplan's row formula counts the spare clusters as cells, and
+       the depth table of the specification gives each value's rows and
+       die area with them counted.
+     - Depth table (runs P11a to P11c and P10): 142 rows at 24, the goal's
+       largest. Floorplan of run P12: 142 rows, die_area_um2 8,357,126
+       against 8,357,127.
+   * - R30
+     - The ring clock mux's clk input and the copy gate's branch share the
+       clk tree only down to its first level, so the hold check from each
+       update register to its clk copy carries the OCV of about 2 ns of
+       separate tree on each side, whatever the delay of either branch.
+       Release 1.1 had 1,336 hold cells on those paths.
+     - hold repair, area
+     - The mux's clk input is moved to the copy gate's own branch of the
+       tree, at the level whose arrival puts the ring's registers at or just
+       after the copy registers.
+     - make hold-causes before and after (ring_to_clk 1,336 in run P10, 250
+       at depth 24 with the input at the top of the tree in run P11d, 46 in
+       run P12). Sign-off's slack check in shift mode at both corners, and
+       the ring test clock table of the final stage.
+   * - R31
+     - A spare mix of logic gates alone cannot carry a metal-only change of
+       this design: a change also needs hold delay and antenna diodes on the
+       nets that it reroutes, and a used spare flop needs a clock, which a
+       full clock leaf (8 loads) cannot give without breaking the fanout
+       limit.
+     - ECO risk
+     - Each cluster holds delay cells, diodes, two scan flops of the
+       design's kind, a clock gate and a clock buffer. The specification
+       says how a used flop is clocked within 8 loads and stitched.
+     - Specification, spare cells section. The metal-only change that is to
+       follow this release will exercise it.
+   * - R32
+     - A dont_touch spare flop stops the tree builder. A spare that a check
+       flags and that is then listed in signoff/pending fails the release
+       bars, which leave nothing open.
+     - flow risk
+     - The spare flops carry no dont_touch and are kept by their tied
+       inputs and open outputs. Every stage counts the spares and stops if
+       one is lost, moved or rewired. A check that flags a spare gets an
+       allow entry of its own.
+     - The spare count at the end of each stage of run P12, and release run
+       R3.
+   * - R33
+     - A BIST power figure averaged over the whole bist run, at the typical
+       corner and without the depth plusarg, understates the supply current
+       (the ring transfers before and after the March run dilute it) or
+       fails the testbench at the built depth.
+     - supply sizing
+     - A second configuration runs the testbench's bist run with
+       +align_depth=24 in bist mode, over a window that covers one whole
+       March run (304,203.5 to 406,645.5 ns, from the run's own timing), at
+       the typical and at the fast corner.
+     - make power in run P12 (workload and BIST at both corners, full-rate
+       estimate), integration notes.

@@ -557,6 +557,39 @@ where a chain passes from one clock domain to another. They are stitched in
 placement order, and the layout build writes the order of every chain to
 build/layout/scan_chains.txt, from which the test patterns are generated.
 
+Spare cells
+===========
+
+The die carries 13 clusters of spare cells for a later fix in the metal and
+via layers alone. Each cluster holds 24 cells (3 sg13g2_inv_2, 2 sg13g2_buf_2,
+2 sg13g2_nand2_1, 2 sg13g2_nor2_1, one each of sg13g2_and2_1, sg13g2_or2_1,
+sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1, sg13g2_xor2_1 and
+sg13g2_mux2_1, 2 sg13g2_sdfrbpq_1, 2 sg13g2_dlygate4sd3_1, 2 sg13g2_antennanp,
+an sg13g2_slgcp_1 and an sg13g2_buf_8) and 7 sg13g2_tielo, on a grid of
+600 um by 240 um over the rows that the macros leave open: six in the west
+block and seven in the band under the macros, three of them under the raw
+macros. The Sector Trigger Chip Specification, section 11.4, gives the reason
+for the mix.
+
+Each spare is named spare_NN_CELL_K, with NN the cluster (00 to 12, from the
+south-west, along the rows first), CELL the cell name without its library
+prefix and K its number in the cluster. Each input is on one of its cluster's
+tie nets, spare_NN_tie_K, and each output is open. The layout build lists
+every spare with its cell, lower-left corner and orientation in
+build/layout/reports/spare_cells.txt.
+
+A metal-only change takes the spares nearest the logic that it changes. It
+disconnects their inputs from the tie net, connects them to the new nets and
+routes the touched nets again, on the release's placement and base layers,
+which must stay as they are. A rerouted path that misses hold takes a spare
+delay cell, and a rerouted net that breaks the antenna rule a spare diode. A
+spare flop is clocked through its cluster's sg13g2_buf_8 (or its
+sg13g2_slgcp_1, for a register with an enable) from a clk tree net with
+fewer than 8 loads, and joins the nearest chain of its clock domain, as the
+specification's section 11.4 describes. The change is then signed off with a
+[frozen] table against this release's layout, which holds the base layers
+and lists the spares that it uses.
+
 Hand-off views
 ==============
 
