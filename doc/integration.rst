@@ -40,13 +40,13 @@ inside it.
    ===========================  ===================================================
    Item                         Value
    ===========================  ===================================================
-   die (um)                     6,580.00 x 1,243.62 {P10}
+   die (um)                     6,580.00 x 1,270.08 {P12}
    seal ring                    70 um band along the die edge
    bond pads                    bondpad_70x70, in a 70 um band inside the seal ring
    pad cells                    80 um wide and 180 um deep
    corner cells                 180 x 180 um
    south edge                   66 pads at a 90 um pitch (10 um filler between)
-   west and east edges          6 pads each, spread evenly over the 603.62 um
+   west and east edges          6 pads each, spread evenly over the 630.08 um
                                 between the corners
    north edge                   10 supply pads, spread evenly
    ===========================  ===================================================
@@ -154,10 +154,10 @@ board comes on top of it.
    ===============================================  ============  ==========
    Figure                                           Measured      Limit
    ===============================================  ============  ==========
-   static IR drop, VDD (mV)                         3.08 {P10}    36 (3%)
-   static IR drop, VSS (mV)                         3.63 {P10}    36 (3%)
-   DC current density, worst TopMetal2 (mA/um)      0.49 {P10}    16
-   DC current density, worst Metal1 rail (mA/um)    0.12 {P10}    1
+   static IR drop, VDD (mV)                         3.50 {P12}    36 (3%)
+   static IR drop, VSS (mV)                         3.94 {P12}    36 (3%)
+   DC current density, worst TopMetal2 (mA/um)      0.60 {P12}    16
+   DC current density, worst Metal1 rail (mA/um)    0.14 {P12}    1
    ===============================================  ============  ==========
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
@@ -336,11 +336,11 @@ and hold at the fast corner.
    ================================================  ============  ===================
    Figure                                            Measured      Bound
    ================================================  ============  ===================
-   setup slack, func and bist, slow corner (ns)      +0.824 {P10}  0
-   hold slack, func and bist, fast corner (ns)       +0.129 {P10}  0
-   setup slack, shift, slow corner (ns)              +14.95 {P10}  0
-   hold slack, shift, slow corner (ns)               +0.300 {P10}  0
-   trigger latency, sample pad to trigger pad (ns)   113.3 {P10}   133.3 (16 cycles)
+   setup slack, func and bist, slow corner (ns)      +0.494 {P12}  0
+   hold slack, func and bist, fast corner (ns)       +0.138 {P12}  0
+   setup slack, shift, slow corner (ns)              +18.03 {P12}  0
+   hold slack, shift, slow corner (ns)               +0.097 {P12}  0
+   trigger latency, sample pad to trigger pad (ns)   113.4 {P12}   133.3 (16 cycles)
    ================================================  ============  ===================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
@@ -465,8 +465,8 @@ The duration of a run is given below against the specification's limit.
    ===========================  ==================  ===========
    Figure                       Measured            Limit
    ===========================  ==================  ===========
-   clk cycles                   12,296 {P10}        40,000
-   time at 120 MHz (us)         102.5 {P10}         333.3
+   clk cycles                   12,296 {P12}        40,000
+   time at 120 MHz (us)         102.5 {P12}         333.3
    ===========================  ==================  ===========
 
 The snapshot of a load is captured at the next load and shifted out in the
@@ -542,18 +542,20 @@ chains are listed below.
    =====  ===========  ===========  ============
    Chain  Scan in      Scan out     Flops
    =====  ===========  ===========  ============
-   0      smp_data[0]  ro_data[0]   809 {P10}
-   1      smp_data[1]  ro_data[1]   809 {P10}
-   2      smp_data[2]  ro_data[2]   809 {P10}
-   3      smp_data[3]  ro_data[3]   810 {P10}
-   4      smp_data[4]  ro_data[4]   809 {P10}
-   5      smp_data[5]  ro_data[5]   809 {P10}
-   6      smp_data[6]  ro_data[6]   809 {P10}
-   7      smp_data[7]  ro_data[7]   809 {P10}
+   0      smp_data[0]  ro_data[0]   905 {P12}
+   1      smp_data[1]  ro_data[1]   905 {P12}
+   2      smp_data[2]  ro_data[2]   905 {P12}
+   3      smp_data[3]  ro_data[3]   906 {P12}
+   4      smp_data[4]  ro_data[4]   905 {P12}
+   5      smp_data[5]  ro_data[5]   905 {P12}
+   6      smp_data[6]  ro_data[6]   905 {P12}
+   7      smp_data[7]  ro_data[7]   905 {P12}
    =====  ===========  ===========  ============
 
-The chains hold 6,473 {P10} flops and 2 {P10} lockup latches, which are placed
-where a chain passes from one clock domain to another. They are stitched in
+The chains hold 7,241 {P12} flops and 2 {P12} lockup latches, which are placed
+where a chain passes from one clock domain to another. Every register of the
+design is on a chain. The 26 spare flops are not, until a metal-only change
+uses one and stitches it in, as the next section describes. They are stitched in
 placement order, and the layout build writes the order of every chain to
 build/layout/scan_chains.txt, from which the test patterns are generated.
 
@@ -645,8 +647,8 @@ which integration should know.
    DRC             The kit's extra rules are left out of the main run, as a release of
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml), which found no marker on the
-                   release GDS {R2}.
-   DRC             955 {P10} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
+                   release GDS {P12}.
+   DRC             955 {P12} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
                    the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
@@ -654,7 +656,7 @@ which integration should know.
                    IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
                    check cannot see the wires that reach them. The kit's antenna deck in
                    its strict form stands in (make check-antenna); it found
-                   0 markers on the release GDS {R2}.
+                   0 markers on the release GDS {P12}.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.
@@ -670,8 +672,8 @@ which integration should know.
 The clk tree misses the specification's targets of at most 3.0 ns latency to
 any register and 0.15 ns spread within a region (slow corner, func mode). With
 the designed offsets of the read registers and macro clock pins set aside, clk
-reaches the registers up to 3.242 ns after the pad, and the widest spread is
-0.281 ns in the west block {P10}. Sign-off's port skew and slack checks pass
+reaches the registers up to 3.660 ns after the pad, and the widest spread is
+0.235 ns in the west block {P12}. Sign-off's port skew and slack checks pass
 in every mode and corner, and the miss is listed in signoff/pending.
 
 Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.

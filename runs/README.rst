@@ -36,10 +36,23 @@ run of their own). Area is standard-cell area without fill, decap or tap.
    P9     f8e0da2     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
    P10    1fa15c8     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
    R2     e581b5d     release       +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
+   P11a   d21e59b     placement     +0.327     0.000     not run   n/a       not run    30528  664177 um2   51.0%
+   P11b   d21e59b     placement     +0.200     0.000     not run   n/a       not run    30946  678765 um2   51.1%
+   P11c   d21e59b     placement     -0.638     -1.400    not run   n/a       not run    31340  695316 um2   50.9%
+   P11d   8187f08     final, flow   +0.465     0.000     +0.131    n/a       0 router   36414  748932 um2   52.8%
+   P12    69882b7     placement     -0.885     -2.325    not run   n/a       not run    31488  695510 um2   51.1%
+   P12    69882b7     global route  -0.086     -0.105    not run   0 gcells  not run    31488  695510 um2   51.1%
+   P12    69882b7     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
-and run R2 is its release run.
+and run R2 is its release run. Runs P11a to P11c place the design at
+ALIGN_DEPTH = 16, 20 and 24 with 4 router threads each, run P11d lays out
+depth 24 with the spare cells and the ring clock mux's test input where the
+tree builder put it (commit 8187f08 with the tap left out, to the final
+stage), and run P12 is the record run of release 1.2 (record P11 and P12).
+From P11d on, the cell count and area leave out the 403 spare cells
+(5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7
 the sign-off command's slack, electrical and clocks checks alone. Run P8
 took the RTL of commit 795e633 with the flow of commit f8e0da2. The flow's
@@ -70,11 +83,15 @@ flow's final stage reads parasitics extracted as sign-off extracts them.
    P10    func    +0.824 ns     +0.824 ns        +0.293 ns    +0.293 ns
    P10    bist    +0.824 ns     +0.824 ns        +0.293 ns    +0.293 ns
    P10    shift   +14.951 ns    +14.950 ns       +0.300 ns    +0.300 ns
+   P12    func    +0.493 ns     +0.494 ns        +0.280 ns    +0.280 ns
+   P12    bist    +0.493 ns     +0.494 ns        +0.280 ns    +0.280 ns
+   P12    shift   +18.032 ns    +18.032 ns       +0.097 ns    +0.097 ns
    =====  ======  ============  ===============  ===========  ===============
 
 At the fast corner run P5 reads +0.973 ns of setup and +0.142 ns of hold
-in the flow, against +0.972 ns and +0.142 ns at sign-off, and run P10 reads
-+1.367 ns and +0.129 ns in the flow, against +1.367 ns and +0.129 ns.
+in the flow, against +0.972 ns and +0.142 ns at sign-off, run P10 reads
++1.367 ns and +0.129 ns in the flow, against +1.367 ns and +0.129 ns, and
+run P12 reads +1.315 ns and +0.138 ns, against +1.314 ns and +0.138 ns.
 
 Records of the runs that decided something:
 
@@ -86,3 +103,4 @@ Records of the runs that decided something:
 * `R1, release 1.0 with the release bars and the kit's extra DRC rules <r1_release.rst>`_
 * `P6 to P10, power recovery of release 1.1: clock gates, patch readback, clk trunk <p06_power.rst>`_
 * `R2, release 1.1 with the release bars and the kit's extra DRC rules <r2_release.rst>`_
+* `P11 and P12, release 1.2: alignment depth, spare cells, ring test clock <p11_release12.rst>`_

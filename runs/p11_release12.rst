@@ -1,0 +1,149 @@
+..
+   ==============================================================
+   p11_release12.rst  Alignment depth, spares and ring test clock
+   ==============================================================
+
+=====================================================
+P11 and P12: Alignment Depth, Spares, Ring Test Clock
+=====================================================
+
+Release 1.2 puts the design back at its planned size, carries spare cells
+for metal-only changes and removes the largest cause of hold repair at its
+source. Runs P11a to P11c place the design at ALIGN_DEPTH = 16, 20 and 24,
+run P11d lays out depth 24 with the spares but with the ring clock mux's
+clk input where the tree builder puts it, and run P12 is ``make signoff``
+with ``SIGNOFF_FLAGS=--record`` at commit 69882b7 from a clean checkout.
+
+Alignment depth
+===============
+
+Runs P11a to P11c synthesized and placed the design at ALIGN_DEPTH = 16, 20
+and 24 side by side, each in its own build folder with 4 router threads,
+from the flow of commit d21e59b. Their floorplans were then drawn again with
+the flow of commit 8187f08, which counts the spare clusters in the row
+formula. Depth 8 is run P10 (8 threads).
+
+.. table:: ALIGN_DEPTH runs
+
+   =====  =====  ===========  ========  ==============  ====  =============
+   Run    Depth  Synthesized  Placed    Placed slack    Rows  die_area_um2
+   =====  =====  ===========  ========  ==============  ====  =============
+   P10    8      23,346       28,256    -0.335 ns       136   8,207,892
+   P11a   16     25,089       30,528    +0.327 ns       139   8,282,509
+   P11b   20     25,251       30,946    +0.200 ns       141   8,332,254
+   P11c   24     25,881       31,340    -0.638 ns       142   8,357,126
+   =====  =====  ===========  ========  ==============  ====  =============
+
+The placed slack at depths 8 and 24 is the ro_data output against an
+estimated ro_clk latency before the clock tree (-0.64 ns on ro_data[5] at
+24), which is met once the tree is built. Depth 24 comes nearest 32,000
+placed cells and takes 142 rows, the most that the outline goal allows, so
+it is built. The testbench passes at depth 24 with +align_depth=24 in every
+run: 12.25 cycles of trigger latency and 100.02 vectors/us with none
+dropped, as at depth 8.
+
+Spare cells
+===========
+
+Each of the 13 clusters holds 24 spare cells and 7 tie cells (424.5 um2),
+403 cells and 5,519 um2 in all, at the grid points of 600 um by 240 um that
+clear the macro row. Every stage reports them::
+
+   floorplan: cells 648185 um2 and 13 spare clusters of 425 um2, macros 903901 um2
+   spares: 13 clusters of 31 cells, 425 um2 each
+   spares: place ends with 403 spare cells in 13 clusters, all fixed and tied
+   spares: cts ends with 403 spare cells in 13 clusters, all fixed and tied
+   spares: route ends with 403 spare cells in 13 clusters, all fixed and tied
+   spares: eco ends with 403 spare cells in 13 clusters, all fixed and tied
+   spares: final ends with 403 spare cells in 13 clusters, all fixed and tied
+
+The clusters' lower-left cells stand at x = 665 um to 6,065 um every 600 um
+on the row at y = 487 um, and at x = 665, 1,265 and 1,865 um on the row at
+y = 727 um in the west block. No sign-off check flagged a spare, so no check
+needed an allow entry for one. The clock gate report's two bad cases
+disconnected every clock gate's enable, the spares' too, and stopped on the
+spares' dont_touch tie nets. They now spoil only the design's gates.
+
+Ring test clock
+===============
+
+In release 1.1 the tree builder had hung the ring clock mux's clk input on
+the first level below the clk root, and 1,336 hold cells served the ring's
+update registers into their clk copies. At depth 24 (run P11d) it hung the
+input one level above the copy gate's branch, and 250 cells served them.
+Run P12 moves the input onto the copy gate's branch after the tree is
+built::
+
+   test clock: ring mux clk input from clknet_leaf_0_clk_trunk_net_5 to clknet_3_0_0_clk_trunk_net_5,
+     ring registers 3.486 ns predicted against copy registers 3.343 ns
+
+The final stage reads the arrivals on extracted wires::
+
+   shift mode, slow corner             sinks    min_ns   mean_ns    max_ns
+   ring registers                       2073     3.571     3.655     3.808
+   clk copy registers                    863     3.362     3.487     3.539
+   worst hold slack, shift mode         slow_ns   fast_ns
+   ring registers into clk registers       0.41     0.174
+   clk registers into ring registers      0.602     0.216
+
+.. table:: Hold repair cells by cause
+
+   ======================================  ========  ========  ========
+   Cause                                   P10       P11d      P12
+   ======================================  ========  ========  ========
+   ring registers into clk registers       1,336     250       46
+   clk registers into ring registers       1         7         20
+   scan paths                              702       1,234     1,421
+   scan paths into read registers          24        43        48
+   sample inputs                           219       297       290
+   macro inputs                            399       334       321
+   resets                                  6         4         20
+   other functional paths                  406       944       1,169
+   total                                   3,093     3,113     3,335
+   ======================================  ========  ========  ========
+
+The update-to-copy cells went, and the captures into the ring took 13 more.
+The other causes grew by 426 cells from P11d to P12, 309 of them on the
+ring's own shift-to-update paths (184 to 493). Most of those cells come from
+the repair on the routed die (447 in P12, 182 in P11d). Six of them, timed
+on P12's final layout, read the same hold slack in func mode, where the
+pad's ring_clk clocks the ring, as in shift mode, where clk does through the
+mux (+0.15 to +0.18 ns at the fast corner), so the tap does not enter these
+paths. The update registers arrive 0.018 ns after the shift registers on
+average in P12 and 0.003 ns in P11d. The layouts differ from the tree stage
+on, since the tap adds a load to one clk tree net and the repairs then part
+ways, and P11d also ran the routed-die repair without the setup pass below.
+A skew change of that size moves the 874 near-alike shift-to-update paths
+across the 0.1 ns hold margin together, so the growth is taken as the
+routing's spread. It was not tried away.
+
+Setup on the routed die
+=======================
+
+The first layout with the tap read +0.121 ns of setup on sign-off's
+parasitics, under the 0.4 ns that release 1.1 holds. The worst paths were the
+scan inputs from the sample pads in func mode, which the crossing bound of
+one core period times and which hold repair on estimated wires had padded
+well past their need (+0.51 ns of hold at the slow corner on
+smp_data[3] to its chain head), and a BIST comparator path with an
+sg13g2_nand4_1 driving 0.09 pF (+0.123 ns). The routed-die repair now
+repairs setup first on the slow corner's parasitics, with sizes, buffers and
+pin swaps only, and then hold as before. With a margin of 0.45 ns it gave
++0.416 ns, since it estimates the nets that it changes. With 0.5 ns it gives
++0.493 ns, and hold repair still ends at +0.097 ns in shift mode at the slow
+corner.
+
+Power
+=====
+
+The power check reads 43.50 mW (run P10: 39.29 mW). The alignment line's
+registers take 2.75 mW more and the clock tree buffers 1.20 mW more; the
+spare cells draw nothing. The table by group is in the specification's
+Power section.
+
+Not run or not checked
+======================
+
+* Capture with the gates and the moved test clock is timed, not simulated;
+  the shift simulation passes.
+* No metal-only change has used the spares yet.

@@ -10,59 +10,61 @@ accept. Configuration and status travel over a register ring that threads
 every chip of the camera. The chip has an 88-pad ring, memory BIST over the
 macros' own BIST ports and 8 scan chains.
 
-![Routed layout of run P10](doc/images/layout.png)
+![Routed layout of run P12](doc/images/layout.png)
 
-**Release 1.1 is signed off.** Release run R2 (`make signoff` with
-`SIGNOFF_FLAGS=--release` at the release commit e581b5d, from a clean
-checkout) gave `SIGNOFF PASS ctc_chip: 30 passed` with the release bars in
-all three modes (func, bist, shift), and every one of the project's own
-checks passed; the kit's extra DRC rules, run on the same GDS in a run of
-their own, found no marker. Run P10 (commit 1fa15c8) had signed off
-the same layout and recorded its figures, which R2 reproduced exactly.
+**Release 1.2 is signed off.** Run P12 (`make signoff` with
+`SIGNOFF_FLAGS=--record` at commit 69882b7, from a clean checkout) gave
+`SIGNOFF PASS ctc_chip` in all three modes (func, bist, shift), and every one
+of the project's own checks passed. The release commit carries its figures.
 
-Release 1.1 recovers power with the function, the outline rule and every
-other target of release 1.0 held. Clock gates stop register banks that hold
-between their loads, the patch readback reads its macros once per ring load
-instead of on every edge of a hold, and the clk trunk is sized by stage. The
-sign-off power check reads 39.29 mW on the testbench's workload, against
-56.45 mW for release 1.0 and a target of 50.8 mW (specification, Power
-section; record `runs/p06_power.rst`).
+Release 1.2 puts the design back at its planned size, carries spare cells
+for metal-only changes and removes the largest cause of hold repair at its
+source, with the function at the ports, the outline rule and every target of
+release 1.1 held. ALIGN_DEPTH, the sizing parameter, is 24, the value of its
+accepted range nearest 32,000 placed cells that fits the outline goal. 13
+clusters of spare cells (403 cells) stand over the logic, fixed and tied.
+The ring clock mux's test input now taps the copy gate's branch of the clk
+tree, and the hold cells on the ring's update-to-copy captures fell from
+1,336 (release 1.1) to 46 (record `runs/p11_release12.rst`).
+
+![Spare clusters of run P12](doc/images/spares.png)
 
 ## Targets and results
 
-Figures come from run P10 (`make signoff` with `--record` at commit 1fa15c8,
-from a clean checkout) and release run R2 (commit e581b5d), which rebuilt
-the identical layout (same DEF, GDS equal by strmcmp) and agreed on all 19
-recorded figures; the run names refer to `runs/`. Sign-off figures are the
-`signoff` command's own, on parasitics extracted from the routed layout, over
-the func, bist and shift modes at the slow (1.08 V, 125 C), typical and fast
-corners with 5% OCV. The chip is one flat level, so its timing is flat.
+Figures come from run P12 (`make signoff` with `--record` at commit 69882b7,
+from a clean checkout); the run names refer to `runs/`. Sign-off figures are
+the `signoff` command's own, on parasitics extracted from the routed layout,
+over the func, bist and shift modes at the slow (1.08 V, 125 C), typical and
+fast corners with 5% OCV. The chip is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power | release 1.1: at most 50.8 mW on the workload (func, typical corner) | 39.29 mW (release 1.0: 56.45 mW); pads 14.84, macros 5.04, registers 11.15, clock tree 5.44 | P10, R2 |
-| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; release 1.1 holds +0.4 ns in func and bist | +0.824 ns (func, bist), +14.95 ns (shift) | P10, R2 |
-| Hold, slow and fast corners | 0 ns or better | +0.129 ns (fast, every mode), +0.293 ns (func, slow), +0.300 ns (shift, slow) | P10, R2 |
-| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 2.94 ns; port registers within 0.11 ns of their mean | P10, R2 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P10, R2 |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P10, R2 |
-| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P10, R2 |
-| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P10, R2 |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P10, R2 |
-| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,243.62 um, 8,183,020 um2 | P10, R2 |
-| Core utilization | 52% | 52.9% (cells without fill plus macros over the core) | P10, R2 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P10, R2 |
-| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P10, R2 |
-| Static IR drop | 3% per rail | 0.30% (3.6 mV, VSS), 0.26% (3.1 mV, VDD), pads as the only sources | P10, R2 |
-| DC electromigration | technology LEF limits | met on every supply segment and via | P10, R2 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.60 cycles (113.3 ns): 12.25 from the testbench plus slow-corner pad delays | P10, R2 |
-| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P10, R2 |
-| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P10, R2 |
-| Scan | 8 chains within 10% | 8 chains of 809 to 810 flops, 2 lockup latches; shift simulation passes | P10, R2 |
-| Size | about 32,000 cells, corrected to 33,400 as placed | 23,324 synthesized, 28,256 placed, 33,218 routed at ALIGN_DEPTH = 8 | P10, R2 |
-| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 90%; 99.3% of lines, 99.3% of branches | P10, R2 |
-| DRC and LVS | no violation | 0 and clean; the kit's extra rules, run apart, 0 markers | P10, R2 |
-| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P10, R2 |
+| Power | at most 50.8 mW on the workload (func, typical corner) | 43.50 mW (release 1.1: 39.29 mW); pads 14.85, macros 5.04, registers 13.83, clock tree 6.64 | P12 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; +0.4 ns in func and bist since release 1.1 | +0.494 ns (func, bist), +18.03 ns (shift) | P12 |
+| Hold, slow and fast corners | 0 ns or better | +0.097 ns (shift, slow), +0.138 ns (fast, every mode), +0.280 ns (func, slow) | P12 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 3.37 ns; port registers within 0.06 ns of their mean | P12 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P12 |
+| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P12 |
+| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P12 |
+| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P12 |
+| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P12 |
+| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,270.08 um, 8,357,126 um2 (142 rows, spares counted) | P12 |
+| Core utilization | 52% | 52.9% (cells and spares without fill, plus macros, over the core) | P12 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P12 |
+| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P12 |
+| Static IR drop | 3% per rail | 0.33% (3.9 mV, VSS), 0.29% (3.5 mV, VDD), pads as the only sources | P12 |
+| DC electromigration | technology LEF limits | met on every supply segment and via | P12 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.61 cycles (113.4 ns): 12.25 from the testbench plus slow-corner pad delays | P12 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P12 |
+| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P12 |
+| Scan | 8 chains within 10%, every register on a chain | 8 chains of 905 to 906 flops, 2 lockup latches; shift simulation passes; the 26 spare flops join a chain only when a change uses them | P12 |
+| Size | about 32,000 cells, corrected to 31,500 as placed | 25,859 synthesized, 31,488 placed, 36,784 routed at ALIGN_DEPTH = 24, 403 spare cells apart | P11c, P12 |
+| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 85%; 99.3% of lines, 99.3% of branches | P12 |
+| DRC and LVS | no violation | 0 and clean | P12 |
+| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P12 |
+
+The supply current on the workload, in BIST and at the full input rate, at
+1.2 V and 1.32 V, is in the integration notes (`doc/integration.rst`).
 
 ## Status
 
@@ -71,43 +73,54 @@ the self-checking testbench, the RTL of every unit with its clock gates,
 constraints for the three modes, synthesis, equivalence of the placed and
 final netlists with the RTL, the floorplan with the pad ring in the plan's
 order, the power grid, scan, placement with read bands at the macros, the
-designed clk tree, routing, the hold repair on the routed die, fill, the GDS
-with seal ring, the whole sign-off run, the project's own checks, the
-hand-off views with their read-back, the pad map and the ring map. The power
-recovery of release 1.1 was reviewed (findings R22 to R28 in
-`doc/design_review.rst`), and each finding is fixed in the documents or
-covered by a run.
+spare cell clusters, the designed clk tree with the ring's test clock tap,
+routing, the setup and hold repair on the routed die, fill, the GDS with seal
+ring, the whole sign-off run, the project's own checks, the power runs of
+the workload and of BIST at both corners, the hand-off views with their
+read-back, the pad map and the ring map. The plan of release 1.2 was
+reviewed (findings R29 to R33 in `doc/design_review.rst`), and each finding
+is fixed or covered by a run.
 
 Open, and what a reader should know:
 
 - The specification's own clk tree targets (latency at most 3.0 ns, spread
-  at most 0.15 ns per region) are missed in release 1.1: latency up to
-  3.24 ns and spread up to 0.281 ns (run P10), since most branches now pass
-  a clock gate and its subtree. Three attempts did not help; the row
-  `clk-tree-targets` in `signoff/pending` gives them. Sign-off's clock,
-  port skew and slack checks pass.
+  at most 0.15 ns per region) are missed: latency up to 3.66 ns and spread
+  up to 0.235 ns (run P12; release 1.1: 3.24 ns and 0.281 ns). The deeper
+  alignment line adds 768 registers to the west block. The row
+  `clk-tree-targets` in `signoff/pending` gives the three attempts of
+  release 1.1. Sign-off's clock, port skew and slack checks pass.
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
-  stands in and finds 0 markers on the release GDS (runs P10 and R2).
+  stands in and finds 0 markers on the release GDS (run P12).
 - The kit's extra DRC rules are left out of the main run, as a release of
   over 10,000 cells does. They run in a configuration of their own
-  (`signoff/ctc_chip_drc_extra.toml`, about 1 h 40 min).
+  (`signoff/ctc_chip_drc_extra.toml`, about 1 h 50 min).
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
   not counted by sign-off.
-- Mutants 93 (vec_gap without its reset) and 109 (bist_active left out of
-  an accept's admission) survive in the mutation check's draw. Neither
-  changes a port: vec_gap is read only with vec_valid, and the accept that
-  109 admits in a BIST run's first cycle is dropped one cycle later and
-  counted after the same snapshot. The own check `make check-bist-accept`
-  sweeps an accept around a BIST start and passes on both.
-- The sign-off power check takes signals that share a value as independent.
-  With port B's read enable tied to its memory enable, it undercounted the
-  patch reads by 3.6 mW in run P6; release 1.1 reads once per load, so its
-  figure does not rest on that count (record P6 to P10).
-- The routed layout holds 33,218 cells; the clock trees take 1,424 and hold
-  repair 3,093, of which 1,287 serve one capture path in test mode (ring
-  update registers to their clk copy), left since they draw little power.
+- Hold repair takes 3,335 cells. The tap removed the ring's update-to-copy
+  cells (250 to 46 against a layout of the same depth with the mux input
+  where the tree builder had put it, run P11d), but the other causes grew by
+  426 cells, 309 of them on the ring's own shift-to-update paths, which the
+  tap does not enter. Their capture registers arrive 0.015 ns later against
+  their launch than in P11d, which moves the 874 near-alike paths across the
+  hold margin together; the growth is taken as the routing's spread and was
+  not tried away (record P11 and P12).
+- Three mutants survive in the mutation check's control draw (85%, at
+  depth 24). Mutant 94 (vec_gap without its reset) and mutant 110
+  (bist_active left out of an accept's admission) are those of release 1.1
+  under new numbers, and neither changes a port: vec_gap is read only with
+  vec_valid, and the accept that 110 admits in a BIST run's first cycle is
+  dropped one cycle later and counted after the same snapshot. The own check
+  `make check-bist-accept` sweeps an accept around a BIST start and passes.
+  Mutant 90 holds one BIST pair's broadcast clock gate open outside a run;
+  the registers behind it then reload the idle values that they already
+  hold, so only the clock power changes and no test at the ports can see it.
+- The sign-off power check takes signals that share a value as independent
+  (record P6 to P10); release 1.2 reads port B once per load, so its figure
+  does not rest on that count.
+- No metal-only change has used the spares yet; the specification and the
+  integration notes say how one would.
 
 ## Release 1.1
 
