@@ -175,12 +175,12 @@ their power between the two, so their share of either current is left out.
    ================================  =======  ===========  ===========  ===========  ==========
    Activity                          Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
    ================================  =======  ===========  ===========  ===========  ==========
-   workload                          typical  39.29 {P10}  5.04 {P10}   14.84 {P10}  20.4 {P10}
-   workload                          fast     48.31 {R3}   6.67 {R3}    18.16 {R3}   22.8 {R3}
-   one BIST run                      typical  73.21 {R3}   31.16 {R3}   14.27 {R3}   49.1 {R3}
-   one BIST run                      fast     90.96 {R3}   39.99 {R3}   17.47 {R3}   55.7 {R3}
-   full input rate, upper estimate   typical  54.51 {R3}   10.38 {R3}   15.45 {R3}   32.6 {R3}
-   full input rate, upper estimate   fast     67.36 {R3}   13.80 {R3}   18.90 {R3}   36.7 {R3}
+   workload                          typical  43.50 {P12}  5.04 {P12}   14.85 {P12}  23.9 {P12}
+   workload                          fast     53.47 {P12}  6.67 {P12}   18.17 {P12}  26.7 {P12}
+   one BIST run                      typical  79.05 {P12}  31.16 {P12}  14.28 {P12}  54.0 {P12}
+   one BIST run                      fast     98.10 {P12}  39.99 {P12}  17.48 {P12}  61.1 {P12}
+   full input rate, upper estimate   typical  60.91 {P12}  10.38 {P12}  15.46 {P12}  37.9 {P12}
+   full input rate, upper estimate   fast     75.19 {P12}  13.80 {P12}  18.91 {P12}  42.6 {P12}
    ================================  =======  ===========  ===========  ===========  ==========
 
 The workload is the testbench's sustained workload run in func mode, over its
@@ -188,8 +188,8 @@ whole length of 658 us. After the configuration loads it sends samples at
 100 MS/s with both triggers enabled, gives an accept with its readout frame
 every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
 of the run. Over the whole run a vector reaches the core in 52.8% of clk
-cycles {R3}, where the full input rate fills 83.3% of them. Release 1.0 drew
-56.5 mW on the same workload (run R1).
+cycles {P12}, where the full input rate fills 83.3% of them. Release 1.1 drew
+39.29 mW and release 1.0 56.5 mW on the same workload (runs P10 and R1).
 
 The BIST figure is taken in bist mode over the first March run of the
 testbench's bist run, from the clk edge at which BIST_EN of the macros rises
@@ -198,7 +198,11 @@ accessed in 12,288 of them, and the macros draw most of the difference to the
 workload. The sample stream runs on at 100 MS/s during BIST, so the datapath
 is at the full input rate as well. The ring transfers that start BIST and read
 its result lie outside the window, but the testbench polls the ring for done
-while BIST runs, so ring shifts and one ring load fall inside it.
+while BIST runs, so ring shifts and one ring load fall inside it. The
+testbench's log gives the BIST run's length in cycles but not its times, so
+the edges of BIST_EN (304,203.5 ns and 406,645.0 ns) were read once in the
+same run on the RTL, with a monitor on the macro pins that is not part of
+the project; the netlist run drives its ports at the same times.
 
 The full input rate is a stream of 100 M vectors/s. Its upper estimate is
 scaled from the workload run at the same corner by ``make power-stream``
@@ -221,7 +225,7 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells draw 27.8 mW {R3} at the typical corner, against 28.7 mW {R3} in the
+cells draw 33.6 mW {P12} at the typical corner, against 35.1 mW {P12} in the
 estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that

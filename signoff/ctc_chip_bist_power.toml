@@ -14,11 +14,12 @@ align_depth = "24"
 # Power
 # --------------------------------------------------------------
 
-# The window holds the first March run of the testbench's bist run and
-# no ring load. BIST_EN of the macros is high from 304,203.5 ns to
+# The window holds the first March run of the testbench's bist run, and
+# neither the ring load that starts it nor the one that reads its
+# result. BIST_EN of the macros is high from 304,203.5 ns to
 # 406,645.0 ns, 12,292 clk cycles of which 12,288 access all six
-# macros. The ring keeps shifting inside the window, because the
-# testbench polls it for done while BIST runs.
+# macros. The testbench polls the ring for done while BIST runs, so
+# ring shifts and one polling load fall inside the window.
 [power]
 mode     = "bist"
 corner   = "$corner"

@@ -63,8 +63,10 @@ fast corners with 5% OCV. The chip is one flat level, so its timing is flat.
 | DRC and LVS | no violation | 0 and clean | P12 |
 | Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P12 |
 
-The supply current on the workload, in BIST and at the full input rate, at
-1.2 V and 1.32 V, is in the integration notes (`doc/integration.rst`).
+The VDD current of the core cells and macros is 23.9 mA on the workload at
+1.2 V, and at most 61.1 mA, in BIST at the fast corner's 1.32 V; the
+integration notes (`doc/integration.rst`) give it for the workload, one BIST
+run and an upper estimate at the full input rate, at both corners (run P12).
 
 ## Status
 
@@ -122,13 +124,14 @@ Open, and what a reader should know:
 - No metal-only change has used the spares yet; the specification and the
   integration notes say how one would.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e581b5d. Its `make signoff` run with the release bars
-(run R2, `runs/r2_release.rst`) passed from a clean checkout, and the pending
-list holds the antenna check's `tool:` row and the clk tree targets' row.
-Integration receives the views that `make views` builds from the routed
-database of that run, and reads `doc/integration.rst`:
+Release 1.2 is the commit that carries run P12's figures; its release run
+with the release bars is recorded in `runs/`. The pending list holds the
+antenna check's `tool:` row and the clk tree targets' row. Integration
+receives the views that `make views` builds from the routed database, reads
+`doc/integration.rst`, and finds the spare cells listed in
+`build/layout/reports/spare_cells.txt`:
 
 | View | File in `build/views/` |
 |---|---|
@@ -146,15 +149,18 @@ back, or `make gds views` after a sign-off run. The read-back holds each
 mode's setup and hold at the slow and fast corners within 2% of the period
 of sign-off's, and the LEF's pins to the GDS labels and the netlist's ports.
 The ports, the pad order and the ring's fields are those of release 1.0,
-and the south row keeps its pad positions. The die is 15.12 um lower, so
-the west and east pads stand closer together (integration notes, Outline).
+and the south row keeps its pad positions. align_delay now reaches 23. The
+die is 26.46 um higher than release 1.1's, so the west and east pads stand
+further apart (integration notes, Outline).
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 426de11, signed off in release run R1
-(`runs/r1_release.rst`) at 56.45 mW. To rebuild it, check out 426de11 into
-an empty build folder and run `make signoff` (about 50 minutes, the antenna
-deck included), or `make gds`, a sign-off run and `make views`.
+Release 1.1 is commit e581b5d, signed off in release run R2
+(`runs/r2_release.rst`) at 39.29 mW with ALIGN_DEPTH = 8. Release 1.0 is
+commit 426de11, signed off in release run R1 (`runs/r1_release.rst`) at
+56.45 mW. To rebuild either, check out its commit into an empty build folder
+and run `make signoff` (about 50 minutes, the antenna deck included), or
+`make gds`, a sign-off run and `make views`.
 
 ## Use
 
@@ -164,14 +170,16 @@ The sign-off command `signoff` is required, beside the tools listed in
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
-| `make signoff` | clean rebuild to GDS, the whole sign-off run, the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, floorplan, ring map, clock gate report) and their bad cases, the hand-off views with their read-back, and the strict antenna deck; `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make signoff` | clean rebuild to GDS, the whole sign-off run, the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, floorplan, ring map, clock gate report) and their bad cases, the power runs, the hand-off views with their read-back, and the strict antenna deck (about 80 minutes); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current and the full-rate estimate (`make power-stream`) |
 | `make gds` | synthesis through the GDS into `build/layout/` |
 | `make views` | hand-off views of the routed die into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
 | `make check-ring-map` | the committed ring map against the one generated from `rtl/ctc_pkg.sv` |
 | `make check-antenna` | the kit's antenna deck in its strict form on the final GDS (about 20 minutes) |
 | `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS (about two hours) |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
-| `make hold-causes` | hold-repair cells of the final DEF sorted by cause |
+| `make hold-causes` | hold-repair cells of the final DEF sorted by cause, with the captures between the ring and clk counted apart in each direction |
+| `make doc-pictures` | the layout picture, the spare cluster picture and the congestion map into `doc/images/` |
 | `python3 scripts/power_groups.py A B` | power by cell group and unit from two runs' `power/instances.tsv` |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
