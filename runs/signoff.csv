@@ -2,17 +2,17 @@ name,figure,value
 ctc_chip,bench_dropped_vectors,0
 ctc_chip,bench_trigger_latency_cycles,12.25
 ctc_chip,bench_vectors_per_us,100.015
-ctc_chip,cell_area_um2,676381
-ctc_chip,core_area_um2,2.98489e+06
-ctc_chip,die_area_um2,8.18302e+06
-ctc_chip,excepted_endpoints,5042
+ctc_chip,cell_area_um2,756895
+ctc_chip,core_area_um2,3.13966e+06
+ctc_chip,die_area_um2,8.35713e+06
+ctc_chip,excepted_endpoints,5046
 ctc_chip,exceptions,17
-ctc_chip,hold_slack_ns,0.128817
+ctc_chip,hold_slack_ns,0.096775
 ctc_chip,max_delays_ns,8.333
 ctc_chip,multicycles,1
 ctc_chip,period_ns,8.333
-ctc_chip,power_mw,39.2948
-ctc_chip,setup_slack_ns,0.824437
-ctc_chip,synth_cells,23324
-ctc_chip,timed_endpoints,66615
-ctc_chip,wire_length_um,2.47407e+06
+ctc_chip,power_mw,43.505
+ctc_chip,setup_slack_ns,0.493868
+ctc_chip,synth_cells,25859
+ctc_chip,timed_endpoints,74295
+ctc_chip,wire_length_um,2.6413e+06
