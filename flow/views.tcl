@@ -254,11 +254,17 @@ if {$step eq "check_parasitics"} {
     error "views: $parasitics annotates $partial drivers in part"
   }
 
+  # An unused spare cell's output is open and drives no net at all.
   set ports    [lmap port [get_ports *] {get_full_name $port}]
   set pad_nets {}
   set others   {}
+  set open     0
   foreach driver [split [string trim $drivers] \n] {
     set driver [string trim $driver]
+    if {[string match spare_* $driver]} {
+      incr open
+      continue
+    }
     if {$driver in $ports} {
       set net $driver
     } else {
@@ -273,8 +279,8 @@ if {$step eq "check_parasitics"} {
   if {[llength $others] > 0} {
     error "views: $parasitics leaves nets without parasitics: [join [lrange [lsort -unique $others] 0 9] {, }]"
   }
-  puts [format "views: %-20s every net annotated but %d pad nets, %d nets in %s.v" $parasitics \
-          [llength [lsort -unique $pad_nets]] [llength [get_nets *]] $top]
+  puts [format "views: %-20s every net annotated but %d pad nets and %d open spare outputs, %d nets in %s.v" \
+          $parasitics [llength [lsort -unique $pad_nets]] $open [llength [get_nets *]] $top]
 }
 
 # ==============================================================
