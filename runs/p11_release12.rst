@@ -141,6 +141,86 @@ registers take 2.75 mW more and the clock tree buffers 1.20 mW more; the
 spare cells draw nothing. The table by group is in the specification's
 Power section.
 
+Sign-off of run P12
+===================
+
+Run P12 rebuilt the layout from a clean checkout at commit 69882b7 in 13
+minutes, and its final DEF equals that of the development build before it
+(MD5 c5418d6984a1b37bb497d34a95d43355). The sign-off command's summary lines
+follow::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  placement    3 of 3 items passed, 43 s
+   PASS  antenna      1 of 1 items passed, 66 s
+   PASS  bench        17 of 17 items passed, 92 s
+   PASS  grid         11 of 11 items passed, 94 s
+   PASS  macros       7 of 7 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  crossings    18 of 18 items passed, 143 s
+   PASS  parasitics   3 of 3 items passed, 150 s
+   PASS  electrical   28 of 28 items passed, 153 s
+   PASS  corners      15 of 15 items passed, 157 s
+   PASS  slack        63 of 63 items passed, 159 s
+   PASS  coverage     3 of 3 items passed, 207 s
+   PASS  exceptions   3 of 3 items passed, 277 s
+   PASS  clocks       27 of 27 items passed, 280 s
+   PASS  constrained  26 of 26 items passed, 280 s
+   PASS  sdc          31 of 31 items passed, 281 s
+   PASS  rtl          6 of 6 items passed, 364 s
+   PASS  routing      6 of 6 items passed, 432 s
+   PASS  power        5 of 5 items passed, 495 s
+   PASS  ir           2 of 2 items passed, 1000 s
+   PASS  gatesim      24 of 24 items passed, 1173 s
+   PASS  lvs          25 of 25 items passed, 1327 s
+   PASS  mutants      2 of 2 items passed, 1470 s
+   PASS  drc          3 of 3 items passed, 1545 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ctc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Release 1.1 against release 1.2
+
+   ===============================  ============  ============
+   Figure                           P10           P12
+   ===============================  ============  ============
+   ALIGN_DEPTH                      8             24
+   synthesized cells                23,324        25,859
+   routed cells, spares apart       33,218        36,784
+   die height                       1,243.62 um   1,270.08 um
+   setup, func and bist, slow       +0.824 ns     +0.494 ns
+   hold, worst                      +0.129 ns     +0.097 ns
+   power on the workload            39.29 mW      43.50 mW
+   IR drop, worst rail              0.30%         0.33%
+   clk latency, worst region max    3.242 ns      3.660 ns
+   hold repair cells                3,093         3,335
+   scan chains                      809 to 810    905 to 906
+   trigger latency, pad to pad      13.60 cycles  13.61 cycles
+   ===============================  ============  ============
+
+The own checks passed: scan shift through all 8 chains, the four-state run
+on RTL and netlist, the netlist BIST on all six macros in 12,296 cycles, the
+accept sweep around a BIST start, current density, latency (13.61 cycles)
+and the floorplan check, and every bad case failed as it must. The four
+power runs passed (1,379 s) with the figures of the integration notes, the
+largest being 98.10 mW and 61.07 mA of VDD current in BIST at the fast
+corner.
+
+The views step failed. The read-back of the SPEF files stopped on the 286
+open outputs of the spare cells, which the parasitics report lists among
+the unannotated drivers and which have no net to look up::
+
+   [ERROR STA-2200] get_property was given no object. The call within found nothing.
+   FAIL views: check_parasitics slow
+
+Commit f1d7b4f counts the spare outputs apart and still fails on any other
+driver without parasitics. On the same layout the views then read back
+within 0.009 ns of sign-off in every mode and corner, with every net
+annotated but the 72 pad nets and the 286 open spare outputs, and the views'
+bad case failed as it must.
+
 Not run or not checked
 ======================
 

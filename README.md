@@ -14,8 +14,12 @@ macros' own BIST ports and 8 scan chains.
 
 **Release 1.2 is signed off.** Run P12 (`make signoff` with
 `SIGNOFF_FLAGS=--record` at commit 69882b7, from a clean checkout) gave
-`SIGNOFF PASS ctc_chip` in all three modes (func, bist, shift), and every one
-of the project's own checks passed. The release commit carries its figures.
+`SIGNOFF PASS ctc_chip: 29 passed` in all three modes (func, bist, shift),
+and the project's own checks, their bad cases and the power runs passed. Its
+views read-back stopped on the spare cells' open outputs, which the
+parasitics read-back took for unannotated nets; commit f1d7b4f counts them
+apart, and the views of the same layout then read back within 0.009 ns of
+sign-off. The release commit carries run P12's figures.
 
 Release 1.2 puts the design back at its planned size, carries spare cells
 for metal-only changes and removes the largest cause of hold repair at its
