@@ -45,8 +45,11 @@ dropped, as at depth 8.
 Spare cells
 ===========
 
-Each of the 13 clusters holds 24 spare cells and 7 tie cells (424.5 um2),
-403 cells and 5,519 um2 in all, at the grid points of 600 um by 240 um that
+Each of the 13 clusters holds 24 spare cells (3 inverters, 2 buffers, 2
+NAND2, 2 NOR2, an AND2, an OR2, an AOI21, an OAI21, an AOI22, an XOR2, a
+MUX2, 2 scan flops with reset, 2 delay cells, 2 antenna diodes, a clock gate
+and a clock buffer) and 7 tie cells (424.5 um2), 403 cells and 5,519 um2 in
+all, at the grid points of 600 um by 240 um that
 clear the macro row. Every stage reports them::
 
    floorplan: cells 648185 um2 and 13 spare clusters of 425 um2, macros 903901 um2
@@ -137,9 +140,53 @@ Power
 =====
 
 The power check reads 43.50 mW (run P10: 39.29 mW). The alignment line's
-registers take 2.75 mW more and the clock tree buffers 1.20 mW more; the
-spare cells draw nothing. The table by group is in the specification's
-Power section.
+registers take 2.75 mW more and the clock tree buffers 1.20 mW more, and the
+spare cells draw nothing. ``scripts/power_groups.py`` on the instance tables
+of runs P10 (before) and P12 (after) gives::
+
+   Power by group (mW, cells)
+                                    before          after    change
+   output and input pads      14.84     88   14.85     88     +0.01
+   spare cells                 0.00      0    0.00    403     +0.00
+   SRAM macros                 5.04      6    5.04      6     +0.00
+   clock gates                 0.11     45    0.12     45     +0.00
+   registers                  11.15   6475   13.83   7243     +2.69
+   clock tree buffers          5.44   1424    6.64   1616     +1.20
+   hold repair                 0.30   3093    0.40   3333     +0.10
+   slew and load repair        1.26   4074    1.42   4692     +0.16
+   combinational               1.15  18090    1.20  19838     +0.05
+
+   Registers and clock gates by unit (mW, cells)
+                                                    before          after    change
+   u_align_delay                               1.21    337    3.96   1105     +2.75
+   u_sample_input                              1.77    613    1.75    613     -0.01
+   u_patch_crossbar                            1.71    507    1.70    507     -0.01
+   u_patch_sum                                 1.35    402    1.36    402     +0.01
+   u_register_ring.u_datapath_segment          1.33   2600    1.32   2600     -0.00
+   u_buffer_writer                             0.98    258    0.98    258     -0.00
+   u_sliding_sum                               0.93    256    0.93    256     -0.00
+   u_neighbor_majority                         0.62    124    0.60    124     -0.02
+   (other units, each within 0.01 mW)
+
+   total                      39.29          43.50            +4.21
+
+clk arrivals
+============
+
+The final stage's clock report gives the clk arrivals by region in func mode
+at the slow corner, on extracted wires::
+
+   region                  sinks   min_ns  mean_ns   max_ns spread_ns
+   west block               3291    3.362    3.482    3.597    0.235
+   under patch macros        817    3.465    3.539    3.660    0.195
+   under raw macros          185    3.470    3.541    3.604    0.134
+   macro read registers      384    3.839    3.880    3.921    0.082
+   macro clock pins           24    3.374    3.403    3.433    0.059
+   all                      4701    3.362    3.526    3.921    0.560
+
+Against run P10 the mean latency rose by 0.43 ns and the west block took
+768 more sinks. The targets of 3.0 ns and 0.15 ns stay missed, as the
+pending row clk-tree-targets records.
 
 Sign-off of run P12
 ===================
