@@ -247,6 +247,7 @@ follow::
    trigger latency, pad to pad      13.60 cycles  13.61 cycles
    ===============================  ============  ============
 
+Of the 11 steps of ``make signoff``, 10 passed and the views step failed.
 The own checks passed: scan shift through all 8 chains, the four-state run
 on RTL and netlist, the netlist BIST on all six macros in 12,296 cycles, the
 accept sweep around a BIST start, current density, latency (13.61 cycles)
@@ -266,7 +267,8 @@ Commit f1d7b4f counts the spare outputs apart and still fails on any other
 driver without parasitics. On the same layout the views then read back
 within 0.009 ns of sign-off in every mode and corner, with every net
 annotated but the 72 pad nets and the 286 open spare outputs, and the views'
-bad case failed as it must.
+bad case failed as it must. The strict antenna deck found 0 markers on the
+GDS of run P12 (1,314 s).
 
 Not run or not checked
 ======================
