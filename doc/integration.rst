@@ -622,7 +622,7 @@ The build delivers the following views of ``ctc_chip``:
 ``make gds`` and a sign-off run, and reads each back in a fresh session: each
 Liberty model against the LEF's pins, each SPEF onto the final netlist, and
 the netlist with each corner's SPEF and Liberty in every mode, whose worst
-setup and hold slack must lie within 2% of the period of sign-off's (run P10:
+setup and hold slack must lie within 2% of the period of sign-off's (run R3:
 within 0.009 ns). The LEF's pins are compared with the GDS labels and the
 netlist's ports. The pad map (ctc_chip_pads.rst and .csv) gives the side,
 position, bond-pad centre, cell, net, direction, drive and supply domain of
@@ -651,7 +651,7 @@ which integration should know.
    DRC             The kit's extra rules are left out of the main run, as a release of
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml), which found no marker on the
-                   release GDS {P12}.
+                   release GDS {R3}.
    DRC             955 {P12} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
                    the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
@@ -660,7 +660,7 @@ which integration should know.
                    IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
                    check cannot see the wires that reach them. The kit's antenna deck in
                    its strict form stands in (make check-antenna); it found
-                   0 markers on the release GDS {P12}.
+                   0 markers on the release GDS {R3}.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.

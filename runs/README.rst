@@ -13,9 +13,9 @@ commit named, with 8 router threads. Setup slack is at the slow corner
 hold slack is the worst over the three corners. Rows at placement and
 global route give the flow's own timer; rows at the GDS give the
 sign-off command's figures on extracted parasitics, over the func, bist
-and shift modes. DRC counts the router's markers, and in rows P4 to R1 and
-P9 to R2 also the kit's deck (in rows R1 and R2 with its extra rules, in a
-run of their own). Area is standard-cell area without fill, decap or tap.
+and shift modes. DRC counts the router's markers, and in rows P4 to R1, P9 to R2
+and P12 to R3 also the kit's deck (in rows R1, R2 and R3 with its extra
+rules, in a run of their own). Area is standard-cell area without fill, decap or tap.
 
 .. table:: Runs
 
@@ -43,6 +43,7 @@ run of their own). Area is standard-cell area without fill, decap or tap.
    P12    69882b7     placement     -0.885     -2.325    not run   n/a       not run    31488  695510 um2   51.1%
    P12    69882b7     global route  -0.086     -0.105    not run   0 gcells  not run    31488  695510 um2   51.1%
    P12    69882b7     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   R3     a359b56     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -50,7 +51,8 @@ and run R2 is its release run. Runs P11a to P11c place the design at
 ALIGN_DEPTH = 16, 20 and 24 with 4 router threads each, run P11d lays out
 depth 24 with the spare cells and the ring clock mux's test input where the
 tree builder put it (commit 8187f08 with the tap left out, to the final
-stage), and run P12 is the record run of release 1.2 (record P11 and P12).
+stage), run P12 is the record run of release 1.2 (record P11 and P12), and run R3
+its release run.
 From P11d on, the cell count and area leave out the 403 spare cells
 (5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7
@@ -104,3 +106,4 @@ Records of the runs that decided something:
 * `P6 to P10, power recovery of release 1.1: clock gates, patch readback, clk trunk <p06_power.rst>`_
 * `R2, release 1.1 with the release bars and the kit's extra DRC rules <r2_release.rst>`_
 * `P11 and P12, release 1.2: alignment depth, spare cells, ring test clock <p11_release12.rst>`_
+* `R3, release 1.2 with the release bars and the kit's extra DRC rules <r3_release.rst>`_

@@ -12,14 +12,15 @@ macros' own BIST ports and 8 scan chains.
 
 ![Routed layout of run P12](doc/images/layout.png)
 
-**Release 1.2 is signed off.** Run P12 (`make signoff` with
-`SIGNOFF_FLAGS=--record` at commit 69882b7, from a clean checkout) gave
-`SIGNOFF PASS ctc_chip: 29 passed` in all three modes (func, bist, shift),
-and the project's own checks, their bad cases and the power runs passed. Its
-views read-back stopped on the spare cells' open outputs, which the
-parasitics read-back took for unannotated nets; commit f1d7b4f counts them
-apart, and the views of the same layout then read back within 0.009 ns of
-sign-off. The release commit carries run P12's figures.
+**Release 1.2 is signed off.** Release run R3 (`make signoff` with
+`SIGNOFF_FLAGS=--release` at the release commit a359b56, from a clean
+checkout) gave `SIGNOFF PASS ctc_chip: 30 passed` with the release bars in
+all three modes (func, bist, shift), and every step of the project's own
+checks, power runs, views and antenna deck passed; the kit's extra DRC
+rules, run on the same GDS in a run of their own, found no marker. Run P12
+(commit 69882b7) had signed off the same layout and recorded its figures,
+which R3 reproduced exactly; P12's views read-back had stopped on the spare
+cells' open outputs, which commit f1d7b4f counts apart.
 
 Release 1.2 puts the design back at its planned size, carries spare cells
 for metal-only changes and removes the largest cause of hold repair at its
@@ -36,36 +37,38 @@ tree, and the hold cells on the ring's update-to-copy captures fell from
 ## Targets and results
 
 Figures come from run P12 (`make signoff` with `--record` at commit 69882b7,
-from a clean checkout); the run names refer to `runs/`. Sign-off figures are
+from a clean checkout) and release run R3 (commit a359b56), which rebuilt
+the identical layout (same DEF, GDS equal by strmcmp) and agreed on all 19
+recorded figures; the run names refer to `runs/`. Sign-off figures are
 the `signoff` command's own, on parasitics extracted from the routed layout,
 over the func, bist and shift modes at the slow (1.08 V, 125 C), typical and
 fast corners with 5% OCV. The chip is one flat level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power | at most 50.8 mW on the workload (func, typical corner) | 43.50 mW (release 1.1: 39.29 mW); pads 14.85, macros 5.04, registers 13.83, clock tree 6.64 | P12 |
-| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; +0.4 ns in func and bist since release 1.1 | +0.494 ns (func, bist), +18.03 ns (shift) | P12 |
-| Hold, slow and fast corners | 0 ns or better | +0.097 ns (shift, slow), +0.138 ns (fast, every mode), +0.280 ns (func, slow) | P12 |
-| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 3.37 ns; port registers within 0.06 ns of their mean | P12 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P12 |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P12 |
-| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P12 |
-| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P12 |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P12 |
-| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,270.08 um, 8,357,126 um2 (142 rows, spares counted) | P12 |
-| Core utilization | 52% | 52.9% (cells and spares without fill, plus macros, over the core) | P12 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P12 |
-| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P12 |
-| Static IR drop | 3% per rail | 0.33% (3.9 mV, VSS), 0.29% (3.5 mV, VDD), pads as the only sources | P12 |
-| DC electromigration | technology LEF limits | met on every supply segment and via | P12 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.61 cycles (113.4 ns): 12.25 from the testbench plus slow-corner pad delays | P12 |
-| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P12 |
-| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P12 |
-| Scan | 8 chains within 10%, every register on a chain | 8 chains of 905 to 906 flops, 2 lockup latches; shift simulation passes; the 26 spare flops join a chain only when a change uses them | P12 |
-| Size | about 32,000 cells, corrected to 31,500 as placed | 25,859 synthesized, 31,488 placed, 36,784 routed at ALIGN_DEPTH = 24, 403 spare cells apart | P11c, P12 |
-| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 85%; 99.3% of lines, 99.3% of branches | P12 |
-| DRC and LVS | no violation | 0 and clean | P12 |
-| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P12 |
+| Power | at most 50.8 mW on the workload (func, typical corner) | 43.50 mW (release 1.1: 39.29 mW); pads 14.85, macros 5.04, registers 13.83, clock tree 6.64 | P12, R3 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; +0.4 ns in func and bist since release 1.1 | +0.494 ns (func, bist), +18.03 ns (shift) | P12, R3 |
+| Hold, slow and fast corners | 0 ns or better | +0.097 ns (shift, slow), +0.138 ns (fast, every mode), +0.280 ns (func, slow) | P12, R3 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 3.37 ns; port registers within 0.06 ns of their mean | P12, R3 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P12, R3 |
+| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P12, R3 |
+| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P12, R3 |
+| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P12, R3 |
+| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P12, R3 |
+| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,270.08 um, 8,357,126 um2 (142 rows, spares counted) | P12, R3 |
+| Core utilization | 52% | 52.9% (cells and spares without fill, plus macros, over the core) | P12, R3 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P12, R3 |
+| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P12, R3 |
+| Static IR drop | 3% per rail | 0.33% (3.9 mV, VSS), 0.29% (3.5 mV, VDD), pads as the only sources | P12, R3 |
+| DC electromigration | technology LEF limits | met on every supply segment and via | P12, R3 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.61 cycles (113.4 ns): 12.25 from the testbench plus slow-corner pad delays | P12, R3 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P12, R3 |
+| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P12, R3 |
+| Scan | 8 chains within 10%, every register on a chain | 8 chains of 905 to 906 flops, 2 lockup latches; shift simulation passes; the 26 spare flops join a chain only when a change uses them | P12, R3 |
+| Size | about 32,000 cells, corrected to 31,500 as placed | 25,859 synthesized, 31,488 placed, 36,784 routed at ALIGN_DEPTH = 24, 403 spare cells apart | P11c, P12, R3 |
+| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 85%; 99.3% of lines, 99.3% of branches | P12, R3 |
+| DRC and LVS | no violation | 0 and clean; the kit's extra rules, run apart, 0 markers | P12, R3 |
+| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P12, R3 |
 
 The VDD current of the core cells and macros is 23.9 mA on the workload at
 1.2 V, and at most 61.1 mA, in BIST at the fast corner's 1.32 V; the
@@ -98,7 +101,7 @@ Open, and what a reader should know:
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
-  stands in and finds 0 markers on the release GDS (run P12).
+  stands in and finds 0 markers on the release GDS (runs P12 and R3).
 - The kit's extra DRC rules are left out of the main run, as a release of
   over 10,000 cells does. They run in a configuration of their own
   (`signoff/ctc_chip_drc_extra.toml`, about 1 h 50 min).
@@ -130,9 +133,9 @@ Open, and what a reader should know:
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries run P12's figures; its release run
-with the release bars is recorded in `runs/`. The pending list holds the
-antenna check's `tool:` row and the clk tree targets' row. Integration
+Release 1.2 is commit a359b56. Its `make signoff` run with the release bars
+(run R3, `runs/r3_release.rst`) passed from a clean checkout, and the pending
+list holds the antenna check's `tool:` row and the clk tree targets' row. Integration
 receives the views that `make views` builds from the routed database, reads
 `doc/integration.rst`, and finds the spare cells listed in
 `build/layout/reports/spare_cells.txt`:
