@@ -118,23 +118,28 @@ check-gate-report-cases: $(GATE_CASE_DB) $(GATE_CASES)
 # fill_active.py then tiles Activ and poly fill around the cells.
 gds: $(LAYOUT)/6_final.gds
 
+# $(1) layout folder with 6_final.def
+define stream_gds
+$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
+  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$(1)/6_final.def -rd top=$(TOP) \
+  -rd allow_empty='RM_IHPSG13_.*BITKIT.*' -rd out=$(1)/6_merged.gds \
+  >$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
+die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(1)/6_final.def); \
+die_x=$$(echo $$die | awk '{print $$1 / 1000}'); die_y=$$(echo $$die | awk '{print $$2 / 1000}'); \
+$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+  -rd input=$(1)/6_merged.gds -rd output=$(1)/6_sealed.gds \
+  -rd width=$$die_y -rd height=$$die_x \
+  >>$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
+$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+  -rd output_file=$(abspath $(1)/6_filled.gds) -rd no_activ $(1)/6_sealed.gds \
+  >>$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
+$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/fill_active.py \
+  -rd input=$(1)/6_filled.gds -rd output=$(1)/6_final.gds \
+  >>$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
+grep -h -e '^stream:' -e '^fill:' $(1)/6_gds.log
+endef
+
 $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def $(LAYOUT)/reports/final_timing.txt $(LAYOUT)/reports/clock_regions.txt \
                        $(LAYOUT)/reports/clock_gates.txt flow/stream.py flow/fill_active.py flow/route.mk
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
-	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$< -rd top=$(TOP) \
-	  -rd allow_empty='RM_IHPSG13_.*BITKIT.*' -rd out=$(LAYOUT)/6_merged.gds \
-	  >$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
-	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $<); \
-	die_x=$$(echo $$die | awk '{print $$1 / 1000}'); die_y=$$(echo $$die | awk '{print $$2 / 1000}'); \
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd input=$(LAYOUT)/6_merged.gds -rd output=$(LAYOUT)/6_sealed.gds \
-	  -rd width=$$die_y -rd height=$$die_x \
-	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(abspath $(LAYOUT)/6_filled.gds) -rd no_activ $(LAYOUT)/6_sealed.gds \
-	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/fill_active.py \
-	  -rd input=$(LAYOUT)/6_filled.gds -rd output=$@ \
-	  >>$(LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(LAYOUT)/6_gds.log; exit 1; }
-	grep -h -e '^stream:' -e '^fill:' $(LAYOUT)/6_gds.log
+	$(call stream_gds,$(LAYOUT))
