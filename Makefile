@@ -9,6 +9,10 @@ RTL      := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.s
 NETLIST  := $(BUILD)/synth/$(TOP).v
 FLOW_SDC := constraints/ctc_chip_flow.sdc
 
+# Final database and its sign-off run
+FINAL_LAYOUT ?= $(BUILD)/layout
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
+
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
@@ -35,7 +39,7 @@ help:
 	@echo "make test           the test suite that CI runs"
 	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks"
 	@echo "make gds            synthesis through the GDS into build/layout"
-	@echo "make views          hand-off views of the routed die into build/views, read back"
+	@echo "make views          hand-off views of FINAL_LAYOUT ($(FINAL_LAYOUT)) into build/views, read back"
 	@echo "make check-ring-map committed ring map against the one generated from the package"
 	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"

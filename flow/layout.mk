@@ -33,13 +33,13 @@ check-floorplan: $(PLACED_DEF)
 # Each case breaks the plan in one way, which its first line names
 # ('# expect: FAIL item'). The check must fail and report that item.
 check-floorplan-cases: $(FLOORPLAN_CASES)
-	@mkdir -p $(LAYOUT)
+	@mkdir -p $(FINAL_LAYOUT)
 	@for case in $(FLOORPLAN_CASES); do \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
-	  if FLOORPLAN_DEF=$$case $(PNR) scripts/check_floorplan.tcl >$(LAYOUT)/check_case.log 2>&1; then \
+	  if FLOORPLAN_DEF=$$case $(PNR) scripts/check_floorplan.tcl >$(FINAL_LAYOUT)/check_case.log 2>&1; then \
 	    echo "$$case: the check passed a layout that breaks the plan"; exit 1; \
 	  fi; \
-	  grep "^$$expect" $(LAYOUT)/check_case.log || { echo "$$case: no '$$expect'"; exit 1; }; \
+	  grep "^$$expect" $(FINAL_LAYOUT)/check_case.log || { echo "$$case: no '$$expect'"; exit 1; }; \
 	done
 
 -include flow/place.mk

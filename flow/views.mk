@@ -6,7 +6,7 @@ VIEWS            := $(BUILD)/views
 VIEW_CORNERS     := slow typ fast
 VIEW_MODES       := func bist shift
 VIEW_SDCS        := $(filter %.sdc,$(SIGNOFF_MODES))
-VIEW_ENV          = VIEWS_DIR=$(VIEWS) DB_IN=$(LAYOUT)/6_final.odb
+VIEW_ENV          = VIEWS_DIR=$(VIEWS) DB_IN=$(FINAL_LAYOUT)/6_final.odb
 VIEW_OPENROAD     = $(OPENROAD) -threads $(PNR_THREADS) -exit -no_splash
 
 # Setup and hold of every mode are read back at the two sign-off
@@ -14,7 +14,7 @@ VIEW_OPENROAD     = $(OPENROAD) -threads $(PNR_THREADS) -exit -no_splash
 # core period.
 READBACK_CORNERS := slow fast
 READBACK_NS      := 0.167
-SIGNOFF_REPORT   ?= $(BUILD)/signoff/$(TOP)/report.json
+SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 READBACK         := $(VIEWS)/readback
 
 VIEW_FILES       := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
@@ -38,7 +38,7 @@ views: $(VIEW_FILES) check-views
 # GDS
 # --------------------------------------------------------------
 
-$(VIEWS)/$(TOP).gds: $(LAYOUT)/6_final.gds
+$(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -47,7 +47,7 @@ $(VIEWS)/$(TOP).gds: $(LAYOUT)/6_final.gds
 # --------------------------------------------------------------
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) &: \
-    $(LAYOUT)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+    $(FINAL_LAYOUT)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS)
 	$(VIEW_ENV) VIEW_STEP=abstract MODE_SDC_FILES="$(VIEW_SDCS)" \
 	  $(PNR) flow/views.tcl >$(VIEWS)/abstract.log 2>&1 \
@@ -57,15 +57,15 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(addprefix $(VIEWS)/
 # Parasitics and timing models
 # --------------------------------------------------------------
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(LAYOUT)/6_final.def flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL_LAYOUT)/6_final.def flow/views.tcl
 	mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW_STEP=parasitics DEF_IN=$(LAYOUT)/6_final.def \
+	$(VIEW_ENV) VIEW_STEP=parasitics DEF_IN=$(FINAL_LAYOUT)/6_final.def \
 	  $(VIEW_OPENROAD) flow/views.tcl >$(VIEWS)/parasitics.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/parasitics.log; exit 1; }
 
 # One session a corner, each with that corner's libraries alone, timed
 # in func mode.
-$(VIEWS)/$(TOP)_%.lib: $(LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(FINAL_LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef flow/views.tcl
 	$(VIEW_ENV) VIEW_STEP=corner VIEW_CORNER=$* MODEL_SDC=$(VIEWS)/$(TOP)_func.sdc \
 	  $(PNR) flow/views.tcl >$(VIEWS)/corner_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/corner_$*.log; exit 1; }
@@ -74,7 +74,7 @@ $(VIEWS)/$(TOP)_%.lib: $(LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$
 # Pad map
 # --------------------------------------------------------------
 
-$(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst &: $(LAYOUT)/6_final.odb flow/pad_map.tcl
+$(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst &: $(FINAL_LAYOUT)/6_final.odb flow/pad_map.tcl
 	mkdir -p $(VIEWS)
 	$(VIEW_ENV) $(PNR) flow/pad_map.tcl >$(VIEWS)/pad_map.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/pad_map.log; exit 1; }

@@ -4,7 +4,7 @@
 
 # Included after checks.mk, whose failure helper and folders it uses.
 
-ANTENNA_GDS     ?= $(LAYOUT_DIR)/6_final.gds
+ANTENNA_GDS     ?= $(FINAL_LAYOUT)/6_final.gds
 ANTENNA_DEF     ?= $(FINAL_DEF)
 ANTENNA_TOP     ?= $(TOP)
 ANTENNA_OUT     ?= $(CHECKS)/antenna

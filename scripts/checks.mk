@@ -6,12 +6,13 @@ include tools/checks_tools.mk
 
 CHECKS          := $(BUILD)/checks
 CHECK_TIMEOUT   ?= 900
-LAYOUT_DIR      := $(BUILD)/layout
-SIGNOFF_OUT     := $(BUILD)/signoff/ctc_chip
 
-FINAL_NETLIST   ?= $(LAYOUT_DIR)/6_final.v
-FINAL_DEF       ?= $(LAYOUT_DIR)/6_final.def
-SCAN_REPORT     ?= $(LAYOUT_DIR)/scan_chains.txt
+FINAL_NETLIST   ?= $(FINAL_LAYOUT)/6_final.v
+FINAL_DEF       ?= $(FINAL_LAYOUT)/6_final.def
+
+# The chains are stitched at placement, which a metal-only change
+# keeps, so their report is always the layout build's.
+SCAN_REPORT     ?= $(LAYOUT)/scan_chains.txt
 
 # Kit models of cells and pads. The bond pad has no function and
 # gets an empty module of its own.
