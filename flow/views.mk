@@ -24,6 +24,17 @@ VIEW_FILES       := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(
 
 .PHONY: views check-views case-views
 
+# The views keep the name of the folder that they were built from. A
+# new FINAL_LAYOUT rewrites it, so every view is built again, also from
+# a database whose files are older than the views.
+VIEW_SOURCE      := $(VIEWS)/final_layout.txt
+
+ifneq ($(filter views check-views case-views $(VIEW_FILES),$(MAKECMDGOALS)),)
+ifneq ($(file <$(VIEW_SOURCE)),$(FINAL_LAYOUT))
+$(shell mkdir -p $(VIEWS) && echo '$(FINAL_LAYOUT)' >$(VIEW_SOURCE))
+endif
+endif
+
 # --------------------------------------------------------------
 # All views
 # --------------------------------------------------------------
@@ -38,7 +49,7 @@ views: $(VIEW_FILES) check-views
 # GDS
 # --------------------------------------------------------------
 
-$(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT)/6_final.gds
+$(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT)/6_final.gds $(VIEW_SOURCE)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -47,7 +58,7 @@ $(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT)/6_final.gds
 # --------------------------------------------------------------
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) &: \
-    $(FINAL_LAYOUT)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+    $(FINAL_LAYOUT)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc) $(VIEW_SOURCE)
 	mkdir -p $(VIEWS)
 	$(VIEW_ENV) VIEW_STEP=abstract MODE_SDC_FILES="$(VIEW_SDCS)" \
 	  $(PNR) flow/views.tcl >$(VIEWS)/abstract.log 2>&1 \
@@ -57,7 +68,7 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(addprefix $(VIEWS)/
 # Parasitics and timing models
 # --------------------------------------------------------------
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL_LAYOUT)/6_final.def flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL_LAYOUT)/6_final.def flow/views.tcl $(VIEW_SOURCE)
 	mkdir -p $(VIEWS)
 	$(VIEW_ENV) VIEW_STEP=parasitics DEF_IN=$(FINAL_LAYOUT)/6_final.def \
 	  $(VIEW_OPENROAD) flow/views.tcl >$(VIEWS)/parasitics.log 2>&1 \
@@ -65,7 +76,8 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) &: $(FINAL_LAYO
 
 # One session a corner, each with that corner's libraries alone, timed
 # in func mode.
-$(VIEWS)/$(TOP)_%.lib: $(FINAL_LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(FINAL_LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef flow/views.tcl \
+    $(VIEW_SOURCE)
 	$(VIEW_ENV) VIEW_STEP=corner VIEW_CORNER=$* MODEL_SDC=$(VIEWS)/$(TOP)_func.sdc \
 	  $(PNR) flow/views.tcl >$(VIEWS)/corner_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/corner_$*.log; exit 1; }
@@ -74,7 +86,7 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL_LAYOUT)/6_final.odb $(VIEWS)/$(TOP)_func.sdc $(VI
 # Pad map
 # --------------------------------------------------------------
 
-$(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst &: $(FINAL_LAYOUT)/6_final.odb flow/pad_map.tcl
+$(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst &: $(FINAL_LAYOUT)/6_final.odb flow/pad_map.tcl $(VIEW_SOURCE)
 	mkdir -p $(VIEWS)
 	$(VIEW_ENV) $(PNR) flow/pad_map.tcl >$(VIEWS)/pad_map.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/pad_map.log; exit 1; }
