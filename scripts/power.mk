@@ -14,6 +14,8 @@ POWER_FULL_RATE   ?= 100
 TYPICAL_CORNER    := typ_1p20V_25C
 FAST_CORNER       := fast_1p32V_m40C
 POWER_STREAM_RUN  ?= $(POWER_OUT)/power_workload
+POWER_DESIGN      ?= design.json
+POWER_SYNTH       ?= $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: power power-workload power-workload-fast power-bist power-bist-fast power-stream case-power-stream
 
@@ -25,9 +27,10 @@ POWER_STREAM_RUN  ?= $(POWER_OUT)/power_workload
 # $(1) configuration, $(2) run name, $(3) corner
 define power_run
 @mkdir -p $(POWER_OUT)
-@echo "power: $(1), corner $(3), alignment depth $(POWER_ALIGN_DEPTH)"
+@echo "power: $(1), corner $(3), alignment depth $(POWER_ALIGN_DEPTH), layout $(FINAL_LAYOUT)"
 @signoff run $(1) --only power -j $(POWER_JOBS) --out $(POWER_OUT)/$(2) \
-  -D corner=$(3) -D align_depth=$(POWER_ALIGN_DEPTH) >$(POWER_OUT)/$(2).log 2>&1; \
+  -D corner=$(3) -D align_depth=$(POWER_ALIGN_DEPTH) \
+  -D design=$(POWER_DESIGN) -D synth=$(POWER_SYNTH) -D layout=$(FINAL_LAYOUT) >$(POWER_OUT)/$(2).log 2>&1; \
 status=$$?; \
 grep -E '^(PASS|FAIL|ERROR|N/A) +power|^ +(fail|note):|^figures:' $(POWER_OUT)/$(2).log; \
 if [ $$status -ne 0 ] || ! grep -Eq '^PASS +power' $(POWER_OUT)/$(2).log; then \

@@ -1,20 +1,12 @@
 # ==============================================================
-# ctc_chip.common.toml  Sign-off settings of both chip configurations
+# ctc_chip.common.toml  Sign-off settings shared by the chip configurations
 # ==============================================================
 
-design   = "design.json"
+# Each configuration names its own design description and files, so
+# that a changed layout or patched RTL can take their place.
 
 # A flat chip of 38,000 cells on an 8 mm2 die: tool time-outs doubled
 patience = 2
-
-# --------------------------------------------------------------
-# Files from the flow
-# --------------------------------------------------------------
-
-[files]
-synth = "build/synth/ctc_chip.v"
-def   = "build/layout/6_final.def"
-gds   = "build/layout/6_final.gds"
 
 # --------------------------------------------------------------
 # Modes

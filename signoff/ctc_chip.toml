@@ -3,6 +3,16 @@
 # ==============================================================
 
 include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+design  = "design.json"
+
+# --------------------------------------------------------------
+# Files from the flow
+# --------------------------------------------------------------
+
+[files]
+synth = "build/synth/ctc_chip.v"
+def   = "build/layout/6_final.def"
+gds   = "build/layout/6_final.gds"
 
 # --------------------------------------------------------------
 # Decks

@@ -6,6 +6,25 @@
 # drc run of its own (--only drc and its own --out): they take almost
 # two hours on this die.
 include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+design  = "$design"
+
+[vars]
+design = "design.json"
+synth  = "build/synth/ctc_chip.v"
+layout = "build/layout"
+
+# --------------------------------------------------------------
+# Files from the flow
+# --------------------------------------------------------------
+
+[files]
+synth = "$synth"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# --------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------
 
 [decks]
 extra_rules = true

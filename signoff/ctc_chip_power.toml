@@ -5,10 +5,23 @@
 # For a power run of its own (--only power and its own --out). The
 # corner is the typical one unless -D corner=fast_1p32V_m40C is given.
 include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+design  = "$design"
 
 [vars]
 corner      = "typ_1p20V_25C"
 align_depth = "24"
+design      = "design.json"
+synth       = "build/synth/ctc_chip.v"
+layout      = "build/layout"
+
+# --------------------------------------------------------------
+# Files from the flow
+# --------------------------------------------------------------
+
+[files]
+synth = "$synth"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # --------------------------------------------------------------
 # Power
