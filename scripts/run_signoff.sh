@@ -17,11 +17,35 @@ mkdir -p "$LOGS"
 source scripts/steps.sh
 
 # --------------------------------------------------------------
+# Release
+# --------------------------------------------------------------
+
+# Release 1.3 is a metal-only change on release 1.2's final database,
+# so both are built, and everything after the layout judges the
+# changed one. RELEASE=1.2 signs off release 1.2 alone, as it was.
+RELEASE=${RELEASE:-1.3}
+if [ "$RELEASE" = 1.3 ]; then
+  CONFIG=signoff/ctc_chip_eco.toml
+  FINAL=(FINAL_LAYOUT="$BUILD/eco/layout" CONFIG=$CONFIG
+         POWER_DESIGN="$BUILD/eco/src/design.json" POWER_SYNTH="$BUILD/eco/synth/ctc_chip.v")
+else
+  CONFIG=signoff/ctc_chip.toml
+  FINAL=(FINAL_LAYOUT="$BUILD/layout" CONFIG=$CONFIG)
+fi
+LAYOUT_DIR=${FINAL[0]#FINAL_LAYOUT=}
+OUT=$BUILD/signoff/$(basename "$CONFIG" .toml)
+echo "release $RELEASE: $CONFIG, layout $LAYOUT_DIR"
+
+# --------------------------------------------------------------
 # Clean rebuild to GDS
 # --------------------------------------------------------------
 
-rm -rf "$BUILD/synth" "$BUILD/layout" "$BUILD/equiv"
+rm -rf "$BUILD/synth" "$BUILD/layout" "$BUILD/equiv" "$BUILD/eco" "$BUILD/views"
 step layout make gds
+if [ "$RELEASE" = 1.3 ]; then
+  step eco_source make eco-source eco-synth
+  step eco make eco-gds
+fi
 
 # --------------------------------------------------------------
 # Sign-off command
@@ -31,16 +55,16 @@ step layout make gds
 # verdict line SIGNOFF PASS signs the design off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the main figures.
-step signoff signoff run signoff/ctc_chip.toml --out "$BUILD/signoff/ctc_chip" ${SIGNOFF_FLAGS:-}
+step signoff signoff run "$CONFIG" --out "$OUT" ${SIGNOFF_FLAGS:-}
 grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
 
 # --------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------
 
-step floorplan make check-floorplan PLACED_DEF="$BUILD/layout/6_final.def"
-step checks make checks
-step check_cases make check-cases check-floorplan-cases check-ring-map-cases check-gate-report-cases case-antenna
+step floorplan make check-floorplan PLACED_DEF="$LAYOUT_DIR/6_final.def" "${FINAL[@]}"
+step checks make checks "${FINAL[@]}"
+step check_cases make check-cases check-floorplan-cases check-ring-map-cases check-gate-report-cases case-antenna "${FINAL[@]}"
 step ring_map make check-ring-map
 
 # --------------------------------------------------------------
@@ -49,16 +73,16 @@ step ring_map make check-ring-map
 
 # Each power run has a configuration and a folder of its own. The
 # regulators are sized on the largest figure.
-step power make power
-step power_case make case-power-stream
+step power make power "${FINAL[@]}"
+step power_case make case-power-stream "${FINAL[@]}"
 
 # --------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------
 
 # The views are read back against the sign-off report above.
-step views make views
-step views_case make case-views
+step views make views "${FINAL[@]}"
+step views_case make case-views "${FINAL[@]}"
 
 # --------------------------------------------------------------
 # Antennas at the pad inputs
@@ -67,7 +91,7 @@ step views_case make case-views
 # The sign-off antenna check cannot see the pad cells' and bond pads'
 # inputs, so the kit's deck runs in its strict form on the final GDS.
 # It takes about 20 minutes.
-step antenna make check-antenna
+step antenna make check-antenna "${FINAL[@]}"
 
 # --------------------------------------------------------------
 # Summary
