@@ -9,8 +9,9 @@ CHECK_TIMEOUT   ?= 900
 LAYOUT_DIR      := $(BUILD)/layout
 SIGNOFF_OUT     := $(BUILD)/signoff/ctc_chip
 
+FINAL_LAYOUT    ?= $(BUILD)/layout
 FINAL_NETLIST   ?= $(LAYOUT_DIR)/6_final.v
-FINAL_DEF       ?= $(LAYOUT_DIR)/6_final.def
+FINAL_DEF       ?= $(FINAL_LAYOUT)/6_final.def
 SCAN_REPORT     ?= $(LAYOUT_DIR)/scan_chains.txt
 
 # Kit models of cells and pads. The bond pad has no function and
@@ -30,7 +31,8 @@ CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
         case-xprop case-xprop-frames case-bist case-bist-accept case-current case-latency hold-causes \
         case-hold-causes
 
-checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency
+checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency \
+        check-macro-wires
 
 # ==============================================================
 # Helpers
@@ -198,7 +200,7 @@ hold-causes:
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-bist-accept \
-             case-current case-latency case-hold-causes
+             case-current case-latency case-hold-causes case-macro-wires
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -254,3 +256,36 @@ case-hold-causes:
 	@mkdir -p $(CASES)
 	@$(call expect_failure,tests/cases/hold_causes_placed.def,$(CASES)/hold_causes.log, \
 	  hold-causes HOLD_DEF=tests/cases/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
+
+# ==============================================================
+# Wires over the macros
+# ==============================================================
+
+MACRO_WIRES_OUT  ?= $(CHECKS)/macro_wires
+MACRO_WIRES_CASE := tests/cases/wire_over_raw_mem.awk
+
+.PHONY: check-macro-wires case-macro-wires
+
+check-macro-wires:
+	@mkdir -p $(MACRO_WIRES_OUT)
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_macro_wires.py --def $(FINAL_DEF) --lef $(TECH_LEF) \
+	  --macro-lef $(SRAM_LEF) >$(MACRO_WIRES_OUT)/check.log 2>&1; \
+	status=$$?; \
+	cat $(MACRO_WIRES_OUT)/check.log; \
+	if [ $$status -eq 124 ]; then echo "FAIL macro wires: no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+	grep -q '^PASS macro wires' $(MACRO_WIRES_OUT)/check.log && [ $$status -eq 0 ]
+
+# The check must name the net that the case gives a Metal5 wire over
+# raw_mem[0].
+case-macro-wires:
+	@mkdir -p $(CASES)
+	@awk -v net_file=$(CASES)/macro_wires.net -f $(MACRO_WIRES_CASE) $(FINAL_DEF) >$(CASES)/macro_wires.def
+	@net=$$(cat $(CASES)/macro_wires.net); \
+	expect=$$(sed -n "1s/^# expect: FAIL macro wires: NET //p" $(MACRO_WIRES_CASE)); \
+	if $(CHECK_MAKE) check-macro-wires FINAL_DEF=$(CASES)/macro_wires.def MACRO_WIRES_OUT=$(CASES)/macro_wires \
+	    >$(CASES)/macro_wires.log 2>&1; then \
+	  echo "$(MACRO_WIRES_CASE): the check passed a wire over a macro, see $(CASES)/macro_wires.log"; exit 1; \
+	fi; \
+	grep -F -- "FAIL macro wires: $$net " $(CASES)/macro_wires.log | grep -F -- "$$expect" \
+	  || { echo "$(MACRO_WIRES_CASE): no '$$net $$expect' in $(CASES)/macro_wires.log"; exit 1; }; \
+	echo "$(MACRO_WIRES_CASE): failed as it must"
