@@ -32,7 +32,7 @@ CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
         case-hold-causes
 
 checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency \
-        check-macro-wires
+        check-macro-wires check-handoff-gds
 
 # ==============================================================
 # Helpers
@@ -200,7 +200,7 @@ hold-causes:
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-bist-accept \
-             case-current case-latency case-hold-causes case-macro-wires
+             case-current case-latency case-hold-causes case-macro-wires case-handoff-gds
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -258,13 +258,19 @@ case-hold-causes:
 	  hold-causes HOLD_DEF=tests/cases/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
 
 # ==============================================================
-# Wires over the macros
+# Wires over the macros and the hand-off GDS
 # ==============================================================
 
 MACRO_WIRES_OUT  ?= $(CHECKS)/macro_wires
 MACRO_WIRES_CASE := tests/cases/wire_over_raw_mem.awk
 
-.PHONY: check-macro-wires case-macro-wires
+HANDOFF_GDS      ?= $(BUILD)/views/$(TOP).gds
+FINAL_GDS        ?= $(FINAL_LAYOUT)/6_final.gds
+BASE_DEF         ?= $(BUILD)/layout/6_final.def
+BASE_GDS         ?= $(BUILD)/layout/6_final.gds
+HANDOFF_OUT      ?= $(CHECKS)/handoff_gds
+
+.PHONY: check-macro-wires check-handoff-gds case-macro-wires case-handoff-gds
 
 check-macro-wires:
 	@mkdir -p $(MACRO_WIRES_OUT)
@@ -274,6 +280,17 @@ check-macro-wires:
 	cat $(MACRO_WIRES_OUT)/check.log; \
 	if [ $$status -eq 124 ]; then echo "FAIL macro wires: no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
 	grep -q '^PASS macro wires' $(MACRO_WIRES_OUT)/check.log && [ $$status -eq 0 ]
+
+# The segment check runs only where FINAL_DEF differs from BASE_DEF.
+check-handoff-gds:
+	@mkdir -p $(HANDOFF_OUT)
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_handoff_gds.py --handoff-gds $(HANDOFF_GDS) \
+	  --final-gds $(FINAL_GDS) --final-def $(FINAL_DEF) --base-def $(BASE_DEF) --lef $(TECH_LEF) \
+	  --layer-map $(PLATFORM)/sg13g2.map --top $(TOP) >$(HANDOFF_OUT)/check.log 2>&1; \
+	status=$$?; \
+	cat $(HANDOFF_OUT)/check.log; \
+	if [ $$status -eq 124 ]; then echo "FAIL handoff gds: no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+	grep -q '^PASS handoff gds' $(HANDOFF_OUT)/check.log && [ $$status -eq 0 ]
 
 # The check must name the net that the case gives a Metal5 wire over
 # raw_mem[0].
@@ -289,3 +306,24 @@ case-macro-wires:
 	grep -F -- "FAIL macro wires: $$net " $(CASES)/macro_wires.log | grep -F -- "$$expect" \
 	  || { echo "$(MACRO_WIRES_CASE): no '$$net $$expect' in $(CASES)/macro_wires.log"; exit 1; }; \
 	echo "$(MACRO_WIRES_CASE): failed as it must"
+
+# Release 1.2's GDS is handed off against a final DEF that differs from
+# the base. Before the metal-only change exists, that DEF is the base
+# with a Metal3 wire added over raw_mem[0], and release 1.2's GDS
+# stands for the final GDS too, so only the segment can fail.
+case-handoff-gds:
+	@mkdir -p $(CASES)
+	@if cmp -s $(FINAL_DEF) $(BASE_DEF); then \
+	  awk -v layer=Metal3 -v net_file=$(CASES)/handoff_gds.net -f $(MACRO_WIRES_CASE) $(BASE_DEF) \
+	    >$(CASES)/handoff_gds.def || exit 1; \
+	  case_def=$(CASES)/handoff_gds.def; case_gds=$(BASE_GDS); \
+	else \
+	  case_def=$(FINAL_DEF); case_gds=$(FINAL_GDS); \
+	fi; \
+	if $(CHECK_MAKE) check-handoff-gds HANDOFF_GDS=$(BASE_GDS) FINAL_DEF=$$case_def FINAL_GDS=$$case_gds \
+	    HANDOFF_OUT=$(CASES)/handoff_gds >$(CASES)/handoff_gds.log 2>&1; then \
+	  echo "case-handoff-gds: the check passed release 1.2's GDS against $$case_def"; exit 1; \
+	fi; \
+	grep -F -- "is not covered by $(BASE_GDS)" $(CASES)/handoff_gds.log \
+	  || { echo "case-handoff-gds: no uncovered segment in $(CASES)/handoff_gds.log"; exit 1; }; \
+	echo "case-handoff-gds: failed as it must"
