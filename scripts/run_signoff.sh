@@ -83,6 +83,7 @@ step power_case make case-power-stream "${FINAL[@]}"
 # The views are read back against the sign-off report above.
 step views make views "${FINAL[@]}"
 step views_case make case-views "${FINAL[@]}"
+step handoff make check-handoff-gds "${FINAL[@]}"
 
 # --------------------------------------------------------------
 # Antennas at the pad inputs
