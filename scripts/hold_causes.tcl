@@ -242,6 +242,32 @@ proc end_class {end} {
   return functional
 }
 
+# Capturing unit: the module instance below u_core that holds the
+# endpoint, with any generate scope on the way (raw_mem[0].u_sram).
+# Registers of the core itself count as u_core, pad cells apart.
+proc unit_of {end} {
+  lassign $end kind object
+  if {$kind eq "port"} {
+    return "output ports"
+  }
+  set inst [$object getInst]
+  if {[[$inst getMaster] isPad]} {
+    return "pad cells"
+  }
+  set parts [split [plain [$inst getName]] .]
+  if {[llength $parts] < 2} {
+    return "top level"
+  }
+  set unit [lindex $parts 0]
+  foreach part [lrange $parts 1 end-1] {
+    append unit .$part
+    if {[string match u_* $part]} {
+      return $unit
+    }
+  }
+  return [lindex $parts 0]
+}
+
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} {
@@ -275,9 +301,14 @@ foreach cause $causes {
 }
 set cut_cells 0
 
+# The unit table joins the two scan causes and the two ring directions.
+set unit_columns {scan sample macro reset ring functional none}
+set cause_column [dict create read_register_scan scan scan scan sample_input sample macro_input macro \
+                    reset reset ring_to_clk ring clk_to_ring ring functional functional unclassified none]
+
 file mkdir $out_dir
 set table [open $out_dir/hold_cells.tsv w]
-puts $table [join {cell master area_um2 cause start_kind start buffers_before buffers_after endpoints end_classes first_endpoint} \t]
+puts $table [join {cell master area_um2 cause unit start_kind start buffers_before buffers_after endpoints end_classes first_endpoint} \t]
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $hold_cells] {
   set master [$inst getMaster]
@@ -286,8 +317,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr cut_cells $cut
 
   array unset seen
+  array unset units
   foreach end $ends {
     set seen([end_class $end]) 1
+    set units([unit_of $end]) 1
+  }
+  switch [array size units] {
+    0       { set unit "no endpoint" }
+    1       { set unit [lindex [array names units] 0] }
+    default { set unit "several units" }
   }
   set sample [expr {$start_kind eq "pad" && [regexp {^smp_(data\[[0-9]+\]|valid)$} $start]}]
   set from_ring [expr {$start_kind eq "pin" && [info exists ring_register($start_cell)]}]
@@ -315,6 +353,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   incr count($cause)
   set area($cause) [expr {$area($cause) + $cell_area}]
+  if {![info exists unit_count($unit)]} {
+    set unit_count($unit) 0
+    set unit_area($unit)  0.0
+    foreach column $unit_columns {
+      set unit_cause($unit,$column) 0
+    }
+  }
+  incr unit_count($unit)
+  set unit_area($unit) [expr {$unit_area($unit) + $cell_area}]
+  incr unit_cause($unit,[dict get $cause_column $cause])
   if {[$master getName] eq "sg13g2_buf_1"} {
     incr weak($cause)
   }
@@ -330,7 +378,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {$start eq ""} {
     set start -
   }
-  puts $table [join [list [plain [$inst getName]] [$master getName] [format %.2f $cell_area] $cause \
+  puts $table [join [list [plain [$inst getName]] [$master getName] [format %.2f $cell_area] $cause $unit \
                       $start_kind $start $before $after [llength $ends] \
                       [join [lsort [array names seen]] ,] $first] \t]
 }
@@ -355,6 +403,31 @@ foreach cause $causes {
   set total_area [expr {$total_area + $area($cause)}]
 }
 puts $summary [format "%-20s %7d %7d %7d %10.1f" total $total_cells $total_weak $total_delay $total_area]
+
+# --------------------------------------------------------------
+# By capturing unit
+# --------------------------------------------------------------
+
+# Largest first. A cell whose endpoints lie in more than one unit counts
+# under "several units".
+set unit_order [lsort -command {apply {{a b} {
+  if {$::unit_count($a) != $::unit_count($b)} {
+    return [expr {$::unit_count($b) - $::unit_count($a)}]
+  }
+  return [string compare $a $b]
+}}} [array names unit_count]]
+puts $summary ""
+puts $summary [format "%-32s %7s %7s %7s %7s %7s %7s %7s %10s %7s %10s" \
+                 unit cells share scan sample macro reset ring functional none area_um2]
+foreach unit $unit_order {
+  set share [expr {100.0 * $unit_count($unit) / $total_cells}]
+  set row   [list $unit $unit_count($unit) [format %.1f%% $share]]
+  foreach column $unit_columns {
+    lappend row $unit_cause($unit,$column)
+  }
+  lappend row $unit_area($unit)
+  puts $summary [format "%-32s %7d %7s %7d %7d %7d %7d %7d %10d %7d %10.1f" {*}$row]
+}
 close $summary
 
 puts [exec cat $out_dir/hold_summary.txt]
