@@ -14,8 +14,10 @@ POWER_FULL_RATE   ?= 100
 TYPICAL_CORNER    := typ_1p20V_25C
 FAST_CORNER       := fast_1p32V_m40C
 POWER_STREAM_RUN  ?= $(POWER_OUT)/power_workload
+BIST_POWER_CONFIG := signoff/ctc_chip_bist_power.toml
 
-.PHONY: power power-workload power-workload-fast power-bist power-bist-fast power-stream case-power-stream
+.PHONY: power power-workload power-workload-fast power-bist power-bist-fast power-stream case-power-stream \
+        bist-window case-bist-window
 
 # --------------------------------------------------------------
 # Helper
@@ -54,12 +56,14 @@ power-workload-fast:
 	@$(CHECK_MAKE) power-stream POWER_STREAM_RUN=$(POWER_OUT)/power_workload_fast
 
 power-bist:
-	$(call power_run,signoff/ctc_chip_bist_power.toml,power_bist,$(TYPICAL_CORNER))
+	$(call power_run,$(BIST_POWER_CONFIG),power_bist,$(TYPICAL_CORNER))
 	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist
+	@$(CHECK_MAKE) bist-window BIST_WINDOW_RUN=$(POWER_OUT)/power_bist
 
 power-bist-fast:
-	$(call power_run,signoff/ctc_chip_bist_power.toml,power_bist_fast,$(FAST_CORNER))
+	$(call power_run,$(BIST_POWER_CONFIG),power_bist_fast,$(FAST_CORNER))
 	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist_fast
+	@$(CHECK_MAKE) bist-window BIST_WINDOW_RUN=$(POWER_OUT)/power_bist_fast
 
 # --------------------------------------------------------------
 # Full input rate
@@ -70,7 +74,39 @@ power-stream:
 	@python3 scripts/power_stream.py $(POWER_STREAM_RUN) --full-rate $(POWER_FULL_RATE)
 
 # --------------------------------------------------------------
-# Failing case
+# BIST window
+# --------------------------------------------------------------
+
+# The bench runs the BIST power run's workload on the RTL of the
+# configuration's design, with a monitor that logs the March runs and
+# ring loads. The window must hold one whole March run and neither the
+# load that starts it nor the one that reads its result. Given a power
+# run, the check also holds its notes and window activity to the log.
+BIST_WINDOW_CONFIG ?= $(BIST_POWER_CONFIG)
+BIST_WINDOW_RUN    ?= $(POWER_OUT)/power_bist
+BIST_WINDOW_OUT    ?= $(POWER_OUT)/bist_window
+
+bist-window:
+	@mkdir -p $(BIST_WINDOW_OUT)
+	@echo "bist window: $(BIST_WINDOW_CONFIG), alignment depth $(POWER_ALIGN_DEPTH)$(if $(BIST_WINDOW_RUN), against $(BIST_WINDOW_RUN))"
+	@python3 scripts/bist_window.py $(BIST_WINDOW_CONFIG) --sources -D align_depth=$(POWER_ALIGN_DEPTH) \
+	  >$(BIST_WINDOW_OUT)/sources.txt || { cat $(BIST_WINDOW_OUT)/sources.txt; exit 1; }
+	@files=$$(sed -n 1p $(BIST_WINDOW_OUT)/sources.txt); \
+	plusargs=$$(sed -n 2p $(BIST_WINDOW_OUT)/sources.txt); \
+	echo "workload $$plusargs" >$(BIST_WINDOW_OUT)/sim.log; \
+	timeout $(CHECK_TIMEOUT) $(SIMULATE) $(SIM_TOP) ctc_tb $(SIM_CELLS) $$files tests/bist_window_monitor.sv \
+	  $$plusargs >>$(BIST_WINDOW_OUT)/sim.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then echo "FAIL bist window: the bench ended with status $$status, see $(BIST_WINDOW_OUT)/sim.log"; exit 1; fi
+	@python3 scripts/bist_window.py $(BIST_WINDOW_CONFIG) $(BIST_WINDOW_OUT)/sim.log $(BIST_WINDOW_RUN) \
+	  -D align_depth=$(POWER_ALIGN_DEPTH) >$(BIST_WINDOW_OUT)/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |^(window|power run) ' $(BIST_WINDOW_OUT)/check.log; \
+	echo "runs and loads in $(BIST_WINDOW_OUT)/check.log"; \
+	[ $$status -eq 0 ] && grep -q '^PASS bist window' $(BIST_WINDOW_OUT)/check.log
+
+# --------------------------------------------------------------
+# Failing cases
 # --------------------------------------------------------------
 
 case-power-stream:
@@ -82,3 +118,11 @@ case-power-stream:
 	  >$(CASES)/power_stream/activity/activity.tcl
 	@$(call expect_failure,tests/cases/power_stream_no_vectors.sed,$(CASES)/power_stream.log, \
 	  power-stream POWER_STREAM_RUN=$(CASES)/power_stream)
+
+# The window is moved over the ring load that starts the March run, and
+# no power run is given, so that the window alone fails.
+case-bist-window:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/bist_window_over_load.sed $(BIST_POWER_CONFIG) >$(CASES)/bist_window.toml
+	@$(call expect_failure,tests/cases/bist_window_over_load.sed,$(CASES)/bist_window.log, \
+	  bist-window BIST_WINDOW_CONFIG=$(CASES)/bist_window.toml BIST_WINDOW_RUN= BIST_WINDOW_OUT=$(CASES)/bist_window)

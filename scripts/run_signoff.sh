@@ -48,9 +48,10 @@ step ring_map make check-ring-map
 # --------------------------------------------------------------
 
 # Each power run has a configuration and a folder of its own. The
-# regulators are sized on the largest figure.
+# regulators are sized on the largest figure. Each BIST run is followed
+# by the check that its window holds one whole March run.
 step power make power
-step power_case make case-power-stream
+step power_case make case-power-stream case-bist-window
 
 # --------------------------------------------------------------
 # Hand-off views
