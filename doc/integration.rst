@@ -198,11 +198,22 @@ accessed in 12,288 of them, and the macros draw most of the difference to the
 workload. The sample stream runs on at 100 MS/s during BIST, so the datapath
 is at the full input rate as well. The ring transfers that start BIST and read
 its result lie outside the window, but the testbench polls the ring for done
-while BIST runs, so ring shifts and one ring load fall inside it. The
-testbench's log gives the BIST run's length in cycles but not its times, so
-the edges of BIST_EN (304,203.5 ns and 406,645.0 ns) were read once in the
-same run on the RTL, with a monitor on the macro pins that is not part of
-the project; the netlist run drives its ports at the same times.
+while BIST runs, so ring shifts and one ring load fall inside it.
+
+The testbench's log gives the BIST run's length in cycles but not its times.
+The times are therefore taken from the same run on the RTL, with a monitor
+(tests/bist_window_monitor.sv) that logs begin_run, done, the BIST_EN pins
+of the macros and every ring load with its copy handshake. BIST_EN rises at
+304,203.501 ns and falls at 406,645.029 ns, and the window takes these edges
+out to the next 0.5 ns. After each BIST power run, ``make power`` runs
+``make bist-window`` (scripts/bist_window.py), which fails unless the window
+overlaps exactly one March run, holds all of its BIST_EN time and none of
+the loads that start it or read its result. It also fails unless the power
+run's testbench notes, and its activity of ring_load and of every BIST_EN pin
+in the window, agree with the monitor's run. A load counts from the rise of
+ring_load to its command pulse in clk. The start load's snapshot and
+acknowledge come on and just after the edge that raises BIST_EN, so they
+fall inside the window.
 
 The full input rate is a stream of 100 M vectors/s. Its upper estimate is
 scaled from the workload run at the same corner by ``make power-stream``

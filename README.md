@@ -178,7 +178,7 @@ The sign-off command `signoff` is required, beside the tools listed in
 |---|---|
 | `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
 | `make signoff` | clean rebuild to GDS, the whole sign-off run, the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, floorplan, ring map, clock gate report) and their bad cases, the power runs, the hand-off views with their read-back, and the strict antenna deck (about 80 minutes); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
-| `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current and the full-rate estimate (`make power-stream`) |
+| `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into `build/layout/` |
 | `make views` | hand-off views of the routed die into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
 | `make check-ring-map` | the committed ring map against the one generated from `rtl/ctc_pkg.sv` |
