@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/ring_map.mk
 include scripts/antenna.mk
 include scripts/power.mk
+include eco/eco.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
@@ -39,6 +40,7 @@ help:
 	@echo "make check-ring-map committed ring map against the one generated from the package"
 	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
+	@echo "make eco-source     patched copy of the RTL and bench in build/eco/src"
 
 # --------------------------------------------------------------
 # Synthesis
