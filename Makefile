@@ -41,6 +41,7 @@ help:
 	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 	@echo "make eco-source     patched copy of the RTL and bench in build/eco/src"
+	@echo "make eco-synth      synthesize the patched RTL, cells compared with the release's"
 
 # --------------------------------------------------------------
 # Synthesis

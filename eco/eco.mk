@@ -4,14 +4,17 @@
 
 ECO_DIR        := $(BUILD)/eco
 ECO_SRC        := $(ECO_DIR)/src
+ECO_SYNTH      := $(ECO_DIR)/synth
 ECO_PATCH      := eco/bist_fail_clear.patch
+ECO_RTL        := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_CELL_CASE  := tests/cases/eco_cells_outside_pair.sed
 
 # The bench takes twelve runs at most, so the restart case takes the
 # place of the port B fault run. It runs that whole test first.
 ECO_RUN_OLD    := +test=bist +sram_fault=patch_mem[2],B,300,17 +align_depth=24
 ECO_RUN_NEW    := +test=bist_restart +sram_fault=patch_mem[2],B,300,17 +align_depth=24
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-check-cells eco-case-cells
 
 # --------------------------------------------------------------
 # Patched copy
@@ -45,3 +48,32 @@ $(ECO_STAMP):
 	  || { rm -rf $(ECO_SRC); exit 1; }
 	@touch $@
 	@echo "eco-source: $(ECO_SRC), patched by $(ECO_PATCH)"
+
+# --------------------------------------------------------------
+# Synthesis of the patched RTL
+# --------------------------------------------------------------
+
+# The release's own synthesis rule and settings, on the patched RTL and
+# into a folder of its own
+eco-synth: eco-check-cells
+
+$(ECO_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO_SYNTH)
+$(ECO_SYNTH)/$(TOP).v: RTL = $(ECO_RTL)
+$(ECO_SYNTH)/$(TOP).v: $(ECO_STAMP) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# Every cell of the patched netlist outside the pairs' fail flags must
+# be the release's cell of the same name and type.
+ECO_CELLS_NETLIST ?= $(ECO_SYNTH)/$(TOP).v
+
+eco-check-cells: $(ECO_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v
+	tclsh eco/compare_cells.tcl $(SYNTH_DIR)/$(TOP).v $(ECO_CELLS_NETLIST) $(SLOW_LIBS)
+
+eco-case-cells: $(ECO_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(ECO_DIR)/cases
+	@sed -f $(ECO_CELL_CASE) $(ECO_SYNTH)/$(TOP).v >$(ECO_DIR)/cases/cells_outside_pair.v
+	@$(call expect_failure,$(ECO_CELL_CASE),$(ECO_DIR)/cases/cells.log, \
+	  eco-check-cells ECO_CELLS_NETLIST=$(ECO_DIR)/cases/cells_outside_pair.v)
