@@ -42,6 +42,8 @@ help:
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 	@echo "make eco-source     patched copy of the RTL and bench in build/eco/src"
 	@echo "make eco-synth      synthesize the patched RTL, cells compared with the release's"
+	@echo "make eco-bench      every bench run of the patched copy"
+	@echo "make eco-case-r12   restart case: fails on the release RTL, passes patched"
 
 # --------------------------------------------------------------
 # Synthesis
