@@ -22,7 +22,9 @@ cases R15 to R21 in a review of the signed-off layout of run P4, which
 changed the sizing parameter and the clock structure. Cases R22 to R28 come
 from a review of the clock gates and port-enable changes of release 1.1, and
 cases R29 to R33 from a review of the plan of release 1.2 (alignment depth,
-spare cells, the ring's test clock and the supply current).
+spare cells, the ring's test clock and the supply current). Cases R34 to R36
+come from a review of the plan of release 1.3, the metal-only change that
+lets the BIST start clear bist_fail for its own snapshot.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -304,11 +306,16 @@ spare cells, the ring's test clock and the supply current).
        where the interface said that the start clears it for that snapshot.
        The mismatch predates the gates.
      - interface mismatch
-     - The interface is corrected to the RTL and gives that snapshot
-       (bist_running = 1, bist_done = 0, bist_cycles = 1) and the next one,
-       from which bist_fail is cleared. The RTL is unchanged.
+     - Release 1.1 and 1.2: the interface is corrected to the RTL and gives
+       that snapshot (bist_running = 1, bist_done = 0, bist_cycles = 1) and
+       the next one, from which bist_fail is cleared. Release 1.3: the fail
+       flags clear on the pair's clear input, one edge earlier, so that
+       snapshot reads bist_fail = 0; the change is made in the metal layers
+       on release 1.2's layout.
      - The review's side-by-side simulation of the RTL before and after the
        gates (70 seeds, 0 mismatches at the ports) saw it in two seeds.
+       Release 1.3: the bench's bist_restart run, which fails on release
+       1.2's RTL (make eco-case-r12) and passes on the patched RTL.
    * - R29
      - At ALIGN_DEPTH = 24 the deeper alignment line takes most of the room
        that the outline goal leaves, and the spare cells take more. A depth
@@ -370,3 +377,49 @@ spare cells, the ring's test clock and the supply current).
        the typical and at the fast corner.
      - make power in run P12 (workload and BIST at both corners, full-rate
        estimate), integration notes.
+   * - R34
+     - The change must leave release 1.2's final database in place as its
+       frozen start, but the views, both power configurations and the
+       sign-off include that fixes the netlist and design description all
+       read release 1.2's folder. Release 1.3 would then hand off and report
+       release 1.2's layout and power, the change's equivalence and bench
+       could not run on the patched copies, and the views' read-back would
+       still pass, as a metal change moves no timing.
+     - hand-off fault
+     - The change writes build/eco/layout. Views, power runs and own checks
+       take the final folder from FINAL_LAYOUT, the change has its own
+       sign-off configuration with its own files and design description, the
+       shared include fixes no file, and a check holds the hand-off GDS to
+       the final folder's.
+     - The change's sign-off run with the release bars, the views and power
+       runs on build/eco/layout, and make check-handoff-gds with its failing
+       case (runs P13 and R4).
+   * - R35
+     - The finishing step removes the Metal5 blockages over the macros. The
+       rerouted clear nets run in the crowded band just below the macro row
+       (pair registers at y 605 to 643 um, halo from 663.6 um), so the
+       incremental router can take free Metal5 over a raw or patch macro,
+       which DRC allows and no check sees.
+     - layout fault
+     - The change puts the blockages back before its reroute and removes them
+       before writing. An own check finds every signal wire over a macro
+       outline in a DEF and fails on a case with one such wire.
+     - make check-macro-wires on release 1.2's and the change's DEF (0 nets
+       beyond their own pins) and make case-macro-wires (runs P13 and R4).
+   * - R36
+     - pair_clear also enters the check pipeline's gates, which feed the
+       compare term of some fail flags, so moving only each fail cone's last
+       clear pin to the clear input lets a compare in flight at a datapath
+       reset set a flag one edge after the clear. The snapshot still reads
+       0, so the planned bench case passes, but equivalence finds a different
+       next state. Moving every load of a buffer leaves it driving nothing,
+       which the views' read-back rejects.
+     - function fault
+     - The RTL patch clears the flags on the clear input, which the memory
+       BIST holds for the whole datapath reset. The edit list sorts every load
+       of pair_clear and its buffers by the registers it reaches, keeps the
+       check pipeline on pair_clear, moves a buffer whose loads all move at its
+       input, and takes a spare buffer where the fanout limit would break.
+     - Sign-off's equiv of the changed layout against the resynthesized
+       patched RTL, the bench's bist_restart run with datapath resets while a
+       faulty read is in flight, and the views' read-back (runs P13 and R4).

@@ -496,8 +496,8 @@ count from the start load.
    ======  ================  ========================================================  ==========
    1       BIST start        snapshot of an earlier load                               0 ms
    2       zero              snapshot of the load before the start                     1.408 ms
-   3       zero              snapshot of the start load, bist_running = 1 (or          2.815 ms
-                             bist_refused = 1)
+   3       zero              snapshot of the start load, bist_running = 1 and          2.815 ms
+                             bist_fail = 0 (or bist_refused = 1)
    4       zero              snapshot of the load of access 2, with bist_done,         4.223 ms
                              bist_fail and bist_cycles
    ======  ================  ========================================================  ==========
@@ -506,7 +506,8 @@ Access 4 needs no ring_load of its own, since the result is complete when its
 shift ends. bist_fail bit 2m + p is the fail flag of macro m (raw_mem[0],
 raw_mem[1], patch_mem[0] to patch_mem[3]) on port p (A = 0, B = 1).
 bist_done, bist_fail and bist_cycles are kept until the next start or a
-datapath reset. In a shorter ring an access can end before the run does, and
+datapath reset. In release 1.2 the snapshot of access 3 still shows the
+previous run's bist_fail. In a shorter ring an access can end before the run does, and
 the board repeats accesses with a zero command field until bist_done reads 1.
 
 Scan
@@ -604,8 +605,16 @@ spare flop is clocked through its cluster's sg13g2_buf_8 (or its
 sg13g2_slgcp_1, for a register with an enable) from a clk tree net with
 fewer than 8 loads, and joins the nearest chain of its clock domain, as the
 specification's section 11.4 describes. The change is then signed off with a
-[frozen] table against this release's layout, which holds the base layers
-and lists the spares that it uses.
+[frozen] table against the earlier release's layout, which holds the base
+layers.
+
+Release 1.3 is such a change on release 1.2. It uses one spare,
+spare_07_buf_2_1, as the repeater of pair 0's clear, and no spare flop,
+delay cell or diode. It changes the Metal1 to Metal5 and Via1 to Via4 masks
+and their metal fill; every base layer and the TopVia1, TopMetal1, TopVia2
+and TopMetal2 masks are release 1.2's. The change's own list,
+build/eco/layout/reports/spare_cells.txt, gives the net of each spare that
+it uses, and build/layout/reports/spare_cells.txt stays release 1.2's.
 
 Hand-off views
 ==============
@@ -629,8 +638,10 @@ The build delivers the following views of ``ctc_chip``:
    ring map          every ring field with its bit positions
    ================  =================================================================
 
-``make views`` builds every view from the checkout into build/views, after
-``make gds`` and a sign-off run, and reads each back in a fresh session: each
+``make views`` builds every view into build/views from the final database's
+folder, FINAL_LAYOUT, which is build/layout for release 1.2 and
+build/eco/layout for release 1.3 (``make signoff`` sets it), after a sign-off
+run of the same layout, and reads each back in a fresh session: each
 Liberty model against the LEF's pins, each SPEF onto the final netlist, and
 the netlist with each corner's SPEF and Liberty in every mode, whose worst
 setup and hold slack must lie within 2% of the period of sign-off's (run R3:
@@ -643,7 +654,9 @@ package. The SPEF files are extracted as sign-off extracts them, the slow and
 fast ones with 1.12 and 0.88 times the typical capacitance, and leave the pad
 nets to their pin loads. The Liberty models leave out the clock-crossing
 bounds of the mode constraints (set_max_delay with -to), so they can be
-tighter than those constraints.
+tighter than those constraints. ``make check-handoff-gds`` then holds the
+GDS in build/views to the final folder's by its checksum, and finds in it
+a wire of a net that the change rerouted, which release 1.2's GDS lacks.
 
 Sign-off coverage
 =================

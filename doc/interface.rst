@@ -301,17 +301,17 @@ ring_clk edge that sampled ring_load.
    C+2    one-cycle pulse of every command whose bit is set
    C+3    first cycle of each command's effect: link_clear or datapath_clear
           high, bist_running = 1 after an accepted start, counters and flags
-          cleared by clear status
-   C+4    status snapshot taken at the end of the cycle, on the edge that
-          clears bist_fail after an accepted start
+          cleared by clear status, bist_fail cleared at the end of the cycle
+          after an accepted start
+   C+4    status snapshot taken at the end of the cycle
    C+5    acknowledge sent back to the ring domain at the end of the cycle
    =====  =====================================================================
 
 The snapshot comes after the first effect of every command. The status of a
 load that clears status therefore shows the cleared counters and flags, with
 the events counted after the clear as given in section 8. The status of a load
-that starts BIST shows the running test but still the previous run's
-bist_fail, as given in section 9. The handshake then ends back in the ring
+that starts BIST shows the running test with bist_fail cleared, as given in
+section 9. The handshake then ends back in the ring
 domain. The status read out after load k is therefore the snapshot of load
 k-1, taken at the end of that load's cycle C+4. Every counter in it is a
 coherent 16-bit value.
@@ -371,8 +371,9 @@ in the Sector Trigger Chip Specification, section 9. A datapath reset keeps the
 configuration, the ring, the accept, trigger and drop counters and the sticky
 flags. bist_done, bist_fail and bist_cycles are kept until the next BIST
 start, or until a datapath reset clears them. A datapath reset clears bist_done
-and bist_cycles at the end of cycle C+3 but bist_fail only at the end of C+5,
-so the status of its own load still shows the previous bist_fail.
+and bist_cycles at the end of cycle C+3 and bist_fail at the end of C+4, on the
+edge that takes the snapshot, so the status of its own load still shows the
+aborted run's bist_fail. No compare of the aborted run sets a flag afterwards.
 
 Each counter has its own clear, and an event can fall into the cycle of that
 clear. For clear status this is cycle C+2, the cycle of the pulse. The outcome
@@ -412,16 +413,22 @@ in the same way, and the running test continues.
 
 An accepted start sets bist_running and clears bist_done and bist_cycles at
 the end of cycle C+2, and bist_cycles counts every cycle of the run from C+3
-on. bist_fail is cleared two cycles later, at the end of C+4, on the edge that
-takes the status snapshot. The snapshot of the start load therefore shows
-bist_running = 1, bist_done = 0, bist_cycles = 1 and the bist_fail of the
-previous run. From the snapshot of the next load on, bist_fail shows only the
-fails of the new run. The test takes 12,296 clk cycles, within the
-specification's limit of 40,000. When it ends, bist_running falls and bist_done
-is set one cycle after the last fail-flag update. bist_fail bit 2m + p reports
+on. bist_fail is cleared one cycle later, at the end of C+3. The snapshot of
+the start load therefore shows bist_running = 1, bist_done = 0,
+bist_cycles = 1 and bist_fail = 0, and every later snapshot shows only the
+fails of the new run. A refused start changes none of these fields. The test
+takes 12,296 clk cycles, within the specification's limit of 40,000. When it
+ends, bist_running falls and bist_done is set one cycle after the last
+fail-flag update. bist_fail bit 2m + p reports
 macro m and port p, and bist_cycles gives the cycles of the run. While BIST
 runs the trigger outputs keep working, accepts are dropped and no buffer words
 are written. The written count restarts when it ends.
+
+This is the behaviour of release 1.3. Release 1.2 clears bist_fail one cycle
+later, at the end of C+4 after an accepted start and at the end of C+5 for a
+datapath reset, so the snapshot of its start load still shows the previous
+run's bist_fail, and the next snapshot the new run's. Every other field,
+port and timing is the same in both releases.
 
 Scan is entered with test_mode = 1. scan_en = 1 shifts every chain by one bit
 per clk pad edge and scan_en = 0 captures. rst_n must be held high during shift
