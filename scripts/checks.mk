@@ -10,6 +10,10 @@ CHECK_TIMEOUT   ?= 900
 FINAL_NETLIST   ?= $(FINAL_LAYOUT)/6_final.v
 FINAL_DEF       ?= $(FINAL_LAYOUT)/6_final.def
 
+# RTL of the checks that simulate it: release 1.3's own checks take the
+# patched copy (make signoff sets it).
+CHECK_RTL       ?= $(RTL)
+
 # The chains are stitched at placement, which a metal-only change
 # keeps, so their report is always the layout build's.
 SCAN_REPORT     ?= $(LAYOUT)/scan_chains.txt
@@ -89,9 +93,9 @@ check-xprop: check-xprop-rtl check-xprop-netlist
 
 check-xprop-rtl:
 	@mkdir -p $(XPROP_OUT)
-	@echo "xprop: RTL"
+	@echo "xprop: RTL $(dir $(firstword $(CHECK_RTL)))"
 	@$(call simulation,xprop,$(XPROP_OUT)/rtl.log,$(SIMULATE) $(SIM_TOP) xprop_tb $(SIM_INCLUDE)tests \
-	  $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) $(RTL) tests/xprop_tb.sv)
+	  $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) $(CHECK_RTL) tests/xprop_tb.sv)
 
 check-xprop-netlist:
 	@mkdir -p $(XPROP_OUT)
@@ -121,12 +125,12 @@ check-bist-netlist:
 # Accept against a BIST start
 # ==============================================================
 
-BIST_ACCEPT_RTL ?= $(RTL)
+BIST_ACCEPT_RTL ?= $(CHECK_RTL)
 BIST_ACCEPT_OUT ?= $(CHECKS)/bist_accept
 
 check-bist-accept:
 	@mkdir -p $(BIST_ACCEPT_OUT)
-	@echo "bist accept: RTL$(if $(filter-out $(RTL),$(BIST_ACCEPT_RTL)), with $(filter-out $(RTL),$(BIST_ACCEPT_RTL)))"
+	@echo "bist accept: RTL $(dir $(firstword $(CHECK_RTL)))$(if $(filter-out $(CHECK_RTL),$(BIST_ACCEPT_RTL)), with $(filter-out $(CHECK_RTL),$(BIST_ACCEPT_RTL)))"
 	@$(call simulation,bist_accept,$(BIST_ACCEPT_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) bist_accept_tb \
 	  $(SIM_INCLUDE)tests $(SIM_CELLS) $(addprefix $(SIM_LIBRARY) ,$(KIT_SRAM)) $(BIST_ACCEPT_RTL) \
 	  tests/bist_accept_tb.sv)
@@ -235,7 +239,7 @@ case-bist-accept:
 	@mkdir -p $(CASES)
 	@sed -f tests/cases/bist_accept_start_over_frame.sed rtl/memory_bist.sv >$(CASES)/memory_bist.sv
 	@$(call expect_failure,tests/cases/bist_accept_start_over_frame.sed,$(CASES)/bist_accept.log, \
-	  check-bist-accept BIST_ACCEPT_RTL="$(filter-out rtl/memory_bist.sv,$(RTL)) $(CASES)/memory_bist.sv" \
+	  check-bist-accept BIST_ACCEPT_RTL="$(filter-out %rtl/memory_bist.sv,$(CHECK_RTL)) $(CASES)/memory_bist.sv" \
 	  BIST_ACCEPT_OUT=$(CASES)/bist_accept)
 
 case-current:

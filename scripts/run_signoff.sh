@@ -27,7 +27,8 @@ RELEASE=${RELEASE:-1.3}
 if [ "$RELEASE" = 1.3 ]; then
   CONFIG=signoff/ctc_chip_eco.toml
   FINAL=(FINAL_LAYOUT="$BUILD/eco/layout" CONFIG=$CONFIG
-         POWER_DESIGN="$BUILD/eco/src/design.json" POWER_SYNTH="$BUILD/eco/synth/ctc_chip.v")
+         POWER_DESIGN="$BUILD/eco/src/design.json" POWER_SYNTH="$BUILD/eco/synth/ctc_chip.v"
+         'CHECK_RTL=$(ECO_RTL)')
 else
   CONFIG=signoff/ctc_chip.toml
   FINAL=(FINAL_LAYOUT="$BUILD/layout" CONFIG=$CONFIG)
