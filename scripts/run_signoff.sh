@@ -67,6 +67,9 @@ step floorplan make check-floorplan PLACED_DEF="$LAYOUT_DIR/6_final.def" "${FINA
 step checks make checks "${FINAL[@]}"
 step check_cases make check-cases check-floorplan-cases check-ring-map-cases check-gate-report-cases case-antenna "${FINAL[@]}"
 step ring_map make check-ring-map
+if [ "$RELEASE" = 1.3 ]; then
+  step eco_cases make eco-case-r12 eco-case-cells
+fi
 
 # --------------------------------------------------------------
 # Power of the workload and of BIST at both corners
