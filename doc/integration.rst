@@ -40,7 +40,7 @@ inside it.
    ===========================  ===================================================
    Item                         Value
    ===========================  ===================================================
-   die (um)                     6,580.00 x 1,270.08 {P12}
+   die (um)                     6,580.00 x 1,270.08 {P13}
    seal ring                    70 um band along the die edge
    bond pads                    bondpad_70x70, in a 70 um band inside the seal ring
    pad cells                    80 um wide and 180 um deep
@@ -154,10 +154,10 @@ board comes on top of it.
    ===============================================  ============  ==========
    Figure                                           Measured      Limit
    ===============================================  ============  ==========
-   static IR drop, VDD (mV)                         3.50 {P12}    36 (3%)
-   static IR drop, VSS (mV)                         3.94 {P12}    36 (3%)
-   DC current density, worst TopMetal2 (mA/um)      0.60 {P12}    16
-   DC current density, worst Metal1 rail (mA/um)    0.14 {P12}    1
+   static IR drop, VDD (mV)                         3.50 {P13}    36 (3%)
+   static IR drop, VSS (mV)                         3.94 {P13}    36 (3%)
+   DC current density, worst TopMetal2 (mA/um)      0.60 {P13}    16
+   DC current density, worst Metal1 rail (mA/um)    0.14 {P13}    1
    ===============================================  ============  ==========
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
@@ -175,12 +175,12 @@ their power between the two, so their share of either current is left out.
    ================================  =======  ===========  ===========  ===========  ==========
    Activity                          Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
    ================================  =======  ===========  ===========  ===========  ==========
-   workload                          typical  43.50 {P12}  5.04 {P12}   14.85 {P12}  23.9 {P12}
-   workload                          fast     53.47 {P12}  6.67 {P12}   18.17 {P12}  26.7 {P12}
-   one BIST run                      typical  79.05 {P12}  31.16 {P12}  14.28 {P12}  54.0 {P12}
-   one BIST run                      fast     98.10 {P12}  39.99 {P12}  17.48 {P12}  61.1 {P12}
-   full input rate, upper estimate   typical  60.91 {P12}  10.38 {P12}  15.46 {P12}  37.9 {P12}
-   full input rate, upper estimate   fast     75.19 {P12}  13.80 {P12}  18.91 {P12}  42.6 {P12}
+   workload                          typical  43.51 {P13}  5.04 {P13}   14.85 {P13}  23.9 {P13}
+   workload                          fast     53.47 {P13}  6.67 {P13}   18.17 {P13}  26.7 {P13}
+   one BIST run                      typical  79.05 {P13}  31.16 {P13}  14.28 {P13}  54.0 {P13}
+   one BIST run                      fast     98.10 {P13}  39.99 {P13}  17.48 {P13}  61.1 {P13}
+   full input rate, upper estimate   typical  60.91 {P13}  10.38 {P13}  15.46 {P13}  37.9 {P13}
+   full input rate, upper estimate   fast     75.19 {P13}  13.80 {P13}  18.91 {P13}  42.6 {P13}
    ================================  =======  ===========  ===========  ===========  ==========
 
 The workload is the testbench's sustained workload run in func mode, over its
@@ -188,7 +188,7 @@ whole length of 658 us. After the configuration loads it sends samples at
 100 MS/s with both triggers enabled, gives an accept with its readout frame
 every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
 of the run. Over the whole run a vector reaches the core in 52.8% of clk
-cycles {P12}, where the full input rate fills 83.3% of them. Release 1.1 drew
+cycles {P13}, where the full input rate fills 83.3% of them. Release 1.1 drew
 39.29 mW and release 1.0 56.5 mW on the same workload (runs P10 and R1).
 
 The BIST figure is taken in bist mode over the first March run of the
@@ -236,7 +236,7 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells draw 33.6 mW {P12} at the typical corner, against 35.1 mW {P12} in the
+cells draw 33.6 mW {P13} at the typical corner, against 35.1 mW {P13} in the
 estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that
@@ -351,11 +351,11 @@ and hold at the fast corner.
    ================================================  ============  ===================
    Figure                                            Measured      Bound
    ================================================  ============  ===================
-   setup slack, func and bist, slow corner (ns)      +0.494 {P12}  0
-   hold slack, func and bist, fast corner (ns)       +0.138 {P12}  0
-   setup slack, shift, slow corner (ns)              +18.03 {P12}  0
-   hold slack, shift, slow corner (ns)               +0.097 {P12}  0
-   trigger latency, sample pad to trigger pad (ns)   113.4 {P12}   133.3 (16 cycles)
+   setup slack, func and bist, slow corner (ns)      +0.494 {P13}  0
+   hold slack, func and bist, fast corner (ns)       +0.136 {P13}  0
+   setup slack, shift, slow corner (ns)              +18.02 {P13}  0
+   hold slack, shift, slow corner (ns)               +0.097 {P13}  0
+   trigger latency, sample pad to trigger pad (ns)   113.4 {P13}   133.3 (16 cycles)
    ================================================  ============  ===================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
@@ -480,8 +480,8 @@ The duration of a run is given below against the specification's limit.
    ===========================  ==================  ===========
    Figure                       Measured            Limit
    ===========================  ==================  ===========
-   clk cycles                   12,296 {P12}        40,000
-   time at 120 MHz (us)         102.5 {P12}         333.3
+   clk cycles                   12,296 {P13}        40,000
+   time at 120 MHz (us)         102.5 {P13}         333.3
    ===========================  ==================  ===========
 
 The snapshot of a load is captured at the next load and shifted out in the
@@ -558,17 +558,17 @@ chains are listed below.
    =====  ===========  ===========  ============
    Chain  Scan in      Scan out     Flops
    =====  ===========  ===========  ============
-   0      smp_data[0]  ro_data[0]   905 {P12}
-   1      smp_data[1]  ro_data[1]   905 {P12}
-   2      smp_data[2]  ro_data[2]   905 {P12}
-   3      smp_data[3]  ro_data[3]   906 {P12}
-   4      smp_data[4]  ro_data[4]   905 {P12}
-   5      smp_data[5]  ro_data[5]   905 {P12}
-   6      smp_data[6]  ro_data[6]   905 {P12}
-   7      smp_data[7]  ro_data[7]   905 {P12}
+   0      smp_data[0]  ro_data[0]   905 {P13}
+   1      smp_data[1]  ro_data[1]   905 {P13}
+   2      smp_data[2]  ro_data[2]   905 {P13}
+   3      smp_data[3]  ro_data[3]   906 {P13}
+   4      smp_data[4]  ro_data[4]   905 {P13}
+   5      smp_data[5]  ro_data[5]   905 {P13}
+   6      smp_data[6]  ro_data[6]   905 {P13}
+   7      smp_data[7]  ro_data[7]   905 {P13}
    =====  ===========  ===========  ============
 
-The chains hold 7,241 {P12} flops and 2 {P12} lockup latches, which are placed
+The chains hold 7,241 {P13} flops and 2 {P13} lockup latches, which are placed
 where a chain passes from one clock domain to another. Every register of the
 design is on a chain. The 26 spare flops are not, until a metal-only change
 uses one and stitches it in, as the next section describes. They are stitched in
@@ -644,7 +644,7 @@ build/eco/layout for release 1.3 (``make signoff`` sets it), after a sign-off
 run of the same layout, and reads each back in a fresh session: each
 Liberty model against the LEF's pins, each SPEF onto the final netlist, and
 the netlist with each corner's SPEF and Liberty in every mode, whose worst
-setup and hold slack must lie within 2% of the period of sign-off's (run R3:
+setup and hold slack must lie within 2% of the period of sign-off's (run P13:
 within 0.009 ns). The LEF's pins are compared with the GDS labels and the
 netlist's ports. The pad map (ctc_chip_pads.rst and .csv) gives the side,
 position, bond-pad centre, cell, net, direction, drive and supply domain of
@@ -676,7 +676,7 @@ which integration should know.
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml), which found no marker on the
                    release GDS {R3}.
-   DRC             955 {P12} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
+   DRC             955 {P13} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
                    the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
@@ -701,7 +701,7 @@ The clk tree misses the specification's targets of at most 3.0 ns latency to
 any register and 0.15 ns spread within a region (slow corner, func mode). With
 the designed offsets of the read registers and macro clock pins set aside, clk
 reaches the registers up to 3.660 ns after the pad, and the widest spread is
-0.235 ns in the west block {P12}. Sign-off's port skew and slack checks pass
+0.235 ns in the west block {P13}. Sign-off's port skew and slack checks pass
 in every mode and corner, and the miss is listed in signoff/pending.
 
 Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.

@@ -44,6 +44,7 @@ rules, in a run of their own). Area is standard-cell area without fill, decap or
    P12    69882b7     global route  -0.086     -0.105    not run   0 gcells  not run    31488  695510 um2   51.1%
    P12    69882b7     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    R3     a359b56     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   P13    c045764     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -52,7 +53,9 @@ ALIGN_DEPTH = 16, 20 and 24 with 4 router threads each, run P11d lays out
 depth 24 with the spare cells and the ring clock mux's test input where the
 tree builder put it (commit 8187f08 with the tap left out, to the final
 stage), run P12 is the record run of release 1.2 (record P11 and P12), and run R3
-its release run.
+its release run. Run P13 is the record run of release 1.3, release 1.2's
+layout with the metal-only change (record P13), whose cells and area are
+release 1.2's, one spare buffer now in use.
 From P11d on, the cell count and area leave out the 403 spare cells
 (5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7

@@ -7,12 +7,12 @@ ctc_chip,core_area_um2,3.13966e+06
 ctc_chip,die_area_um2,8.35713e+06
 ctc_chip,excepted_endpoints,5046
 ctc_chip,exceptions,17
-ctc_chip,hold_slack_ns,0.096775
+ctc_chip,hold_slack_ns,0.097011
 ctc_chip,max_delays_ns,8.333
 ctc_chip,multicycles,1
 ctc_chip,period_ns,8.333
-ctc_chip,power_mw,43.505
+ctc_chip,power_mw,43.5089
 ctc_chip,setup_slack_ns,0.493868
-ctc_chip,synth_cells,25859
+ctc_chip,synth_cells,25888
 ctc_chip,timed_endpoints,74295
-ctc_chip,wire_length_um,2.6413e+06
+ctc_chip,wire_length_um,2.64296e+06

@@ -10,70 +10,67 @@ accept. Configuration and status travel over a register ring that threads
 every chip of the camera. The chip has an 88-pad ring, memory BIST over the
 macros' own BIST ports and 8 scan chains.
 
-![Routed layout of run P12](doc/images/layout.png)
+![Routed layout of release 1.3, run P13](doc/images/layout.png)
 
-**Release 1.2 is signed off.** Release run R3 (`make signoff` with
-`SIGNOFF_FLAGS=--release` at the release commit a359b56, from a clean
-checkout) gave `SIGNOFF PASS ctc_chip: 30 passed` with the release bars in
-all three modes (func, bist, shift), and every step of the project's own
-checks, power runs, views and antenna deck passed; the kit's extra DRC
-rules, run on the same GDS in a run of their own, found no marker. Run P12
-(commit 69882b7) had signed off the same layout and recorded its figures,
-which R3 reproduced exactly; P12's views read-back had stopped on the spare
-cells' open outputs, which commit f1d7b4f counts apart.
+**Release 1.3 is signed off.** It is a metal-only revision of release 1.2:
+the fail flags of the memory BIST now clear on each macro pair's clear
+input, one clk edge earlier, so the status snapshot of the ring load that
+starts BIST reads bist_fail = 0 and every later snapshot shows only the new
+run's fails. The base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+release 1.2's, so a wafer held before metal can take it. The Metal1 to
+Metal5 and Via1 to Via4 masks and their fill are made again. Ports, pad
+order, the ring's fields and every other behaviour are those of release 1.2.
 
-Release 1.2 puts the design back at its planned size, carries spare cells
-for metal-only changes and removes the largest cause of hold repair at its
-source, with the function at the ports, the outline rule and every target of
-release 1.1 held. ALIGN_DEPTH, the sizing parameter, is 24, the value of its
-accepted range nearest 32,000 placed cells that fits the outline goal. 13
-clusters of spare cells (403 cells) stand over the logic, fixed and tied.
-The ring clock mux's test input now taps the copy gate's branch of the clk
-tree, and the hold cells on the ring's update-to-copy captures fell from
-1,336 (release 1.1) to 46 (record `runs/p11_release12.rst`).
+Run P13 (`make signoff` with `--record` at commit c045764, from a clean
+checkout) rebuilt release 1.2's layout with its recorded DEF checksum,
+applied the change (`flow/metal_eco.tcl`) and gave `SIGNOFF PASS ctc_chip:
+30 passed` on the changed layout in all three modes, sign-off's frozen
+check against release 1.2's final DEF included (0 cells added, removed,
+resized or moved, 8 nets rerouted), and every own check, power run, view and
+the strict antenna deck passed. The change moves 11 pins, uses one spare
+buffer and reroutes 8 nets (record `runs/p13_release13.rst`).
 
-![Spare clusters of run P12](doc/images/spares.png)
+![Nets rerouted by the change (red) and the spare buffer it uses (circled), run P13](doc/images/eco_change.png)
 
 ## Targets and results
 
-Figures come from run P12 (`make signoff` with `--record` at commit 69882b7,
-from a clean checkout) and release run R3 (commit a359b56), which rebuilt
-the identical layout (same DEF, GDS equal by strmcmp) and agreed on all 19
-recorded figures; the run names refer to `runs/`. Sign-off figures are
-the `signoff` command's own, on parasitics extracted from the routed layout,
-over the func, bist and shift modes at the slow (1.08 V, 125 C), typical and
-fast corners with 5% OCV. The chip is one flat level, so its timing is flat.
+Figures come from run P13; the run names refer to `runs/`. Sign-off figures
+are the `signoff` command's own, on parasitics extracted from the routed
+layout, over the func, bist and shift modes at the slow (1.08 V, 125 C),
+typical and fast corners with 5% OCV. The chip is one flat level, so its
+timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power | at most 50.8 mW on the workload (func, typical corner) | 43.50 mW (release 1.1: 39.29 mW); pads 14.85, macros 5.04, registers 13.83, clock tree 6.64 | P12, R3 |
-| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; +0.4 ns in func and bist since release 1.1 | +0.494 ns (func, bist), +18.03 ns (shift) | P12, R3 |
-| Hold, slow and fast corners | 0 ns or better | +0.097 ns (shift, slow), +0.138 ns (fast, every mode), +0.280 ns (func, slow) | P12, R3 |
-| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 3.37 ns; port registers within 0.06 ns of their mean | P12, R3 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met; port registers within 0.05 ns of their mean | P12, R3 |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P12, R3 |
-| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P12, R3 |
-| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P12, R3 |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P12, R3 |
-| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,270.08 um, 8,357,126 um2 (142 rows, spares counted) | P12, R3 |
-| Core utilization | 52% | 52.9% (cells and spares without fill, plus macros, over the core) | P12, R3 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check and floorplan check pass | P12, R3 |
-| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | as specified; 25 TopMetal2 lines, none closer than 5 um | P12, R3 |
-| Static IR drop | 3% per rail | 0.33% (3.9 mV, VSS), 0.29% (3.5 mV, VDD), pads as the only sources | P12, R3 |
-| DC electromigration | technology LEF limits | met on every supply segment and via | P12, R3 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.61 cycles (113.4 ns): 12.25 from the testbench plus slow-corner pad delays | P12, R3 |
-| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P12, R3 |
-| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P12, R3 |
-| Scan | 8 chains within 10%, every register on a chain | 8 chains of 905 to 906 flops, 2 lockup latches; shift simulation passes; the 26 spare flops join a chain only when a change uses them | P12, R3 |
-| Size | about 32,000 cells, corrected to 31,500 as placed | 25,859 synthesized, 31,488 placed, 36,784 routed at ALIGN_DEPTH = 24, 403 spare cells apart | P11c, P12, R3 |
-| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 85%; 99.3% of lines, 99.3% of branches | P12, R3 |
-| DRC and LVS | no violation | 0 and clean; the kit's extra rules, run apart, 0 markers | P12, R3 |
-| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P12, R3 |
+| Power | at most 50.8 mW on the workload (func, typical corner) | 43.51 mW (release 1.2: 43.50 mW); pads 14.85, macros 5.04, registers 13.83, clock tree 6.76 | P13 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; +0.4 ns in func and bist since release 1.1 | +0.494 ns (func, bist), +18.02 ns (shift) | P13 |
+| Hold, slow and fast corners | 0 ns or better | +0.097 ns (shift, slow), +0.136 ns (fast, every mode), +0.280 ns (func, slow) | P13 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 3.37 ns | P13 |
+| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met | P13 |
+| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P13 |
+| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P13 |
+| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P13 |
+| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P13 |
+| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,270.08 um, 8,357,126 um2, release 1.2's | P13 |
+| Core utilization | 52% | 52.9%, release 1.2's | P13 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, and Metal1 at pins; routing check, floorplan check and the check of wires over the macros pass | P13 |
+| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | release 1.2's grid, unchanged | P13 |
+| Static IR drop | 3% per rail | 0.33% (3.9 mV), pads as the only sources | P13 |
+| DC electromigration | technology LEF limits | met on every supply segment and via | P13 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.61 cycles (113.4 ns): 12.25 from the testbench plus slow-corner pad delays | P13 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P13 |
+| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P13 |
+| Scan | 8 chains within 10%, every register on a chain | release 1.2's 8 chains of 905 to 906 flops, 2 lockup latches; shift simulation passes; no spare flop used | P13 |
+| Size | about 32,000 cells, corrected to 31,500 as placed | release 1.2's cells: 31,488 placed, 36,784 routed, 403 spare cells apart, one of them now used; 25,910 synthesized from the patched RTL | P13 |
+| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 90%; 99.55% of lines, 99.67% of branches | P13 |
+| DRC and LVS | no violation | 0 and clean | P13 |
+| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P13 |
+| Metal-only change | base layers, placement, pins, outline and clock tree of release 1.2; no cell added, removed or moved | frozen check passes; 0 cells added, removed, resized or moved; 8 nets rerouted | P13 |
 
 The VDD current of the core cells and macros is 23.9 mA on the workload at
 1.2 V, and at most 61.1 mA, in BIST at the fast corner's 1.32 V; the
 integration notes (`doc/integration.rst`) give it for the workload, one BIST
-run and an upper estimate at the full input rate, at both corners (run P12).
+run and an upper estimate at the full input rate, at both corners (run P13).
 
 ## Status
 
@@ -86,59 +83,57 @@ spare cell clusters, the designed clk tree with the ring's test clock tap,
 routing, the setup and hold repair on the routed die, fill, the GDS with seal
 ring, the whole sign-off run, the project's own checks, the power runs of
 the workload and of BIST at both corners, the hand-off views with their
-read-back, the pad map and the ring map. The plan of release 1.2 was
-reviewed (findings R29 to R33 in `doc/design_review.rst`), and each finding
-is fixed or covered by a run.
+read-back, the pad map and the ring map. Release 1.3's metal-only change is
+closed with its patch, edit list, own sign-off configuration and frozen
+check. The plan of release 1.3 was reviewed (findings R34 to R36 in
+`doc/design_review.rst`), and each finding is fixed and covered by a run.
 
 Open, and what a reader should know:
 
 - The specification's own clk tree targets (latency at most 3.0 ns, spread
   at most 0.15 ns per region) are missed: latency up to 3.66 ns and spread
-  up to 0.235 ns (run P12; release 1.1: 3.24 ns and 0.281 ns). The deeper
-  alignment line adds 768 registers to the west block. The row
+  up to 0.235 ns (run P12, whose tree release 1.3 keeps). The row
   `clk-tree-targets` in `signoff/pending` gives the three attempts of
   release 1.1. Sign-off's clock, port skew and slack checks pass.
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
-  stands in and finds 0 markers on the release GDS (runs P12 and R3).
+  stands in and finds 0 markers on the release GDS (run P13).
 - The kit's extra DRC rules are left out of the main run, as a release of
   over 10,000 cells does. They run in a configuration of their own
   (`signoff/ctc_chip_drc_extra.toml`, about 1 h 50 min).
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
   not counted by sign-off.
-- Hold repair takes 3,335 cells. The tap removed the ring's update-to-copy
-  cells (250 to 46 against a layout of the same depth with the mux input
-  where the tree builder had put it, run P11d), but the other causes grew by
-  426 cells, 309 of them on the ring's own shift-to-update paths, which the
-  tap does not enter. Their capture registers arrive 0.015 ns later against
-  their launch than in P11d, which moves the 874 near-alike paths across the
-  hold margin together; the growth is taken as the routing's spread and was
-  not tried away (record P11 and P12).
-- Three mutants survive in the mutation check's control draw (85%, at
-  depth 24). Mutant 94 (vec_gap without its reset) and mutant 110
-  (bist_active left out of an accept's admission) are those of release 1.1
-  under new numbers, and neither changes a port: vec_gap is read only with
-  vec_valid, and the accept that 110 admits in a BIST run's first cycle is
-  dropped one cycle later and counted after the same snapshot. The own check
+- The change reroutes three nets that ran on Metal5, so Metal5 and Via4 are
+  made again, although its new wiring would not need them. The stage's
+  repair of an antenna violation with a spare diode has not run, and it has
+  no hold repair with spare delay cells, since no rerouted path needed one.
+  A used spare flop's clocking and stitching are still unexercised.
+- Hold repair takes 3,333 cells, release 1.2's. By capturing unit, the ring
+  takes 1,847 and the alignment line 133, all on scan paths into its stages
+  (`make hold-causes`, specification section 13). The tap of release 1.2
+  removed the ring's update-to-copy cells (250 to 46 against run P11d), but
+  the other causes grew by 424 cells, taken as the routing's spread and not
+  tried away (record P11 and P12).
+- Two mutants survive in the mutation check's control draw (90%). Mutant 94
+  (vec_gap without its reset) and mutant 110 (bist_active left out of an
+  accept's admission) change no port: vec_gap is read only with vec_valid,
+  and the accept that 110 admits in a BIST run's first cycle is dropped one
+  cycle later and counted after the same snapshot. The own check
   `make check-bist-accept` sweeps an accept around a BIST start and passes.
-  Mutant 90 holds one BIST pair's broadcast clock gate open outside a run;
-  the registers behind it then reload the idle values that they already
-  hold, so only the clock power changes and no test at the ports can see it.
 - The sign-off power check takes signals that share a value as independent
-  (record P6 to P10); release 1.2 reads port B once per load, so its figure
-  does not rest on that count.
-- No metal-only change has used the spares yet; the specification and the
-  integration notes say how one would.
+  (record P6 to P10); releases 1.2 and 1.3 read port B once per load, so
+  their figure does not rest on that count.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a359b56. Its `make signoff` run with the release bars
-(run R3, `runs/r3_release.rst`) passed from a clean checkout, and the pending
-list holds the antenna check's `tool:` row and the clk tree targets' row. Integration
-receives the views that `make views` builds from the routed database, reads
-`doc/integration.rst`, and finds the spare cells listed in
-`build/layout/reports/spare_cells.txt`:
+Release 1.3 is this commit line's release, built by `make signoff`. Its
+layout is in `build/eco/layout`, and `build/layout` keeps release 1.2's as
+the frozen start. Integration receives the views that `make views
+FINAL_LAYOUT=build/eco/layout` builds from the changed database (make
+signoff does this), reads `doc/integration.rst`, and finds the spare cells,
+with the net of the one that the change uses, in
+`build/eco/layout/reports/spare_cells.txt`:
 
 | View | File in `build/views/` |
 |---|---|
@@ -151,23 +146,28 @@ receives the views that `make views` builds from the routed database, reads
 | pad map | `ctc_chip_pads.rst`, `ctc_chip_pads.csv` |
 | ring register map | `doc/ring_map.rst`, generated from `rtl/ctc_pkg.sv` |
 
-The views are built, not committed: `make signoff` builds and reads them
-back, or `make gds views` after a sign-off run. The read-back holds each
-mode's setup and hold at the slow and fast corners within 2% of the period
-of sign-off's, and the LEF's pins to the GDS labels and the netlist's ports.
-The ports, the pad order and the ring's fields are those of release 1.0,
-and the south row keeps its pad positions. align_delay now reaches 23. The
-die is 26.46 um higher than release 1.1's, so the west and east pads stand
-further apart (integration notes, Outline).
+The views are built, not committed. The read-back holds each mode's setup
+and hold at the slow and fast corners within 2% of the period of sign-off's,
+and the LEF's pins to the GDS labels and the netlist's ports. `make
+check-handoff-gds` holds the view GDS to the changed layout's by its
+checksum and finds in it a wire that the change added; its bad case shows
+that release 1.2's GDS fails it. The ports, the pad order, the ring's fields
+and the pad positions are those of releases 1.0 to 1.2.
 
 ## Earlier releases
 
-Release 1.1 is commit e581b5d, signed off in release run R2
-(`runs/r2_release.rst`) at 39.29 mW with ALIGN_DEPTH = 8. Release 1.0 is
-commit 426de11, signed off in release run R1 (`runs/r1_release.rst`) at
-56.45 mW. To rebuild either, check out its commit into an empty build folder
-and run `make signoff` (about 50 minutes, the antenna deck included), or
-`make gds`, a sign-off run and `make views`.
+Release 1.2 is commit a359b56, signed off in release run R3
+(`runs/r3_release.rst`) at 43.50 mW with ALIGN_DEPTH = 24 and the spare
+cells; its layout is the frozen start of release 1.3. Release 1.1 is commit
+e581b5d, signed off in release run R2 (`runs/r2_release.rst`) at 39.29 mW
+with ALIGN_DEPTH = 8. Release 1.0 is commit 426de11, signed off in release
+run R1 (`runs/r1_release.rst`) at 56.45 mW. To rebuild one of them, check
+out its commit into an empty build folder and run `make signoff`, or
+`make gds`, a sign-off run and `make views`. From this commit on, `make
+signoff-r12` rebuilds and signs off release 1.2 alone, with release 1.2's
+configuration, RTL and testbench. Release 1.2's `make signoff` took 66
+minutes in run R3, by its step times; the earlier releases' runs were not
+timed in full.
 
 ## Use
 
@@ -177,16 +177,21 @@ The sign-off command `signoff` is required, beside the tools listed in
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
-| `make signoff` | clean rebuild to GDS, the whole sign-off run, the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, floorplan, ring map, clock gate report) and their bad cases, the power runs, the hand-off views with their read-back, and the strict antenna deck (about 80 minutes); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make signoff` | clean rebuild of release 1.2 to GDS, the metal-only change of release 1.3 into `build/eco/layout`, its whole sign-off run (`signoff/ctc_chip_eco.toml`), the project's own checks on the changed layout (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, floorplan, ring map, clock gate report, the restart case on both RTLs) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (85 minutes in run P13); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make signoff-r12` | the same for release 1.2 alone, with its own configuration (`signoff/ctc_chip.toml`), RTL and testbench |
+| `make eco-layout` | the metal-only change on `build/layout/6_final.odb`, which must have release 1.2's DEF checksum, into `build/eco/layout`; `make eco-gds` adds its reports and GDS |
+| `make eco-source`, `make eco-synth` | the patched copy of the RTL, model and testbench in `build/eco/src`, and its synthesis with the release's script, compared register by register with release 1.2's netlist |
+| `make eco-bench`, `make eco-case-r12` | every bench run of the patched copy on the patched RTL; the restart case on release 1.2's RTL, which must fail, and on the patched RTL |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into `build/layout/` |
-| `make views` | hand-off views of the routed die into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
+| `make views` | hand-off views of the final database in `FINAL_LAYOUT` (default `build/layout`) into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
 | `make check-ring-map` | the committed ring map against the one generated from `rtl/ctc_pkg.sv` |
 | `make check-antenna` | the kit's antenna deck in its strict form on the final GDS (about 20 minutes) |
 | `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS (about two hours) |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
-| `make hold-causes` | hold-repair cells of the final DEF sorted by cause, with the captures between the ring and clk counted apart in each direction |
-| `make doc-pictures` | the layout picture, the spare cluster picture and the congestion map into `doc/images/` |
+| `make hold-causes` | hold-repair cells of the final DEF sorted by cause, with the captures between the ring and clk counted apart in each direction, and by capturing unit |
+| `make check-macro-wires`, `make check-handoff-gds` | no signal wire over a macro outline in the final DEF; the view GDS is the final folder's, with a wire that the change added |
+| `make doc-pictures`, `make doc-eco-picture` | the layout picture, the spare cluster picture and the congestion map, and the window of the change's nets and spares, into `doc/images/` |
 | `python3 scripts/power_groups.py A B` | power by cell group and unit from two runs' `power/instances.tsv` |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -200,7 +205,8 @@ The sign-off command `signoff` is required, beside the tools listed in
 | `tests/` | benches of the own checks; `tests/cases/` holds bad inputs they must reject |
 | `doc/` | specification, interface, ring map, design review, integration notes |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, fill and view scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, metal-only change, extraction, fill and view scripts |
+| `eco/` | release 1.3's patch to the RTL, model and testbench, its make rules, and release 1.2's DEF checksum |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, specification limits and the pending list |
 | `scripts/` | the project's own checks, test runners and generators |
