@@ -352,8 +352,9 @@ lets the BIST start clear bist_fail for its own snapshot.
      - Each cluster holds delay cells, diodes, two scan flops of the
        design's kind, a clock gate and a clock buffer. The specification
        says how a used flop is clocked within 8 loads and stitched.
-     - Specification, spare cells section. The metal-only change that is to
-       follow this release will exercise it.
+     - Specification, spare cells section. Release 1.3's metal-only change
+       (run P13) used a spare buffer as repeater; it needed no delay cell,
+       diode or flop, so the flop's clocking is still unexercised.
    * - R32
      - A dont_touch spare flop stops the tree builder. A spare that a check
        flags and that is then listed in signoff/pending fails the release
