@@ -675,7 +675,7 @@ which integration should know.
    DRC             The kit's extra rules are left out of the main run, as a release of
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml), which found no marker on the
-                   release GDS {R3}.
+                   release GDS {R4}.
    DRC             955 {P13} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
                    the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
@@ -684,7 +684,7 @@ which integration should know.
                    IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
                    check cannot see the wires that reach them. The kit's antenna deck in
                    its strict form stands in (make check-antenna); it found
-                   0 markers on the release GDS {R3}.
+                   0 markers on the release GDS {R4}.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.

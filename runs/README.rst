@@ -13,9 +13,10 @@ commit named, with 8 router threads. Setup slack is at the slow corner
 hold slack is the worst over the three corners. Rows at placement and
 global route give the flow's own timer; rows at the GDS give the
 sign-off command's figures on extracted parasitics, over the func, bist
-and shift modes. DRC counts the router's markers, and in rows P4 to R1, P9 to R2
-and P12 to R3 also the kit's deck (in rows R1, R2 and R3 with its extra
-rules, in a run of their own). Area is standard-cell area without fill, decap or tap.
+and shift modes. DRC counts the router's markers, and in rows P4 to R1, P9
+to R2, P12 to R3 and P13 to R4 also the kit's deck (in rows R1, R2, R3 and
+R4 with its extra rules, in a run of their own). Area is standard-cell area
+without fill, decap or tap.
 
 .. table:: Runs
 
@@ -45,6 +46,7 @@ rules, in a run of their own). Area is standard-cell area without fill, decap or
    P12    69882b7     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    R3     a359b56     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    P13    c045764     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   R4     3b1a55c     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
    =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -55,7 +57,7 @@ tree builder put it (commit 8187f08 with the tap left out, to the final
 stage), run P12 is the record run of release 1.2 (record P11 and P12), and run R3
 its release run. Run P13 is the record run of release 1.3, release 1.2's
 layout with the metal-only change (record P13), whose cells and area are
-release 1.2's, one spare buffer now in use.
+release 1.2's, one spare buffer now in use, and run R4 its release run.
 From P11d on, the cell count and area leave out the 403 spare cells
 (5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7
@@ -110,3 +112,5 @@ Records of the runs that decided something:
 * `R2, release 1.1 with the release bars and the kit's extra DRC rules <r2_release.rst>`_
 * `P11 and P12, release 1.2: alignment depth, spare cells, ring test clock <p11_release12.rst>`_
 * `R3, release 1.2 with the release bars and the kit's extra DRC rules <r3_release.rst>`_
+* `P13, release 1.3: the metal-only change <p13_release13.rst>`_
+* `R4, release 1.3 with the release bars and the kit's extra DRC rules <r4_release.rst>`_

@@ -30,11 +30,19 @@ resized or moved, 8 nets rerouted), and every own check, power run, view and
 the strict antenna deck passed. The change moves 11 pins, uses one spare
 buffer and reroutes 8 nets (record `runs/p13_release13.rst`).
 
+Release run R4 (`make signoff` with `SIGNOFF_FLAGS=--release` at the
+release commit 3b1a55c, from a clean clone) rebuilt both final DEFs with run
+P13's checksums and gave `SIGNOFF PASS ctc_chip: 31 passed` with the release
+bars, its record check agreeing with run P13's 19 main figures; all 15 steps
+passed in 70 minutes, and the kit's extra DRC rules ran on its GDS in a run
+of their own (record `runs/r4_release.rst`).
+
 ![Nets rerouted by the change (red) and the spare buffer it uses (circled), run P13](doc/images/eco_change.png)
 
 ## Targets and results
 
-Figures come from run P13; the run names refer to `runs/`. Sign-off figures
+Figures come from run P13 (commit c045764), which release run R4 (commit
+3b1a55c) repeats; the run names refer to `runs/`. Sign-off figures
 are the `signoff` command's own, on parasitics extracted from the routed
 layout, over the func, bist and shift modes at the slow (1.08 V, 125 C),
 typical and fast corners with 5% OCV. The chip is one flat level, so its
@@ -98,10 +106,13 @@ Open, and what a reader should know:
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
-  stands in and finds 0 markers on the release GDS (run P13).
+  stands in and finds 0 markers on the release GDS (runs P13 and R4). The
+  sign-off check, tried again in run R4 (signoff 1.6d), still reads the gate
+  areas from the LEF alone.
 - The kit's extra DRC rules are left out of the main run, as a release of
   over 10,000 cells does. They run in a configuration of their own
-  (`signoff/ctc_chip_drc_extra.toml`, about 1 h 50 min).
+  (`signoff/ctc_chip_drc_extra.toml`), which passed on release 1.3's GDS in
+  5,309 s (run R4).
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
   not counted by sign-off.
 - The change reroutes three nets that ran on Metal5, so Metal5 and Via4 are
@@ -127,7 +138,8 @@ Open, and what a reader should know:
 
 ## Release 1.3
 
-Release 1.3 is this commit line's release, built by `make signoff`. Its
+Release 1.3 is commit 3b1a55c, signed off in release run R4
+(`runs/r4_release.rst`) and built by `make signoff`. Its
 layout is in `build/eco/layout`, and `build/layout` keeps release 1.2's as
 the frozen start. Integration receives the views that `make views
 FINAL_LAYOUT=build/eco/layout` builds from the changed database (make
@@ -165,9 +177,10 @@ run R1 (`runs/r1_release.rst`) at 56.45 mW. To rebuild one of them, check
 out its commit into an empty build folder and run `make signoff`, or
 `make gds`, a sign-off run and `make views`. From this commit on, `make
 signoff-r12` rebuilds and signs off release 1.2 alone, with release 1.2's
-configuration, RTL and testbench. Release 1.2's `make signoff` took 66
-minutes in run R3, by its step times; the earlier releases' runs were not
-timed in full.
+configuration, RTL and testbench: at commit 3b1a55c it gave `SIGNOFF PASS
+ctc_chip: 30 passed` and passed all 12 steps in 61 minutes, beside run R4
+(record R4). Release 1.2's `make signoff` took 66 minutes in run R3, by its
+step times; the earlier releases' runs were not timed in full.
 
 ## Use
 
@@ -177,8 +190,8 @@ The sign-off command `signoff` is required, beside the tools listed in
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
-| `make signoff` | clean rebuild of release 1.2 to GDS, the metal-only change of release 1.3 into `build/eco/layout`, its whole sign-off run (`signoff/ctc_chip_eco.toml`), the project's own checks on the changed layout (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, floorplan, ring map, clock gate report, the restart case on both RTLs) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (85 minutes in run P13); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
-| `make signoff-r12` | the same for release 1.2 alone, with its own configuration (`signoff/ctc_chip.toml`), RTL and testbench |
+| `make signoff` | clean rebuild of release 1.2 to GDS, the metal-only change of release 1.3 into `build/eco/layout`, its whole sign-off run (`signoff/ctc_chip_eco.toml`), the project's own checks on the changed layout (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, floorplan, ring map, clock gate report, the restart case on both RTLs) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (70 minutes in release run R4, 85 in run P13 beside other jobs); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make signoff-r12` | the same for release 1.2 alone, with its own configuration (`signoff/ctc_chip.toml`), RTL and testbench (61 minutes at commit 3b1a55c, record R4) |
 | `make eco-layout` | the metal-only change on `build/layout/6_final.odb`, which must have release 1.2's DEF checksum, into `build/eco/layout`; `make eco-gds` adds its reports and GDS |
 | `make eco-source`, `make eco-synth` | the patched copy of the RTL, model and testbench in `build/eco/src`, and its synthesis with the release's script, compared register by register with release 1.2's netlist |
 | `make eco-bench`, `make eco-case-r12` | every bench run of the patched copy on the patched RTL; the restart case on release 1.2's RTL, which must fail, and on the patched RTL |
@@ -187,7 +200,7 @@ The sign-off command `signoff` is required, beside the tools listed in
 | `make views` | hand-off views of the final database in `FINAL_LAYOUT` (default `build/layout`) into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
 | `make check-ring-map` | the committed ring map against the one generated from `rtl/ctc_pkg.sv` |
 | `make check-antenna` | the kit's antenna deck in its strict form on the final GDS (about 20 minutes) |
-| `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS (about two hours) |
+| `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR -D layout=build/eco/layout -D design=build/eco/src/design.json -D synth=build/eco/synth/ctc_chip.v` | the kit's extra DRC rules on release 1.3's GDS (about 90 minutes); without the `-D` settings, on release 1.2's |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make hold-causes` | hold-repair cells of the final DEF sorted by cause, with the captures between the ring and clk counted apart in each direction, and by capturing unit |
 | `make check-macro-wires`, `make check-handoff-gds` | no signal wire over a macro outline in the final DEF; the view GDS is the final folder's, with a wire that the change added |
