@@ -119,10 +119,12 @@ module bist_pair
     assign mismatch[2*m+1] = b_q[m] != expected;
   end
 
+  // The flags clear on clear itself, one edge before pair_clear, so
+  // that the snapshot of the start's ring load reads them cleared.
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       fail <= '0;
-    end else if (pair_clear) begin
+    end else if (clear) begin
       fail <= '0;
     end else if (check_output) begin
       fail <= fail | mismatch;
