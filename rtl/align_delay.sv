@@ -15,6 +15,8 @@ module align_delay
   input  logic                     vec_gap,
   input  logic [VECTOR_BITS-1:0]   vec_data,
   input  logic [CHANNELS-1:0][4:0] delay,
+  input  logic [CHANNELS-1:0][4:0] delay_update,
+  input  logic                     delay_copy,
   output logic [VECTOR_BITS-1:0]   aligned
 );
 

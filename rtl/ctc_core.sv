@@ -83,6 +83,8 @@ module ctc_core
   // --------------------------------------------------------------
 
   dp_cfg_t   dp_cfg;
+  dp_cfg_t   dp_update;
+  logic      dp_copy_enable;
   ctrl_cfg_t ctrl_cfg;
   status_t   status;
   logic      readback_enable;
@@ -97,6 +99,8 @@ module ctc_core
     .clk_rst_n          (clk_rst_n),
     .scan_en            (scan_en),
     .dp_cfg             (dp_cfg),
+    .dp_update          (dp_update),
+    .dp_copy_enable     (dp_copy_enable),
     .ctrl_cfg           (ctrl_cfg),
     .cmd_link_reset     (cmd_link_reset),
     .cmd_datapath_reset (cmd_datapath_reset),
@@ -147,6 +151,8 @@ module ctc_core
     .vec_gap        (vec_gap),
     .vec_data       (vec_data),
     .delay          (dp_cfg.align_delay),
+    .delay_update   (dp_update.align_delay),
+    .delay_copy     (dp_copy_enable),
     .aligned        (aligned)
   );
 

@@ -15,6 +15,8 @@ module register_ring
   input  logic      clk_rst_n,
   input  logic      scan_en,
   output dp_cfg_t   dp_cfg,
+  output dp_cfg_t   dp_update,
+  output logic      dp_copy_enable,
   output ctrl_cfg_t ctrl_cfg,
   output logic      cmd_link_reset,
   output logic      cmd_datapath_reset,
@@ -45,8 +47,11 @@ module register_ring
     .clk_rst_n     (clk_rst_n),
     .scan_en       (scan_en),
     .copy_enable   (copy_enable),
+    .dp_update     (dp_update),
     .dp_cfg        (dp_cfg)
   );
+
+  assign dp_copy_enable = copy_enable;
 
   // --------------------------------------------------------------
   // Control segment, ring positions 298 to 0

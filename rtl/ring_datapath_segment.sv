@@ -16,6 +16,7 @@ module ring_datapath_segment
   input  logic    clk_rst_n,
   input  logic    scan_en,
   input  logic    copy_enable,
+  output dp_cfg_t dp_update,
   output dp_cfg_t dp_cfg
 );
 
@@ -54,6 +55,7 @@ module ring_datapath_segment
   end
 
   assign serial_out = shift_reg[0];
+  assign dp_update  = update_reg;
 
   // --------------------------------------------------------------
   // Core clock copy
