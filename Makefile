@@ -19,13 +19,12 @@ include scripts/checks.mk
 include scripts/ring_map.mk
 include scripts/antenna.mk
 include scripts/power.mk
-include eco/eco.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
 
 .DEFAULT_GOAL := help
-.PHONY: help synth equiv sim-check early signoff-bench test signoff signoff-r12 doc-pictures doc-eco-picture
+.PHONY: help synth equiv sim-check early signoff-bench test signoff doc-pictures
 
 # --------------------------------------------------------------
 # Help
@@ -38,19 +37,12 @@ help:
 	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
 	@echo "make test           the test suite that CI runs"
-	@echo "make signoff        clean rebuild of release 1.2, the metal change of release 1.3,"
-	@echo "                    its sign-off run and the own checks on the changed layout"
-	@echo "make signoff-r12    clean rebuild and sign-off of release 1.2 alone"
-	@echo "make eco-layout     the metal change on build/layout into build/eco/layout"
+	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks"
 	@echo "make gds            synthesis through the GDS into build/layout"
 	@echo "make views          hand-off views of FINAL_LAYOUT ($(FINAL_LAYOUT)) into build/views, read back"
 	@echo "make check-ring-map committed ring map against the one generated from the package"
 	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
-	@echo "make eco-source     patched copy of the RTL and bench in build/eco/src"
-	@echo "make eco-synth      synthesize the patched RTL, cells compared with the release's"
-	@echo "make eco-bench      every bench run of the patched copy"
-	@echo "make eco-case-r12   restart case: fails on the release RTL, passes patched"
 
 # --------------------------------------------------------------
 # Synthesis
@@ -95,9 +87,6 @@ test:
 signoff:
 	BUILD=$(BUILD) scripts/run_signoff.sh
 
-signoff-r12:
-	BUILD=$(BUILD) RELEASE=1.2 scripts/run_signoff.sh
-
 # --------------------------------------------------------------
 # Pictures for the documents
 # --------------------------------------------------------------
@@ -115,18 +104,3 @@ doc-pictures:
 	convert $(FINAL_LAYOUT)/final.png -fill none -stroke yellow -strokewidth 6 \
 	  -draw "$$(cat $(FINAL_LAYOUT)/spares.draw)" -resize 1200x doc/images/spares.png
 	convert $(LAYOUT)/congestion.png -resize 1200x doc/images/congestion.png
-
-# The window of the metal change: its rerouted nets in red and the
-# spares that it uses circled, on the changed layout.
-doc-eco-picture:
-	mkdir -p doc/images
-	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/6_final.def --nets $(ECO_LAYOUT)/reports/eco_nets.txt \
-	  --spares $(ECO_LAYOUT)/reports/spare_cells.txt \
-	  --area-out $(ECO_LAYOUT)/window.txt --draw-out $(ECO_LAYOUT)/window.draw
-	PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_LAYOUT=$(abspath $(ECO_LAYOUT))/window_full.png \
-	  PICTURE_WINDOW=$(abspath $(ECO_LAYOUT))/window.png PICTURE_WINDOW_AREA=$(abspath $(ECO_LAYOUT))/window.txt \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/picture.tcl \
-	  >$(ECO_LAYOUT)/window_picture.log 2>&1
-	convert $(ECO_LAYOUT)/window.png -fill none -stroke red -strokewidth 3 \
-	  -draw "$$(grep '^line' $(ECO_LAYOUT)/window.draw)" -stroke yellow -strokewidth 4 \
-	  -draw "$$(grep '^circle' $(ECO_LAYOUT)/window.draw)" doc/images/eco_change.png

@@ -45,4 +45,3 @@ check-floorplan-cases: $(FLOORPLAN_CASES)
 -include flow/place.mk
 -include flow/route.mk
 -include flow/views.mk
--include flow/metal_eco.mk

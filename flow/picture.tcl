@@ -69,26 +69,6 @@ if {[info exists ::env(PICTURE_SPARES)]} {
 }
 
 # ==============================================================
-# Window of a metal change
-# ==============================================================
-
-# The window and the nets to mark come from scripts/eco_picture.py,
-# at 1 um a pixel. Only cells and macros are drawn, so that the marked
-# nets stand out.
-if {[info exists ::env(PICTURE_WINDOW)]} {
-  set input  [open $::env(PICTURE_WINDOW_AREA)]
-  set window [string trim [read $input]]
-  close $input
-  save_image -resolution 1.0 -area $window \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
-    -display_option {Misc/Instances/Names false} \
-    $::env(PICTURE_WINDOW)
-}
-
-# ==============================================================
 # Congestion
 # ==============================================================
 

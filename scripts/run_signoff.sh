@@ -16,37 +16,17 @@ mkdir -p "$LOGS"
 
 source scripts/steps.sh
 
-# --------------------------------------------------------------
-# Release
-# --------------------------------------------------------------
-
-# Release 1.3 is a metal-only change on release 1.2's final database,
-# so both are built, and everything after the layout judges the
-# changed one. RELEASE=1.2 signs off release 1.2 alone, as it was.
-RELEASE=${RELEASE:-1.3}
-if [ "$RELEASE" = 1.3 ]; then
-  CONFIG=signoff/ctc_chip_eco.toml
-  FINAL=(FINAL_LAYOUT="$BUILD/eco/layout" CONFIG=$CONFIG
-         POWER_DESIGN="$BUILD/eco/src/design.json" POWER_SYNTH="$BUILD/eco/synth/ctc_chip.v"
-         'CHECK_RTL=$(ECO_RTL)')
-else
-  CONFIG=signoff/ctc_chip.toml
-  FINAL=(FINAL_LAYOUT="$BUILD/layout" CONFIG=$CONFIG)
-fi
-LAYOUT_DIR=${FINAL[0]#FINAL_LAYOUT=}
-OUT=$BUILD/signoff/$(basename "$CONFIG" .toml)
-echo "release $RELEASE: $CONFIG, layout $LAYOUT_DIR"
+CONFIG=signoff/ctc_chip.toml
+FINAL=(FINAL_LAYOUT="$BUILD/layout" CONFIG=$CONFIG)
+LAYOUT_DIR=$BUILD/layout
+OUT=$BUILD/signoff/ctc_chip
 
 # --------------------------------------------------------------
 # Clean rebuild to GDS
 # --------------------------------------------------------------
 
-rm -rf "$BUILD/synth" "$BUILD/layout" "$BUILD/equiv" "$BUILD/eco" "$BUILD/views"
+rm -rf "$BUILD/synth" "$BUILD/layout" "$BUILD/equiv" "$BUILD/views"
 step layout make gds
-if [ "$RELEASE" = 1.3 ]; then
-  step eco_source make eco-source eco-synth
-  step eco make eco-gds
-fi
 
 # --------------------------------------------------------------
 # Sign-off command
@@ -67,9 +47,6 @@ step floorplan make check-floorplan PLACED_DEF="$LAYOUT_DIR/6_final.def" "${FINA
 step checks make checks "${FINAL[@]}"
 step check_cases make check-cases check-floorplan-cases check-ring-map-cases check-gate-report-cases case-antenna "${FINAL[@]}"
 step ring_map make check-ring-map
-if [ "$RELEASE" = 1.3 ]; then
-  step eco_cases make eco-case-r12 eco-case-cells
-fi
 
 # --------------------------------------------------------------
 # Power of the workload and of BIST at both corners
