@@ -33,10 +33,10 @@ CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
         check-bist-accept check-current check-latency check-cases case-scan-report case-scan-netlist \
         case-xprop case-xprop-frames case-bist case-bist-accept case-current case-latency hold-causes \
-        case-hold-causes
+        case-hold-causes case-hold-bars
 
 checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency \
-        check-macro-wires
+        check-macro-wires hold-causes
 
 # ==============================================================
 # Helpers
@@ -180,15 +180,19 @@ check-latency:
 # Hold-repair cells by cause
 # ==============================================================
 
-# A report, not a pass or fail check: it fails only where the design
-# cannot be read or holds no hold-repair cell.
-HOLD_DEF ?= $(FINAL_DEF)
-HOLD_OUT ?= $(CHECKS)/hold_causes
+# It fails where the design cannot be read, holds no hold-repair cell,
+# or takes more cells than release 1.4's bars, in all or captured in
+# the register ring.
+HOLD_DEF       ?= $(FINAL_DEF)
+HOLD_OUT       ?= $(CHECKS)/hold_causes
+HOLD_MAX_CELLS ?= 1700
+HOLD_MAX_RING  ?= 300
 
 hold-causes:
 	@mkdir -p $(HOLD_OUT)
 	@echo "hold causes: layout $(HOLD_DEF)"
-	@HOLD_DEF=$(HOLD_DEF) HOLD_OUT=$(HOLD_OUT) timeout $(CHECK_TIMEOUT) \
+	@HOLD_DEF=$(HOLD_DEF) HOLD_OUT=$(HOLD_OUT) HOLD_MAX_CELLS=$(HOLD_MAX_CELLS) HOLD_MAX_RING=$(HOLD_MAX_RING) \
+	  timeout $(CHECK_TIMEOUT) \
 	  $(CHECK_PNR) scripts/hold_causes.tcl >$(HOLD_OUT)/hold_causes.log 2>&1; \
 	status=$$?; \
 	grep -v -e '^\[' -e '^read ' -e 'generated-by' $(HOLD_OUT)/hold_causes.log | tail -n 30; \
@@ -204,7 +208,7 @@ hold-causes:
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-bist-accept \
-             case-current case-latency case-hold-causes case-macro-wires case-handoff-gds
+             case-current case-latency case-hold-causes case-hold-bars case-macro-wires case-handoff-gds
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -260,6 +264,22 @@ case-hold-causes:
 	@mkdir -p $(CASES)
 	@$(call expect_failure,tests/cases/hold_causes_placed.def,$(CASES)/hold_causes.log, \
 	  hold-causes HOLD_DEF=tests/cases/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
+
+# Each bar in turn is set one below the final layout's own count, read
+# from the summary of make hold-causes.
+HOLD_SUMMARY := $(HOLD_OUT)/hold_summary.txt
+
+case-hold-bars:
+	@mkdir -p $(CASES)
+	@test -f $(HOLD_SUMMARY) || { echo "FAIL hold bars: no summary $(HOLD_SUMMARY), run make hold-causes"; exit 1; }
+	@total=$$(awk '$$1 == "total" {print $$2}' $(HOLD_SUMMARY)); \
+	ring=$$(awk '$$1 == "u_core.u_register_ring" {print $$2}' $(HOLD_SUMMARY)); \
+	[ -n "$$total" ] && [ -n "$$ring" ] && [ "$$ring" -gt 0 ] \
+	  || { echo "FAIL hold bars: no total or ring count in $(HOLD_SUMMARY)"; exit 1; }; \
+	$(call expect_failure,tests/cases/hold_bar_total.txt,$(CASES)/hold_bar_total.log, \
+	  hold-causes HOLD_OUT=$(CASES)/hold_bar_total HOLD_MAX_CELLS=$$((total - 1)) HOLD_MAX_RING=$$total); \
+	$(call expect_failure,tests/cases/hold_bar_ring.txt,$(CASES)/hold_bar_ring.log, \
+	  hold-causes HOLD_OUT=$(CASES)/hold_bar_ring HOLD_MAX_CELLS=$$total HOLD_MAX_RING=$$((ring - 1)))
 
 # ==============================================================
 # Wires over the macros and the hand-off GDS

@@ -433,3 +433,24 @@ close $summary
 puts [exec cat $out_dir/hold_summary.txt]
 puts "hold causes: [array size read_register] macro read registers, $cut_cells cells with a cone cut at $cone_limit cells"
 puts "hold causes: $total_cells cells, table in $out_dir/hold_cells.tsv"
+
+# --------------------------------------------------------------
+# Bars of release 1.4
+# --------------------------------------------------------------
+
+set ring_unit  u_core.u_register_ring
+set ring_cells [expr {[info exists unit_count($ring_unit)] ? $unit_count($ring_unit) : 0}]
+set over {}
+if {$total_cells > $::env(HOLD_MAX_CELLS)} {
+  lappend over "$total_cells hold-repair cells, over the bar of $::env(HOLD_MAX_CELLS)"
+}
+if {$ring_cells > $::env(HOLD_MAX_RING)} {
+  lappend over "$ring_cells cells captured in $ring_unit, over the bar of $::env(HOLD_MAX_RING)"
+}
+foreach line $over {
+  puts "FAIL hold causes: $line"
+}
+if {[llength $over] > 0} {
+  exit 1
+}
+puts "PASS hold causes: $total_cells cells (bar $::env(HOLD_MAX_CELLS)), $ring_cells in $ring_unit (bar $::env(HOLD_MAX_RING))"

@@ -23,3 +23,13 @@ gds   = "build/layout/6_final.gds"
 # too. ctc_chip_drc_extra.toml runs them.
 [decks]
 extra_rules = false
+
+# --------------------------------------------------------------
+# Goals of release 1.4
+# --------------------------------------------------------------
+
+# The workload's power at the typical corner, after the alignment
+# line's row gates and the hold repair recovered at its causes
+[[goal]]
+figure = "power_mw"
+max    = 40.5
