@@ -36,7 +36,11 @@ module sample_input
   logic [VECTOR_BITS-1:0] capture_data;
   logic                   capture_valid;
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  // The falling edge sits near the middle of the 1.0 to 4.0 ns input
+  // window, so the capture needs no hold padding behind smp_clk's tree.
+  // It takes the sample of the rising edge before, one sample period
+  // ahead of a rising-edge capture.
+  always_ff @(negedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       capture_data  <= '0;
       capture_valid <= 1'b0;
