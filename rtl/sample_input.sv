@@ -33,20 +33,31 @@ module sample_input
   // Capture at the pads
   // --------------------------------------------------------------
 
+  logic [VECTOR_BITS-1:0] fall_data;
+  logic                   fall_valid;
   logic [VECTOR_BITS-1:0] capture_data;
   logic                   capture_valid;
 
   // The falling edge sits near the middle of the 1.0 to 4.0 ns input
-  // window, so the capture needs no hold padding behind smp_clk's tree.
-  // It takes the sample of the rising edge before, one sample period
-  // ahead of a rising-edge capture.
+  // window, so the pads need no hold padding behind smp_clk's tree. The
+  // rising-edge stage keeps the sample's timing into the FIFO.
   always_ff @(negedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      fall_data  <= '0;
+      fall_valid <= 1'b0;
+    end else begin
+      fall_data  <= smp_data;
+      fall_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       capture_data  <= '0;
       capture_valid <= 1'b0;
     end else begin
-      capture_data  <= smp_data;
-      capture_valid <= smp_valid;
+      capture_data  <= fall_data;
+      capture_valid <= fall_valid;
     end
   end
 
