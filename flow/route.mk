@@ -23,7 +23,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gd
 GATE_CASES    := tests/cases/gate_enable_cut.tcl tests/cases/gate_none.tcl
 GATE_CASE_DB  ?= $(LAYOUT)/4_cts.odb
 
-.PHONY: cts route eco final gds check-gate-report-cases
+.PHONY: cts route eco final gds check-gate-report-cases hold-margins
 
 # --------------------------------------------------------------
 # Clock trees
@@ -106,6 +106,23 @@ check-gate-report-cases: $(GATE_CASE_DB) $(GATE_CASES)
 	  fi; \
 	  grep "$$expect" $(LAYOUT)/gate_case.log | head -n 1 || { echo "$$case: no '$$expect'"; exit 1; }; \
 	done
+
+# --------------------------------------------------------------
+# Hold margins of the repair stages
+# --------------------------------------------------------------
+
+# The final database is timed with each stage's parasitics, and the
+# optimism of each estimate against the extracted wires is tabled.
+hold-margins: $(LAYOUT)/reports/hold_margins.txt
+
+$(LAYOUT)/reports/hold_margins.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/hold_slacks.tcl \
+                                    flow/hold_margins.py flow/setup.tcl flow/modes.tcl
+	for kind in placement global_route extracted; do \
+	  $(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef HOLD_PARASITICS=$$kind \
+	    $(PNR) flow/hold_slacks.tcl >$(LAYOUT)/6_hold_$$kind.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT)/6_hold_$$kind.log; exit 1; }; \
+	done
+	python3 flow/hold_margins.py --reports $(LAYOUT)/reports --out $@
 
 # --------------------------------------------------------------
 # GDS

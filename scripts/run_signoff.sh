@@ -27,6 +27,7 @@ OUT=$BUILD/signoff/ctc_chip
 
 rm -rf "$BUILD/synth" "$BUILD/layout" "$BUILD/equiv" "$BUILD/views"
 step layout make gds
+step hold_margins make hold-margins
 
 # --------------------------------------------------------------
 # Sign-off command
