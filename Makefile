@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/ring_map.mk
+include scripts/ring_gate.mk
 include scripts/antenna.mk
 include scripts/power.mk
 include eco/eco.mk
