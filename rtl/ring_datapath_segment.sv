@@ -24,33 +24,57 @@ module ring_datapath_segment
   // Shift and update registers
   // --------------------------------------------------------------
 
+  // 14 groups of 62 or 63 bits
+  localparam int GROUP_LIMIT = 64;
+  localparam int GROUPS      = (DP_BITS + GROUP_LIMIT - 1) / GROUP_LIMIT;
+
   logic [DP_BITS-1:0] shift_reg;
   logic [DP_BITS-1:0] update_reg;
+  logic [DP_BITS-1:0] shift_next;
+  logic               shift_enable;
 
-  // An accepted load leaves the shift register as it is, which is
-  // already the readback of the new settings.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      shift_reg <= '0;
-    end else if (!ring_load) begin
-      shift_reg <= {serial_in, shift_reg[DP_BITS-1:1]};
+  assign shift_next   = {serial_in, shift_reg[DP_BITS-1:1]};
+  assign shift_enable = !ring_load;
+
+  // Each group has a gate for its shift bits and a matched gate for
+  // its update bits, so that the two clocks of a bit part only at the
+  // group's local buffer. A load closes the shift gates and leaves the
+  // shift register as it is, which is already the readback.
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    localparam int LOW  = g * DP_BITS / GROUPS;
+    localparam int HIGH = (g + 1) * DP_BITS / GROUPS - 1;
+
+    logic shift_clk;
+    logic update_clk;
+
+    clock_gate u_shift_gate (
+      .clk         (ring_clk),
+      .enable      (shift_enable),
+      .test_enable (scan_en),
+      .gclk        (shift_clk)
+    );
+
+    clock_gate u_update_gate (
+      .clk         (ring_clk),
+      .enable      (update_enable),
+      .test_enable (scan_en),
+      .gclk        (update_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        shift_reg[HIGH:LOW] <= '0;
+      end else begin
+        shift_reg[HIGH:LOW] <= shift_next[HIGH:LOW];
+      end
     end
-  end
 
-  logic update_clk;
-
-  clock_gate u_update_gate (
-    .clk         (ring_clk),
-    .enable      (update_enable),
-    .test_enable (scan_en),
-    .gclk        (update_clk)
-  );
-
-  always_ff @(posedge update_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      update_reg <= '0;
-    end else begin
-      update_reg <= shift_reg;
+    always_ff @(posedge update_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        update_reg[HIGH:LOW] <= '0;
+      end else begin
+        update_reg[HIGH:LOW] <= shift_reg[HIGH:LOW];
+      end
     end
   end
 
