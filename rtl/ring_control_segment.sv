@@ -78,9 +78,15 @@ module ring_control_segment
   // Shift, capture and update registers
   // --------------------------------------------------------------
 
+  // 5 groups of 59 or 60 bits, the update bits all in group 0
+  localparam int GROUP_LIMIT = 64;
+  localparam int GROUPS      = (CTRL_BITS + GROUP_LIMIT - 1) / GROUP_LIMIT;
+
   logic [CTRL_BITS-1:0] shift_reg;
   ctrl_cfg_t            update_reg;
   ctrl_cfg_t            readback;
+  logic [CTRL_BITS-1:0] shift_next;
+  logic                 shift_enable;
 
   always_comb begin
     readback         = shift_reg[CTRL_CFG_BITS-1:0];
@@ -90,30 +96,60 @@ module ring_control_segment
   // The snapshot is read across clocks without a synchronizer. It was
   // written before the last acknowledge and is written again only after
   // this load's request has reached the core clock side.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      shift_reg <= '0;
-    end else if (load_accept) begin
-      shift_reg <= {snapshot, ring_error, readback};
-    end else if (!ring_load) begin
-      shift_reg <= {serial_in, shift_reg[CTRL_BITS-1:1]};
+  always_comb begin
+    if (load_accept) begin
+      shift_next = {snapshot, ring_error, readback};
+    end else begin
+      shift_next = {serial_in, shift_reg[CTRL_BITS-1:1]};
     end
   end
 
-  logic update_clk;
+  // The shift gates must stay open on an accepted load, which captures
+  // the status readback. Closed on every load, they would keep the bits
+  // just shifted in, and each status read would echo the written fields.
+  assign shift_enable = !ring_load || load_accept;
 
-  clock_gate u_update_gate (
-    .clk         (ring_clk),
-    .enable      (load_accept),
-    .test_enable (scan_en),
-    .gclk        (update_clk)
-  );
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    localparam int LOW  = g * CTRL_BITS / GROUPS;
+    localparam int HIGH = (g + 1) * CTRL_BITS / GROUPS - 1;
 
-  always_ff @(posedge update_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      update_reg <= '0;
-    end else begin
-      update_reg <= shift_reg[CTRL_CFG_BITS-1:0];
+    logic shift_clk;
+
+    clock_gate u_shift_gate (
+      .clk         (ring_clk),
+      .enable      (shift_enable),
+      .test_enable (scan_en),
+      .gclk        (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        shift_reg[HIGH:LOW] <= '0;
+      end else begin
+        shift_reg[HIGH:LOW] <= shift_next[HIGH:LOW];
+      end
+    end
+
+    // Update gate beside the shift gate of the same bits
+    if (LOW < CTRL_CFG_BITS) begin : update
+      localparam int UPDATE_HIGH = HIGH < CTRL_CFG_BITS ? HIGH : CTRL_CFG_BITS - 1;
+
+      logic update_clk;
+
+      clock_gate u_update_gate (
+        .clk         (ring_clk),
+        .enable      (load_accept),
+        .test_enable (scan_en),
+        .gclk        (update_clk)
+      );
+
+      always_ff @(posedge update_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          update_reg[UPDATE_HIGH:LOW] <= '0;
+        end else begin
+          update_reg[UPDATE_HIGH:LOW] <= shift_reg[UPDATE_HIGH:LOW];
+        end
+      end
     end
   end
 
