@@ -159,6 +159,44 @@ set density 0.60
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 
 # ==============================================================
+# Sample capture flops
+# ==============================================================
+
+# A falling-edge capture flop has half a sample period after the
+# 4.0 ns input delay, less its pad, so each one stands in the bottom
+# row right above its pad. The placer had pulled some towards the FIFO,
+# up to 3.4 mm away.
+set core_box      [$block getCoreArea]
+set capture_flops {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^smp_(data\[[0-9]+\]|valid)$} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pad [$iterm getInst]
+    set p2c [$pad findITerm p2c]
+    if {$p2c eq "NULL" || [$p2c getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$p2c getNet] getITerms] {
+      set flop [$load getInst]
+      if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {
+        continue
+      }
+      set pad_box [$pad getBBox]
+      set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+      $flop setLocation $x [$core_box yMin]
+      $flop setPlacementStatus FIRM
+      lappend capture_flops $flop
+    }
+  }
+}
+if {[llength $capture_flops] != 49} {
+  error "place: [llength $capture_flops] sample capture flops found at the pads, 49 expected"
+}
+puts "place: 49 sample capture flops above their pads"
+
+# ==============================================================
 # Scan chains
 # ==============================================================
 
@@ -171,7 +209,7 @@ foreach mux $scan_output_muxes {
   $mux setPlacementStatus FIRM
 }
 global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
-foreach mux $scan_output_muxes {
+foreach mux [concat $scan_output_muxes $capture_flops] {
   $mux setPlacementStatus PLACED
 }
 
