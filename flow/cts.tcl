@@ -193,12 +193,16 @@ puts [format "cts: clk trunk of %d %s and a %s root over %.0f um to (%.0f, %.0f)
 
 # The read registers take DOUT about 7 ns into the cycle, and their own
 # loads, the BIST comparators, status snapshot and readout, have over
-# 2.5 ns to spare. They get their clock 0.3 ns after the other
-# registers, and the macro clock pins 0.1 ns before them, which the
-# tree builds as skew. Paths into the macros have over 2.5 ns to spare
-# as well.
-set read_delay  0.3
-set macro_delay -0.1
+# 2.5 ns to spare. The macro inputs hold for 0.36 ns after the clock at
+# the fast corner, against about 0.15 ns from a register's clock to Q
+# and 0.1 to 0.3 ns of wire, which took 406 to 521 hold cells with the
+# macro clock pins 0.1 ns before the registers. The macro clock pins
+# therefore get their clock 0.2 ns after the other registers, and the
+# read registers 0.6 ns after, so that each read path keeps its 0.4 ns;
+# the tree builds both as skew. Paths into the macros gain the 0.2 ns.
+# At 0.4 and 0.8 ns the routed die missed setup by 0.99 ns.
+set read_delay  0.6
+set macro_delay 0.2
 set read_clock_pins  {}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -236,6 +240,9 @@ estimate_parasitics -placement
 
 clock_tree_synthesis {*}$cts_options
 
+source $flow_dir/ring_gates.tcl
+pair_ring_gates $cluster_size
+
 # ==============================================================
 # Constraints behind the tree
 # ==============================================================
@@ -259,6 +266,8 @@ source $flow_dir/test_clock.tcl
 set_mode shift
 tap_ring_test_clock $cluster_size
 estimate_parasitics -placement
+lift_control_gates $cluster_size
+estimate_parasitics -placement
 ring_test_arrivals $report_dir/cts_ring_test_clock.txt
 
 # ==============================================================
@@ -269,10 +278,15 @@ repair_design
 
 repair_timing -setup
 
-# Hold is repaired in every scene, the fast corner included, with
-# 0.1 ns in hand: on this kit less left SRAM inputs short at sign-off.
-set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired in every scene, the fast corner included. The margin
+# covers the optimism of placement estimates against the extracted
+# wires on the same endpoints, 0.045 ns at the 99th percentile (make
+# hold-margins). The few endpoints past it, SRAM inputs among them,
+# are repaired on the routed die.
+set hold_margin 0.05
+set hold_options {}
+hook hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 detailed_placement
 check_placement -verbose

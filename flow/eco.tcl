@@ -39,7 +39,12 @@ proc worst_slacks {} {
 # the macro inputs. Rerouting the touched nets moved the macro inputs
 # by up to 0.06 ns, so the fast pass keeps the 0.1 ns of the tree
 # stage, which the kit's SRAM inputs need.
-set hold_margin {slow 0.05 fast 0.1}
+set hold_margin {slow 0.05 fast 0.07}
+set hold_options {}
+set hook_file $flow_dir/../tools/hooks/hold_options.tcl
+if {[file exists $hook_file]} {
+  source $hook_file
+}
 set before [worst_slacks]
 
 foreach cell [$block getInsts] {
@@ -62,7 +67,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence {size buffer unbuffer
 
 foreach {corner margin} $hold_margin {
   read_spef $::env(SPEF_IN).$corner
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$hold_options
 }
 detailed_placement
 check_placement -verbose

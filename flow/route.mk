@@ -2,10 +2,11 @@
 # route.mk  Make rules for clock trees, routing and the GDS
 # ==============================================================
 
-CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl $(wildcard tools/hooks/cts_*.tcl)
+CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl flow/ring_gates.tcl $(wildcard tools/hooks/cts_*.tcl) \
+                 $(wildcard tools/hooks/hold_options.tcl)
 ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl flow/spares.tcl $(wildcard tools/hooks/route_*.tcl) \
-                 tools/hooks/extract_options.tcl
-ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl flow/spares.tcl
+                 tools/hooks/extract_options.tcl $(wildcard tools/hooks/hold_options.tcl)
+ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl flow/spares.tcl $(wildcard tools/hooks/hold_options.tcl)
 FINISH_FILES  := flow/setup.tcl flow/finish.tcl flow/spares.tcl
 TIMING_FILES  := flow/setup.tcl flow/modes.tcl flow/final_timing.tcl
 SIGNOFF_MODES := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc \

@@ -54,8 +54,12 @@ repair_design
 
 repair_timing -setup
 
-set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
+# The global route's estimates are 0.061 ns optimistic against the
+# extracted wires at the 99th percentile (make hold-margins).
+set hold_margin 0.06
+set hold_options {}
+hook hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt

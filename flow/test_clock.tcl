@@ -82,9 +82,11 @@ proc ring_test_branches {} {
 # the common path's pessimism is removed. Of the branch's non-inverted
 # nets below the trunk with room for one more load, the tap is the one
 # whose arrival, plus the ring branch's own delay below the mux, comes
-# nearest at or after the copy registers' mean arrival. A ring branch
-# behind the copy registers turns the update-to-copy hold checks into
-# margin, and the captures into the ring see only the difference.
+# nearest the copy registers' mean arrival. The captures run both ways
+# in test mode: the update registers into their copies, and the status
+# snapshot into the control segment's shift register. With the ring
+# 0.2 ns behind the copies, as an earlier rule chose, the second way
+# took 724 hold cells.
 proc tap_ring_test_clock {max_loads} {
   lassign [ring_test_branches] mux ring_sinks gate copy_sinks
   set mux_input  [$mux findITerm A1]
@@ -118,14 +120,12 @@ proc tap_ring_test_clock {max_loads} {
   }
 
   set chosen ""
-  foreach tap [lsort -real -index 1 $taps] {
-    if {[lindex $tap 1] >= $copy_mean} {
+  foreach tap $taps {
+    set error [expr {abs([lindex $tap 1] - $copy_mean)}]
+    if {$chosen eq "" || $error < $best} {
       set chosen $tap
-      break
+      set best   $error
     }
-  }
-  if {$chosen eq ""} {
-    set chosen [lindex [lsort -real -index 1 $taps] end]
   }
   lassign $chosen tap_net predicted
 
