@@ -74,16 +74,18 @@ proc is_scan_flop {inst} {
 # passed through, so gated branches of clk stay in clk. A test clock
 # mux is followed on its functional input A0, so the smp_clk and
 # ring_clk branches keep their names although the clk pad drives
-# them in shift mode.
-array set domain_of_net {}
+# them in shift mode. An odd number of inverters on the way makes the
+# falling edge the flop's active edge.
+array set clock_of_net {}
 
-proc clock_domain {net} {
+proc clock_source {net} {
   set start [$net getName]
-  if {[info exists ::domain_of_net($start)]} {
-    return $::domain_of_net($start)
+  if {[info exists ::clock_of_net($start)]} {
+    return $::clock_of_net($start)
   }
-  set domain $start
-  for {set level 0} {$level < 32} {incr level} {
+  set domain   $start
+  set inverted 0
+  for {set level 0} {$level < 64} {incr level} {
     set bterms [$net getBTerms]
     if {[llength $bterms] > 0} {
       set domain [[lindex $bterms 0] getName]
@@ -99,7 +101,6 @@ proc clock_domain {net} {
       set net $pad_net
       continue
     }
-    set master [[$inst getMaster] getName]
     set next ""
     foreach pin {CLK A0 A} {
       set next [pin_net $inst $pin]
@@ -111,14 +112,13 @@ proc clock_domain {net} {
       set domain [$inst getName]
       break
     }
-    # Lockup latches here open on the low phase of a rising-edge clock
-    if {[string match sg13g2_inv* $master]} {
-      error "scan: clock net $start is inverted at [$inst getName]"
+    if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
     }
     set net $next
   }
-  set ::domain_of_net($start) $domain
-  return $domain
+  set ::clock_of_net($start) [list $domain $inverted]
+  return $::clock_of_net($start)
 }
 
 # --------------------------------------------------------------
@@ -127,10 +127,10 @@ proc clock_domain {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
-    set domain($inst) [clock_domain [pin_net $inst CLK]]
-    set place($inst)  [center $inst]
+    lassign [clock_source [pin_net $inst CLK]] domain($inst) falling($inst)
+    set place($inst) [center $inst]
   }
 }
 set flop_count [llength $flops]
@@ -158,7 +158,7 @@ foreach inst $flops {
   if {![is_scan_flop $load] || [[$load_iterm getMTerm] getName] ne "D"} {
     continue
   }
-  if {$domain($load) ne $domain($inst)} {
+  if {$domain($load) ne $domain($inst) || $falling($load) != $falling($inst)} {
     continue
   }
   set source [driver_inst $d]
@@ -324,6 +324,20 @@ foreach entry $domains {
   set eastwards [expr {!$eastwards}]
 }
 
+# A falling-edge flop behind a rising-edge one would act as a lockup
+# latch and drop a shift cycle, so the falling-edge flops open the
+# first chain, right behind its scan input.
+set falling_units {}
+set rising_units  {}
+foreach unit $order {
+  if {$falling([lindex $unit 0])} {
+    lappend falling_units $unit
+  } else {
+    lappend rising_units $unit
+  }
+}
+set order [concat $falling_units $rising_units]
+
 # Cut into chains of even length, never inside a unit
 set chain_units {}
 set chain       {}
@@ -354,7 +368,7 @@ for {set index 0} {$index < [llength $chain_units]} {incr index} {
   set place($pad) [center $pad]
   set head  [distance $pad [lindex $chain 0 0]]
   set tail  [distance $pad [lindex $chain end 0]]
-  if {$tail < $head} {
+  if {$tail < $head && !$falling([lindex $chain 0 0])} {
     set chain [lreverse $chain]
     incr reversed
   }
@@ -444,9 +458,13 @@ foreach chain $chains {
   set latches  0
   set cells    {}
   foreach inst $chain {
-    if {$previous ne "" && $domain($previous) ne $domain($inst)} {
-      # Lockup latch, open while the launching clock is low, so the
-      # capturing domain sees the bit half a cycle later
+    if {$previous ne "" && $falling($inst) && !$falling($previous)} {
+      error "scan: falling-edge flop [$inst getName] behind a rising-edge flop in chain $chain_index"
+    }
+    # Lockup latch, open while the launching clock is low, so the
+    # capturing domain sees the bit half a cycle later. A falling-edge
+    # flop already launches half a cycle ahead and takes none.
+    if {$previous ne "" && $domain($previous) ne $domain($inst) && !$falling($previous)} {
       set name  "scan_lockup_$latch_count"
       set latch [odb::dbInst_create $block $latch_master $name]
       lassign $place($previous) x y
@@ -475,7 +493,7 @@ foreach chain $chains {
     reconnect [$inst findITerm SCD] $net
     reconnect [$inst findITerm SCE] $scan_enable
     set net [output_net $inst Q]
-    lappend cells [list flop [$inst getName] $domain($inst)]
+    lappend cells [list flop [$inst getName] [expr {$falling($inst) ? "$domain($inst):fall" : $domain($inst)}]]
     set previous $inst
   }
 
@@ -547,7 +565,7 @@ set file [open $scan_report w]
 # the layout's Verilog netlist, without its escape backslash.
 puts $file "# $chain_count chains, $flop_count flops, $latch_count lockup latches"
 puts $file "# chain INDEX length FLOPS lockups LATCHES domains LIST crossings FROM>TO scan_in PORT scan_out PORT mux INSTANCE"
-puts $file "# cell INDEX POSITION flop DOMAIN INSTANCE"
+puts $file "# cell INDEX POSITION flop DOMAIN\[:fall\] INSTANCE"
 puts $file "# cell INDEX - latch FROM>TO INSTANCE"
 foreach row $report {
   lassign $row index length latches chain_domains crossed scan_in scan_out mux cells
