@@ -262,6 +262,20 @@ estimate_parasitics -placement
 ring_test_arrivals $report_dir/cts_ring_test_clock.txt
 
 # ==============================================================
+# Scan chains behind the tree
+# ==============================================================
+
+# Stitched by location, consecutive flops hung on different branches
+# of the tree, and every such hop took the skew and OCV of the two
+# branches as hold delay in shift mode. The chains now follow the
+# finished tree. Only scan inputs and lockup latches change, and no
+# wire is routed yet.
+set scan_order  tree
+set scan_report $layout_dir/scan_chains.txt
+source $flow_dir/scan_stitch.tcl
+estimate_parasitics -placement
+
+# ==============================================================
 # Timing repair
 # ==============================================================
 

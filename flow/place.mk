@@ -17,7 +17,7 @@ OPENROAD      ?= openroad
 
 place: $(LAYOUT)/2_place.odb
 
-$(LAYOUT)/2_place.odb $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v $(LAYOUT)/scan_chains.txt &: $(LAYOUT)/1_floorplan.odb $(PLACE_FILES) $(PLACE_HOOKS) $(wildcard constraints/*.sdc)
+$(LAYOUT)/2_place.odb $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v $(LAYOUT)/2_place_scan_chains.txt &: $(LAYOUT)/1_floorplan.odb $(PLACE_FILES) $(PLACE_HOOKS) $(wildcard constraints/*.sdc)
 	BUILD=$(BUILD) DB_IN=$< FLOW_SDC=$(FLOW_SDC) MODE_SDCS="$(MODE_SDCS)" \
 	  $(PNR) flow/place.tcl >$(LAYOUT)/2_place.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/2_place.log; exit 1; }

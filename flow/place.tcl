@@ -162,7 +162,10 @@ global_placement -timing_driven -routability_driven -density $density -keep_resi
 # Scan chains
 # ==============================================================
 
-set scan_report $layout_dir/scan_chains.txt
+# The chains are stitched again behind the clock tree, whose report is
+# the final one.
+set scan_order  location
+set scan_report $layout_dir/2_place_scan_chains.txt
 source $flow_dir/scan_stitch.tcl
 
 # The scan output muxes keep their places between the readout registers

@@ -2,7 +2,8 @@
 # route.mk  Make rules for clock trees, routing and the GDS
 # ==============================================================
 
-CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl $(wildcard tools/hooks/cts_*.tcl)
+CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl \
+                 flow/scan_stitch.tcl $(wildcard tools/hooks/cts_*.tcl)
 ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl flow/spares.tcl $(wildcard tools/hooks/route_*.tcl) \
                  tools/hooks/extract_options.tcl
 ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl flow/spares.tcl
@@ -31,9 +32,10 @@ GATE_CASE_DB  ?= $(LAYOUT)/4_cts.odb
 
 cts: $(LAYOUT)/4_cts.odb
 
-$(LAYOUT)/4_cts.odb $(LAYOUT)/4_cts.def &: $(LAYOUT)/2_place.odb $(CTS_FILES) $(wildcard constraints/*.sdc)
+$(LAYOUT)/4_cts.odb $(LAYOUT)/4_cts.def $(LAYOUT)/scan_chains.txt &: $(LAYOUT)/2_place.odb $(CTS_FILES) $(wildcard constraints/*.sdc)
 	$(STAGE_ENV) DB_IN=$< $(PNR) flow/cts.tcl >$(LAYOUT)/4_cts.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/4_cts.log; exit 1; }
+	grep -h '^scan:' $(LAYOUT)/4_cts.log
 
 
 # --------------------------------------------------------------

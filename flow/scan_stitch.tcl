@@ -1,5 +1,5 @@
 # ==============================================================
-# scan_stitch.tcl  Scan chains stitched by location
+# scan_stitch.tcl  Scan chains stitched by location or clock tree
 # ==============================================================
 
 set block [ord::get_db_block]
@@ -141,7 +141,9 @@ if {$flop_count < $chain_count} {
 # A synchronizer's first stage feeds one flop of its own domain and
 # nothing else, and takes its D from another domain, a pad or a tie
 # (a reset synchronizer). It is kept in front of its second stage, so
-# that no chain ends on it and no lockup latch loads it.
+# that no chain ends on it and no lockup latch loads it. A scan input
+# that an earlier stitch hung on it does not count as a load, and the
+# D input is traced back through the buffers that repair adds.
 array set second_stage {}
 foreach inst $flops {
   set q [pin_net $inst Q]
@@ -149,7 +151,12 @@ foreach inst $flops {
   if {$q eq "" || $d eq ""} {
     continue
   }
-  set loads [net_loads $q]
+  set loads {}
+  foreach load [net_loads $q] {
+    if {[[$load getMTerm] getName] ne "SCD"} {
+      lappend loads $load
+    }
+  }
   if {[llength $loads] != 1} {
     continue
   }
@@ -162,6 +169,9 @@ foreach inst $flops {
     continue
   }
   set source [driver_inst $d]
+  while {$source ne "" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]} {
+    set source [driver_inst [pin_net $source A]]
+  }
   if {$source eq ""} {
     set foreign 1
   } elseif {[is_scan_flop $source]} {
@@ -174,6 +184,8 @@ foreach inst $flops {
     set second_stage($inst) $load
   }
 }
+
+puts "scan: [array size second_stage] synchronizer stages kept in front of the next"
 
 # Units are single flops, or a synchronizer's stages in shift order
 array set is_second {}
@@ -198,9 +210,10 @@ foreach inst $flops {
 
 # The read registers of a macro take their clock 0.3 ns after the
 # other registers, so every scan path from an ordinary register into
-# one needs that much more hold delay. The read registers of each
-# macro therefore form one group, which the chain enters once and
-# walks along the read band.
+# one needs that much more hold delay. Before the clock tree the read
+# registers of each macro form one group, which the chain enters once
+# and walks along the read band. Behind the tree they hang on delayed
+# branches of their own, which the tree walk keeps together.
 array set read_group {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -238,95 +251,249 @@ proc distance {first second} {
 }
 
 # --------------------------------------------------------------
-# Chain order
+# Chain order by location
 # --------------------------------------------------------------
 
-# Each domain is walked as a snake over columns of the core, and the
+# Before the clock tree (scan_order location, set by the caller) each
+# domain is walked as a snake over columns of the core, and the
 # domains follow one another, turning at the east and west edges, so
 # that a domain is crossed once in the whole order.
-set core       [$block getCoreArea]
-set core_x     [$core xMin]
-set core_area  [expr {double([$core dx]) * [$core dy]}]
-set column     [expr {max(1, int(2.0 * sqrt($core_area / $flop_count)))}]
+if {$scan_order eq "location"} {
+  set core       [$block getCoreArea]
+  set core_x     [$core xMin]
+  set core_area  [expr {double([$core dx]) * [$core dy]}]
+  set column     [expr {max(1, int(2.0 * sqrt($core_area / $flop_count)))}]
 
-# The domain with the fewest flops goes first, next to the scan inputs
-set domains {}
-foreach name [array names domain_units] {
-  set size 0
-  foreach unit $domain_units($name) {
-    incr size [llength $unit]
-  }
-  foreach key [array names group_units] {
-    if {[lindex $key 1] eq $name} {
-      incr size [llength $group_units($key)]
+  # The domain with the fewest flops goes first, next to the scan inputs
+  set domains {}
+  foreach name [array names domain_units] {
+    set size 0
+    foreach unit $domain_units($name) {
+      incr size [llength $unit]
     }
-  }
-  lappend domains [list $name $size]
-}
-set domains [lsort -integer -index 1 [lsort -index 0 $domains]]
-
-# Each read group goes, ordered along its band, into the gap of its
-# domain's walk where it adds the least wire, west to east or east to
-# west. Blocks are single units or whole groups, so that no group
-# opens inside another.
-set order     {}
-set eastwards 1
-foreach entry $domains {
-  set name  [lindex $entry 0]
-  set keyed {}
-  foreach unit $domain_units($name) {
-    lassign $place([lindex $unit end]) x y
-    set col [expr {($x - $core_x) / $column}]
-    set x_key [expr {$eastwards ? $col : -$col}]
-    set y_key [expr {$col % 2 == ($eastwards ? 0 : 1) ? $y : -$y}]
-    lappend keyed [list $x_key $y_key $unit]
-  }
-  set blocks {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend blocks [list [lindex $item 2]]
-  }
-
-  foreach key [lsort [array names group_units]] {
-    if {[lindex $key 1] ne $name} {
-      continue
+    foreach key [array names group_units] {
+      if {[lindex $key 1] eq $name} {
+        incr size [llength $group_units($key)]
+      }
     }
+    lappend domains [list $name $size]
+  }
+  set domains [lsort -integer -index 1 [lsort -index 0 $domains]]
+
+  # Each read group goes, ordered along its band, into the gap of its
+  # domain's walk where it adds the least wire, west to east or east to
+  # west. Blocks are single units or whole groups, so that no group
+  # opens inside another.
+  set order     {}
+  set eastwards 1
+  foreach entry $domains {
+    set name  [lindex $entry 0]
     set keyed {}
-    foreach unit $group_units($key) {
-      lappend keyed [list {*}$place([lindex $unit 0]) $unit]
+    foreach unit $domain_units($name) {
+      lassign $place([lindex $unit end]) x y
+      set col [expr {($x - $core_x) / $column}]
+      set x_key [expr {$eastwards ? $col : -$col}]
+      set y_key [expr {$col % 2 == ($eastwards ? 0 : 1) ? $y : -$y}]
+      lappend keyed [list $x_key $y_key $unit]
     }
-    set along [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-    set best {}
-    foreach group [list $along [lreverse $along]] {
-      set head [lindex $group 0 0]
-      set tail [lindex $group end end]
-      if {[llength $blocks] == 0} {
-        set best [list 0 -1 $group]
-        break
-      }
-      for {set index 0} {$index < [llength $blocks]} {incr index} {
-        set before [lindex $blocks $index end end]
-        set cost   [distance $before $head]
-        if {$index + 1 < [llength $blocks]} {
-          set after [lindex $blocks [expr {$index + 1}] 0 0]
-          set cost  [expr {$cost + [distance $tail $after] - [distance $before $after]}]
-        }
-        if {[llength $best] == 0 || $cost < [lindex $best 0]} {
-          set best [list $cost $index $group]
-        }
-      }
+    set blocks {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend blocks [list [lindex $item 2]]
     }
-    set blocks [linsert $blocks [expr {[lindex $best 1] + 1}] [lindex $best 2]]
+
+    foreach key [lsort [array names group_units]] {
+      if {[lindex $key 1] ne $name} {
+        continue
+      }
+      set keyed {}
+      foreach unit $group_units($key) {
+        lappend keyed [list {*}$place([lindex $unit 0]) $unit]
+      }
+      set along [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+      set best {}
+      foreach group [list $along [lreverse $along]] {
+        set head [lindex $group 0 0]
+        set tail [lindex $group end end]
+        if {[llength $blocks] == 0} {
+          set best [list 0 -1 $group]
+          break
+        }
+        for {set index 0} {$index < [llength $blocks]} {incr index} {
+          set before [lindex $blocks $index end end]
+          set cost   [distance $before $head]
+          if {$index + 1 < [llength $blocks]} {
+            set after [lindex $blocks [expr {$index + 1}] 0 0]
+            set cost  [expr {$cost + [distance $tail $after] - [distance $before $after]}]
+          }
+          if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+            set best [list $cost $index $group]
+          }
+        }
+      }
+      set blocks [linsert $blocks [expr {[lindex $best 1] + 1}] [lindex $best 2]]
+    }
+
+    foreach block_units $blocks {
+      lappend order {*}$block_units
+    }
+    set eastwards [expr {!$eastwards}]
+  }
+}
+
+# --------------------------------------------------------------
+# Chain order by clock tree
+# --------------------------------------------------------------
+
+# Behind the tree (scan_order tree) the flops on one leaf net, driven
+# by a tree cell or clock gate, follow one another, and the tree is
+# walked depth first, so that a change of leaf is a hop between
+# branches that part low in the tree. At each net the walk takes the
+# nearest branch next, by the centroid of its flops, and within a leaf
+# the nearest flop.
+proc tree_input {net} {
+  set inst [driver_inst $net]
+  if {$inst eq "" || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach pin {A CLK} {
+    set input [pin_net $inst $pin]
+    if {$input ne ""} {
+      return $input
+    }
+  }
+  return ""
+}
+
+# Index of the item {key x y} nearest the walk's position
+proc nearest {items} {
+  lassign $::position x y
+  set best  0
+  set least ""
+  for {set index 0} {$index < [llength $items]} {incr index} {
+    lassign [lindex $items $index] key item_x item_y
+    set gap [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$least eq "" || $gap < $least} {
+      set best  $index
+      set least $gap
+    }
+  }
+  return $best
+}
+
+proc walk_tree {net} {
+  set pending {}
+  if {[info exists ::leaf_units($net)]} {
+    foreach unit $::leaf_units($net) {
+      lappend pending [list $unit {*}$::place([lindex $unit 0])]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set index [nearest $pending]
+    set unit  [lindex $pending $index 0]
+    lappend ::tree_order $unit
+    set ::position $::place([lindex $unit end])
+    set pending [lreplace $pending $index $index]
   }
 
-  foreach block_units $blocks {
-    lappend order {*}$block_units
+  set pending {}
+  if {[info exists ::children($net)]} {
+    foreach child $::children($net) {
+      lassign $::tree_weight($child) count sum_x sum_y
+      lappend pending [list $child [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
   }
-  set eastwards [expr {!$eastwards}]
+  while {[llength $pending] > 0} {
+    set index [nearest $pending]
+    walk_tree [lindex $pending $index 0]
+    set pending [lreplace $pending $index $index]
+  }
+}
+
+if {$scan_order eq "tree"} {
+  array set leaf_units  {}
+  array set children    {}
+  array set tree_weight {}
+  foreach unit $units {
+    lappend leaf_units([[pin_net [lindex $unit 0] CLK] getName]) $unit
+  }
+
+  # Flop count and position sums of every net of the tree, by name
+  set roots {}
+  foreach leaf [lsort [array names leaf_units]] {
+    set count [llength $leaf_units($leaf)]
+    set sum_x 0
+    set sum_y 0
+    foreach unit $leaf_units($leaf) {
+      lassign $place([lindex $unit 0]) x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set net [$block findNet $leaf]
+    while {$net ne ""} {
+      set name   [$net getName]
+      set parent [tree_input $net]
+      if {![info exists tree_weight($name)]} {
+        set tree_weight($name) {0 0 0}
+        if {$parent ne ""} {
+          lappend children([$parent getName]) $name
+        } else {
+          lappend roots $name
+        }
+      }
+      lassign $tree_weight($name) total total_x total_y
+      set tree_weight($name) [list [expr {$total + $count}] [expr {$total_x + $sum_x}] [expr {$total_y + $sum_y}]]
+      set net $parent
+    }
+  }
+
+  # The domain with the fewest flops goes first, as by location. The
+  # walk starts at the first scan input pad.
+  set roots [lsort -command {apply {{a b} {
+    expr {[lindex $::tree_weight($a) 0] - [lindex $::tree_weight($b) 0]}
+  }}} [lsort $roots]]
+  set position   [center [driver_inst [pad_core_net "smp_data\[0\]" p2c]]]
+  set tree_order {}
+  foreach root $roots {
+    walk_tree $root
+  }
+  if {[llength $tree_order] != [llength $units]} {
+    error "scan: the clock tree walk reached [llength $tree_order] of [llength $units] units"
+  }
+  set order $tree_order
+  puts "scan: [array size leaf_units] leaf nets under [llength $roots] clock roots"
+}
+
+# --------------------------------------------------------------
+# Chains
+# --------------------------------------------------------------
+
+# Net of a flop's D input, if buffers and pairs of inverters alone
+# lead it back to the net given
+proc buffered_from {inst net} {
+  set input    [pin_net $inst D]
+  set at       $input
+  set inverted 0
+  while {$at ne "" && $at ne $net} {
+    set driver [driver_inst $at]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set at [pin_net $driver A]
+  }
+  return [expr {$at eq "" || $inverted ? "" : $input}]
 }
 
 # A falling-edge flop behind a rising-edge one would act as a lockup
 # latch and drop a shift cycle, so the falling-edge flops open the
-# first chain, right behind its scan input.
+# chains, right behind their scan inputs. They are shared out over
+# the chains, so that each scan input pad feeds a falling-edge flop,
+# half a shift cycle after the pad's own edge, and needs no hold delay.
+# Where a sample capture flop takes its D from the chain's scan input
+# pad, it comes first and its scan input shares the D net, so the scan
+# input adds no wire of its own.
 set falling_units {}
 set rising_units  {}
 foreach unit $order {
@@ -336,30 +503,62 @@ foreach unit $order {
     lappend rising_units $unit
   }
 }
-set order [concat $falling_units $rising_units]
+array set scan_input {}
+array set pad_unit   {}
+set pad_units {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_input($index) [pad_core_net "smp_data\[$index\]" p2c]
+  set pad_unit($index) {}
+  foreach unit $falling_units {
+    set net [buffered_from [lindex $unit 0] $scan_input($index)]
+    if {$net ne "" && [lsearch -exact $pad_units $unit] < 0} {
+      set pad_unit($index) [list $unit]
+      set scan_input($index) $net
+      lappend pad_units $unit
+      break
+    }
+  }
+}
+puts "scan: [llength $pad_units] chains open on the capture flop of their scan input pad"
+set other_units {}
+foreach unit $falling_units {
+  if {[lsearch -exact $pad_units $unit] < 0} {
+    lappend other_units $unit
+  }
+}
+set head_count [expr {min($chain_count, [llength $falling_units])}]
+set heads {}
+for {set index 0} {$index < $head_count} {incr index} {
+  set first [expr {$index * [llength $other_units] / $head_count}]
+  set last  [expr {($index + 1) * [llength $other_units] / $head_count - 1}]
+  lappend heads [concat $pad_unit($index) [lrange $other_units $first $last]]
+}
 
 # Cut into chains of even length, never inside a unit
 set chain_units {}
-set chain       {}
 set placed      0
-set cut         1
-foreach unit $order {
-  if {$placed >= round(double($cut) * $flop_count / $chain_count) && $cut < $chain_count} {
-    lappend chain_units $chain
-    set chain {}
-    incr cut
+set next        0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [lindex $heads $index]
+  foreach unit $chain {
+    incr placed [llength $unit]
   }
-  lappend chain $unit
-  incr placed [llength $unit]
+  set goal [expr {round(double($index + 1) * $flop_count / $chain_count)}]
+  while {$next < [llength $rising_units] && ($placed < $goal || $index == $chain_count - 1)} {
+    set unit [lindex $rising_units $next]
+    lappend chain $unit
+    incr placed [llength $unit]
+    incr next
+  }
+  lappend chain_units $chain
 }
-lappend chain_units $chain
 
 # The scan input pads sit at the west end of the south row, and in
 # functional mode the path from each pad into its chain's first flop
-# is timed at the core period behind the 4 ns input delay. Each chain
-# therefore starts at whichever of its two ends lies nearer its pad;
-# units keep their own order, so a synchronizer still shifts first
-# into its first stage.
+# is timed at the core period behind the 4 ns input delay. A chain
+# without a falling-edge head therefore starts at whichever of its two
+# ends lies nearer its pad; units keep their own order, so a
+# synchronizer still shifts first into its first stage.
 set oriented {}
 set reversed 0
 for {set index 0} {$index < [llength $chain_units]} {incr index} {
@@ -399,7 +598,8 @@ foreach chain $chain_units {
   lappend chains [concat {*}$chain]
 }
 
-# Every group is entered once in each chain that it runs through
+# By location, every group is entered once in each chain that it runs
+# through
 set group_entries 0
 foreach chain $chains {
   if {[info exists read_group([lindex $chain 0])]} {
@@ -411,7 +611,7 @@ foreach chain $chains {
     if {[info exists read_group($inst)]} {
       set group $read_group($inst)
       if {![info exists read_group($previous)] || $read_group($previous) ne $group} {
-        if {[info exists entered($group)]} {
+        if {$scan_order eq "location" && [info exists entered($group)]} {
           error "scan: read group of $group entered twice in one chain"
         }
         set entered($group) 1
@@ -446,14 +646,93 @@ proc output_net {inst pin} {
   return $net
 }
 
+array set output_mux {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_test_output_mux[./]bit_mux\\?\[(\d+)\\?\][./]u_mux$} [$inst getName] -> index]} {
+    set output_mux($index) $inst
+  }
+}
+
+# Earlier stitch
+
+# Behind the clock tree the chains of placement are taken apart first.
+# Their scan inputs, output mux inputs and lockup latches are cut, and
+# buffers that repair put on those wires alone go with them. So do the
+# leaf buffers that the tree builder gave the old latches alone, which
+# would be left driving nothing.
+set freed {}
+foreach inst $flops {
+  set net [pin_net $inst SCD]
+  if {$net ne "" && ![string match scan_tie_* [$net getName]]} {
+    lappend freed [$net getName]
+    [$inst findITerm SCD] disconnect
+  }
+}
+foreach index [array names output_mux] {
+  set net [pin_net $output_mux($index) A1]
+  if {$net ne ""} {
+    lappend freed [$net getName]
+    [$output_mux($index) findITerm A1] disconnect
+  }
+}
+set old_latches {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $latch_master && [string match scan_lockup_* [$inst getName]]} {
+    lappend old_latches $inst
+  }
+}
+foreach inst $old_latches {
+  set name [$inst getName]
+  foreach pin {D Q GATE_N} {
+    set net [pin_net $inst $pin]
+    if {$net ne ""} {
+      lappend freed [$net getName]
+    }
+  }
+  set tie [$block findInst ${name}_tie]
+  odb::dbInst_destroy $inst
+  if {$tie ne "NULL"} {
+    set tie_net [pin_net $tie L_HI]
+    odb::dbInst_destroy $tie
+    if {$tie_net ne ""} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+set old_buffers 0
+foreach name [lsort -unique $freed] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [net_loads $net]] == 0 && [$net getBTermCount] == 0} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]] || [string match spare_* [$driver getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set next  [$input getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr old_buffers
+    set net $next
+  }
+}
+if {[llength $old_latches] > 0 || $old_buffers > 0} {
+  puts "scan: earlier stitch taken apart with [llength $old_latches] lockup latches and $old_buffers buffers or tree cells"
+}
+
+# Stitch in chain order
+
 set chain_index 0
 set latch_count 0
 set report      {}
 set scan_output_muxes {}
 foreach chain $chains {
-  set scan_in  [pad_core_net "smp_data\[$chain_index\]" p2c]
   set previous ""
-  set net      $scan_in
+  set net      $scan_input($chain_index)
   set crossed  {}
   set latches  0
   set cells    {}
@@ -491,7 +770,10 @@ foreach chain $chains {
       incr latch_count
     }
     reconnect [$inst findITerm SCD] $net
-    reconnect [$inst findITerm SCE] $scan_enable
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] eq "NULL" || [string match scan_tie_* [[$enable getNet] getName]]} {
+      reconnect $enable $scan_enable
+    }
     set net [output_net $inst Q]
     lappend cells [list flop [$inst getName] [expr {$falling($inst) ? "$domain($inst):fall" : $domain($inst)}]]
     set previous $inst
@@ -500,15 +782,10 @@ foreach chain $chains {
   if {[info exists second_stage($previous)]} {
     error "scan: chain $chain_index ends on synchronizer stage [$previous getName]"
   }
-  set mux ""
-  foreach inst [$block getInsts] {
-    if {[regexp "u_test_output_mux\[./\]bit_mux\\\\?\\\[$chain_index\\\\?\\\]\[./\]u_mux\$" [$inst getName]]} {
-      set mux $inst
-    }
-  }
-  if {$mux eq ""} {
+  if {![info exists output_mux($chain_index)]} {
     error "scan: no output mux for chain $chain_index"
   }
+  set mux $output_mux($chain_index)
   reconnect [$mux findITerm A1] $net
   lappend scan_output_muxes $mux
 
@@ -591,4 +868,17 @@ foreach row $report {
 close $file
 
 puts "scan: $chain_count chains of $shortest to $longest flops, $latch_count lockup latches, $ties_removed ties removed"
-puts "scan: [array size read_group] read registers in [llength [array names group_units]] groups, entered $group_entries times"
+puts "scan: [array size read_group] read registers of [llength [array names group_units]] macros and domains, entered $group_entries times"
+
+# Hops from one leaf net of the clock to another
+set hops      0
+set leaf_hops 0
+foreach chain $chains {
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    incr hops
+    if {[pin_net [lindex $chain $index] CLK] ne [pin_net [lindex $chain [expr {$index - 1}]] CLK]} {
+      incr leaf_hops
+    }
+  }
+}
+puts "scan: $leaf_hops of $hops hops change leaf net"

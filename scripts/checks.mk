@@ -14,8 +14,9 @@ FINAL_DEF       ?= $(FINAL_LAYOUT)/6_final.def
 # patched copy (make signoff sets it).
 CHECK_RTL       ?= $(RTL)
 
-# The chains are stitched at placement, which a metal-only change
-# keeps, so their report is always the layout build's.
+# The chains are stitched last behind the clock tree, which a
+# metal-only change keeps, so their report is always the layout
+# build's.
 SCAN_REPORT     ?= $(LAYOUT)/scan_chains.txt
 
 # Kit models of cells and pads. The bond pad has no function and
