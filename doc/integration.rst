@@ -572,8 +572,11 @@ The chains hold 7,241 {P13} flops and 2 {P13} lockup latches, which are placed
 where a chain passes from one clock domain to another. Every register of the
 design is on a chain. The 26 spare flops are not, until a metal-only change
 uses one and stitches it in, as the next section describes. They are stitched in
-placement order, and the layout build writes the order of every chain to
-build/layout/scan_chains.txt, from which the test patterns are generated.
+the order of the clock tree, and the layout build writes the order of every
+chain to build/layout/scan_chains.txt, from which the test patterns are
+generated. The first six or seven cells of every chain are sample capture
+flops, which take the falling clk edge in test mode and are marked
+smp_clk:fall in that list.
 
 Spare cells
 ===========
