@@ -653,6 +653,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock net for a lockup latch's gate. Behind the tree the Liberty's
+# fanout limit of 8 holds on the leaf nets too, so a full leaf hands
+# the latch to the nearest sibling leaf driven by the same kind of
+# cell, or to a buffer's parent net, which the tree balanced against
+# the leaf.
+set fanout_limit 8
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc gate_net {net latch} {
+  if {$::scan_order ne "tree" || [llength [net_loads $net]] < $::fanout_limit} {
+    return $net
+  }
+  set parent [tree_input $net]
+  set driver [driver_inst $net]
+  if {$parent eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+    puts "scan: lockup latch gate on the full clock net [$net getName]"
+    return $net
+  }
+  set items {}
+  foreach load [net_loads $parent] {
+    set sibling [$load getInst]
+    if {![string match sg13g2_${kind}_* [[$sibling getMaster] getName]]} {
+      continue
+    }
+    set output [output_iterm $sibling]
+    if {$output ne "" && [$output getNet] ne "NULL" && [llength [net_loads [$output getNet]]] < $::fanout_limit} {
+      lappend items [list [$output getNet] {*}[center $sibling]]
+    }
+  }
+  if {[llength $items] > 0} {
+    set ::position [center $latch]
+    set sibling [lindex $items [nearest $items] 0]
+    puts "scan: [$latch getName] gated from [$sibling getName] beside the full leaf net [$net getName]"
+    return $sibling
+  }
+  if {$kind eq "buf" && [llength [net_loads $parent]] < $::fanout_limit} {
+    return $parent
+  }
+  puts "scan: lockup latch gate on the full clock net [$net getName]"
+  return $net
+}
+
 # Earlier stitch
 
 # Behind the clock tree the chains of placement are taken apart first.
@@ -755,7 +805,7 @@ foreach chain $chains {
       $tie setPlacementStatus PLACED
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm GATE_N] connect [pin_net $previous CLK]
+      [$latch findITerm GATE_N] connect [gate_net [pin_net $previous CLK] $latch]
       [$latch findITerm D] connect $net
       set net [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $net
