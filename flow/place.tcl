@@ -200,7 +200,10 @@ puts "place: 49 sample capture flops above their pads"
 # Scan chains
 # ==============================================================
 
-set scan_report $layout_dir/scan_chains.txt
+# The chains are stitched again behind the clock tree, whose report is
+# the final one.
+set scan_order  location
+set scan_report $layout_dir/2_place_scan_chains.txt
 source $flow_dir/scan_stitch.tcl
 
 # The scan output muxes keep their places between the readout registers
