@@ -16,6 +16,7 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/align_miter.mk
 include scripts/ring_map.mk
 include scripts/antenna.mk
 include scripts/power.mk
