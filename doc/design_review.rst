@@ -24,7 +24,9 @@ from a review of the clock gates and port-enable changes of release 1.1, and
 cases R29 to R33 from a review of the plan of release 1.2 (alignment depth,
 spare cells, the ring's test clock and the supply current). Cases R34 to R36
 come from a review of the plan of release 1.3, the metal-only change that
-lets the BIST start clear bist_fail for its own snapshot.
+lets the BIST start clear bist_fail for its own snapshot, and cases R37 to
+R40 from a review of the plan of release 1.4 (the alignment line as a
+circular buffer and the hold repair cells recovered at their causes).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -424,3 +426,57 @@ lets the BIST start clear bist_fail for its own snapshot.
      - Sign-off's equiv of the changed layout against the resynthesized
        patched RTL, the bench's bist_restart run with datapath resets while a
        faulty read is in flight, and the views' read-back (runs P13 and R4).
+   * - R37
+     - A count of vectors since the last gap, read from its register, does
+       not blank the gap vector itself: at delay 5 with the count saturated,
+       the gap vector G reads x[G-5] where release 1.3 gives 0. A count that
+       restarts at 0 after G makes tap 5 at G+5 read 0 where release 1.3
+       gives x[G], and a raw setting of 31 compared with the count blanks the
+       channel for ever.
+     - function fault
+     - The tap is d = min(setting, 23). A channel is blank when (vec_gap and
+       d is not 0) or d is greater than the count. The count clears during
+       datapath_clear, is set to 1 by a valid gap vector and otherwise counts
+       valid vectors up to 23.
+     - The locked testbench on the new RTL, and make check-align-miter: an
+       induction proof of the aligned output against release 1.3's line and
+       a random simulation of the two with gaps at d = 1, 5, 23 and 31
+       (runs P14 and R5).
+   * - R38
+     - A read pointer recomputed from the copy register takes a delay change
+       one vector late: with the delay changed from 0 to 5 at copy edge C,
+       cycle C+1 reads row wp, x[n-23], instead of x[n-5].
+     - function fault
+     - The read pointers load at the copy edge from the update register,
+       the copy's own source, and reset with the copy registers. The new
+       ring-to-clk captures count in the ring's hold figures.
+     - The locked testbench, and the miter's delay changes 0 to 5, 5 to 7
+       and 7 to 0 in traffic (runs P14 and R5).
+   * - R39
+     - A matched gate enabled by !ring_load on the control segment's shift
+       register closes on the accepted load edge, so the register keeps the
+       bits just shifted in and the next scan-out echoes the written fields
+       instead of the status. Every status read, the BIST restart check
+       included, is lost.
+     - function fault
+     - The datapath segment's shift gates are enabled by !ring_load, the
+       control segment's by !ring_load or load_accept.
+     - The locked testbench's ring and bist_restart runs, and make
+       check-ring-gates, which compares every shift and update register with
+       release 1.3's at every ring_clk edge, ignored loads included, and fails
+       on a copy gated by !ring_load alone (runs P14 and R5).
+   * - R40
+     - The plan's hold table added to 3,247, not 3,333, as the shift-mode
+       captures between the ring and clk and the resets were left out, and a
+       ring bar of 185 against the unit's 1,847 cells would need a 94% cut of
+       the treated causes. 371 of the ring's 864 functional cells had no
+       named cause.
+     - budget fault
+     - All 3,333 cells are tabled by cause, the ring bar is the
+       u_register_ring row of make hold-causes, at most 300, and the 371
+       cells are named from their paths: test-mode captures of the status
+       snapshot into the control segment's shift register, through the
+       readback mux, whose clock ran 0.2 to 0.3 ns later.
+     - make hold-causes by cause and by capturing unit on the final DEF, with
+       its bars in make signoff (runs P14 and R5, record
+       runs/p14_release14.rst).

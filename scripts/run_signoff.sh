@@ -48,6 +48,7 @@ step floorplan make check-floorplan PLACED_DEF="$LAYOUT_DIR/6_final.def" "${FINA
 step checks make checks "${FINAL[@]}"
 step check_cases make check-cases check-floorplan-cases check-ring-map-cases check-gate-report-cases case-antenna "${FINAL[@]}"
 step ring_map make check-ring-map
+step release13 make check-align-miter case-align-miter check-ring-gates case-ring-gates
 
 # --------------------------------------------------------------
 # Power of the workload and of BIST at both corners

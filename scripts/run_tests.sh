@@ -24,6 +24,13 @@ step function signoff run signoff/ctc_chip.toml --only "${FUNCTION_CHECKS:-lock,
 grep -E '^(PASS|FAIL|OPEN|N/A|ERROR)|^SIGNOFF' "$LOGS/function.log" || true
 
 # --------------------------------------------------------------
+# Release 1.4 against release 1.3: alignment line and ring segments
+# --------------------------------------------------------------
+
+step align_miter make check-align-miter case-align-miter
+step ring_gates make check-ring-gates case-ring-gates
+
+# --------------------------------------------------------------
 # Flow through placement
 # --------------------------------------------------------------
 
