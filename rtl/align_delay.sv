@@ -31,17 +31,6 @@ module align_delay
   logic [ROW_BITS-1:0] write_row;
   logic [ROW_BITS-1:0] write_row_next;
 
-  // The pointers and the count change only on a vector, a copy or a
-  // clear, and take their clock only then.
-  logic pointer_clk;
-
-  clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (vec_valid | delay_copy | datapath_clear),
-    .test_enable (scan_en),
-    .gclk        (pointer_clk)
-  );
-
   always_comb begin
     if (!vec_valid) begin
       write_row_next = write_row;
@@ -52,7 +41,7 @@ module align_delay
     end
   end
 
-  always_ff @(posedge pointer_clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       write_row <= '0;
     end else begin
@@ -106,7 +95,7 @@ module align_delay
 
   logic [TAP_BITS-1:0] count;
 
-  always_ff @(posedge pointer_clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       count <= '0;
     end else if (datapath_clear) begin
@@ -145,7 +134,7 @@ module align_delay
 
     // Row 0 at reset matches write_row 0 and the zero that the copy
     // register resets to.
-    always_ff @(posedge pointer_clk or negedge clk_rst_n) begin
+    always_ff @(posedge clk or negedge clk_rst_n) begin
       if (!clk_rst_n) begin
         read_row <= '0;
       end else if (delay_copy) begin
