@@ -22,6 +22,11 @@ the ring, and 8 scan chains. The behaviour at the ports, the registers and the
 readout frame are given in the Sector Trigger Chip Interface, and the budgets
 behind them in the Sector Trigger Chip Specification.
 
+These notes cover release 1.4. It has exactly the function, ports, pad order,
+ring fields and outline of release 1.3 on a new set of masks, with fewer hold
+repair cells and less power. Section 12 lists what changed for integration
+and how each earlier release is rebuilt.
+
 Each measured figure in these notes is followed by the name of the run that
 made it, in braces. The Run Record gives the commit and the stage of every
 run. Figures without a run name are targets or constraints.
@@ -40,7 +45,7 @@ inside it.
    ===========================  ===================================================
    Item                         Value
    ===========================  ===================================================
-   die (um)                     6,580.00 x 1,270.08 {P13}
+   die (um)                     6,580.00 x 1,270.08, release 1.2's outline
    seal ring                    70 um band along the die edge
    bond pads                    bondpad_70x70, in a 70 um band inside the seal ring
    pad cells                    80 um wide and 180 um deep
@@ -151,14 +156,14 @@ board comes on top of it.
 
 .. table:: Supply figures
 
-   ===============================================  ============  ==========
-   Figure                                           Measured      Limit
-   ===============================================  ============  ==========
-   static IR drop, VDD (mV)                         3.50 {P13}    36 (3%)
-   static IR drop, VSS (mV)                         3.94 {P13}    36 (3%)
-   DC current density, worst TopMetal2 (mA/um)      0.60 {P13}    16
-   DC current density, worst Metal1 rail (mA/um)    0.14 {P13}    1
-   ===============================================  ============  ==========
+   =============================================  =========================================  =======
+   Figure                                         Measured                                   Limit
+   =============================================  =========================================  =======
+   static IR drop, VDD (mV)                       @@P14 IR drop VDD, mV@@ {P14}              36 (3%)
+   static IR drop, VSS (mV)                       @@P14 IR drop VSS, mV@@ {P14}              36 (3%)
+   DC current density, worst TopMetal2 (mA/um)    @@P14 current density TopMetal2@@ {P14}    16
+   DC current density, worst Metal1 rail (mA/um)  @@P14 current density Metal1 rail@@ {P14}  1
+   =============================================  =========================================  =======
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
 current limit of its layer.
@@ -172,24 +177,27 @@ their power between the two, so their share of either current is left out.
 
 .. table:: Power and VDD current
 
-   ================================  =======  ===========  ===========  ===========  ==========
-   Activity                          Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
-   ================================  =======  ===========  ===========  ===========  ==========
-   workload                          typical  43.51 {P13}  5.04 {P13}   14.85 {P13}  23.9 {P13}
-   workload                          fast     53.47 {P13}  6.67 {P13}   18.17 {P13}  26.7 {P13}
-   one BIST run                      typical  79.05 {P13}  31.16 {P13}  14.28 {P13}  54.0 {P13}
-   one BIST run                      fast     98.10 {P13}  39.99 {P13}  17.48 {P13}  61.1 {P13}
-   full input rate, upper estimate   typical  60.91 {P13}  10.38 {P13}  15.46 {P13}  37.9 {P13}
-   full input rate, upper estimate   fast     75.19 {P13}  13.80 {P13}  18.91 {P13}  42.6 {P13}
-   ================================  =======  ===========  ===========  ===========  ==========
+   ===============================  =======  ========================================  =========================================  =======================================  ======================================
+   Activity                         Corner   Total (mW)                                Macros (mW)                                Pads (mW)                                VDD (mA)
+   ===============================  =======  ========================================  =========================================  =======================================  ======================================
+   workload                         typical  @@P14 workload typical total mW@@ {P14}   @@P14 workload typical macros mW@@ {P14}   @@P14 workload typical pads mW@@ {P14}   @@P14 workload typical VDD mA@@ {P14}
+   workload                         fast     @@P14 workload fast total mW@@ {P14}      @@P14 workload fast macros mW@@ {P14}      @@P14 workload fast pads mW@@ {P14}      @@P14 workload fast VDD mA@@ {P14}
+   one BIST run                     typical  @@P14 BIST run typical total mW@@ {P14}   @@P14 BIST run typical macros mW@@ {P14}   @@P14 BIST run typical pads mW@@ {P14}   @@P14 BIST run typical VDD mA@@ {P14}
+   one BIST run                     fast     @@P14 BIST run fast total mW@@ {P14}      @@P14 BIST run fast macros mW@@ {P14}      @@P14 BIST run fast pads mW@@ {P14}      @@P14 BIST run fast VDD mA@@ {P14}
+   full input rate, upper estimate  typical  @@P14 full rate typical total mW@@ {P14}  @@P14 full rate typical macros mW@@ {P14}  @@P14 full rate typical pads mW@@ {P14}  @@P14 full rate typical VDD mA@@ {P14}
+   full input rate, upper estimate  fast     @@P14 full rate fast total mW@@ {P14}     @@P14 full rate fast macros mW@@ {P14}     @@P14 full rate fast pads mW@@ {P14}     @@P14 full rate fast VDD mA@@ {P14}
+   ===============================  =======  ========================================  =========================================  =======================================  ======================================
 
 The workload is the testbench's sustained workload run in func mode, over its
 whole length of 658 us. After the configuration loads it sends samples at
 100 MS/s with both triggers enabled, gives an accept with its readout frame
 every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
-of the run. Over the whole run a vector reaches the core in 52.8% of clk
-cycles {P13}, where the full input rate fills 83.3% of them. Release 1.1 drew
-39.29 mW and release 1.0 56.5 mW on the same workload (runs P10 and R1).
+of the run. Over the whole run a vector reaches the core in
+@@P14 share of clk cycles with a vector@@ {P14} of clk cycles, where the full
+input rate fills 83.3% of them. The sign-off configuration holds the workload
+at the typical corner to at most 40.5 mW. Release 1.3 drew 43.51 mW, release
+1.1 39.29 mW and release 1.0 56.5 mW on the same workload (runs P13, P10 and
+R1).
 
 The BIST figure is taken in bist mode over the first March run of the
 testbench's bist run, from the clk edge at which BIST_EN of the macros rises
@@ -236,8 +244,8 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells draw 33.6 mW {P13} at the typical corner, against 35.1 mW {P13} in the
-estimate.
+cells draw @@P14 BIST window core cells mW@@ {P14} at the typical corner,
+against @@P14 estimate core cells mW@@ {P14} in the estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that
 of the BIST run at the fast corner. ``make power`` repeats the four power runs
@@ -264,10 +272,14 @@ The chip takes three clocks and forwards two, as listed below.
    ========  ======  =========  ==========  ==============================================
 
 Every clock has a setup uncertainty of 250 ps and a hold uncertainty of 50 ps,
-and cell and wire delays are derated by 5% either way. Inside the chip, 45
-clock gates stop the clock of each register bank between its loads (35 on
-clk, 8 on smp_clk and 2 on ring_clk). In shift mode clk runs at 25 MHz (40 ns)
-and clocks every register, because scan_en = 1 holds every gate open.
+and cell and wire delays are derated by 5% either way. Inside the chip, 100
+clock gates stop the clock of each register bank between its loads (58 on
+clk, 8 on smp_clk and 34 on ring_clk). Release 1.3 had 45 (35, 8 and 2).
+Release 1.4 clocks one row of the alignment line per vector through 23 row
+gates and a gate for its pointers, and the ring's shift and update registers
+through a pair of gates for each group of about 62 bits. In shift mode clk
+runs at 25 MHz (40 ns) and clocks every register, because scan_en = 1 holds
+every gate open.
 
 Inputs
 ------
@@ -283,6 +295,14 @@ at its own pad. The budgets of func and bist mode are listed below.
    smp_data[47:0], smp_valid   smp_clk rising   1.0 ns     4.0 ns
    ring_in, ring_load          ring_clk rising  0 ns       22.0 ns
    ==========================  ===============  =========  =========
+
+The sample pads are taken on the falling edge of smp_clk, 5.0 ns after the
+rising edge, near the middle of the window in which the data are stable, and
+passed on at the next rising edge, so the data reach the FIFO at the same
+edge as in release 1.3. The timing assumes a 50% duty cycle of smp_clk, and
+a shorter high phase takes from the falling-edge flops' setup slack of
+@@P14 setup slack into the falling-edge capture flops, slow corner@@ {P14}
+ns for ns.
 
 rst_n and accept have no clock. Each reaches only two-flop synchronizers on
 clk and is timed to reach them within one clk period (8.333 ns), with no hold
@@ -348,15 +368,15 @@ and hold at the fast corner.
 
 .. table:: Timing results
 
-   ================================================  ============  ===================
-   Figure                                            Measured      Bound
-   ================================================  ============  ===================
-   setup slack, func and bist, slow corner (ns)      +0.494 {P13}  0
-   hold slack, func and bist, fast corner (ns)       +0.136 {P13}  0
-   setup slack, shift, slow corner (ns)              +18.02 {P13}  0
-   hold slack, shift, slow corner (ns)               +0.097 {P13}  0
-   trigger latency, sample pad to trigger pad (ns)   113.4 {P13}   133.3 (16 cycles)
-   ================================================  ============  ===================
+   ===============================================  =====================================================  =================
+   Figure                                           Measured                                               Bound
+   ===============================================  =====================================================  =================
+   setup slack, func and bist, slow corner (ns)     @@P14 setup slack, func and bist, slow corner@@ {P14}  0
+   hold slack, func and bist, fast corner (ns)      @@P14 hold slack, func and bist, fast corner@@ {P14}   0
+   setup slack, shift, slow corner (ns)             @@P14 setup slack, shift, slow corner@@ {P14}          0
+   hold slack, shift, slow corner (ns)              @@P14 hold slack, shift, slow corner@@ {P14}           0
+   trigger latency, sample pad to trigger pad (ns)  @@P14 trigger latency, pad to pad, ns@@ {P14}          133.3 (16 cycles)
+   ===============================================  =====================================================  =================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
 vectors adds d sample periods. It is the testbench's cycle count plus the
@@ -477,12 +497,12 @@ The duration of a run is given below against the specification's limit.
 
 .. table:: BIST duration
 
-   ===========================  ==================  ===========
-   Figure                       Measured            Limit
-   ===========================  ==================  ===========
-   clk cycles                   12,296 {P13}        40,000
-   time at 120 MHz (us)         102.5 {P13}         333.3
-   ===========================  ==================  ===========
+   ====================  ===========================  ======
+   Figure                Measured                     Limit
+   ====================  ===========================  ======
+   clk cycles            @@P14 BIST cycles@@ {P14}    40,000
+   time at 120 MHz (us)  @@P14 BIST time, us@@ {P14}  333.3
+   ====================  ===========================  ======
 
 The snapshot of a load is captured at the next load and shifted out in the
 access after that. In a ring of 24 chips every access lasts longer than the
@@ -555,28 +575,30 @@ chains are listed below.
 
 .. table:: Scan chains
 
-   =====  ===========  ===========  ============
-   Chain  Scan in      Scan out     Flops
-   =====  ===========  ===========  ============
-   0      smp_data[0]  ro_data[0]   905 {P13}
-   1      smp_data[1]  ro_data[1]   905 {P13}
-   2      smp_data[2]  ro_data[2]   905 {P13}
-   3      smp_data[3]  ro_data[3]   906 {P13}
-   4      smp_data[4]  ro_data[4]   905 {P13}
-   5      smp_data[5]  ro_data[5]   905 {P13}
-   6      smp_data[6]  ro_data[6]   905 {P13}
-   7      smp_data[7]  ro_data[7]   905 {P13}
-   =====  ===========  ===========  ============
+   =====  ===========  ==========  ==============================
+   Chain  Scan in      Scan out    Flops
+   =====  ===========  ==========  ==============================
+   0      smp_data[0]  ro_data[0]  @@P14 flops in chain 0@@ {P14}
+   1      smp_data[1]  ro_data[1]  @@P14 flops in chain 1@@ {P14}
+   2      smp_data[2]  ro_data[2]  @@P14 flops in chain 2@@ {P14}
+   3      smp_data[3]  ro_data[3]  @@P14 flops in chain 3@@ {P14}
+   4      smp_data[4]  ro_data[4]  @@P14 flops in chain 4@@ {P14}
+   5      smp_data[5]  ro_data[5]  @@P14 flops in chain 5@@ {P14}
+   6      smp_data[6]  ro_data[6]  @@P14 flops in chain 6@@ {P14}
+   7      smp_data[7]  ro_data[7]  @@P14 flops in chain 7@@ {P14}
+   =====  ===========  ==========  ==============================
 
-The chains hold 7,241 {P13} flops and 2 {P13} lockup latches, which are placed
-where a chain passes from one clock domain to another. Every register of the
-design is on a chain. The 26 spare flops are not, until a metal-only change
-uses one and stitches it in, as the next section describes. They are stitched in
-the order of the clock tree, and the layout build writes the order of every
-chain to build/layout/scan_chains.txt, from which the test patterns are
-generated. The first six or seven cells of every chain are sample capture
-flops, which take the falling clk edge in test mode and are marked
-smp_clk:fall in that list.
+The chains hold @@P14 flops on the chains@@ {P14} flops and
+@@P14 lockup latches@@ {P14} lockup latches, which are placed where a chain
+passes from one clock domain to another. Every register of the design is on a
+chain. The 26 spare flops are not, until a metal-only change uses one and
+stitches it in, as the next section describes. The chains are stitched in the
+order of the clock tree, and the layout build writes the order of every chain
+to build/layout/scan_chains.txt, from which the test patterns are generated.
+The first six or seven cells of every chain are sample capture flops, which
+take the falling clk edge in test mode and are marked smp_clk:fall in that
+list. Release 1.3's chains, stitched by location, held 7,241 flops and 2
+lockup latches (run P13), in another order.
 
 Spare cells
 ===========
@@ -611,13 +633,12 @@ specification's section 11.4 describes. The change is then signed off with a
 [frozen] table against the earlier release's layout, which holds the base
 layers.
 
-Release 1.3 is such a change on release 1.2. It uses one spare,
+Release 1.3 was such a change on release 1.2. It used one spare,
 spare_07_buf_2_1, as the repeater of pair 0's clear, and no spare flop,
-delay cell or diode. It changes the Metal1 to Metal5 and Via1 to Via4 masks
-and their metal fill; every base layer and the TopVia1, TopMetal1, TopVia2
-and TopMetal2 masks are release 1.2's. The change's own list,
-build/eco/layout/reports/spare_cells.txt, gives the net of each spare that
-it uses, and build/layout/reports/spare_cells.txt stays release 1.2's.
+delay cell or diode, and changed only the Metal1 to Metal5 and Via1 to Via4
+masks and their metal fill. Release 1.4 is a new base whose clusters have the
+same cells, names and places as release 1.2's, and none of its spares is
+used.
 
 Hand-off views
 ==============
@@ -642,13 +663,12 @@ The build delivers the following views of ``ctc_chip``:
    ================  =================================================================
 
 ``make views`` builds every view into build/views from the final database's
-folder, FINAL_LAYOUT, which is build/layout for release 1.2 and
-build/eco/layout for release 1.3 (``make signoff`` sets it), after a sign-off
-run of the same layout, and reads each back in a fresh session: each
+folder, FINAL_LAYOUT (build/layout), after a sign-off run of the same layout,
+and reads each back in a fresh session: each
 Liberty model against the LEF's pins, each SPEF onto the final netlist, and
 the netlist with each corner's SPEF and Liberty in every mode, whose worst
-setup and hold slack must lie within 2% of the period of sign-off's (run P13:
-within 0.009 ns). The LEF's pins are compared with the GDS labels and the
+setup and hold slack must lie within 2% of the period of sign-off's (run P14:
+within @@P14 largest difference of the views' slack to sign-off's, ns@@ ns). The LEF's pins are compared with the GDS labels and the
 netlist's ports. The pad map (ctc_chip_pads.rst and .csv) gives the side,
 position, bond-pad centre, cell, net, direction, drive and supply domain of
 every pad, written from the routed database. The ring map is the register map
@@ -658,8 +678,7 @@ fast ones with 1.12 and 0.88 times the typical capacitance, and leave the pad
 nets to their pin loads. The Liberty models leave out the clock-crossing
 bounds of the mode constraints (set_max_delay with -to), so they can be
 tighter than those constraints. ``make check-handoff-gds`` then holds the
-GDS in build/views to the final folder's by its checksum, and finds in it
-a wire of a net that the change rerouted, which release 1.2's GDS lacks.
+GDS in build/views to the final folder's by its checksum.
 
 Sign-off coverage
 =================
@@ -677,17 +696,19 @@ which integration should know.
    ==============  ==========================================================================
    DRC             The kit's extra rules are left out of the main run, as a release of
                    over 10,000 cells leaves them out, and run in a configuration of their
-                   own (signoff/ctc_chip_drc_extra.toml), which found no marker on the
-                   release GDS {R4}.
-   DRC             955 {P13} Pad.fR markers, where a bond pad meets its I/O cell, lie inside
-                   the kit's cells and are not counted.
+                   own (signoff/ctc_chip_drc_extra.toml). On release 1.3's GDS it found
+                   no marker {R4}, and on release 1.4's
+                   @@P14 markers of the extra DRC rules, release GDS@@.
+   DRC             @@P14 Pad.fR markers@@ {P14} Pad.fR markers, where a bond pad meets its
+                   I/O cell, lie inside the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
    antenna         The inputs of the bond pads and of the output pad cells (IOPadOut16mA,
                    IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
                    check cannot see the wires that reach them. The kit's antenna deck in
-                   its strict form stands in (make check-antenna); it found
-                   0 markers on the release GDS {R4}.
+                   its strict form stands in (make check-antenna). It found no marker on
+                   release 1.3's GDS {R4}, and on release 1.4's
+                   @@P14 markers of the strict antenna deck, release GDS@@.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.
@@ -700,12 +721,15 @@ which integration should know.
                    are delivered.
    ==============  ==========================================================================
 
-The clk tree misses the specification's targets of at most 3.0 ns latency to
+The specification's targets for the clk tree are at most 3.0 ns latency to
 any register and 0.15 ns spread within a region (slow corner, func mode). With
 the designed offsets of the read registers and macro clock pins set aside, clk
-reaches the registers up to 3.660 ns after the pad, and the widest spread is
-0.235 ns in the west block {P13}. Sign-off's port skew and slack checks pass
-in every mode and corner, and the miss is listed in signoff/pending.
+reaches the registers up to @@P14 latest clk arrival at a register, ns@@ ns
+after the pad, and the widest spread is
+@@P14 widest clk spread in a region, ns and region@@ {P14}. Release 1.3
+missed both, with 3.660 ns and 0.235 ns in the west block {P13}. Sign-off's
+port skew and slack checks pass in every mode and corner, and a miss stays
+listed in signoff/pending.
 
 Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.
 Timing and power use its Liberty models at 1.08 V and 125 C, at 1.2 V and
@@ -740,6 +764,66 @@ checks that produced each figure are listed below.
    BIST cycles                         the netlist BIST check on the final netlist
    clk arrivals                        the clock region report of the routed layout, on extracted
                                        parasitics at the slow corner
-   scan chains                         the scan insertion report of the routed layout
+   scan chains                         the chain list that the clock tree stage writes
+   hold repair cells                   make hold-causes on the final DEF
    Pad.fR markers                      sign-off's DRC on the final GDS
    ==================================  ================================================================
+
+Releases
+========
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 changes nothing at the ports or in the ring registers, so the
+boards, the ring software and the power-up sequence stay as they are. The
+items below differ at the die.
+
+.. table:: Release 1.4 against release 1.3
+
+   ================================  ===============================  =====================================================
+   Item                              Release 1.3                      Release 1.4
+   ================================  ===============================  =====================================================
+   masks                             Metal1 to Metal5, Via1 to Via4   all
+                                     and their fill on release 1.2's
+                                     base layers
+   clock gates                       45                               100
+   sample pads taken on              rising edge of smp_clk           falling edge of smp_clk
+   scan chains stitched              by location                      in the order of the clock tree
+   flops on the chains               7,241 {P13}                      @@P14 flops on the chains@@ {P14}
+   hold repair cells                 3,333 {P13}                      @@P14 hold cells, total@@ {P14}
+   placed cells                      31,488 {P12}                     @@P14 placed cells@@ {P14}
+   core utilization                  52.9% {P13}                      @@P14 core utilization@@ {P14}
+   workload power, typical (mW)      43.51 {P13}                      @@P14 workload typical total mW@@ {P14}
+   VDD current, BIST run, fast (mA)  61.1 {P13}                       @@P14 BIST run fast VDD mA@@ {P14}
+   setup slack, func and bist (ns)   +0.494 {P13}                     @@P14 setup slack, func and bist, slow corner@@ {P14}
+   hold slack, worst (ns)            +0.097 {P13}                     @@P14 worst hold slack, every mode and corner@@ {P14}
+   ================================  ===============================  =====================================================
+
+The test patterns must be generated again from release 1.4's chain list,
+because the chains have a new order. The regulator sizing of section 3.2
+takes release 1.4's largest current, that of the BIST run at the fast
+corner.
+
+Earlier releases
+----------------
+
+Each release is rebuilt by ``make signoff`` at its commit, from a clean
+checkout with an empty build folder, which also runs that release's sign-off.
+The commits are listed below.
+
+.. table:: Release commits
+
+   =======  =======  ===========  ===================
+   Release  Commit   Release run  Final layout folder
+   =======  =======  ===========  ===================
+   1.0      426de11  R1           build/layout
+   1.1      e581b5d  R2           build/layout
+   1.2      a359b56  R3           build/layout
+   1.3      3b1a55c  R4           build/eco/layout
+   =======  =======  ===========  ===================
+
+At release 1.3's commit, ``make signoff`` first builds release 1.2's layout,
+checks its DEF against the checksum recorded for release 1.2, and then
+applies the metal-only change, whose database and GDS go to build/eco/layout
+and from which the views are built. Later commits build no metal-only change.
