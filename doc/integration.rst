@@ -524,11 +524,11 @@ count from the start load.
 
 Access 4 needs no ring_load of its own, since the result is complete when its
 shift ends. bist_fail bit 2m + p is the fail flag of macro m (raw_mem[0],
-raw_mem[1], patch_mem[0] to patch_mem[3]) on port p (A = 0, B = 1).
-bist_done, bist_fail and bist_cycles are kept until the next start or a
-datapath reset. In release 1.2 the snapshot of access 3 still shows the
-previous run's bist_fail. In a shorter ring an access can end before the run does, and
-the board repeats accesses with a zero command field until bist_done reads 1.
+raw_mem[1], patch_mem[0] to patch_mem[3]) on port p (A = 0, B = 1). bist_done,
+bist_fail and bist_cycles are kept until the next start or a datapath reset.
+In release 1.2 the snapshot of access 3 still shows the previous run's
+bist_fail. In a shorter ring an access can end before the run does, and the
+board repeats accesses with a zero command field until bist_done reads 1.
 
 Scan
 ====
@@ -664,21 +664,22 @@ The build delivers the following views of ``ctc_chip``:
 
 ``make views`` builds every view into build/views from the final database's
 folder, FINAL_LAYOUT (build/layout), after a sign-off run of the same layout,
-and reads each back in a fresh session: each
-Liberty model against the LEF's pins, each SPEF onto the final netlist, and
-the netlist with each corner's SPEF and Liberty in every mode, whose worst
-setup and hold slack must lie within 2% of the period of sign-off's (run P14:
-within @@P14 largest difference of the views' slack to sign-off's, ns@@ ns). The LEF's pins are compared with the GDS labels and the
-netlist's ports. The pad map (ctc_chip_pads.rst and .csv) gives the side,
-position, bond-pad centre, cell, net, direction, drive and supply domain of
-every pad, written from the routed database. The ring map is the register map
-of the Sector Trigger Chip Interface, section 7, generated from the RTL
-package. The SPEF files are extracted as sign-off extracts them, the slow and
-fast ones with 1.12 and 0.88 times the typical capacitance, and leave the pad
-nets to their pin loads. The Liberty models leave out the clock-crossing
-bounds of the mode constraints (set_max_delay with -to), so they can be
-tighter than those constraints. ``make check-handoff-gds`` then holds the
-GDS in build/views to the final folder's by its checksum.
+and reads each back in a fresh session: each Liberty model against the LEF's
+pins, each SPEF onto the final netlist, and the netlist with each corner's
+SPEF and Liberty in every mode, whose worst setup and hold slack must lie
+within 2% of the period of sign-off's (within
+@@P14 views' slack difference to sign-off, ns@@ ns in run P14). The LEF's pins are
+compared with the GDS labels and the netlist's ports. The pad map
+(ctc_chip_pads.rst and .csv) gives the side, position, bond-pad centre, cell,
+net, direction, drive and supply domain of every pad, written from the routed
+database. The ring map is the register map of the Sector Trigger Chip
+Interface, section 7, generated from the RTL package. The SPEF files are
+extracted as sign-off extracts them, the slow and fast ones with 1.12 and 0.88
+times the typical capacitance, and leave the pad nets to their pin loads. The
+Liberty models leave out the clock-crossing bounds of the mode constraints
+(set_max_delay with -to), so they can be tighter than those constraints.
+``make check-handoff-gds`` then holds the GDS in build/views to the final
+folder's by its checksum.
 
 Sign-off coverage
 =================
