@@ -272,11 +272,11 @@ The chip takes three clocks and forwards two, as listed below.
    ========  ======  =========  ==========  ==============================================
 
 Every clock has a setup uncertainty of 250 ps and a hold uncertainty of 50 ps,
-and cell and wire delays are derated by 5% either way. Inside the chip, 100
-clock gates stop the clock of each register bank between its loads (58 on
+and cell and wire delays are derated by 5% either way. Inside the chip, 99
+clock gates stop the clock of each register bank between its loads (57 on
 clk, 8 on smp_clk and 34 on ring_clk). Release 1.3 had 45 (35, 8 and 2).
 Release 1.4 clocks one row of the alignment line per vector through 23 row
-gates and a gate for its pointers, and the ring's shift and update registers
+gates, and the ring's shift and update registers
 through a pair of gates for each group of about 62 bits. In shift mode clk
 runs at 25 MHz (40 ns) and clocks every register, because scan_en = 1 holds
 every gate open.
@@ -788,7 +788,7 @@ items below differ at the die.
    masks                             Metal1 to Metal5, Via1 to Via4   all
                                      and their fill on release 1.2's
                                      base layers
-   clock gates                       45                               100
+   clock gates                       45                               99
    sample pads taken on              rising edge of smp_clk           falling edge of smp_clk
    scan chains stitched              by location                      in the order of the clock tree
    flops on the chains               7,241 {P13}                      @@P14 flops on the chains@@ {P14}
