@@ -129,11 +129,27 @@ proc tap_ring_test_clock {max_loads} {
   }
   lassign $chosen tap_net predicted
 
-  set old_net [$mux_input getNet]
+  set old_net  [$mux_input getNet]
+  set old_name [$old_net getName]
   $mux_input disconnect
   $mux_input connect $tap_net
-  puts [format "test clock: ring mux clk input from %s to %s, ring registers %.3f ns predicted against copy registers %.3f ns" \
-          [$old_net getName] [$tap_net getName] $predicted $copy_mean]
+
+  # The tree builder may have given the mux a leaf of its own, which
+  # would be left driving nothing.
+  set emptied 0
+  while {$old_net ne $tap_net && [llength [$old_net getITerms]] == 1} {
+    set driver [[$old_net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input
+    incr emptied
+  }
+  puts [format "test clock: ring mux clk input from %s to %s, ring registers %.3f ns predicted against copy registers %.3f ns, %d emptied buffers removed" \
+          $old_name [$tap_net getName] $predicted $copy_mean $emptied]
 }
 
 # --------------------------------------------------------------
