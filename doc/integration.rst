@@ -156,14 +156,14 @@ board comes on top of it.
 
 .. table:: Supply figures
 
-   =============================================  =========================================  =======
-   Figure                                         Measured                                   Limit
-   =============================================  =========================================  =======
-   static IR drop, VDD (mV)                       @@P14 IR drop VDD, mV@@ {P14}              36 (3%)
-   static IR drop, VSS (mV)                       @@P14 IR drop VSS, mV@@ {P14}              36 (3%)
-   DC current density, worst TopMetal2 (mA/um)    @@P14 current density TopMetal2@@ {P14}    16
-   DC current density, worst Metal1 rail (mA/um)  @@P14 current density Metal1 rail@@ {P14}  1
-   =============================================  =========================================  =======
+   =============================================  ==========  =======
+   Figure                                         Measured    Limit
+   =============================================  ==========  =======
+   static IR drop, VDD (mV)                       3.12 {P15}  36 (3%)
+   static IR drop, VSS (mV)                       3.48 {P15}  36 (3%)
+   DC current density, worst TopMetal2 (mA/um)    0.51 {P15}  16
+   DC current density, worst Metal1 rail (mA/um)  0.10 {P15}  1
+   =============================================  ==========  =======
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
 current limit of its layer.
@@ -177,23 +177,23 @@ their power between the two, so their share of either current is left out.
 
 .. table:: Power and VDD current
 
-   ===============================  =======  ========================================  =========================================  =======================================  ======================================
-   Activity                         Corner   Total (mW)                                Macros (mW)                                Pads (mW)                                VDD (mA)
-   ===============================  =======  ========================================  =========================================  =======================================  ======================================
-   workload                         typical  @@P14 workload typical total mW@@ {P14}   @@P14 workload typical macros mW@@ {P14}   @@P14 workload typical pads mW@@ {P14}   @@P14 workload typical VDD mA@@ {P14}
-   workload                         fast     @@P14 workload fast total mW@@ {P14}      @@P14 workload fast macros mW@@ {P14}      @@P14 workload fast pads mW@@ {P14}      @@P14 workload fast VDD mA@@ {P14}
-   one BIST run                     typical  @@P14 BIST run typical total mW@@ {P14}   @@P14 BIST run typical macros mW@@ {P14}   @@P14 BIST run typical pads mW@@ {P14}   @@P14 BIST run typical VDD mA@@ {P14}
-   one BIST run                     fast     @@P14 BIST run fast total mW@@ {P14}      @@P14 BIST run fast macros mW@@ {P14}      @@P14 BIST run fast pads mW@@ {P14}      @@P14 BIST run fast VDD mA@@ {P14}
-   full input rate, upper estimate  typical  @@P14 full rate typical total mW@@ {P14}  @@P14 full rate typical macros mW@@ {P14}  @@P14 full rate typical pads mW@@ {P14}  @@P14 full rate typical VDD mA@@ {P14}
-   full input rate, upper estimate  fast     @@P14 full rate fast total mW@@ {P14}     @@P14 full rate fast macros mW@@ {P14}     @@P14 full rate fast pads mW@@ {P14}     @@P14 full rate fast VDD mA@@ {P14}
-   ===============================  =======  ========================================  =========================================  =======================================  ======================================
+   ===============================  =======  ===========  ===========  ===========  ==========
+   Activity                         Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
+   ===============================  =======  ===========  ===========  ===========  ==========
+   workload                         typical  40.40 {P15}  5.04 {P15}   14.79 {P15}  21.3 {P15}
+   workload                         fast     49.61 {P15}  6.67 {P15}   18.10 {P15}  23.9 {P15}
+   one BIST run                     typical  74.16 {P15}  31.16 {P15}  14.26 {P15}  49.9 {P15}
+   one BIST run                     fast     92.09 {P15}  39.99 {P15}  17.45 {P15}  56.5 {P15}
+   full input rate, upper estimate  typical  55.73 {P15}  10.38 {P15}  15.38 {P15}  33.6 {P15}
+   full input rate, upper estimate  fast     68.79 {P15}  13.80 {P15}  18.82 {P15}  37.9 {P15}
+   ===============================  =======  ===========  ===========  ===========  ==========
 
 The workload is the testbench's sustained workload run in func mode, over its
 whole length of 658 us. After the configuration loads it sends samples at
 100 MS/s with both triggers enabled, gives an accept with its readout frame
 every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
 of the run. Over the whole run a vector reaches the core in
-@@P14 share of clk cycles with a vector@@ {P14} of clk cycles, where the full
+52.8% {P15} of clk cycles, where the full
 input rate fills 83.3% of them. The sign-off configuration holds the workload
 at the typical corner to at most 40.5 mW. Release 1.3 drew 43.51 mW, release
 1.1 39.29 mW and release 1.0 56.5 mW on the same workload (runs P13, P10 and
@@ -244,8 +244,8 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells draw @@P14 BIST window core cells mW@@ {P14} at the typical corner,
-against @@P14 estimate core cells mW@@ {P14} in the estimate.
+cells draw 28.7 mW {P15} at the typical corner,
+against 30.0 mW {P15} in the estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that
 of the BIST run at the fast corner. ``make power`` repeats the four power runs
@@ -301,8 +301,7 @@ rising edge, near the middle of the window in which the data are stable, and
 passed on at the next rising edge, so the data reach the FIFO at the same
 edge as in release 1.3. The timing assumes a 50% duty cycle of smp_clk, and
 a shorter high phase takes from the falling-edge flops' setup slack of
-@@P14 setup slack into the falling-edge capture flops, slow corner@@ {P14}
-ns for ns.
++1.953 ns {P15} ns for ns.
 
 rst_n and accept have no clock. Each reaches only two-flop synchronizers on
 clk and is timed to reach them within one clk period (8.333 ns), with no hold
@@ -368,15 +367,15 @@ and hold at the fast corner.
 
 .. table:: Timing results
 
-   ===============================================  =====================================================  =================
-   Figure                                           Measured                                               Bound
-   ===============================================  =====================================================  =================
-   setup slack, func and bist, slow corner (ns)     @@P14 setup slack, func and bist, slow corner@@ {P14}  0
-   hold slack, func and bist, fast corner (ns)      @@P14 hold slack, func and bist, fast corner@@ {P14}   0
-   setup slack, shift, slow corner (ns)             @@P14 setup slack, shift, slow corner@@ {P14}          0
-   hold slack, shift, slow corner (ns)              @@P14 hold slack, shift, slow corner@@ {P14}           0
-   trigger latency, sample pad to trigger pad (ns)  @@P14 trigger latency, pad to pad, ns@@ {P14}          133.3 (16 cycles)
-   ===============================================  =====================================================  =================
+   ===============================================  ===========================  =================
+   Figure                                           Measured                     Bound
+   ===============================================  ===========================  =================
+   setup slack, func and bist, slow corner (ns)     +0.990 {P15}                 0
+   hold slack, func and bist, fast corner (ns)      +0.072 {P15}                 0
+   setup slack, shift, slow corner (ns)             +5.797 {P15}                 0
+   hold slack, shift, slow corner (ns)              +0.173 {P15}                 0
+   trigger latency, sample pad to trigger pad (ns)  114.01 (13.68 cycles) {P15}  133.3 (16 cycles)
+   ===============================================  ===========================  =================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
 vectors adds d sample periods. It is the testbench's cycle count plus the
@@ -497,12 +496,12 @@ The duration of a run is given below against the specification's limit.
 
 .. table:: BIST duration
 
-   ====================  ===========================  ======
-   Figure                Measured                     Limit
-   ====================  ===========================  ======
-   clk cycles            @@P14 BIST cycles@@ {P14}    40,000
-   time at 120 MHz (us)  @@P14 BIST time, us@@ {P14}  333.3
-   ====================  ===========================  ======
+   ====================  ============  ======
+   Figure                Measured      Limit
+   ====================  ============  ======
+   clk cycles            12,296 {P15}  40,000
+   time at 120 MHz (us)  102.5 {P15}   333.3
+   ====================  ============  ======
 
 The snapshot of a load is captured at the next load and shifted out in the
 access after that. In a ring of 24 chips every access lasts longer than the
@@ -575,21 +574,21 @@ chains are listed below.
 
 .. table:: Scan chains
 
-   =====  ===========  ==========  ==============================
+   =====  ===========  ==========  =========
    Chain  Scan in      Scan out    Flops
-   =====  ===========  ==========  ==============================
-   0      smp_data[0]  ro_data[0]  @@P14 flops in chain 0@@ {P14}
-   1      smp_data[1]  ro_data[1]  @@P14 flops in chain 1@@ {P14}
-   2      smp_data[2]  ro_data[2]  @@P14 flops in chain 2@@ {P14}
-   3      smp_data[3]  ro_data[3]  @@P14 flops in chain 3@@ {P14}
-   4      smp_data[4]  ro_data[4]  @@P14 flops in chain 4@@ {P14}
-   5      smp_data[5]  ro_data[5]  @@P14 flops in chain 5@@ {P14}
-   6      smp_data[6]  ro_data[6]  @@P14 flops in chain 6@@ {P14}
-   7      smp_data[7]  ro_data[7]  @@P14 flops in chain 7@@ {P14}
-   =====  ===========  ==========  ==============================
+   =====  ===========  ==========  =========
+   0      smp_data[0]  ro_data[0]  920 {P15}
+   1      smp_data[1]  ro_data[1]  920 {P15}
+   2      smp_data[2]  ro_data[2]  920 {P15}
+   3      smp_data[3]  ro_data[3]  920 {P15}
+   4      smp_data[4]  ro_data[4]  920 {P15}
+   5      smp_data[5]  ro_data[5]  920 {P15}
+   6      smp_data[6]  ro_data[6]  920 {P15}
+   7      smp_data[7]  ro_data[7]  920 {P15}
+   =====  ===========  ==========  =========
 
-The chains hold @@P14 flops on the chains@@ {P14} flops and
-@@P14 lockup latches@@ {P14} lockup latches, which are placed where a chain
+The chains hold 7,360 {P15} flops and
+2 {P15} lockup latches, which are placed where a chain
 passes from one clock domain to another. Every register of the design is on a
 chain. The 26 spare flops are not, until a metal-only change uses one and
 stitches it in, as the next section describes. The chains are stitched in the
@@ -668,7 +667,7 @@ and reads each back in a fresh session: each Liberty model against the LEF's
 pins, each SPEF onto the final netlist, and the netlist with each corner's
 SPEF and Liberty in every mode, whose worst setup and hold slack must lie
 within 2% of the period of sign-off's (within
-@@P14 views' slack difference to sign-off, ns@@ ns in run P14). The LEF's pins are
+0.002 ns in run P15). The LEF's pins are
 compared with the GDS labels and the netlist's ports. The pad map
 (ctc_chip_pads.rst and .csv) gives the side, position, bond-pad centre, cell,
 net, direction, drive and supply domain of every pad, written from the routed
@@ -698,9 +697,9 @@ which integration should know.
    DRC             The kit's extra rules are left out of the main run, as a release of
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml). On release 1.3's GDS it found
-                   no marker {R4}, and on release 1.4's
-                   @@P14 markers of the extra DRC rules, release GDS@@.
-   DRC             @@P14 Pad.fR markers@@ {P14} Pad.fR markers, where a bond pad meets its
+                   no marker {R4}. On release 1.4's GDS it runs beside the release
+                   run, and the run record gives its result.
+   DRC             955 {P15} Pad.fR markers, where a bond pad meets its
                    I/O cell, lie inside the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
@@ -708,8 +707,7 @@ which integration should know.
                    IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
                    check cannot see the wires that reach them. The kit's antenna deck in
                    its strict form stands in (make check-antenna). It found no marker on
-                   release 1.3's GDS {R4}, and on release 1.4's
-                   @@P14 markers of the strict antenna deck, release GDS@@.
+                   release 1.3's GDS {R4}, nor on release 1.4's {P15}.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.
@@ -725,9 +723,8 @@ which integration should know.
 The specification's targets for the clk tree are at most 3.0 ns latency to
 any register and 0.15 ns spread within a region (slow corner, func mode). With
 the designed offsets of the read registers and macro clock pins set aside, clk
-reaches the registers up to @@P14 latest clk arrival at a register, ns@@ ns
-after the pad, and the widest spread is
-@@P14 widest clk spread in a region, ns and region@@ {P14}. Release 1.3
+reaches the registers up to 3.308 ns {P15} after the pad, and the widest
+spread is 0.198 ns under the raw macros {P15}. Release 1.3
 missed both, with 3.660 ns and 0.235 ns in the west block {P13}. Sign-off's
 port skew and slack checks pass in every mode and corner, and a miss stays
 listed in signoff/pending.
@@ -782,24 +779,24 @@ items below differ at the die.
 
 .. table:: Release 1.4 against release 1.3
 
-   ================================  ===============================  =====================================================
+   ================================  ===============================  ==============================
    Item                              Release 1.3                      Release 1.4
-   ================================  ===============================  =====================================================
+   ================================  ===============================  ==============================
    masks                             Metal1 to Metal5, Via1 to Via4   all
                                      and their fill on release 1.2's
                                      base layers
    clock gates                       45                               99
    sample pads taken on              rising edge of smp_clk           falling edge of smp_clk
    scan chains stitched              by location                      in the order of the clock tree
-   flops on the chains               7,241 {P13}                      @@P14 flops on the chains@@ {P14}
-   hold repair cells                 3,333 {P13}                      @@P14 hold cells, total@@ {P14}
-   placed cells                      31,488 {P12}                     @@P14 placed cells@@ {P14}
-   core utilization                  52.9% {P13}                      @@P14 core utilization@@ {P14}
-   workload power, typical (mW)      43.51 {P13}                      @@P14 workload typical total mW@@ {P14}
-   VDD current, BIST run, fast (mA)  61.1 {P13}                       @@P14 BIST run fast VDD mA@@ {P14}
-   setup slack, func and bist (ns)   +0.494 {P13}                     @@P14 setup slack, func and bist, slow corner@@ {P14}
-   hold slack, worst (ns)            +0.097 {P13}                     @@P14 worst hold slack, every mode and corner@@ {P14}
-   ================================  ===============================  =====================================================
+   flops on the chains               7,241 {P13}                      7,360 {P15}
+   hold repair cells                 3,333 {P13}                      347 {P15}
+   placed cells                      31,488 {P12}                     30,207 {P15}
+   core utilization                  52.9% {P13}                      52.0% {P15}
+   workload power, typical (mW)      43.51 {P13}                      40.40 {P15}
+   VDD current, BIST run, fast (mA)  61.1 {P13}                       56.5 {P15}
+   setup slack, func and bist (ns)   +0.494 {P13}                     +0.990 {P15}
+   hold slack, worst (ns)            +0.097 {P13}                     +0.071 {P15}
+   ================================  ===============================  ==============================
 
 The test patterns must be generated again from release 1.4's chain list,
 because the chains have a new order. The regulator sizing of section 3.2

@@ -20,34 +20,38 @@ without fill, decap or tap.
 
 .. table:: Runs
 
-   =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
-   Run    Commit      Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC        Cells  Cell area    Util.
-   =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
-   P1     1504538     placement     +0.136     0.000     not run   n/a       not run    34870  699602 um2   53.3%
-   P1     1504538     global route  +0.307     0.000     not run   5 gcells  not run    34870  699602 um2   53.3%
-   P2     6a2cd61     GDS           +0.744     0.000     +0.085    0         0 router   37977  729873 um2   52.0%
-   P3     4417790     GDS           +0.227     0.000     +0.033    0         0 router   38349  734752 um2   52.2%
-   P4     cbd138f     sign-off      +0.227     0.000     +0.033    0         0          38349  734752 um2   52.2%
-   P5     d41686a     placement     -0.205     -0.278    not run   n/a       not run    33437  664319 um2   51.0%
-   P5     d41686a     sign-off      +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
-   R1     426de11     release       +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
-   P6     c9147cc     GDS, flow     -0.413     -0.413    +0.115    n/a       0 router   34115  684468 um2   53.2%
-   P7     795e633     slack only    +0.407     0.000     +0.042    n/a       0 router   34587  692009 um2   53.5%
-   P8     f8e0da2     GDS, flow     +0.686     0.000     +0.125    n/a       0 router   33778  681079 um2   53.1%
-   P9     f8e0da2     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
-   P10    1fa15c8     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
-   R2     e581b5d     release       +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
-   P11a   d21e59b     placement     +0.327     0.000     not run   n/a       not run    30528  664177 um2   51.0%
-   P11b   d21e59b     placement     +0.200     0.000     not run   n/a       not run    30946  678765 um2   51.1%
-   P11c   d21e59b     placement     -0.638     -1.400    not run   n/a       not run    31340  695316 um2   50.9%
-   P11d   8187f08     final, flow   +0.465     0.000     +0.131    n/a       0 router   36414  748932 um2   52.8%
-   P12    69882b7     placement     -0.885     -2.325    not run   n/a       not run    31488  695510 um2   51.1%
-   P12    69882b7     global route  -0.086     -0.105    not run   0 gcells  not run    31488  695510 um2   51.1%
-   P12    69882b7     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
-   R3     a359b56     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
-   P13    c045764     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
-   R4     3b1a55c     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
-   =====  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
+   =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
+   Run      Commit      Stage         WNS (ns)   TNS (ns)  Hold      Overflow  DRC        Cells  Cell area    Util.
+   =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
+   P1       1504538     placement     +0.136     0.000     not run   n/a       not run    34870  699602 um2   53.3%
+   P1       1504538     global route  +0.307     0.000     not run   5 gcells  not run    34870  699602 um2   53.3%
+   P2       6a2cd61     GDS           +0.744     0.000     +0.085    0         0 router   37977  729873 um2   52.0%
+   P3       4417790     GDS           +0.227     0.000     +0.033    0         0 router   38349  734752 um2   52.2%
+   P4       cbd138f     sign-off      +0.227     0.000     +0.033    0         0          38349  734752 um2   52.2%
+   P5       d41686a     placement     -0.205     -0.278    not run   n/a       not run    33437  664319 um2   51.0%
+   P5       d41686a     sign-off      +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
+   R1       426de11     release       +0.647     0.000     +0.142    0         0          37985  709962 um2   52.5%
+   P6       c9147cc     GDS, flow     -0.413     -0.413    +0.115    n/a       0 router   34115  684468 um2   53.2%
+   P7       795e633     slack only    +0.407     0.000     +0.042    n/a       0 router   34587  692009 um2   53.5%
+   P8       f8e0da2     GDS, flow     +0.686     0.000     +0.125    n/a       0 router   33778  681079 um2   53.1%
+   P9       f8e0da2     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
+   P10      1fa15c8     sign-off      +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
+   R2       e581b5d     release       +0.824     0.000     +0.129    0         0          33218  676381 um2   52.9%
+   P11a     d21e59b     placement     +0.327     0.000     not run   n/a       not run    30528  664177 um2   51.0%
+   P11b     d21e59b     placement     +0.200     0.000     not run   n/a       not run    30946  678765 um2   51.1%
+   P11c     d21e59b     placement     -0.638     -1.400    not run   n/a       not run    31340  695316 um2   50.9%
+   P11d     8187f08     final, flow   +0.465     0.000     +0.131    n/a       0 router   36414  748932 um2   52.8%
+   P12      69882b7     placement     -0.885     -2.325    not run   n/a       not run    31488  695510 um2   51.1%
+   P12      69882b7     global route  -0.086     -0.105    not run   0 gcells  not run    31488  695510 um2   51.1%
+   P12      69882b7     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   R3       a359b56     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   P13      c045764     sign-off      +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   R4       3b1a55c     release       +0.494     0.000     +0.097    0         0          36784  751376 um2   52.9%
+   P14base  e8fa6eb     final, flow   +0.721     0.000     +0.127    n/a       0 router   36974  753600 um2   53.0%
+   P14j     afc3f6b     final, flow   +0.977     0.000     +0.072    n/a       0 router   32744  721005 um2   51.9%
+   P14      0e96a2f     sign-off      +0.979     0.000     +0.072    0         0          32744  721005 um2   51.9%
+   P15      f3773fc     sign-off      +0.990     0.000     +0.071    0         0          32798  722522 um2   52.0%
+   =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
 and run R2 is its release run. Runs P11a to P11c place the design at
@@ -58,6 +62,10 @@ stage), run P12 is the record run of release 1.2 (record P11 and P12), and run R
 its release run. Run P13 is the record run of release 1.3, release 1.2's
 layout with the metal-only change (record P13), whose cells and area are
 release 1.2's, one spare buffer now in use, and run R4 its release run.
+Run P14base lays out release 1.3's sources on release 1.3's flow, run P14j
+is one of the trial layouts of release 1.4, run P14 its first record run,
+which failed the views' read-back, and run P15 its record run (record P14
+and P15).
 From P11d on, the cell count and area leave out the 403 spare cells
 (5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7
@@ -114,3 +122,4 @@ Records of the runs that decided something:
 * `R3, release 1.2 with the release bars and the kit's extra DRC rules <r3_release.rst>`_
 * `P13, release 1.3: the metal-only change <p13_release13.rst>`_
 * `R4, release 1.3 with the release bars and the kit's extra DRC rules <r4_release.rst>`_
+* `P14 and P15, release 1.4: hold and power at their causes, with trials P14a to P14k <p14_release14.rst>`_
