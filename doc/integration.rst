@@ -697,8 +697,7 @@ which integration should know.
    DRC             The kit's extra rules are left out of the main run, as a release of
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml). On release 1.3's GDS it found
-                   no marker {R4}. On release 1.4's GDS it runs beside the release
-                   run, and the run record gives its result.
+                   no marker {R4}, nor on release 1.4's {R5}.
    DRC             955 {P15} Pad.fR markers, where a bond pad meets its
                    I/O cell, lie inside the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's

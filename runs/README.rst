@@ -14,8 +14,8 @@ hold slack is the worst over the three corners. Rows at placement and
 global route give the flow's own timer; rows at the GDS give the
 sign-off command's figures on extracted parasitics, over the func, bist
 and shift modes. DRC counts the router's markers, and in rows P4 to R1, P9
-to R2, P12 to R3 and P13 to R4 also the kit's deck (in rows R1, R2, R3 and
-R4 with its extra rules, in a run of their own). Area is standard-cell area
+to R2, P12 to R3, P13 to R4 and P14 to R5 also the kit's deck (in rows R1,
+R2, R3, R4 and R5 with its extra rules, in a run of their own). Area is standard-cell area
 without fill, decap or tap.
 
 .. table:: Runs
@@ -51,6 +51,7 @@ without fill, decap or tap.
    P14j     afc3f6b     final, flow   +0.977     0.000     +0.072    n/a       0 router   32744  721005 um2   51.9%
    P14      0e96a2f     sign-off      +0.979     0.000     +0.072    0         0          32744  721005 um2   51.9%
    P15      f3773fc     sign-off      +0.990     0.000     +0.071    0         0          32798  722522 um2   52.0%
+   R5       b5374ca     release       +0.990     0.000     +0.071    0         0          32798  722522 um2   52.0%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -64,8 +65,8 @@ layout with the metal-only change (record P13), whose cells and area are
 release 1.2's, one spare buffer now in use, and run R4 its release run.
 Run P14base lays out release 1.3's sources on release 1.3's flow, run P14j
 is one of the trial layouts of release 1.4, run P14 its first record run,
-which failed the views' read-back, and run P15 its record run (record P14
-and P15).
+which failed the views' read-back, run P15 its record run (record P14
+and P15), and run R5 its release run.
 From P11d on, the cell count and area leave out the 403 spare cells
 (5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7
@@ -123,3 +124,4 @@ Records of the runs that decided something:
 * `P13, release 1.3: the metal-only change <p13_release13.rst>`_
 * `R4, release 1.3 with the release bars and the kit's extra DRC rules <r4_release.rst>`_
 * `P14 and P15, release 1.4: hold and power at their causes, with trials P14a to P14k <p14_release14.rst>`_
+* `R5, release 1.4 with the release bars and the kit's extra DRC rules <r5_release.rst>`_

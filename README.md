@@ -32,14 +32,22 @@ every own check, power run, view and the strict antenna deck passed (record
 failed the views' read-back on a clock buffer that the ring's test clock tap
 had left driving nothing; the tap now removes it.
 
+Release run R5 (`make signoff` with `SIGNOFF_FLAGS=--release` at the
+release commit b5374ca, from a clean clone) rebuilt the final DEF with run
+P15's checksum and gave `SIGNOFF PASS ctc_chip: 30 passed` with the release
+bars, its record check agreeing with run P15's 19 main figures; all 14
+steps passed in 64 minutes, and the kit's extra DRC rules passed on the
+same GDS in a run of their own (record `runs/r5_release.rst`).
+
 
 ## Targets and results
 
-Figures come from run P15 (commit f3773fc); the run
-names refer to `runs/`. Sign-off figures are the `signoff` command's own,
-on parasitics extracted from the routed layout, over the func, bist and
-shift modes at the slow (1.08 V, 125 C), typical and fast corners with 5%
-OCV. The chip is one flat level, so its timing is flat.
+Figures come from run P15 (commit f3773fc), which release run R5 (commit
+b5374ca) repeats; the run names refer to `runs/`.
+Sign-off figures are the `signoff` command's own, on parasitics extracted
+from the routed layout, over the func, bist and shift modes at the slow
+(1.08 V, 125 C), typical and fast corners with 5% OCV. The chip is one flat
+level, so its timing is flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,7 +70,7 @@ OCV. The chip is one flat level, so its timing is flat.
 | Trigger latency | 16 core cycles, sample pad to trigger pad | 13.68 cycles (114.0 ns): 12.25 from the testbench plus slow-corner pad delays | P15 |
 | Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P15 |
 | BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P15 |
-| Scan | 8 chains within 10%, every register on a chain | 8 chains of 920 to 920 flops, stitched again behind the clock tree, 2 lockup latches, the 49 falling-edge capture flops at the heads of the chains; shift simulation passes | P15 |
+| Scan | 8 chains within 10%, every register on a chain | 8 chains of 920 flops, stitched again behind the clock tree, 2 lockup latches, the 49 falling-edge capture flops at the heads of the chains; shift simulation passes | P15 |
 | Size | about 32,000 cells, corrected to 31,500 as placed | 24,549 synthesized, 30,207 placed, 32,798 routed, 403 spare cells apart; the planned size is corrected to 30,207 as placed | P15 |
 | Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 90%; 99.58% of lines, 99.69% of branches | P15 |
 | DRC and LVS | no violation | 0 and clean | P15 |
@@ -96,9 +104,9 @@ Open, and what a reader should know:
 
 - The specification's own clk tree targets (latency at most 3.0 ns, spread
   at most 0.15 ns per region) are missed: latency up to 3.31 ns and spread
-  up to 0.198 ns under the raw macros in run P15 (release 1.3: 3.66 ns and 0.235 ns). The row
-  `clk-tree-targets` in `signoff/pending` gives the figures and the three
-  attempts of release 1.1. Sign-off's clock, port skew and slack checks pass.
+  up to 0.198 ns under the raw macros in run P15 (release 1.3: 3.66 ns and
+  0.235 ns). The row `clk-tree-targets` in `signoff/pending` gives the
+  figures and the three attempts of release 1.1. Sign-off's clock, port skew and slack checks pass.
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
@@ -107,22 +115,23 @@ Open, and what a reader should know:
   gate areas from the LEF alone.
 - The kit's extra DRC rules are left out of the main run, as a release of
   over 10,000 cells does. They run in a configuration of their own
-  (`signoff/ctc_chip_drc_extra.toml`), which ran on release 1.3's GDS in run R4 and runs on release 1.4's beside its release run (about 90 minutes).
+  (`signoff/ctc_chip_drc_extra.toml`), which passed on release 1.4's GDS
+  in 4,985 s (run R5's record; the GDS of run P15, equal to R5's by
+  strmcmp).
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
   not counted by sign-off.
 - The alignment line's equality with release 1.3's is proved for
   ALIGN_DEPTH = 24 on the RTL, with the clock gate as a latch and AND model
   and the copy register loading delay_update exactly under delay_copy; the
   random simulation runs the kit's gate model. Scan shift, the ring's copy
-  logic and the netlist are outside both checks, and the bench and
-  equivalence cover them. The ring gate bench is a random simulation with
-  scan_en low, not a proof.
-- The macro inputs keep 281 hold cells, the macros' own hold
-  time of 0.36 ns at the fast corner against a register's clock to Q. Later
-  macro clock pins took more power and more cells in trial P14e to P14g.
-- The workload's power meets its goal by 0.10 mW. In trials of the
-  same RTL the clock tree moved by up to 0.45 mW between layouts, so a
-  change that moves the tree must be judged on its own layout.
+  logic and the netlist lie outside both checks. The ring gate bench is a
+  random simulation with scan_en low, not a proof.
+- The macro inputs keep 281 hold cells, the macros' own hold time of
+  0.36 ns at the fast corner against a register's clock to Q. Later macro
+  clock pins took more power and more cells in trials P14e to P14g.
+- The workload's power meets its goal by 0.10 mW. In trials of the same
+  RTL the clock tree moved by up to 0.45 mW between layouts, so a change
+  that moves the tree must be judged on its own layout.
 - The router panicked in its routed repair's design repair in 6 of about
   15 layouts; that repair now runs without it (tools/README.rst).
 - The sign-off power check takes signals that share a value as independent
@@ -175,7 +184,7 @@ The miter's proof takes SBY (`sby`).
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; the alignment miter and the ring gate bench with their bad cases; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
-| `make signoff` | clean rebuild to GDS, the hold margin table, the whole sign-off run (`signoff/ctc_chip.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (70 minutes in run P15); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make signoff` | clean rebuild to GDS, the hold margin table, the whole sign-off run (`signoff/ctc_chip.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (64 minutes in release run R5, 70 in run P15); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into `build/layout/` |
 | `make hold-margins` | the final database timed with the parasitics of each repair stage, and each estimate's hold optimism against the extracted wires |
