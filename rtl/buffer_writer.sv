@@ -17,7 +17,7 @@ module buffer_writer
   input  logic                                   patch_hold,
   input  logic                                   bist_active,
   output logic [15:0]                            timestamp,
-  output logic [ADDR_BITS:0]                     written_count,
+  output logic [COUNT_BITS-1:0]                  written_count,
   output logic [ADDR_BITS-1:0]                   last_addr,
   output logic                                   raw_written,
   output logic                                   raw_write,
@@ -28,7 +28,7 @@ module buffer_writer
   output logic [PATCH_MACROS-1:0][WORD_BITS-1:0] patch_wdata
 );
 
-  localparam logic [ADDR_BITS:0] WRITTEN_FULL = 10'(1 << ADDR_BITS);
+  localparam logic [COUNT_BITS-1:0] WRITTEN_FULL = COUNT_BITS'(1 << ADDR_BITS);
 
   logic raw_take;
   logic patch_take;
@@ -91,7 +91,7 @@ module buffer_writer
     end else if (datapath_clear || bist_active) begin
       written_count <= '0;
     end else if (raw_take && vec_gap) begin
-      written_count <= 10'd1;
+      written_count <= COUNT_BITS'(1);
     end else if (raw_take && written_count != WRITTEN_FULL) begin
       written_count <= written_count + 1'b1;
     end

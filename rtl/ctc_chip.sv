@@ -3,7 +3,12 @@
 // ==============================================================
 
 // Ports are nets because every pad pin on the package side is inout.
+// CTC_LONG gives the long-history level its own name.
+`ifdef CTC_LONG
+module ctc_chip_long #(
+`else
 module ctc_chip #(
+`endif
   parameter int ALIGN_DEPTH = 24
 ) (
   input  wire [47:0] smp_data,

@@ -16,13 +16,34 @@ package ctc_pkg;
   localparam int SUM_BITS      = 6;                        // four samples of 15
   localparam int PATCH_BITS    = 9;                        // seven sums of 63
   localparam int CLIP_BITS     = 7;
-  localparam int ADDR_BITS     = 9;
   localparam int WORD_BITS     = 32;
   localparam int MACROS        = 6;
   localparam int RAW_MACROS    = 2;
   localparam int PATCH_MACROS  = 4;
   localparam int WINDOW_WORDS  = 16;
   localparam int WINDOW_BEFORE = 8;
+
+  // --------------------------------------------------------------
+  // Buffer depth
+  // --------------------------------------------------------------
+
+  // CTC_LONG selects the long-history level, ctc_chip_long, with
+  // 1024-word macros. ctc_chip keeps the 8-bit lookback field of its
+  // interface (0 to 255), which lies inside the largest lookback that
+  // its 512 words allow. The long level's field is one address wide,
+  // and a setting above LOOKBACK_LAST is taken as LOOKBACK_LAST, the
+  // largest lookback whose window is read before port A comes round
+  // to it again.
+`ifdef CTC_LONG
+  localparam int ADDR_BITS     = 10;
+  localparam int LOOKBACK_BITS = ADDR_BITS;
+  localparam int LOOKBACK_LAST = 800;
+`else
+  localparam int ADDR_BITS     = 9;
+  localparam int LOOKBACK_BITS = ADDR_BITS - 1;
+  localparam int LOOKBACK_LAST = (1 << LOOKBACK_BITS) - 1;
+`endif
+  localparam int COUNT_BITS    = ADDR_BITS + 1;
 
   // --------------------------------------------------------------
   // Datapath segment, 874 bits, ring positions 299 to 1172
@@ -57,7 +78,7 @@ package ctc_pkg;
     logic [1:0]           trig_enable;    // 31:30
     logic                 patch_hold;     // 29
     logic [ADDR_BITS-1:0] readback_addr;  // 28:20
-    logic [7:0]           lookback;       // 19:12
+    logic [LOOKBACK_BITS-1:0] lookback;   // 19:12
     logic [7:0]           chip_id;        // 11:4
     logic [3:0]           command;        // 3:0, reads back as zero
   } ctrl_cfg_t;
@@ -74,7 +95,7 @@ package ctc_pkg;
     logic [15:0]                       accept_dropped;    // 138:123
     logic [15:0]                       accept_count;      // 122:107
     logic [15:0]                       dropped_vectors;   // 106:91
-    logic [ADDR_BITS:0]                written_count;     // 90:81
+    logic [COUNT_BITS-1:0]             written_count;     // 90:81
     logic [15:0]                       timestamp;         // 80:65
     logic [15:0]                       bist_cycles;       // 64:49
     logic [2*MACROS-1:0]               bist_fail;         // 48:37

@@ -12,10 +12,10 @@ module raw_readout
   input  logic                                 scan_en,
   input  logic                                 out_phase,
   input  logic                                 accept,
-  input  logic [7:0]                           lookback,
+  input  logic [LOOKBACK_BITS-1:0]             lookback,
   input  logic [7:0]                           chip_id,
   input  logic [15:0]                          timestamp,
-  input  logic [ADDR_BITS:0]                   written_count,
+  input  logic [COUNT_BITS-1:0]                written_count,
   input  logic [ADDR_BITS-1:0]                 last_addr,
   input  logic                                 raw_written,
   input  logic                                 bist_active,
@@ -64,15 +64,20 @@ module raw_readout
   // Admission
   // --------------------------------------------------------------
 
-  logic pending;
-  logic running;
-  logic history_short;
-  logic take_accept;
-  logic refuse_accept;
+  logic                     pending;
+  logic                     running;
+  logic [LOOKBACK_BITS-1:0] lookback_used;
+  logic                     history_short;
+  logic                     take_accept;
+  logic                     refuse_accept;
+
+  // A lookback above LOOKBACK_LAST would read words that port A has
+  // already written again.
+  assign lookback_used = (lookback > LOOKBACK_BITS'(LOOKBACK_LAST)) ? LOOKBACK_BITS'(LOOKBACK_LAST) : lookback;
 
   // The oldest window word lies lookback + 8 vectors behind the last
   // written one, so lookback + 9 vectors must have been written.
-  assign history_short = written_count < ({2'b00, lookback} + 10'(WINDOW_BEFORE + 1));
+  assign history_short = written_count < (COUNT_BITS'(lookback_used) + COUNT_BITS'(WINDOW_BEFORE + 1));
   assign frame_active  = pending | running;
   assign take_accept   = accept_edge & ~frame_active & ~bist_active & ~datapath_clear & ~history_short;
   assign refuse_accept = accept_edge & ~take_accept;
@@ -89,7 +94,7 @@ module raw_readout
   logic       drop_pending;
   logic       start_frame;
 
-  assign restarted      = written_count < 10'(WINDOW_BEFORE + 1);
+  assign restarted      = written_count < COUNT_BITS'(WINDOW_BEFORE + 1);
   assign window_written = words_after == WINDOW_AFTER;
   assign drop_pending   = pending & (datapath_clear | bist_active | restarted);
   assign start_frame    = pending & ~drop_pending & window_written;
@@ -98,7 +103,7 @@ module raw_readout
     if (!clk_rst_n) begin
       words_after <= '0;
     end else if (take_accept) begin
-      words_after <= (lookback >= 8'(WINDOW_AFTER)) ? WINDOW_AFTER : lookback[2:0];
+      words_after <= (lookback_used >= LOOKBACK_BITS'(WINDOW_AFTER)) ? WINDOW_AFTER : lookback_used[2:0];
     end else if (pending && raw_written && !window_written) begin
       words_after <= words_after + 1'b1;
     end
@@ -118,7 +123,7 @@ module raw_readout
     if (!clk_rst_n) begin
       event_timestamp <= '0;
     end else begin
-      event_timestamp <= timestamp - 16'd1 - {8'd0, lookback};
+      event_timestamp <= timestamp - 16'd1 - 16'(lookback_used);
     end
   end
 
@@ -196,7 +201,7 @@ module raw_readout
     if (!clk_rst_n) begin
       raw_raddr <= '0;
     end else if (take_accept) begin
-      raw_raddr <= last_addr - {1'b0, lookback} - 9'(WINDOW_BEFORE);
+      raw_raddr <= last_addr - ADDR_BITS'(lookback_used) - ADDR_BITS'(WINDOW_BEFORE);
     end else if (raw_read) begin
       raw_raddr <= raw_raddr + 1'b1;
     end

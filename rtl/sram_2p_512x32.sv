@@ -44,7 +44,11 @@ module sram_2p_512x32
   logic [WORD_BITS-1:0] a_dout;
   logic [WORD_BITS-1:0] b_dout;
 
+`ifdef CTC_LONG
+  RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+`else
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+`endif
     .A_CLK       (clk),
     .A_MEN       (a_enable),
     .A_WEN       (a_write),
