@@ -27,7 +27,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# The level's defines (CTC_LONG for the long-history level)
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 link_design
 
 # Kit cells that the RTL places in clock, reset and scan paths (clock
