@@ -55,13 +55,6 @@ role      = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # --------------------------------------------------------------
-# Macros
-# --------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# --------------------------------------------------------------
 # Board loads on the output pads
 # --------------------------------------------------------------
 

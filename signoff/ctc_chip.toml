@@ -6,6 +6,13 @@ include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
 design  = "design.json"
 
 # --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# --------------------------------------------------------------
 # Files from the flow
 # --------------------------------------------------------------
 

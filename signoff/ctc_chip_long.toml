@@ -1,0 +1,29 @@
+# ==============================================================
+# ctc_chip_long.toml  Sign-off configuration of the long-history level
+# ==============================================================
+
+include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml"]
+design  = "designs/ctc_chip_long.json"
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# --------------------------------------------------------------
+# Files from the flow
+# --------------------------------------------------------------
+
+[files]
+synth = "build/ctc_chip_long/synth/ctc_chip_long.v"
+def   = "build/ctc_chip_long/layout/6_final.def"
+gds   = "build/ctc_chip_long/layout/6_final.gds"
+
+# --------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------
+
+[decks]
+extra_rules = false
