@@ -2,9 +2,14 @@
 # Makefile  Build, check and sign off the sector trigger chip
 # ==============================================================
 
-TOP      := ctc_chip
-BUILD    := build
+# The level: ctc_chip (512-word macros) or ctc_chip_long (1024-word
+# macros), both from the same sources. Each builds in a folder of its
+# own, which BUILD= on the command line can move.
+TOP      ?= ctc_chip
+include flow/levels/$(TOP).mk
+BUILD    := $(LEVEL_BUILD)
 CONFIG   := signoff/$(TOP).toml
+export FLOW_LEVEL := $(TOP)
 RTL      := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST  := $(BUILD)/synth/$(TOP).v
 FLOW_SDC := constraints/ctc_chip_flow.sdc

@@ -193,15 +193,10 @@ puts [format "cts: clk trunk of %d %s and a %s root over %.0f um to (%.0f, %.0f)
 
 # The read registers take DOUT about 7 ns into the cycle, and their own
 # loads, the BIST comparators, status snapshot and readout, have over
-# 2.5 ns to spare. They get their clock 0.3 ns after the other
-# registers, and the macro clock pins 0.1 ns before them, which the
-# tree builds as skew. Paths into the macros have over 2.5 ns to spare
-# as well. Later macro clock pins would meet the macro inputs' hold of
-# 0.36 ns at the fast corner with fewer cells, but at 0.2 and 0.6 ns
-# the tree took 468 more buffers and 1.2 mW, and the hold repair 156
-# more cells at the macro inputs, not fewer.
-set read_delay  0.3
-set macro_delay -0.1
+# 2.5 ns to spare. They get their clock read_delay after the other
+# registers, and the macro clock pins macro_delay from them (the
+# level's settings), which the tree builds as skew. Paths into the
+# macros have over 2.5 ns to spare as well.
 set read_clock_pins  {}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {

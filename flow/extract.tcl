@@ -9,12 +9,13 @@
 # as sign-off.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
 
 foreach lef [list $platform_dir/lef/sg13g2_tech.lef \
                   $platform_dir/lef/sg13g2_stdcell.lef \
                   $platform_dir/lef/sg13g2_io.lef \
                   $platform_dir/lef/bondpad_70x70.lef \
-                  $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef] {
+                  $sram_dir/lef/$sram_cell.lef] {
   read_lef $lef
 }
 read_def $::env(DEF_IN)

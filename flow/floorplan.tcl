@@ -155,11 +155,9 @@ set macro_height [expr {[[[lindex $macro_insts 0] getMaster] getHeight] / double
 set macro_row_lx [expr {$core_ux - [llength $macro_insts] * $macro_width - ([llength $macro_insts] - 1) * $macro_gap}]
 set macro_row_lx [expr {floor($macro_row_lx / $site_width) * $site_width}]
 
-# The side rows need six pads at the bond pitch. The outline of release
-# 1.2 (142 rows, 6,580 x 1,270.08 um) is kept for the package, so a
-# smaller netlist lowers the utilization instead of the die.
+# The side rows need six pads at the bond pitch. The level may keep
+# an earlier outline as a floor on the rows (outline_rows).
 set side_pads    [expr {max([llength $pad_plan(west)], [llength $pad_plan(east)])}]
-set outline_rows 142
 set min_rows     [expr {int(ceil(($side_pads * $pad_pitch - 2 * $core_margin) / $row_height))}]
 set min_rows     [expr {max($min_rows, $outline_rows)}]
 

@@ -50,7 +50,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The buffer macros bring VDD!, VDDARRAY! and VSS! up as Metal4 columns.
 # Metal5 straps across each macro join them to the TopMetal1 straps.
-define_pdn_grid -name buffers -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} \
+define_pdn_grid -name buffers -macro -cells [list $sram_cell] \
   -grid_over_boundary
 
 add_pdn_stripe -grid buffers -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0

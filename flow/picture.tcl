@@ -4,12 +4,13 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/$sram_cell.lef
 read_def $::env(PICTURE_DEF)
 
 # ==============================================================

@@ -6,7 +6,9 @@ set_thread_count 8
 
 set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell     RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Level settings: top, macro, outline floor and clock offsets
+source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
 
 # --------------------------------------------------------------
 # Physical views
@@ -45,7 +47,7 @@ if {[info exists ::env(DB_IN)]} {
   read_db $::env(DB_IN)
 } else {
   read_verilog $::env(NETLIST)
-  link_design ctc_chip
+  link_design $level_top
 }
 
 read_sdc $::env(FLOW_SDC)

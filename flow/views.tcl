@@ -4,8 +4,8 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell    RM_IHPSG13_2P_512x32_c2_bm_bist
-set top          ctc_chip
+source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
+set top          $level_top
 set views_dir    $::env(VIEWS_DIR)
 set step         $::env(VIEW_STEP)
 

@@ -1,0 +1,18 @@
+# ==============================================================
+# ctc_chip.tcl  Floorplan and clock settings of the 512-word level
+# ==============================================================
+
+set level_top   ctc_chip
+set sram_cell   RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Release 1.2's outline (142 rows, 6,580 x 1,270.08 um) is kept for the
+# package, so a smaller netlist lowers the utilization instead of the
+# die.
+set outline_rows 142
+
+# Read registers 0.3 ns after the other registers, macro clock pins
+# 0.1 ns before them. Later macro clock pins at 0.2 and 0.6 ns took
+# 468 more tree buffers, 1.2 mW and 156 more hold cells at the macro
+# inputs in release 1.4's trials.
+set read_delay  0.3
+set macro_delay -0.1

@@ -1,0 +1,16 @@
+# ==============================================================
+# ctc_chip_long.tcl  Floorplan and clock settings of the long-history level
+# ==============================================================
+
+set level_top   ctc_chip_long
+set sram_cell   RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# No outline floor: the utilization rule sets the rows.
+set outline_rows 0
+
+# The 1024x32 reads 0.9 ns later than the 512x32 at the slow corner
+# with derates, so its read paths need 0.35 to 0.5 ns more offset than
+# ctc_chip's. The macro clock pins come earlier, which also widens the
+# hold window at the macro inputs.
+set read_delay  0.3
+set macro_delay -0.5
