@@ -11,7 +11,7 @@
 # its views from here as well.
 PLATFORM       := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM           := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM           := $(LEVEL_SRAM)
 
 TECH_LEF       := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF       := $(PLATFORM)/lef/sg13g2_stdcell.lef
@@ -38,7 +38,7 @@ CELL_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 SYNTH_THREADS  ?= 4
 SYNTH_DIR      := $(BUILD)/synth
 
-SYNTHESIZE      = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FLOW_SDC) \
+SYNTHESIZE      = SYNTH_TOP=$(TOP) SYNTH_DEFINES="$(LEVEL_DEFINES)" SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FLOW_SDC) \
                   SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL)" \
                   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
                   gatesyn tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 \
@@ -48,9 +48,9 @@ SYNTHESIZE      = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FLOW_SDC) 
 # RTL check (gatesyn lint, poppy elab)
 # --------------------------------------------------------------
 
-LINT            = gatesyn lint --top $(TOP) \
+LINT            = gatesyn lint --top $(TOP) $(addprefix -D ,$(LEVEL_DEFINES)) \
                   $(addprefix --ours ,$(CELL_MODELS)) $(RTL)
-ELABORATE       = poppy elab --top $(TOP) $(addprefix -v ,$(CELL_MODELS)) $(RTL)
+ELABORATE       = poppy elab --top $(TOP) $(addprefix -D ,$(LEVEL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL)
 
 # --------------------------------------------------------------
 # Equivalence (eqcheck)
@@ -67,7 +67,7 @@ EQUIV_CLOCKS   := clk smp_clk ring_clk
 EQUIV_HOLD      = $(if $(filter $(SYNTH_DIR)/$(TOP).v,$(NETLIST)),,scan_en test_mode)
 
 EQUIV_REFERENCE = mkdir -p $(EQUIV_DIR)/in \
-                  && gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes \
+                  && gatesyn ref --top $(TOP) $(addprefix -D ,$(LEVEL_DEFINES)) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes \
                      --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) \
                      >$(EQUIV_DIR)/ref.log 2>&1 \
                   || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
