@@ -57,7 +57,7 @@ help:
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/$(TOP).v: $(RTL) $(wildcard constraints/*.sdc) flow/levels/$(TOP).mk tools/synth.tcl tools/tools.mk
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)

@@ -3,7 +3,8 @@
 # ==============================================================
 
 LAYOUT           := $(BUILD)/layout
-FLOORPLAN_FILES  := flow/setup.tcl flow/read_registers.tcl flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl
+LEVEL_TCL        := flow/levels/$(TOP).tcl
+FLOORPLAN_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/read_registers.tcl flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl
 PLACED_DEF       ?= $(LAYOUT)/2_place.def
 FLOORPLAN_CASES  := tests/cases/floorplan_swapped_pads.def tests/cases/floorplan_port_topmetal2.def
 

@@ -2,8 +2,8 @@
 # place.mk  Make rules for placement and global routing
 # ==============================================================
 
-PLACE_FILES   := flow/setup.tcl flow/read_registers.tcl flow/place.tcl flow/scan_insert.tcl flow/scan_stitch.tcl flow/spares.tcl
-GROUTE_FILES  := flow/setup.tcl flow/global_route.tcl
+PLACE_FILES   := flow/setup.tcl $(LEVEL_TCL) flow/read_registers.tcl flow/place.tcl flow/scan_insert.tcl flow/scan_stitch.tcl flow/spares.tcl
+GROUTE_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/global_route.tcl
 PICTURE_FILES := flow/picture.tcl
 MODE_SDCS     := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc
 PLACE_HOOKS    = $(wildcard tools/hooks/place_*.tcl)

@@ -2,14 +2,14 @@
 # route.mk  Make rules for clock trees, routing and the GDS
 # ==============================================================
 
-CTS_FILES     := flow/setup.tcl flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl \
+CTS_FILES     := flow/setup.tcl $(LEVEL_TCL) flow/read_registers.tcl flow/modes.tcl flow/cts.tcl flow/spares.tcl flow/test_clock.tcl \
                  flow/ring_gates.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/cts_*.tcl) \
                  $(wildcard tools/hooks/hold_options.tcl)
-ROUTE_FILES   := flow/setup.tcl flow/modes.tcl flow/route.tcl flow/spares.tcl $(wildcard tools/hooks/route_*.tcl) \
+ROUTE_FILES   := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/route.tcl flow/spares.tcl $(wildcard tools/hooks/route_*.tcl) \
                  tools/hooks/extract_options.tcl $(wildcard tools/hooks/hold_options.tcl)
-ECO_FILES     := flow/setup.tcl flow/modes.tcl flow/eco.tcl flow/spares.tcl $(wildcard tools/hooks/hold_options.tcl)
-FINISH_FILES  := flow/setup.tcl flow/finish.tcl flow/spares.tcl
-TIMING_FILES  := flow/setup.tcl flow/modes.tcl flow/final_timing.tcl
+ECO_FILES     := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/eco.tcl flow/spares.tcl $(wildcard tools/hooks/hold_options.tcl)
+FINISH_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/finish.tcl flow/spares.tcl
+TIMING_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/final_timing.tcl
 SIGNOFF_MODES := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc \
                  shift constraints/ctc_chip_shift.sdc
 STAGE_ENV      = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MODE_SDCS="$(SIGNOFF_MODES)"
