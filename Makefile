@@ -26,12 +26,13 @@ include scripts/ring_map.mk
 include scripts/ring_gate.mk
 include scripts/antenna.mk
 include scripts/power.mk
+include scripts/frozen.mk
 
 # Placed database for the early constraint check
 EARLY_DEF ?= $(BUILD)/layout/2_place.def
 
 .DEFAULT_GOAL := help
-.PHONY: help synth equiv sim-check early signoff-bench test signoff doc-pictures
+.PHONY: help synth equiv equiv-placed sim-check early signoff-bench test signoff doc-pictures print-%
 
 # --------------------------------------------------------------
 # Help
@@ -43,9 +44,10 @@ help:
 	@echo "make sim-check      lint and elaborate the RTL"
 	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
-	@echo "make test           the test suite that CI runs"
-	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks"
-	@echo "make gds            synthesis through the GDS into build/layout"
+	@echo "make test           the test suite that CI runs, on both levels (LEVELS=... for one)"
+	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks, both levels side by side"
+	@echo "make gds            synthesis through the GDS into the level's layout folder"
+	@echo "TOP=ctc_chip_long   any target on the long-history level (default TOP=ctc_chip)"
 	@echo "make views          hand-off views of FINAL_LAYOUT ($(FINAL_LAYOUT)) into build/views, read back"
 	@echo "make check-ring-map committed ring map against the one generated from the package"
 	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
@@ -78,6 +80,10 @@ sim-check:
 	$(LINT)
 	$(ELABORATE)
 
+# The placed netlist carries the scan chains and the spare cells.
+equiv-placed:
+	$(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT)/2_place.v
+
 early:
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
@@ -88,11 +94,19 @@ signoff-bench:
 # Test suite
 # --------------------------------------------------------------
 
+# Both levels unless LEVELS names one; each level builds in its own
+# folder, and the logs go under build/.
+LEVELS ?= ctc_chip ctc_chip_long
+
 test:
-	BUILD=$(BUILD) scripts/run_tests.sh
+	BUILD=build LEVELS="$(LEVELS)" scripts/run_tests.sh
 
 signoff:
-	BUILD=$(BUILD) scripts/run_signoff.sh
+	BUILD=build LEVELS="$(LEVELS)" scripts/run_signoff.sh
+
+# A setting of the level, for the runner scripts
+print-%:
+	@echo $($*)
 
 # --------------------------------------------------------------
 # Pictures for the documents
