@@ -58,3 +58,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 close $memory_report
+
+# ==============================================================
+# Memory summary
+# ==============================================================
+
+# Each macro's worst read path and worst path into its inputs at the
+# slow corner, and the worst hold at its inputs at the fast corner,
+# all in functional mode
+set summary_report [open $report_dir/memory_summary.txt w]
+puts $summary_report [format "%-14s %12s %12s %12s" macro read_setup_ns input_setup_ns input_hold_ns]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro  [get_cells [$inst getName]]
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set read   [find_timing_paths -from $macro -scenes func_slow -path_delay max]
+  set into   [find_timing_paths -to $inputs -scenes func_slow -path_delay max]
+  set hold   [find_timing_paths -to $inputs -scenes func_fast -path_delay min]
+  puts $summary_report [format "%-14s %12.3f %12.3f %12.3f" \
+    [string map {\\ {} u_core. {} .u_sram.u_macro {}} [$inst getName]] \
+    [get_property $read slack] [get_property $into slack] [get_property $hold slack]]
+}
+close $summary_report
+puts [exec cat $report_dir/memory_summary.txt]
