@@ -12,6 +12,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# The level built without defines. Its map stands under the register
+# map heading of the interface, so it carries no title of its own.
+BASE_LEVEL = "ctc_chip"
+
 # Segments from ring_out (bit 0) towards ring_in. ring_error is the
 # only ring bit that is not a struct field in the package.
 SEGMENTS = ["ctrl_cfg_t", "ring_error", "status_t", "dp_cfg_t"]
@@ -65,7 +69,7 @@ MEANING = {
         "Patch buffer address read while patch_hold is 1.",
     "lookback":
         "Vectors between the event and the most recent vector written "
-        "at the accept (0 to 255).",
+        "at the accept (0 to {lookback_last}).{lookback_clamp}",
     "chip_id":
         "Second header byte of every frame.",
     "command":
@@ -91,7 +95,7 @@ MEANING = {
         "and by a link reset only.",
     "written_count":
         "Vectors written since the last restart of the window, "
-        "saturating at 512.",
+        "saturating at {written_full}.",
     "timestamp":
         "Timestamp that the next vector written will carry.",
     "bist_cycles":
@@ -162,9 +166,66 @@ def evaluate(expression, params, structs, where):
                 return left * right
             if isinstance(node.op, ast.FloorDiv):
                 return left // right
+            if isinstance(node.op, ast.LShift):
+                return left << right
         fail(f"{where}: unsupported expression '{expression.strip()}'")
 
     return walk(tree)
+
+
+# --------------------------------------------------------------
+# Conditional text
+# --------------------------------------------------------------
+
+DIRECTIVE_RE = re.compile(r"^\s*`(\w+)\b\s*(\w*)")
+
+
+def preprocess(path, defines):
+    """Blank the lines that the defines leave out, so that line numbers hold."""
+    try:
+        lines = path.read_text().split("\n")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+    # Each open block holds whether its own branch is taken and
+    # whether one of its branches has been taken.
+    blocks = []
+    out = []
+    for number, line in enumerate(lines, 1):
+        active = all(taken for taken, _ in blocks)
+        match = DIRECTIVE_RE.match(line)
+        if not match:
+            if "`" in line and active:
+                fail(f"{path.name}:{number}: directive not supported: '{line.strip()}'")
+            out.append(line if active else "")
+            continue
+        directive, name = match.groups()
+        if directive in ("ifdef", "ifndef"):
+            if not name:
+                fail(f"{path.name}:{number}: `{directive} without a name")
+            taken = (name in defines) == (directive == "ifdef")
+            blocks.append((taken, taken))
+        elif directive == "elsif":
+            if not blocks or not name:
+                fail(f"{path.name}:{number}: misplaced `elsif")
+            _, done = blocks[-1]
+            taken = not done and name in defines
+            blocks[-1] = (taken, done or taken)
+        elif directive == "else":
+            if not blocks:
+                fail(f"{path.name}:{number}: `else without `ifdef")
+            _, done = blocks[-1]
+            blocks[-1] = (not done, True)
+        elif directive == "endif":
+            if not blocks:
+                fail(f"{path.name}:{number}: `endif without `ifdef")
+            blocks.pop()
+        else:
+            fail(f"{path.name}:{number}: directive `{directive} not supported")
+        out.append("")
+    if blocks:
+        fail(f"{path}: `ifdef without `endif")
+    return "\n".join(out)
 
 
 # --------------------------------------------------------------
@@ -173,6 +234,7 @@ def evaluate(expression, params, structs, where):
 
 PARAM_RE = re.compile(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);")
 DEPTH_RE = re.compile(r"parameter\s+int\s+ALIGN_DEPTH\s*=\s*(\d+)\s*[,)]")
+MODULE_RE = re.compile(r"^\s*module\s+(\w+)", re.M)
 STRUCT_RE = re.compile(r"typedef\s+struct\s+packed\s*\{(.*?)\}\s*(\w+)\s*;", re.S)
 FIELD_RE = re.compile(r"^logic\s*((?:\[[^\]]+\]\s*)*)(\w+)\s*;\s*(?://\s*(.*))?$")
 DIM_RE = re.compile(r"\[([^:\]]+):([^\]]+)\]")
@@ -213,11 +275,8 @@ def parse_struct(body, name, params, where):
     return {"fields": fields, "width": offset}
 
 
-def parse_package(path):
-    try:
-        text = path.read_text()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+def parse_package(path, defines):
+    text = preprocess(path, defines)
     if "/*" in text:
         fail(f"{path}: block comments are not supported")
 
@@ -247,15 +306,15 @@ def parse_package(path):
     return params, structs
 
 
-def built_depth(path):
-    try:
-        text = path.read_text()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+def parse_top(path, defines):
+    text = preprocess(path, defines)
+    modules = MODULE_RE.findall(text)
+    if len(modules) != 1:
+        fail(f"{path}: {len(modules)} modules where one top was expected")
     match = DEPTH_RE.search(text)
     if not match:
         fail(f"{path}: no default for parameter ALIGN_DEPTH")
-    return int(match.group(1))
+    return modules[0], int(match.group(1))
 
 
 # --------------------------------------------------------------
@@ -310,7 +369,26 @@ def check_comment(field, struct_name, low, where):
              f"{absolute[0]}:{absolute[1]} in the ring")
 
 
-def build_rows(params, structs, source, depth):
+def field_texts(params, depth):
+    last = params["LOOKBACK_LAST"]
+    field_last = (1 << params["LOOKBACK_BITS"]) - 1
+    clamp = ""
+    if last < field_last:
+        clamp = f" A value of {last + 1} to {field_last} is taken as {last}."
+    return {
+        "last_tap":       depth - 1,
+        "lookback_last":  last,
+        "lookback_clamp": clamp,
+        "written_full":   1 << params["ADDR_BITS"],
+    }
+
+
+def build_rows(params, structs, source, depth, check_comments):
+    for name in ("ADDR_BITS", "LOOKBACK_BITS", "LOOKBACK_LAST"):
+        if name not in params:
+            fail(f"{source}: localparam {name} not found")
+    texts = field_texts(params, depth)
+
     rows = []
     offset = 0
     seen = set()
@@ -330,9 +408,10 @@ def build_rows(params, structs, source, depth):
                 fail(f"{source}: field name {name} appears twice in the ring")
             seen.add(name)
             low = offset + field["low"]
-            check_comment(field, segment, low, source)
+            if check_comments:
+                check_comment(field, segment, low, source)
             access = "W" if name == "command" else ACCESS[segment]
-            meaning = MEANING[name].format(last_tap=depth - 1)
+            meaning = MEANING[name].format(**texts)
             if name == "align_delay" and depth > 2 ** field["dims"][-1][1]:
                 fail(f"{source}: align_delay cannot reach tap {depth - 1}")
             formula = element_formula(field, low)
@@ -400,7 +479,7 @@ def grid_table(header, rows, widths):
     return out
 
 
-def write_map(rows, total, sources, output):
+def write_map(rows, total, sources, level, output):
     cells = []
     for high, low, name, access, meaning in rows:
         bits = str(high) if high == low else f"{high}:{low}"
@@ -416,6 +495,11 @@ def write_map(rows, total, sources, output):
         f".. Generated by scripts/ring_map.py from {sources}.",
         "   Do not edit by hand; run the script again after a change to either file.",
         "",
+    ]
+    if level != BASE_LEVEL:
+        title = f"Ring register map of {level}"
+        text += [title, "-" * len(title), ""]
+    text += [
         f"The chip's shift register holds {total} bits. Bit 0 drives ring_out and",
         f"bit {total - 1} is loaded from ring_in. Access RW marks configuration that",
         "reads back the value just loaded, W a field that reads back as zero,",
@@ -434,18 +518,33 @@ def main():
     parser.add_argument("--package", type=Path, default=ROOT / "rtl" / "ctc_pkg.sv")
     parser.add_argument("--top", type=Path, default=ROOT / "rtl" / "ctc_chip.sv")
     parser.add_argument("--output", type=Path, default=ROOT / "doc" / "ring_map.rst")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME",
+                        help="macro defined for the level, such as CTC_LONG")
     arguments = parser.parse_args()
 
-    params, structs = parse_package(arguments.package)
-    depth = built_depth(arguments.top)
     names = []
     for path in (arguments.package, arguments.top):
         try:
             names.append(path.resolve().relative_to(ROOT).as_posix())
         except ValueError:
             names.append(path.name)
-    rows, total = build_rows(params, structs, names[0], depth)
-    write_map(rows, total, " and ".join(names), arguments.output)
+
+    # The bit positions in the package's comments are those of the base
+    # level, so another level checks them on the base level's layout.
+    defines = set(arguments.define)
+    if defines:
+        base_params, base_structs = parse_package(arguments.package, set())
+        _, base_depth = parse_top(arguments.top, set())
+        build_rows(base_params, base_structs, names[0], base_depth, check_comments=True)
+
+    params, structs = parse_package(arguments.package, defines)
+    level, depth = parse_top(arguments.top, defines)
+    rows, total = build_rows(params, structs, names[0], depth, check_comments=not defines)
+
+    sources = " and ".join(names)
+    if defines:
+        sources += f" with {', '.join(sorted(defines))} defined"
+    write_map(rows, total, sources, level, arguments.output)
 
 
 if __name__ == "__main__":
