@@ -14,6 +14,7 @@ CHECK_SEED     ?= 1
 SIMULATE        = poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED) \
                   -nospecify -DFUNCTIONAL --timescale 1ns/1ps
 SIM_LIBRARY     = -v
+SIM_DEFINE      = +define+
 SIM_INCLUDE     = +incdir+
 SIM_TOP         = --top
 
