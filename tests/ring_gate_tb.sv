@@ -383,6 +383,7 @@ module ring_gate_tb;
              ring_edges, clk_edges, accepted, ignored, back_to_back, accepted_after_ignored, first_cycle_loads);
     $display("ring_gates: resets of the ring_clk side alone %0d, the clk side alone %0d, both %0d, %0d of them during a handshake",
              ring_resets, clk_resets, both_resets, busy_resets);
+    $display("ring_gates: control segment of %0d bits and datapath segment of %0d bits on both sides", CTRL_BITS, DP_BITS);
     if (mismatches != 0) begin
       $display("FAIL ring_gates: %0d mismatches against release 1.3", mismatches);
       $error("ring segments differ from release 1.3");
