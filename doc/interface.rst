@@ -490,3 +490,65 @@ address or resource, or states that the order is free.
    test_mode change with rst_n high and every clock low     nothing is reset, every domain goes on
    BIST read while test_mode = 1                            compares the macro's held output
    =======================================================  =====================================================================
+
+Long-history level
+==================
+
+``ctc_chip_long`` is the long-history level of the Sector Trigger Chip
+Specification, section 18. Its buffers hold 1,024 vectors, and it has the
+ports, pads, clocks, output timing, trigger function, frame format, commands
+and conflict outcomes of sections 1 to 10. The table below lists what
+differs at the ports and in the ring registers.
+
+.. table:: Differences between the levels
+
+   ==========================  ==============================  ==================================
+   Item                        ctc_chip                        ctc_chip_long
+   ==========================  ==============================  ==================================
+   lookback field              8 bits, 0 to 255                10 bits, 0 to 1,023, values above
+                                                               800 taken as 800
+   largest usable lookback L   255                             800
+   event before the accept,    up to 2.55 us                   up to 8.00 us, so an accept may
+   at 100 MS/s                                                 come 7 us after its event
+   raw and patch address       timestamp[8:0]                  timestamp[9:0]
+   written count               10 bits, saturating at 512      11 bits, saturating at 1,024
+   readback_addr               9 bits, 0 to 511                10 bits, 0 to 1,023
+   ring length                 1,173 bits                      1,177 bits
+   a ring of 24 chips          28,152 shifts, 1.408 ms         28,248 shifts, 1.412 ms
+   field positions             doc/ring_map.rst (section 7)    doc/ring_map_long.rst
+   BIST run                    12,296 clk cycles               about 24,584 clk cycles
+   ==========================  ==============================  ==================================
+
+The chip uses the lookback min(lookback, 800). That value sets the event
+vector E, the window E-8 to E+7, the event timestamp in the frame header
+and the drop rule of section 5.2, under which an accept is dropped while
+the written count is below the used lookback + 9. The ring reads the field
+back as it was written, so a setting above 800 shows in the readback and
+acts as 800.
+
+The control segment holds 303 bits, of which 35 are configuration. Every
+field from readback_addr upwards, and the whole datapath segment, stands at
+another position than in ctc_chip, so the ring software builds each chip's
+word from the register map of that chip's level. The map of ctc_chip_long
+is generated from the package with CTC_LONG defined, in the same format as
+section 7. bist_cycles keeps 16 bits, which hold the longer run, and the
+layout of bist_fail is unchanged.
+
+The outcomes of section 10 hold for ctc_chip_long. Those that depend on the
+depth are given below for it.
+
+.. table:: Conflicts at the long level
+
+   ==================================================  ===========================================================
+   Case                                                Outcome
+   ==================================================  ===========================================================
+   raw port A write and port B read                    never on one address in one cycle at any written lookback,
+                                                       because the used lookback is at most 800, so the order is
+                                                       free
+   accept with a lookback above 800                    taken as 800 for the window, the header and the drop rule
+   accept before the window is written                 accept dropped and counted (written count below the used
+                                                       lookback + 9)
+   more than 1,024 vectors without a gap               the written count stays at 1,024 and accepts are taken
+   patch port A write and port B read at any of the    port B reads only while patch writes are held, so the order
+   1,024 addresses                                     is free
+   ==================================================  ===========================================================
