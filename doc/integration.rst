@@ -25,7 +25,9 @@ behind them in the Sector Trigger Chip Specification.
 These notes cover release 1.4. It has exactly the function, ports, pad order,
 ring fields and outline of release 1.3 on a new set of masks, with fewer hold
 repair cells and less power. Section 12 lists what changed for integration
-and how each earlier release is rebuilt.
+and how each earlier release is rebuilt. Release 1.5 keeps ctc_chip as
+release 1.4 and adds the long-history level ctc_chip_long, whose notes are
+given in section 13.
 
 Each measured figure in these notes is followed by the name of the run that
 made it, in braces. The Run Record gives the commit and the stage of every
@@ -299,9 +301,9 @@ at its own pad. The budgets of func and bist mode are listed below.
 The sample pads are taken on the falling edge of smp_clk, 5.0 ns after the
 rising edge, near the middle of the window in which the data are stable, and
 passed on at the next rising edge, so the data reach the FIFO at the same
-edge as in release 1.3. The timing assumes a 50% duty cycle of smp_clk, and
-a shorter high phase takes from the falling-edge flops' setup slack of
-+1.953 ns {P15} ns for ns.
+edge as in release 1.3. The timing assumes a 50% duty cycle of smp_clk.
+The falling-edge flops have a worst setup slack of +1.953 ns {P15}, and a
+high phase shorter than 5.0 ns takes the difference from that slack.
 
 rst_n and accept have no clock. Each reaches only two-flop synchronizers on
 clk and is timed to reach them within one clk period (8.333 ns), with no hold
@@ -769,6 +771,14 @@ checks that produced each figure are listed below.
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 leaves ctc_chip as release 1.4, with its netlist, final DEF and
+every figure of these notes, so the boards, the ring software and the test
+patterns of ctc_chip stay as they are. It adds ctc_chip_long, a chip of its
+own with its own outline, ring length and register map (section 13).
+
 Release 1.4 against release 1.3
 -------------------------------
 
@@ -818,9 +828,91 @@ The commits are listed below.
    1.1      e581b5d  R2           build/layout
    1.2      a359b56  R3           build/layout
    1.3      3b1a55c  R4           build/eco/layout
+   1.4      b5374ca  R5           build/layout
    =======  =======  ===========  ===================
 
 At release 1.3's commit, ``make signoff`` first builds release 1.2's layout,
 checks its DEF against the checksum recorded for release 1.2, and then
 applies the metal-only change, whose database and GDS go to build/eco/layout
 and from which the views are built. Later commits build no metal-only change.
+From release 1.5 on, ``make signoff`` also checks that ctc_chip's final DEF
+has the checksum of release 1.4's layout (run P15, MD5
+854bebfac207931941078524f9ca3692).
+
+Long-history level
+==================
+
+Chip and outline
+----------------
+
+``ctc_chip_long`` is the same chip with six two-port 1024x32 SRAMs, whose
+buffers hold 1,024 vectors (10.24 us), so that a camera accept may come up
+to 7 us after its event. It keeps the package, the pad order, the pad cells,
+the clocks, the board budgets, the reset sequence and the scan ports of
+ctc_chip. The Sector Trigger Chip Specification, section 18, derives its
+outline, and the Sector Trigger Chip Interface, section 11, gives what
+differs at its ports and registers.
+
+Its figures below carry no run name. They are planned, and the run record
+of the derivative gives the measured ones, the row count of its layout
+among them. The planned outline is given below.
+
+.. table:: Planned outline of ctc_chip_long
+
+   ===========================  ===================================================
+   Item                         Planned value
+   ===========================  ===================================================
+   die (um)                     6,580.00 x 1,496.88, 202 core rows
+   die_area_um2                 9,849,470, against a goal of at most 9,874,343
+   south and north edges        ctc_chip's pads at ctc_chip's positions
+   west and east edges          6 pads each, in ctc_chip's order, spread evenly
+                                over the 856.88 um between the corners
+   ===========================  ===================================================
+
+The die is 226.80 um taller than ctc_chip's, and only the west and east pads
+move with it. A package or board drawing takes their coordinates from the
+pad map of the derivative's own layout.
+
+Register ring and lookback
+--------------------------
+
+Each ctc_chip_long holds 1,177 ring bits against ctc_chip's 1,173. A ring of
+24 chips of the derivative is 28,248 bits long, and one access takes 28,248
+shifts and one load edge, 1.412 ms at 20 MHz. A ring that mixes the levels
+holds the sum of their lengths. The fields of the derivative stand in its
+own register map, doc/ring_map_long.rst, which the board software must use
+for every chip of that level.
+
+The lookback field has 10 bits. Values up to L = 800 are used as written,
+and a larger value acts as 800 while the ring reads it back as written. At
+100 MS/s a lookback of 700 places the event 7 us before the accept, and L
+8.00 us. readback_addr has 10 bits, and written_count 11 bits, saturating at
+1,024.
+
+Memory BIST
+-----------
+
+The BIST of the derivative runs over 1,024 words, as given below against
+the specification's limit.
+
+.. table:: BIST duration of ctc_chip_long
+
+   ====================  ==============  ======
+   Figure                Planned         Limit
+   ====================  ==============  ======
+   clk cycles            about 24,584    40,000
+   time at 120 MHz (us)  about 204.9     333.3
+   ====================  ==============  ======
+
+Every access to a ring of 24 chips still lasts longer than the run, so the
+board reads the result in the four accesses of section 7, each of 1.412 ms.
+
+Power, supplies and test
+------------------------
+
+The power, VDD current, IR drop and current density of the derivative are
+measured by the runs of section 3.2 on its own final layout and reported in
+its run record. The figures of ctc_chip do not apply to it, and the board's
+VDD regulator for the derivative is sized on its own largest current. Its
+scan chains are stitched by ctc_chip's rules on its own layout, so its test
+patterns are generated from its own chain list.
