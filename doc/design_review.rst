@@ -26,7 +26,10 @@ spare cells, the ring's test clock and the supply current). Cases R34 to R36
 come from a review of the plan of release 1.3, the metal-only change that
 lets the BIST start clear bist_fail for its own snapshot, and cases R37 to
 R40 from a review of the plan of release 1.4 (the alignment line as a
-circular buffer and the hold repair cells recovered at their causes).
+circular buffer and the hold repair cells recovered at their causes). Cases
+R41 to R44 come from a review of the plan of release 1.5, the long-history
+level ctc_chip_long with ctc_chip kept as release 1.4, and cases R45 to R47
+from a review of release 1.4's documents and record that this plan rests on.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -480,3 +483,100 @@ circular buffer and the hold repair cells recovered at their causes).
      - make hold-causes by cause and by capturing unit on the final DEF, with
        its bars in make signoff (runs P14 and R5, record
        runs/p14_release14.rst).
+   * - R41
+     - A read path budget from the macro's table,
+       8.333 - 0.25 - 7.41 x 1.05 - 0.1 + 0.4 ns, leaves out the OCV on the
+       two separate clock branches, the slew and load terms of the DOUT
+       table and the wire. The same sum gives +1.50 ns for the 512x32, where
+       run P5 measured +0.966 ns. With the 1024x32's DOUT up to 0.91 ns
+       later with the derate, the derivative's read paths have about +0.06
+       to +0.25 ns at ctc_chip's offsets, short of the +0.4 ns bar.
+     - serious
+     - The budget is taken from run P5's measured read paths and needs 0.35
+       to 0.5 ns more offset. Earlier macro clock pins are weighed first,
+       since they also ease the macros' input hold, and a placement trial on
+       the 1024x32 chooses the offsets. The hold delay on the scan paths into
+       later read registers is counted with them.
+     - The placement trial of the read path offsets, with the read paths of
+       each macro, in the derivative's run record; sign-off setup of
+       ctc_chip_long in func and bist of at least +0.4 ns; make hold-causes
+       at the macro inputs.
+   * - R42
+     - One depth setting leaves fixed widths behind. buffer_writer's full
+       value 10'(1 << ADDR_BITS) is 0 at ADDR_BITS = 10, so the 11-bit
+       written count wraps to 0 at vector 2,048 and stays there, and every
+       accept is dropped until a gap. raw_readout's 8-bit lookback port takes
+       a setting of 700 as 188 and reads the wrong window. The linter's width
+       warnings stop nothing.
+     - serious
+     - Every width and cast follows ADDR_BITS through COUNT_BITS and
+       LOOKBACK_BITS in the package, and a setting above LOOKBACK_LAST is
+       taken as LOOKBACK_LAST. make lint-widths fails on a width warning at
+       either level.
+     - make lint-widths on both levels; the derivative's readout run, with
+       more than 2,048 gap-free vectors before an accept and an accept 7 us
+       after its event.
+   * - R43
+     - ctc_chip built again from sources changed for the level setting is a
+       new layout. It is held to its power goal of 40.5 mW against 40.40 mW
+       in run P15, while one clock gate moved the clock tree by 0.45 mW in
+       release 1.4's trials (P14j and P14k). A miss fails make signoff, and a
+       pass hands off a GDS that is not release 1.4's.
+     - serious
+     - Without CTC_LONG the sources give release 1.4's netlist, and make
+       signoff checks ctc_chip's final DEF against release 1.4's checksum. A
+       ctc_chip that differs would be released again with every figure
+       measured.
+     - make signoff: ctc_chip's final DEF against run P15's MD5,
+       854bebfac207931941078524f9ca3692.
+   * - R44
+     - The derivative's bench as first planned needed at least 13 runs,
+       against sign-off's twelve. Its 12 inherited runs assume 512 words
+       (readback timestamps masked with 511, readback addresses up to 511,
+       the BIST boundary check at depth 512), so half the words read back
+       would be judged 512 vectors too new. BIST over 1,024 words adds about
+       324,000 clk cycles to the bench, against the limit of 40 seconds for
+       all runs.
+     - serious
+     - The derivative has the same twelve runs, with the two fault runs'
+       addresses above 511 and the lookback cases inside its readout run. The
+       checks that assume 512 words follow the depth under CTC_LONG only, so
+       ctc_chip's stimulus and checks stay as they are, and each level's
+       bench time is recorded.
+     - Both levels' benches in CI and in make signoff, with each level's
+       bench time in the run table.
+   * - R45
+     - Release 1.4's trials moved the macro clock pins later, 0.2 ns after the
+       registers with the read registers 0.6 ns after (trials P14e to P14g),
+       and found more hold cells at the macro inputs. Macro clock pins
+       earlier than release 1.3's 0.1 ns were never tried, and the
+       specification's account of those trials does not say which way the
+       pins moved. R41's first lever has no measurement behind it.
+     - timing risk
+     - The derivative's placement trial measures earlier macro clock pins on
+       the 1024x32 before its offsets are chosen, and the specification's
+       section on the derivative says which way release 1.4's trials moved
+       the pins. ctc_chip keeps its offsets, since its layout stays release
+       1.4's.
+     - The placement trial of the read path offsets in the derivative's run
+       record.
+   * - R46
+     - The integration notes gave the falling-edge flops' setup slack as
+       "+1.953 ns {P15} ns for ns", which states no rule that a board
+       designer can check against the duty cycle of smp_clk.
+     - documentation
+     - The sentence now says that a high phase shorter than 5.0 ns takes the
+       difference from the +1.953 ns of run P15.
+     - This text.
+   * - R47
+     - The margins of the last hold repair on sign-off's parasitics, 0.05 ns
+       at the slow corner and 0.07 ns at the fast one, rest on a move of up
+       to 0.06 ns at the macro inputs by the repair's own reroute, which
+       release 1.4's record takes from release 1.2's. Release 1.2's record
+       does not give that figure, and release 1.4 did not measure it again.
+     - margin risk
+     - None for ctc_chip, whose final DEF stays release 1.4's, with its hold
+       signed off at +0.071 ns (run P15). The derivative keeps the margins,
+       and its own sign-off hold judges them.
+     - Sign-off hold of ctc_chip_long in every mode at the fast corner, and
+       make hold-margins on its final database.
