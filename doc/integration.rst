@@ -889,8 +889,8 @@ and a larger value acts as 800 while the ring reads it back as written. At
 8.00 us. readback_addr has 10 bits, and written_count 11 bits, saturating at
 1,024.
 
-Memory BIST
------------
+BIST duration
+-------------
 
 The BIST of the derivative runs over 1,024 words, as given below against
 the specification's limit.
