@@ -21,6 +21,7 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/lint.mk
 include scripts/align_miter.mk
 include scripts/ring_map.mk
 include scripts/ring_gate.mk
@@ -50,6 +51,7 @@ help:
 	@echo "TOP=ctc_chip_long   any target on the long-history level (default TOP=ctc_chip)"
 	@echo "make views          hand-off views of FINAL_LAYOUT ($(FINAL_LAYOUT)) into build/views, read back"
 	@echo "make check-ring-map committed ring map against the one generated from the package"
+	@echo "make lint-widths    width lint of the RTL (LINT_LEVELS, default the level)"
 	@echo "make check-antenna  the kit's antenna deck in its strict form on the final GDS"
 	@echo "make doc-pictures   scale the last layout pictures into doc/images"
 

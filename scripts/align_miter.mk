@@ -2,7 +2,7 @@
 # align_miter.mk  Alignment line against release 1.3's line
 # ==============================================================
 
-ALIGN_LEVEL     ?= ctc_chip
+ALIGN_LEVEL     ?= $(TOP)
 ALIGN_RTL       ?= rtl/align_delay.sv
 ALIGN_OUT       ?= $(CHECKS)/align_miter/$(ALIGN_LEVEL)
 ALIGN_PROOF      = $(ALIGN_OUT)/proof

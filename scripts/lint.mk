@@ -4,7 +4,7 @@
 
 include tools/lint.mk
 
-LINT_LEVELS ?= ctc_chip ctc_chip_long
+LINT_LEVELS ?= $(TOP)
 LINT_RTL    ?= $(RTL)
 LINT_OUT    ?= $(BUILD)/lint
 

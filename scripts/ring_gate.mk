@@ -2,7 +2,7 @@
 # ring_gate.mk  Gated ring segments against release 1.3's
 # ==============================================================
 
-RING_GATE_LEVEL ?= ctc_chip
+RING_GATE_LEVEL ?= $(TOP)
 RING_GATE_OUT   ?= $(CHECKS)/ring_gates/$(RING_GATE_LEVEL)
 RING_GATE_CASE  := tests/cases/ring_control_gate_ring_load.sed
 RING_GATE_REF   := tests/ring_datapath_segment_r13.sv tests/ring_control_segment_r13.sv

@@ -2,7 +2,7 @@
 # ring_map.mk  Committed ring map against the generator
 # ==============================================================
 
-RING_MAP_LEVEL                  ?= ctc_chip
+RING_MAP_LEVEL                  ?= $(TOP)
 
 # Map, generator defines and failing cases of each level
 RING_MAP_ctc_chip               := doc/ring_map.rst
