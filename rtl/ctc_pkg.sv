@@ -49,6 +49,8 @@ package ctc_pkg;
   // Datapath segment, 874 bits, ring positions 299 to 1172
   // --------------------------------------------------------------
 
+  // Positions here are ctc_chip's. On ctc_chip_long the control
+  // segment is four bits longer, and its ring map gives every field.
   // Field order is the ring order: the last field sits at bit 0 of
   // the segment, nearest ring_out.
   typedef struct packed {

@@ -195,8 +195,9 @@ module raw_readout
   end
 
   // The macros have no collision logic. Port B only reads words that
-  // were written before the frame started, and port A needs about 490
-  // more writes to come round to the oldest of them.
+  // were written before the frame started, and with the lookback at
+  // most LOOKBACK_LAST port A comes round to none of them before it is
+  // read (on ctc_chip about 490 more writes away).
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       raw_raddr <= '0;
