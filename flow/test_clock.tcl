@@ -82,7 +82,8 @@ proc ring_test_branches {} {
 # the common path's pessimism is removed. Of the branch's non-inverted
 # nets below the trunk with room for one more load, the tap is the one
 # whose arrival, plus the ring branch's own delay below the mux, comes
-# nearest the copy registers' mean arrival. The captures run both ways
+# nearest the copy registers' mean arrival and the level's
+# ring_tap_offset after it. The captures run both ways
 # in test mode: the update registers into their copies, and the status
 # snapshot into the control segment's shift register. With the ring
 # 0.2 ns behind the copies, as an earlier rule chose, the second way
@@ -119,9 +120,10 @@ proc tap_ring_test_clock {max_loads} {
     error "test clock: no tap on the branch of [$gate getName]"
   }
 
+  set target [expr {$copy_mean + $::ring_tap_offset}]
   set chosen ""
   foreach tap $taps {
-    set error [expr {abs([lindex $tap 1] - $copy_mean)}]
+    set error [expr {abs([lindex $tap 1] - $target)}]
     if {$chosen eq "" || $error < $best} {
       set chosen $tap
       set best   $error

@@ -78,7 +78,13 @@ fi
 # verdict line SIGNOFF PASS signs the design off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the main figures.
-step signoff signoff run "$CONFIG" --out "$OUT" ${SIGNOFF_FLAGS:-}
+# With --record the levels take turns, since each writes its rows of
+# the one table.
+if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then
+  step signoff flock "$BUILD/signoff_logs/record.lock" signoff run "$CONFIG" --out "$OUT" ${SIGNOFF_FLAGS:-}
+else
+  step signoff signoff run "$CONFIG" --out "$OUT" ${SIGNOFF_FLAGS:-}
+fi
 grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$LOGS/signoff.log" || true
 
 # --------------------------------------------------------------

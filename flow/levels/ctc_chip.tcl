@@ -16,3 +16,7 @@ set outline_rows 142
 # inputs in release 1.4's trials.
 set read_delay  0.3
 set macro_delay -0.1
+
+# The ring's test clock tap aims the ring registers' mean arrival at
+# their clk copies' mean.
+set ring_tap_offset 0.0

@@ -14,3 +14,12 @@ set outline_rows 0
 # hold window at the macro inputs.
 set read_delay  0.3
 set macro_delay -0.5
+
+# The ring's test clock tap aims the ring registers' mean arrival this
+# far after their clk copies'. The datapath segment's update registers
+# spread over 0.47 ns in the taller west block, and with the means
+# matched the earliest groups reached their copies before the copies'
+# clock (185 hold cells in trial A). The control segment's captures of
+# the status snapshot take a later ring (one cell with the ring 0.33 ns
+# late in trial B).
+set ring_tap_offset 0.2
