@@ -123,7 +123,7 @@ doc-pictures:
 	  PICTURE_SPARES=$(abspath $(FINAL_LAYOUT))/spares.draw \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/picture.tcl \
 	  >$(FINAL_LAYOUT)/final_picture.log 2>&1
-	convert $(FINAL_LAYOUT)/final.png -resize 1200x doc/images/layout.png
+	convert $(FINAL_LAYOUT)/final.png -resize 1200x doc/images/layout$(LEVEL_PICTURES).png
 	convert $(FINAL_LAYOUT)/final.png -fill none -stroke yellow -strokewidth 6 \
-	  -draw "$$(cat $(FINAL_LAYOUT)/spares.draw)" -resize 1200x doc/images/spares.png
-	convert $(LAYOUT)/congestion.png -resize 1200x doc/images/congestion.png
+	  -draw "$$(cat $(FINAL_LAYOUT)/spares.draw)" -resize 1200x doc/images/spares$(LEVEL_PICTURES).png
+	convert $(LAYOUT)/congestion.png -resize 1200x doc/images/congestion$(LEVEL_PICTURES).png
