@@ -6,4 +6,4 @@ LEVEL_SRAM     := RM_IHPSG13_2P_512x32_c2_bm_bist
 LEVEL_DEFINES  :=
 LEVEL_DESIGN   := design.json
 LEVEL_BUILD    := build
-LEVEL_PICTURES := 
+LEVEL_PICTURES :=
