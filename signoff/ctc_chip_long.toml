@@ -25,5 +25,7 @@ gds   = "build/ctc_chip_long/layout/6_final.gds"
 # Decks
 # --------------------------------------------------------------
 
+# The kit's extra rules run on one core and take about two hours on
+# ctc_chip's die; ctc_chip_long_drc_extra.toml runs them.
 [decks]
 extra_rules = false
