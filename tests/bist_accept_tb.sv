@@ -16,10 +16,9 @@ module bist_accept_tb;
   localparam int  LAST        = 3;
   localparam int  FRAME_SIZE  = 132;
   localparam real WATCHDOG    = 3000000.0;
-
-  // Status positions beside those of ring_access.svh
-  localparam int RING_ACCEPT_COUNT   = 107;
-  localparam int RING_ACCEPT_DROPPED = 123;
+  localparam int  WORDS       = 1 << RING_ADDR_BITS;
+  localparam int  BIST_CYCLES = 2 * 10 * WORDS + 4 * WORDS + 8;
+  localparam real BIST_MARGIN = 1000.0;
 
   // --------------------------------------------------------------
   // Pads
@@ -144,6 +143,8 @@ module bist_accept_tb;
     bit         frame_won;
     bit         bist_won;
     bit         good;
+    realtime    start_at;
+    realtime    bist_end;
 
     start_word               = '0;
     start_word[COMMAND_BIST] = 1'b1;
@@ -164,9 +165,18 @@ module bist_accept_tb;
       ring_access(start_word, 1'b1, seen);
       accept_at_offset(offset);
     join
+    start_at = $realtime;
     ring_access(idle_word, 1'b1, seen);
     ring_access(idle_word, 1'b1, start_status);
     ring_access(idle_word, 1'b0, end_status);
+
+    // The next reset must find a started run over, so that no trial
+    // aborts one. On ctc_chip the run ends within the loads above; the
+    // 1024-word run of ctc_chip_long ends about 30 us after them.
+    bist_end = start_at + BIST_CYCLES * CLK_PERIOD + BIST_MARGIN;
+    if ($realtime < bist_end) begin
+      #(bist_end - $realtime);
+    end
 
     // Outcome
     started       = start_status[RING_BIST_RUNNING];

@@ -13,7 +13,8 @@ module bist_netlist_tb;
   localparam real RESET_NS     = 600.0;
   localparam int  CYCLE_LIMIT  = 40000;
   localparam int  MACRO_COUNT  = 6;
-  localparam int  MIN_ACCESSES = 3 * 512;
+  localparam int  WORDS        = 1 << RING_ADDR_BITS;
+  localparam int  MIN_ACCESSES = 3 * WORDS;
 
   // --------------------------------------------------------------
   // Pads

@@ -20,7 +20,13 @@ wire  [1:0]  trig;
 wire         trig_clk;
 wire         ring_out;
 
+// CTC_LONG selects the long-history level, whose top module has the
+// same ports
+`ifdef CTC_LONG
+ctc_chip_long dut (
+`else
 ctc_chip dut (
+`endif
   .smp_data  (smp_data),
   .smp_clk   (smp_clk),
   .smp_valid (smp_valid),

@@ -2,21 +2,37 @@
 // ring_access.svh  Register ring word access for own testbenches
 // ==============================================================
 
-// Positions as in the register map
-localparam int RING_BITS         = 1173;
-localparam int RING_COMMAND      = 0;
-localparam int RING_LOOKBACK     = 12;
-localparam int RING_TRIG_ENABLE  = 30;
-localparam int RING_RING_ERROR   = 32;
-localparam int RING_BIST_REFUSED = 34;
-localparam int RING_BIST_RUNNING = 35;
-localparam int RING_BIST_DONE    = 36;
-localparam int RING_BIST_FAIL    = 37;
-localparam int RING_BIST_CYCLES  = 49;
-localparam int RING_CROSSBAR     = 299;
-localparam int RING_THRESH_LOW   = 719;
-localparam int RING_THRESH_HIGH  = 827;
-localparam int COMMAND_BIST      = 2;
+// Field widths that follow the buffer depth of the level
+`ifdef CTC_LONG
+localparam int RING_ADDR_BITS     = 10;
+localparam int RING_LOOKBACK_BITS = 10;
+`else
+localparam int RING_ADDR_BITS     = 9;
+localparam int RING_LOOKBACK_BITS = 8;
+`endif
+localparam int RING_COUNT_BITS = RING_ADDR_BITS + 1;
+
+// Positions as in the register map. Each follows from the fields
+// below it: bist_cycles, timestamp and the four status counters take
+// 16 bits each, patch_word 128, and the datapath segment 874.
+localparam int RING_COMMAND         = 0;
+localparam int RING_LOOKBACK        = 12;
+localparam int RING_READBACK_ADDR   = RING_LOOKBACK + RING_LOOKBACK_BITS;
+localparam int RING_TRIG_ENABLE     = RING_READBACK_ADDR + RING_ADDR_BITS + 1;
+localparam int RING_RING_ERROR      = RING_TRIG_ENABLE + 2;
+localparam int RING_BIST_REFUSED    = RING_RING_ERROR + 2;
+localparam int RING_BIST_RUNNING    = RING_BIST_REFUSED + 1;
+localparam int RING_BIST_DONE       = RING_BIST_RUNNING + 1;
+localparam int RING_BIST_FAIL       = RING_BIST_DONE + 1;
+localparam int RING_BIST_CYCLES     = RING_BIST_FAIL + 12;
+localparam int RING_WRITTEN_COUNT   = RING_BIST_CYCLES + 32;
+localparam int RING_ACCEPT_COUNT    = RING_WRITTEN_COUNT + RING_COUNT_BITS + 16;
+localparam int RING_ACCEPT_DROPPED  = RING_ACCEPT_COUNT + 16;
+localparam int RING_CROSSBAR        = RING_ACCEPT_DROPPED + 48 + 128;
+localparam int RING_THRESH_LOW      = RING_CROSSBAR + 420;
+localparam int RING_THRESH_HIGH     = RING_THRESH_LOW + 108;
+localparam int RING_BITS            = RING_CROSSBAR + 874;
+localparam int COMMAND_BIST         = 2;
 
 localparam real RING_PERIOD   = 50.0;
 localparam real RING_DRIVE_AT = 10.0;
