@@ -4,6 +4,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_dir     [file normalize [file dirname [info script]]/../flow]
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set layout_def   $::env(CURRENT_DEF)
 set current_dir  $::env(CURRENT_DIR)
@@ -61,7 +62,8 @@ read_lef $tech_lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+source $flow_dir/levels/$::env(FLOW_LEVEL).tcl
+read_lef $sram_dir/lef/$sram_cell.lef
 read_def $layout_def
 puts "read $layout_def"
 

@@ -26,7 +26,7 @@ KIT_CELLS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 KIT_SRAM        := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+                   $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
 SIM_CELLS        = $(addprefix $(SIM_LIBRARY) ,$(KIT_CELLS)) tests/bondpad_70x70.v
 
 CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -112,15 +112,16 @@ check-xprop-netlist:
 # The testbench's SRAM model takes a fault option, so the good run and
 # the failing case use the same model.
 BIST_NETLIST ?= $(FINAL_NETLIST)
+BIST_MODEL   ?= tb/sram_2p_model.sv
 BIST_OUT     ?= $(CHECKS)/bist
 BIST_ARGS    ?=
 
 check-bist-netlist:
 	@mkdir -p $(BIST_OUT)
-	@echo "bist: netlist $(BIST_NETLIST) $(BIST_ARGS)"
+	@echo "bist: netlist $(BIST_NETLIST), model $(BIST_MODEL) $(BIST_ARGS)"
 	@test -f $(BIST_NETLIST) || { echo "FAIL bist: no netlist $(BIST_NETLIST)"; exit 1; }
 	@$(call simulation,bist,$(BIST_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) bist_netlist_tb $(SIM_INCLUDE)tests \
-	  $(SIM_CELLS) tb/sram_2p_model.sv $(BIST_NETLIST) tests/bist_netlist_tb.sv $(BIST_ARGS))
+	  $(SIM_CELLS) $(BIST_MODEL) $(BIST_NETLIST) tests/bist_netlist_tb.sv $(BIST_ARGS))
 
 # ==============================================================
 # Accept against a BIST start
@@ -261,10 +262,12 @@ case-latency:
 	  check-latency LATENCY_LOGS=tests/cases/latency_over_bound.log LATENCY_DELAYS=$(CASES)/no_pad_delays.txt \
 	  LATENCY_OUT=$(CASES)/latency)
 
+# The case names ctc_chip's macro, which takes the level's name here.
 case-hold-causes:
 	@mkdir -p $(CASES)
+	@sed 's/RM_IHPSG13_2P_512x32_c2_bm_bist/$(SRAM)/' tests/cases/hold_causes_placed.def >$(CASES)/hold_causes_placed.def
 	@$(call expect_failure,tests/cases/hold_causes_placed.def,$(CASES)/hold_causes.log, \
-	  hold-causes HOLD_DEF=tests/cases/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
+	  hold-causes HOLD_DEF=$(CASES)/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
 
 # Each bar in turn is set one below the final layout's own count, read
 # from the summary of make hold-causes.

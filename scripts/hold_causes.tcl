@@ -10,6 +10,7 @@ set out_dir      $::env(HOLD_OUT)
 
 source $flow_dir/read_registers.tcl
 source $flow_dir/test_clock.tcl
+source $flow_dir/levels/$::env(FLOW_LEVEL).tcl
 
 proc fail {message} {
   puts "FAIL hold causes: $message"
@@ -22,10 +23,10 @@ if {[catch {
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
   read_lef $platform_dir/lef/sg13g2_io.lef
   read_lef $platform_dir/lef/bondpad_70x70.lef
-  read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  read_lef $sram_dir/lef/$sram_cell.lef
   read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-  read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib
   read_def $design
 } message]} {
   fail "cannot read $design: $message"

@@ -4,7 +4,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram         RM_IHPSG13_2P_512x32_c2_bm_bist
+set flow_dir     [file normalize [file dirname [info script]]/../flow]
 set layout_def   $::env(LATENCY_DEF)
 set parasitics   $::env(LATENCY_SPEF)
 set mode_sdc     $::env(LATENCY_SDC)
@@ -36,10 +36,11 @@ read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
-read_lef $sram_dir/lef/$sram.lef
+source $flow_dir/levels/$::env(FLOW_LEVEL).tcl
+read_lef $sram_dir/lef/$sram_cell.lef
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib
 read_def $layout_def
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
