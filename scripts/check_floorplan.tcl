@@ -5,12 +5,24 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set flow_dir     [file normalize [file dirname [info script]]/../flow]
+set level        $::env(FLOW_LEVEL)
+
+# The macros of every level are read, so that a layout of another
+# level is reported by the checks below and not refused by the reader.
+set level_macros {}
+foreach file [lsort [glob $flow_dir/levels/*.tcl]] {
+  source $file
+  lappend level_macros $sram_cell
+}
+source $flow_dir/levels/$level.tcl
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach macro [lsort -unique $level_macros] {
+  read_lef $sram_dir/lef/$macro.lef
+}
 read_def $::env(FLOORPLAN_DEF)
 
 set block [ord::get_db_block]
@@ -33,7 +45,7 @@ proc um {value} {
   return [format %.2f [expr {$value / double($::dbu)}]]
 }
 
-puts "read $::env(FLOORPLAN_DEF)"
+puts "read $::env(FLOORPLAN_DEF), level $level"
 puts "die  [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
 puts "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
 
@@ -41,6 +53,8 @@ puts "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax
 # Limits
 # ==============================================================
 
+set die_width           6580.0
+set row_height          3.78
 set utilization_target  52.0
 set utilization_margin  2.0
 set keepout_band        20.0
@@ -72,6 +86,35 @@ array set supply_kind {
 }
 
 set macro_plan {patch_mem[0] patch_mem[1] patch_mem[2] patch_mem[3] raw_mem[0] raw_mem[1]}
+
+# The level's outline goal from its limits
+set limits_file [file normalize $flow_dir/../signoff/$level.limits.toml]
+set channel [open $limits_file]
+set limits_text [read $channel]
+close $channel
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> die_area_goal]} {
+  error "check_floorplan: no die_area_um2 goal in $limits_file"
+}
+
+# ==============================================================
+# Outline
+# ==============================================================
+
+# The south row sets the width. The height is the level's rows with
+# equal margins above and below the core, and no fewer rows than the
+# level keeps as its outline floor.
+set rows      [expr {[$core dy] / ($row_height * $dbu)}]
+set die_area  [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+set top_space [expr {[$die yMax] - [$core yMax]}]
+
+result "die width" [expr {abs([$die dx] - $die_width * $dbu) < 1}] \
+  "[um [$die dx]] um, plan [format %.2f $die_width] um"
+result "core rows" [expr {abs($rows - round($rows)) < 0.001 && round($rows) >= $outline_rows}] \
+  [format "%.2f rows of %.2f um, outline floor %d" $rows $row_height $outline_rows]
+result "die height" [expr {abs($top_space - [$core yMin]) < 1}] \
+  "[um [$die dy]] um, margins [um [$core yMin]] um below and [um $top_space] um above the core"
+result "die area" [expr {$die_area <= $die_area_goal}] \
+  [format "%.0f um2, goal at most %.0f um2" $die_area $die_area_goal]
 
 # ==============================================================
 # Pad ring
@@ -139,6 +182,43 @@ foreach side {south west east north} {
   }
 }
 
+# The west, east and north pads are spread evenly between the rows
+# that meet them, each in the middle of its share of the edge. The
+# floorplan rounds each place to 1 um.
+proc pad_bound {side edge} {
+  set values {}
+  foreach entry $::found($side) {
+    set box [[$::block findInst [lindex $entry 2]] getBBox]
+    lappend values [$box $edge]
+  }
+  return $values
+}
+
+set spread_slack [expr {1.5 * $dbu}]
+foreach {side low_side low_edge high_side high_edge} {
+  west  south yMax north yMin
+  east  south yMax north yMin
+  north west  xMax east  xMin
+} {
+  if {[llength $found($side)] == 0 || [llength $found($low_side)] == 0 || [llength $found($high_side)] == 0} {
+    result "pads $side spread" 0 "no $side pads or no row to bound them"
+    continue
+  }
+  set low   [tcl::mathfunc::max {*}[pad_bound $low_side $low_edge]]
+  set high  [tcl::mathfunc::min {*}[pad_bound $high_side $high_edge]]
+  set count [llength $found($side)]
+  set slot  [expr {double($high - $low) / $count}]
+  set worst 0.0
+  set position 0
+  foreach entry [lsort -integer -index 0 $found($side)] {
+    set offset [expr {abs([lindex $entry 0] - ($low + ($position + 0.5) * $slot))}]
+    set worst  [expr {max($worst, $offset)}]
+    incr position
+  }
+  result "pads $side spread" [expr {$worst <= $spread_slack}] \
+    "$count pads over [um [expr {$high - $low}]] um at [um $slot] um, [um $worst] um off their places"
+}
+
 # ==============================================================
 # Utilization
 # ==============================================================
@@ -192,6 +272,12 @@ foreach entry $macros {
     lappend misses "$name top at [um [$box yMax]], core top at [um [$core yMax]]"
   }
 }
+set cells_seen {}
+foreach entry $macros {
+  lappend cells_seen [[[lindex $entry 1] getMaster] getName]
+}
+result "macro cell" [expr {[lsort -unique $cells_seen] eq [list $sram_cell]}] \
+  "[join [lsort -unique $cells_seen] {, }], the level's macro is $sram_cell"
 result "macro orientation and row" [expr {[llength $misses] == 0 && [llength $macros] == 6}] \
   [expr {[llength $misses] ? [join $misses "; "] : "[llength $macros] macros in R0 along the core's north edge"}]
 result "macro order" [expr {[join $names] eq [join $macro_plan]}] "west to east: [join $names]"

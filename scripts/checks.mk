@@ -34,7 +34,7 @@ CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
         check-bist-accept check-current check-latency check-cases case-scan-report case-scan-netlist \
         case-xprop case-xprop-frames case-bist case-bist-accept case-current case-latency hold-causes \
-        case-hold-causes case-hold-bars
+        case-hold-causes case-hold-bars case-floorplan-spread case-floorplan-outline
 
 checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency \
         check-macro-wires hold-causes
@@ -210,7 +210,8 @@ hold-causes:
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-bist-accept \
-             case-current case-latency case-hold-causes case-hold-bars case-macro-wires case-handoff-gds
+             case-current case-latency case-hold-causes case-hold-bars case-macro-wires case-handoff-gds \
+             case-floorplan-spread case-floorplan-outline
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -284,6 +285,25 @@ case-hold-bars:
 	  hold-causes HOLD_OUT=$(CASES)/hold_bar_total HOLD_MAX_CELLS=$$((total - 1)) HOLD_MAX_RING=$$total); \
 	$(call expect_failure,tests/cases/hold_bar_ring.txt,$(CASES)/hold_bar_ring.log, \
 	  hold-causes HOLD_OUT=$(CASES)/hold_bar_ring HOLD_MAX_CELLS=$$total HOLD_MAX_RING=$$((ring - 1)))
+
+# ==============================================================
+# Floorplan cases on the level's layout
+# ==============================================================
+
+# These edit the level's placed design, so that they break the level's
+# own outline and pad spread. The committed floorplan DEFs are
+# ctc_chip's.
+case-floorplan-spread:
+	@mkdir -p $(CASES)
+	@awk -f tests/cases/floorplan_west_pads_bunched.awk $(PLACED_DEF) >$(CASES)/floorplan_bunched.def
+	@$(call expect_failure,tests/cases/floorplan_west_pads_bunched.awk,$(CASES)/floorplan_spread.log, \
+	  check-floorplan PLACED_DEF=$(CASES)/floorplan_bunched.def)
+
+case-floorplan-outline:
+	@mkdir -p $(CASES)
+	@awk -f tests/cases/floorplan_die_taller.awk $(PLACED_DEF) >$(CASES)/floorplan_taller.def
+	@$(call expect_failure,tests/cases/floorplan_die_taller.awk,$(CASES)/floorplan_outline.log, \
+	  check-floorplan PLACED_DEF=$(CASES)/floorplan_taller.def)
 
 # ==============================================================
 # Wires over the macros and the hand-off GDS
