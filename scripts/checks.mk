@@ -26,7 +26,7 @@ KIT_CELLS       := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 KIT_SRAM        := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+                   $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
 SIM_CELLS        = $(addprefix $(SIM_LIBRARY) ,$(KIT_CELLS)) tests/bondpad_70x70.v
 
 CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -34,7 +34,7 @@ CHECK_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-bist-netlist \
         check-bist-accept check-current check-latency check-cases case-scan-report case-scan-netlist \
         case-xprop case-xprop-frames case-bist case-bist-accept case-current case-latency hold-causes \
-        case-hold-causes case-hold-bars
+        case-hold-causes case-hold-bars case-floorplan-spread case-floorplan-outline
 
 checks: check-scan check-xprop check-bist-netlist check-bist-accept check-current check-latency \
         check-macro-wires hold-causes
@@ -112,15 +112,16 @@ check-xprop-netlist:
 # The testbench's SRAM model takes a fault option, so the good run and
 # the failing case use the same model.
 BIST_NETLIST ?= $(FINAL_NETLIST)
+BIST_MODEL   ?= tb/sram_2p_model.sv
 BIST_OUT     ?= $(CHECKS)/bist
 BIST_ARGS    ?=
 
 check-bist-netlist:
 	@mkdir -p $(BIST_OUT)
-	@echo "bist: netlist $(BIST_NETLIST) $(BIST_ARGS)"
+	@echo "bist: netlist $(BIST_NETLIST), model $(BIST_MODEL) $(BIST_ARGS)"
 	@test -f $(BIST_NETLIST) || { echo "FAIL bist: no netlist $(BIST_NETLIST)"; exit 1; }
 	@$(call simulation,bist,$(BIST_OUT)/sim.log,$(SIMULATE) $(SIM_TOP) bist_netlist_tb $(SIM_INCLUDE)tests \
-	  $(SIM_CELLS) tb/sram_2p_model.sv $(BIST_NETLIST) tests/bist_netlist_tb.sv $(BIST_ARGS))
+	  $(SIM_CELLS) $(BIST_MODEL) $(BIST_NETLIST) tests/bist_netlist_tb.sv $(BIST_ARGS))
 
 # ==============================================================
 # Accept against a BIST start
@@ -209,7 +210,8 @@ hold-causes:
 CASES := $(CHECKS)/cases
 
 check-cases: case-scan-report case-scan-netlist case-xprop case-xprop-frames case-bist case-bist-accept \
-             case-current case-latency case-hold-causes case-hold-bars case-macro-wires case-handoff-gds
+             case-current case-latency case-hold-causes case-hold-bars case-macro-wires case-handoff-gds \
+             case-floorplan-spread case-floorplan-outline
 
 case-scan-report:
 	@mkdir -p $(CASES)
@@ -261,10 +263,12 @@ case-latency:
 	  check-latency LATENCY_LOGS=tests/cases/latency_over_bound.log LATENCY_DELAYS=$(CASES)/no_pad_delays.txt \
 	  LATENCY_OUT=$(CASES)/latency)
 
+# The case names ctc_chip's macro, which takes the level's name here.
 case-hold-causes:
 	@mkdir -p $(CASES)
+	@sed 's/RM_IHPSG13_2P_512x32_c2_bm_bist/$(SRAM)/' tests/cases/hold_causes_placed.def >$(CASES)/hold_causes_placed.def
 	@$(call expect_failure,tests/cases/hold_causes_placed.def,$(CASES)/hold_causes.log, \
-	  hold-causes HOLD_DEF=tests/cases/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
+	  hold-causes HOLD_DEF=$(CASES)/hold_causes_placed.def HOLD_OUT=$(CASES)/hold_causes)
 
 # Each bar in turn is set one below the final layout's own count, read
 # from the summary of make hold-causes.
@@ -281,6 +285,25 @@ case-hold-bars:
 	  hold-causes HOLD_OUT=$(CASES)/hold_bar_total HOLD_MAX_CELLS=$$((total - 1)) HOLD_MAX_RING=$$total); \
 	$(call expect_failure,tests/cases/hold_bar_ring.txt,$(CASES)/hold_bar_ring.log, \
 	  hold-causes HOLD_OUT=$(CASES)/hold_bar_ring HOLD_MAX_CELLS=$$total HOLD_MAX_RING=$$((ring - 1)))
+
+# ==============================================================
+# Floorplan cases on the level's layout
+# ==============================================================
+
+# These edit the level's placed design, so that they break the level's
+# own outline and pad spread. The committed floorplan DEFs are
+# ctc_chip's.
+case-floorplan-spread:
+	@mkdir -p $(CASES)
+	@awk -f tests/cases/floorplan_west_pads_bunched.awk $(PLACED_DEF) >$(CASES)/floorplan_bunched.def
+	@$(call expect_failure,tests/cases/floorplan_west_pads_bunched.awk,$(CASES)/floorplan_spread.log, \
+	  check-floorplan PLACED_DEF=$(CASES)/floorplan_bunched.def)
+
+case-floorplan-outline:
+	@mkdir -p $(CASES)
+	@awk -f tests/cases/floorplan_die_taller.awk $(PLACED_DEF) >$(CASES)/floorplan_taller.def
+	@$(call expect_failure,tests/cases/floorplan_die_taller.awk,$(CASES)/floorplan_outline.log, \
+	  check-floorplan PLACED_DEF=$(CASES)/floorplan_taller.def)
 
 # ==============================================================
 # Wires over the macros and the hand-off GDS
