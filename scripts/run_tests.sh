@@ -44,7 +44,8 @@ for level in $LEVELS; do
   step "${level}_place" "${level_make[@]}" place
   step "${level}_equiv" "${level_make[@]}" equiv-placed
   step "${level}_early" "${level_make[@]}" early
-  step "${level}_floorplan" "${level_make[@]}" check-floorplan check-floorplan-cases
+  step "${level}_floorplan" "${level_make[@]}" check-floorplan check-floorplan-cases case-floorplan-spread \
+    case-floorplan-outline
   step "${level}_ring_map" "${level_make[@]}" check-ring-map check-ring-map-cases
 done
 
