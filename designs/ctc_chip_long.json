@@ -70,8 +70,8 @@
       "+test=readout +align_depth=24",
       "+test=ring +align_depth=24",
       "+test=bist +align_depth=24",
-      "+test=bist_restart +sram_fault=patch_mem[2],B,300,17 +align_depth=24",
-      "+test=bist +sram_fault=patch_mem[1],AB,300,17,1 +align_depth=24",
+      "+test=bist_restart +sram_fault=patch_mem[2],B,812,17 +align_depth=24",
+      "+test=bist +sram_fault=patch_mem[1],AB,812,17,1 +align_depth=24",
       "+test=resets +align_depth=24",
       "+test=reset_sweep +align_depth=24",
       "+test=clock_stop +align_depth=24",
