@@ -65,10 +65,24 @@ set setup_margin 0.5
 read_spef $::env(SPEF_IN).slow
 repair_timing -setup -setup_margin $setup_margin -sequence {size buffer unbuffer swap} -skip_last_gasp
 
+# Each pass's own view of the near hold endpoints in its corner's
+# scenes, for make hold-margins to hold against the extracted wires of
+# the finished die
+set repair_table [open $report_dir/hold_slacks_routed_repair.tsv.part w]
+puts $repair_table [join {scene endpoint slack_ns} \t]
 foreach {corner margin} $hold_margin {
   read_spef $::env(SPEF_IN).$corner
   repair_timing -hold -hold_margin $margin {*}$hold_options
+  foreach {mode sdc} $::env(MODE_SDCS) {
+    foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay min -group_path_count 200000 \
+                    -endpoint_path_count 1 -slack_max 0.5] {
+      puts $repair_table [join [list ${mode}_$corner [get_full_name [get_property $path endpoint]] \
+                                  [format %.4f [get_property $path slack]]] \t]
+    }
+  }
 }
+close $repair_table
+file rename -force $report_dir/hold_slacks_routed_repair.tsv.part $report_dir/hold_slacks_routed_repair.tsv
 detailed_placement
 check_placement -verbose
 

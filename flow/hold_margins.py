@@ -17,7 +17,8 @@ import csv
 import sys
 
 STAGES = (("placement", "clock tree stage, placement estimates"),
-          ("global_route", "route stage, global route estimates"))
+          ("global_route", "route stage, global route estimates"),
+          ("routed_repair", "routed-die repair, extracted wires before its reroute"))
 
 
 def load(path):
