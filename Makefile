@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/lint.mk
+include scripts/bench_cases.mk
 include scripts/align_miter.mk
 include scripts/ring_map.mk
 include scripts/ring_gate.mk
