@@ -301,6 +301,10 @@ check_placement -verbose
 source $flow_dir/spares.tcl
 check_spares cts
 
+# A tree buffer that the gate and tap moves left driving nothing goes,
+# since the views' read-back rejects a net without parasitics.
+remove_unloaded_clock_buffers
+
 # ==============================================================
 # Results
 # ==============================================================

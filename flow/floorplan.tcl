@@ -430,10 +430,14 @@ for {set round 0} {$round < 50} {incr round} {
 
 set fence_ux [expr {[[[$block findInst [lindex $macro_order 0]] getBBox] xMin] / double($dbu) - $macro_halo}]
 set fence_ly [expr {$core_ly + $capture_strip}]
+set fence_uy $core_uy
+if {$west_block_height > 0} {
+  set fence_uy [expr {min($core_uy, $fence_ly + $west_block_height)}]
+}
 
 set region [odb::dbRegion_create $block west_block]
 odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($fence_ly * $dbu)}] \
-  [expr {round($fence_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+  [expr {round($fence_ux * $dbu)}] [expr {round($fence_uy * $dbu)}]
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region west_block]
 
@@ -445,7 +449,7 @@ foreach inst [array names in_block] {
   }
 }
 puts [format "floorplan: west block fence %.2f x %.2f um, %d cells after %d rounds" \
-        [expr {$fence_ux - $core_lx}] [expr {$core_uy - $fence_ly}] $members $round]
+        [expr {$fence_ux - $core_lx}] [expr {$fence_uy - $fence_ly}] $members $round]
 
 # ==============================================================
 # Macro read bands

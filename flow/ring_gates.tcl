@@ -152,6 +152,32 @@ proc remove_empty_branch {net} {
   }
 }
 
+# Clock nets that the moves above left without a load, and the tree
+# buffers that drove them
+proc remove_unloaded_clock_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    set net    [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [input_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      lappend empty $net
+    }
+  }
+  if {[info exists empty]} {
+    foreach net $empty {
+      remove_empty_branch $net
+      incr removed
+    }
+  }
+  puts "ring gates: $removed clock nets without a load removed with their buffers"
+}
+
 proc net_driver_arrival {net} {
   return [late_arrival [$net getFirstOutput]]
 }

@@ -10,6 +10,9 @@ set sram_cell   RM_IHPSG13_2P_512x32_c2_bm_bist
 # die.
 set outline_rows 142
 
+# The west block fence takes the core's full height.
+set west_block_height 0
+
 # Read registers 0.3 ns after the other registers, macro clock pins
 # 0.1 ns before them. Later macro clock pins at 0.2 and 0.6 ns took
 # 468 more tree buffers, 1.2 mW and 156 more hold cells at the macro
