@@ -15,6 +15,13 @@ synth       = "build/synth/ctc_chip.v"
 layout      = "build/layout"
 
 # --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# --------------------------------------------------------------
 # Files from the flow
 # --------------------------------------------------------------
 
