@@ -5,7 +5,7 @@
 VIEWS            := $(BUILD)/views
 VIEW_CORNERS     := slow typ fast
 VIEW_MODES       := func bist shift
-VIEW_SDCS        := $(filter %.sdc,$(SIGNOFF_MODES))
+VIEW_SDCS        := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_ENV          = VIEWS_DIR=$(VIEWS) DB_IN=$(FINAL_LAYOUT)/6_final.odb
 VIEW_OPENROAD     = $(OPENROAD) -threads $(PNR_THREADS) -exit -no_splash
 
@@ -18,7 +18,7 @@ SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 READBACK         := $(VIEWS)/readback
 
 VIEW_FILES       := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
-                    $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) \
+                    $(VIEW_SDCS) \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
                     $(VIEWS)/$(TOP)_pads.csv $(VIEWS)/$(TOP)_pads.rst
 
@@ -57,10 +57,10 @@ $(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT)/6_final.gds $(VIEW_SOURCE)
 # Abstract, netlists and mode constraints
 # --------------------------------------------------------------
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDCS))) &: \
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEW_SDCS) &: \
     $(FINAL_LAYOUT)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc) $(VIEW_SOURCE)
 	mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW_STEP=abstract MODE_SDC_FILES="$(VIEW_SDCS)" \
+	$(VIEW_ENV) VIEW_STEP=abstract MODE_SDCS="$(SIGNOFF_MODES)" \
 	  $(PNR) flow/views.tcl >$(VIEWS)/abstract.log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/abstract.log; exit 1; }
 

@@ -110,8 +110,9 @@ if {$step eq "abstract"} {
   write_verilog -remove_cells $physical $views_dir/$top.v
   write_verilog -include_pwr_gnd -remove_cells $physical $views_dir/${top}_pg.v
 
-  foreach sdc $::env(MODE_SDC_FILES) {
-    write_file $views_dir/[file tail $sdc] [flatten_sdc $sdc]
+  # One SDC a mode, named after the level
+  foreach {mode sdc} $::env(MODE_SDCS) {
+    write_file $views_dir/${top}_$mode.sdc [flatten_sdc $sdc]
   }
 }
 
