@@ -64,7 +64,8 @@ parser.add_argument("run", type=Path, nargs="?", help="folder of a power run of 
 parser.add_argument("-D", dest="defines", action="append", default=[], metavar="NAME=VALUE",
                     help="variable of the configuration, as the sign-off command takes it")
 parser.add_argument("--sources", action="store_true",
-                    help="print the design and bench files, then the workload's plusargs, and stop")
+                    help="print the design and bench files, the workload's plusargs and the bench's defines, "
+                         "and stop")
 arguments = parser.parse_args()
 
 config    = read_config(arguments.config)
@@ -94,8 +95,10 @@ if arguments.sources:
     files = design.get("files", []) + design.get("bench", {}).get("files", [])
     if not files:
         stop(f"{design_file} lists no files")
+    defines = (design.get("defines") or {}) | (design.get("bench", {}).get("defines") or {})
     print(" ".join(files))
     print(" ".join(workload))
+    print(" ".join(f"{name}={value}" for name, value in defines.items()))
     sys.exit(0)
 
 if arguments.log is None:

@@ -96,8 +96,9 @@ bist-window:
 	  >$(BIST_WINDOW_OUT)/sources.txt || { cat $(BIST_WINDOW_OUT)/sources.txt; exit 1; }
 	@files=$$(sed -n 1p $(BIST_WINDOW_OUT)/sources.txt); \
 	plusargs=$$(sed -n 2p $(BIST_WINDOW_OUT)/sources.txt); \
+	defines=$$(sed -n 3p $(BIST_WINDOW_OUT)/sources.txt | sed 's/[^ ][^ ]*/$(SIM_DEFINE)&/g'); \
 	echo "workload $$plusargs" >$(BIST_WINDOW_OUT)/sim.log; \
-	timeout $(CHECK_TIMEOUT) $(SIMULATE) $(SIM_TOP) ctc_tb $(SIM_CELLS) $$files tests/bist_window_monitor.sv \
+	timeout $(CHECK_TIMEOUT) $(SIMULATE) $(SIM_TOP) ctc_tb $(SIM_CELLS) $$defines $$files tests/bist_window_monitor.sv \
 	  $$plusargs >>$(BIST_WINDOW_OUT)/sim.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ]; then echo "FAIL bist window: the bench ended with status $$status, see $(BIST_WINDOW_OUT)/sim.log"; exit 1; fi

@@ -59,7 +59,12 @@ bind ring_handshake bist_window_monitor #(
   .levels  ({ring_load, request, acknowledge})
 );
 
+// Macro of the level
+`ifdef CTC_LONG
+bind RM_IHPSG13_2P_1024x32_c2_bm_bist bist_window_monitor #(
+`else
 bind RM_IHPSG13_2P_512x32_c2_bm_bist bist_window_monitor #(
+`endif
   .STROBE_NAMES ("none"),
   .STROBE_BITS  (1),
   .LEVEL_NAMES  ("A_BIST_EN B_BIST_EN"),
