@@ -14,9 +14,13 @@ POWER_FULL_RATE   ?= 100
 TYPICAL_CORNER    := typ_1p20V_25C
 FAST_CORNER       := fast_1p32V_m40C
 POWER_STREAM_RUN  ?= $(POWER_OUT)/power_workload
-POWER_DESIGN      ?= design.json
+POWER_DESIGN      ?= $(LEVEL_DESIGN)
 POWER_SYNTH       ?= $(SYNTH_DIR)/$(TOP).v
-BIST_POWER_CONFIG := signoff/ctc_chip_bist_power.toml
+
+# Each level has its own pair of configurations, with its limits,
+# macro and BIST window.
+POWER_CONFIG      := signoff/$(TOP)_power.toml
+BIST_POWER_CONFIG := signoff/$(TOP)_bist_power.toml
 
 .PHONY: power power-workload power-workload-fast power-bist power-bist-fast power-stream case-power-stream \
         bist-window case-bist-window
@@ -51,21 +55,21 @@ power:
 	@$(CHECK_MAKE) power-bist-fast
 
 power-workload:
-	$(call power_run,signoff/ctc_chip_power.toml,power_workload,$(TYPICAL_CORNER))
+	$(call power_run,$(POWER_CONFIG),power_workload,$(TYPICAL_CORNER))
 	@$(CHECK_MAKE) power-stream POWER_STREAM_RUN=$(POWER_OUT)/power_workload
 
 power-workload-fast:
-	$(call power_run,signoff/ctc_chip_power.toml,power_workload_fast,$(FAST_CORNER))
+	$(call power_run,$(POWER_CONFIG),power_workload_fast,$(FAST_CORNER))
 	@$(CHECK_MAKE) power-stream POWER_STREAM_RUN=$(POWER_OUT)/power_workload_fast
 
 power-bist:
 	$(call power_run,$(BIST_POWER_CONFIG),power_bist,$(TYPICAL_CORNER))
-	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist
+	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist --design $(POWER_DESIGN)
 	@$(CHECK_MAKE) bist-window BIST_WINDOW_RUN=$(POWER_OUT)/power_bist
 
 power-bist-fast:
 	$(call power_run,$(BIST_POWER_CONFIG),power_bist_fast,$(FAST_CORNER))
-	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist_fast
+	@python3 scripts/power_stream.py $(POWER_OUT)/power_bist_fast --design $(POWER_DESIGN)
 	@$(CHECK_MAKE) bist-window BIST_WINDOW_RUN=$(POWER_OUT)/power_bist_fast
 
 # --------------------------------------------------------------
@@ -74,7 +78,7 @@ power-bist-fast:
 
 # Reads a finished workload run again, without running it.
 power-stream:
-	@python3 scripts/power_stream.py $(POWER_STREAM_RUN) --full-rate $(POWER_FULL_RATE)
+	@python3 scripts/power_stream.py $(POWER_STREAM_RUN) --design $(POWER_DESIGN) --full-rate $(POWER_FULL_RATE)
 
 # --------------------------------------------------------------
 # BIST window
@@ -124,9 +128,14 @@ case-power-stream:
 	  power-stream POWER_STREAM_RUN=$(CASES)/power_stream)
 
 # The window is moved over the ring load that starts the March run, and
-# no power run is given, so that the window alone fails.
+# no power run is given, so that the window alone fails. The load's
+# time differs by level, since the ring's length does.
+BIST_WINDOW_CASE_ctc_chip      := tests/cases/bist_window_over_load.sed
+BIST_WINDOW_CASE_ctc_chip_long := tests/cases/bist_window_over_load_long.sed
+BIST_WINDOW_CASE               := $(BIST_WINDOW_CASE_$(TOP))
+
 case-bist-window:
 	@mkdir -p $(CASES)
-	@sed -f tests/cases/bist_window_over_load.sed $(BIST_POWER_CONFIG) >$(CASES)/bist_window.toml
-	@$(call expect_failure,tests/cases/bist_window_over_load.sed,$(CASES)/bist_window.log, \
+	@sed -f $(BIST_WINDOW_CASE) $(BIST_POWER_CONFIG) >$(CASES)/bist_window.toml
+	@$(call expect_failure,$(BIST_WINDOW_CASE),$(CASES)/bist_window.log, \
 	  bist-window BIST_WINDOW_CONFIG=$(CASES)/bist_window.toml BIST_WINDOW_RUN= BIST_WINDOW_OUT=$(CASES)/bist_window)
