@@ -516,7 +516,7 @@ differs at the ports and in the ring registers.
    ring length                 1,173 bits                      1,177 bits
    a ring of 24 chips          28,152 shifts, 1.408 ms         28,248 shifts, 1.412 ms
    field positions             doc/ring_map.rst (section 7)    doc/ring_map_long.rst
-   BIST run                    12,296 clk cycles               about 24,584 clk cycles
+   BIST run                    12,296 clk cycles               24,584 clk cycles
    ==========================  ==============================  ==================================
 
 The chip uses the lookback min(lookback, 800). That value sets the event
