@@ -776,8 +776,10 @@ Release 1.5
 
 Release 1.5 leaves ctc_chip as release 1.4, with its netlist, final DEF and
 every figure of these notes, so the boards, the ring software and the test
-patterns of ctc_chip stay as they are. It adds ctc_chip_long, a chip of its
-own with its own outline, ring length and register map (section 13).
+patterns of ctc_chip stay as they are. The record run of release 1.5 built
+ctc_chip's final DEF again with release 1.4's checksum {P16}. The release
+adds ctc_chip_long, a chip of its own with its own outline, ring length and
+register map (section 13).
 
 Release 1.4 against release 1.3
 -------------------------------
@@ -829,12 +831,16 @@ The commits are listed below.
    1.2      a359b56  R3           build/layout
    1.3      3b1a55c  R4           build/eco/layout
    1.4      b5374ca  R5           build/layout
+   1.5      1a599b8  P16          build/layout and
+                                  build/ctc_chip_long/layout
    =======  =======  ===========  ===================
 
 At release 1.3's commit, ``make signoff`` first builds release 1.2's layout,
 checks its DEF against the checksum recorded for release 1.2, and then
 applies the metal-only change, whose database and GDS go to build/eco/layout
 and from which the views are built. Later commits build no metal-only change.
+The commit given for release 1.5 is that of its record run P16, and the
+README names the release commit.
 From release 1.5 on, ``make signoff`` also checks that ctc_chip's final DEF
 has the checksum of release 1.4's layout (run P15, MD5
 854bebfac207931941078524f9ca3692).
@@ -853,23 +859,24 @@ ctc_chip. The Sector Trigger Chip Specification, section 18, derives its
 outline, and the Sector Trigger Chip Interface, section 11, gives what
 differs at its ports and registers.
 
-Its figures below carry no run name. They are planned, and the run record
-of the derivative gives the measured ones, the row count of its layout
-among them. The planned outline is given below.
+Its layout figures below come from trial P16h, whose final DEF the record
+run P16 built again byte for byte. The outline is given below.
 
-.. table:: Planned outline of ctc_chip_long
+.. table:: Outline of ctc_chip_long
 
    ===========================  ===================================================
-   Item                         Planned value
+   Item                         Value
    ===========================  ===================================================
-   die (um)                     6,580.00 x 1,496.88, 202 core rows
-   die_area_um2                 9,849,470, against a goal of at most 9,874,343
+   die (um)                     6,580.00 x 1,493.10, 201 core rows {P16h}
+   die_area_um2                 9,824,598 {P16h}, against a goal of at most
+                                9,874,343
    south and north edges        ctc_chip's pads at ctc_chip's positions
    west and east edges          6 pads each, in ctc_chip's order, spread evenly
-                                over the 856.88 um between the corners
+                                over the 853.10 um between the corners {P16h}
+   core utilization             52.0% {P16h}
    ===========================  ===================================================
 
-The die is 226.80 um taller than ctc_chip's, and only the west and east pads
+The die is 223.02 um taller than ctc_chip's, and only the west and east pads
 move with it. A package or board drawing takes their coordinates from the
 pad map of the derivative's own layout.
 
@@ -898,11 +905,15 @@ the specification's limit.
 .. table:: BIST duration of ctc_chip_long
 
    ====================  ==============  ======
-   Figure                Planned         Limit
+   Figure                Measured        Limit
    ====================  ==============  ======
-   clk cycles            about 24,584    40,000
-   time at 120 MHz (us)  about 204.9     333.3
+   clk cycles            24,584          40,000
+   time at 120 MHz (us)  204.9           333.3
    ====================  ==============  ======
+
+The count is that of the netlist BIST check on the long level's final
+netlist, which also counts 24,576 port A and 12,288 port B accesses on
+every macro.
 
 Every access to a ring of 24 chips still lasts longer than the run, so the
 board reads the result in the four accesses of section 7, each of 1.412 ms.
@@ -911,8 +922,15 @@ Power, supplies and test
 ------------------------
 
 The power, VDD current, IR drop and current density of the derivative are
-measured by the runs of section 3.2 on its own final layout and reported in
-its run record. The figures of ctc_chip do not apply to it, and the board's
-VDD regulator for the derivative is sized on its own largest current. Its
-scan chains are stitched by ctc_chip's rules on its own layout, so its test
-patterns are generated from its own chain list.
+measured by the runs of section 3.2 on its own final layout, and the run
+record runs/p16_release15.rst gives them. The figures of ctc_chip do not
+apply to it, and the board's VDD regulator for the derivative is sized on
+its own largest current.
+
+Its scan chains are stitched by ctc_chip's rules on its own layout, and
+hold its 7,382 flops in 8 chains of 922 to 924 flops, with 2 lockup
+latches {P16h}. Its test patterns are therefore generated from its own
+chain list, build/ctc_chip_long/layout/scan_chains.txt. The layout carries
+16 spare clusters with 496 cells {P16h}, against ctc_chip's 13, on the grid
+of section 9, named spare_00 to spare_15 and listed in
+build/ctc_chip_long/layout/reports/spare_cells.txt.
