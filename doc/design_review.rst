@@ -496,11 +496,14 @@ from a review of release 1.4's documents and record that this plan rests on.
        to 0.5 ns more offset. Earlier macro clock pins are weighed first,
        since they also ease the macros' input hold, and a placement trial on
        the 1024x32 chooses the offsets. The hold delay on the scan paths into
-       later read registers is counted with them.
-     - The placement trial of the read path offsets, with the read paths of
-       each macro, in the derivative's run record; sign-off setup of
-       ctc_chip_long in func and bist of at least +0.4 ns; make hold-causes
-       at the macro inputs.
+       later read registers is counted with them. At zero offsets the placed
+       read paths had -0.07 ns, and the trials chose macro clock pins 0.5 ns
+       early with read registers 0.3 ns late.
+     - Trials P16a to P16c of the read path offsets, and the read paths of
+       each macro on trial P16h, +0.515 to +0.707 ns (record
+       runs/p16_release15.rst); sign-off setup of ctc_chip_long in func and
+       bist of at least +0.4 ns in run P16; make hold-causes at the macro
+       inputs, 93 cells on trial P16h.
    * - R42
      - One depth setting leaves fixed widths behind. buffer_writer's full
        value 10'(1 << ADDR_BITS) is 0 at ADDR_BITS = 10, so the 11-bit
@@ -513,8 +516,10 @@ from a review of release 1.4's documents and record that this plan rests on.
        LOOKBACK_BITS in the package, and a setting above LOOKBACK_LAST is
        taken as LOOKBACK_LAST. make lint-widths fails on a width warning at
        either level.
-     - make lint-widths on both levels; the derivative's readout run, with
-       more than 2,048 gap-free vectors before an accept and an accept 7 us
+     - make lint-widths on both levels, which fails on its two cases that
+       bring back 10'(1 << ADDR_BITS) and {2'b00, lookback}; the
+       derivative's readout run, with more than 2,048 gap-free vectors before
+       an accept, lookback 800 and 801 at exact counts and an accept 7 us
        after its event.
    * - R43
      - ctc_chip built again from sources changed for the level setting is a
@@ -528,7 +533,8 @@ from a review of release 1.4's documents and record that this plan rests on.
        ctc_chip that differs would be released again with every figure
        measured.
      - make signoff: ctc_chip's final DEF against run P15's MD5,
-       854bebfac207931941078524f9ca3692.
+       854bebfac207931941078524f9ca3692, which the record run P16 of
+       release 1.5 rebuilt.
    * - R44
      - The derivative's bench as first planned needed at least 13 runs,
        against sign-off's twelve. Its 12 inherited runs assume 512 words
@@ -543,8 +549,10 @@ from a review of release 1.4's documents and record that this plan rests on.
        checks that assume 512 words follow the depth under CTC_LONG only, so
        ctc_chip's stimulus and checks stay as they are, and each level's
        bench time is recorded.
-     - Both levels' benches in CI and in make signoff, with each level's
-       bench time in the run table.
+     - Both levels' benches in CI and in make signoff. The twelve runs
+       simulate 24.12 ms on ctc_chip and 22.37 ms on ctc_chip_long, and took
+       30 s and 31 s in a CI run on a quiet machine, 45 to 54 s on a loaded
+       one.
    * - R45
      - Release 1.4's trials moved the macro clock pins later, 0.2 ns after the
        registers with the read registers 0.6 ns after (trials P14e to P14g),
@@ -558,8 +566,10 @@ from a review of release 1.4's documents and record that this plan rests on.
        section on the derivative says which way release 1.4's trials moved
        the pins. ctc_chip keeps its offsets, since its layout stays release
        1.4's.
-     - The placement trial of the read path offsets in the derivative's run
-       record.
+     - Trials P16a to P16c: pins 0.5 ns early gave +0.528 ns on the read
+       paths and 121 hold cells at the macro inputs (P16a), against +0.346 ns
+       and 340 cells with the read registers 0.7 ns late (P16b) and
+       +0.448 ns and 182 cells between them (P16c).
    * - R46
      - The integration notes gave the falling-edge flops' setup slack as
        "+1.953 ns {P15} ns for ns", which states no rule that a board
@@ -576,7 +586,11 @@ from a review of release 1.4's documents and record that this plan rests on.
        does not give that figure, and release 1.4 did not measure it again.
      - margin risk
      - None for ctc_chip, whose final DEF stays release 1.4's, with its hold
-       signed off at +0.071 ns (run P15). The derivative keeps the margins,
-       and its own sign-off hold judges them.
-     - Sign-off hold of ctc_chip_long in every mode at the fast corner, and
-       make hold-margins on its final database.
+       signed off at +0.071 ns (run P15). The repair now writes its own view
+       of the near hold endpoints, and make hold-margins measures its
+       optimism against the finished die: at most 0.019 ns on the long
+       level (trial P16d) and 0.011 ns on ctc_chip, so both levels keep the
+       margins.
+     - make hold-margins, stage routed_repair, on each final database; sign-off
+       hold of ctc_chip_long in every mode at the fast corner in run P16,
+       after +0.071 ns in the flow's final timing of trial P16h.
