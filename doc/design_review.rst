@@ -566,7 +566,7 @@ from a review of release 1.4's documents and record that this plan rests on.
        section on the derivative says which way release 1.4's trials moved
        the pins. ctc_chip keeps its offsets, since its layout stays release
        1.4's.
-     - Trials P16a to P16c: pins 0.5 ns early gave +0.528 ns on the read
+     - Trials P16a to P16c. Pins 0.5 ns early gave +0.528 ns on the read
        paths and 121 hold cells at the macro inputs (P16a), against +0.346 ns
        and 340 cells with the read registers 0.7 ns late (P16b) and
        +0.448 ns and 182 cells between them (P16c).
@@ -588,7 +588,7 @@ from a review of release 1.4's documents and record that this plan rests on.
      - None for ctc_chip, whose final DEF stays release 1.4's, with its hold
        signed off at +0.071 ns (run P15). The repair now writes its own view
        of the near hold endpoints, and make hold-margins measures its
-       optimism against the finished die: at most 0.019 ns on the long
+       optimism against the finished die, at most 0.019 ns on the long
        level (trial P16d) and 0.011 ns on ctc_chip, so both levels keep the
        margins.
      - make hold-margins, stage routed_repair, on each final database; sign-off

@@ -925,7 +925,11 @@ The power, VDD current, IR drop and current density of the derivative are
 measured by the runs of section 3.2 on its own final layout, and the run
 record runs/p16_release15.rst gives them. The figures of ctc_chip do not
 apply to it, and the board's VDD regulator for the derivative is sized on
-its own largest current.
+its own largest current. Its SRAM figures rest on the kit's models of
+RM_IHPSG13_2P_1024x32_c2_bm_bist at the same three corners and on the same
+behavioural model as ctc_chip's (section 11.1), so a BIST pass in
+simulation again shows that the BIST drives and compares every port, not
+that the macro behaves as modelled.
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, and
 hold its 7,382 flops in 8 chains of 922 to 924 flops, with 2 lockup
