@@ -30,6 +30,9 @@ circular buffer and the hold repair cells recovered at their causes). Cases
 R41 to R44 come from a review of the plan of release 1.5, the long-history
 level ctc_chip_long with ctc_chip kept as release 1.4, and cases R45 to R47
 from a review of release 1.4's documents and record that this plan rests on.
+Cases R48 to R50 come from a review of two changes that the derivative's
+layout trials made to its plan: the west block fence held to 400 um of the
+core's height, and the ring's test clock tap aimed 0.2 ns after the copies.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -594,3 +597,46 @@ from a review of release 1.4's documents and record that this plan rests on.
      - make hold-margins, stage routed_repair, on each final database; sign-off
        hold of ctc_chip_long in every mode at the fast corner in run P16,
        after +0.071 ns in the flow's final timing of trial P16h.
+   * - R48
+     - Nothing keeps the rows above the long level's west block fence
+       (x 365 to 1,982 um, y 797 to 1,126 um) free of cells, and the density
+       windows pass only because they stay empty. The lowest window (Metal4,
+       26.6% in trial P16h) has 10,240 um2 of metal to spare, which about
+       36,500 um2 of blocked fill takes, or some 18,000 um2 of small cells
+       with their 1 um keep-out. Global placement may put other cells there,
+       and the clock tree stage removes the fence before the tree, repair and
+       legalization, whose cells could spill upward. A rebuilt layout with a
+       moved placement would fail MxFil.h only in make signoff, not in CI.
+     - minor
+     - None in release 1.5, whose layout is deterministic at 8 router threads
+       and passes the density rules (run P16). A placement blockage over
+       those rows through the clock tree stage and repair, and a keep-out
+       item in the floorplan check, are the fix for a later release.
+     - Sign-off's density rules in every make signoff of the long level
+       (run P16 and the release run); listed as open in the README.
+   * - R49
+     - The tap offset of 0.2 ns was chosen on the full-height fence (trials
+       P16a and P16d), whose update registers spread over 0.47 ns. On the
+       built 400 um fence the ring-into-clk hold cells came back (0 in P16d,
+       39 in P16h), the ring's cells rose from 102 to 171 against the bar of
+       300, and the earliest ring register (3.484 ns) arrives before the
+       latest copy (3.510 ns). The tap also aims at the mean of every ring
+       register, control segment included, which lift_control_gates moves
+       after the tap is set.
+     - minor
+     - None in release 1.5: the ring's 171 cells stay under the bar of 300
+       and hold is met (run P16). Aiming the tap from the datapath update
+       registers' earliest group, or a trial of offsets 0.0 to 0.3 ns on the
+       400 um fence, is left for a later release.
+     - make hold-causes with its bars in make signoff (run P16 and the
+       release run).
+   * - R50
+     - The specification and integration notes sent the reader to the run
+       record for the long level's IR drop, current density and power, which
+       its draft did not give, while the fence concentrates the datapath's
+       current (cells at 77% against ctc_chip's 61%).
+     - documentation
+     - The record of run P16 gives the long level's static IR drop, current
+       density, power by group against ctc_chip and supply currents.
+     - Run P16's ir and power checks and make power (record
+       runs/p16_release15.rst).

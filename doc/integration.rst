@@ -922,10 +922,31 @@ Power, supplies and test
 ------------------------
 
 The power, VDD current, IR drop and current density of the derivative are
-measured by the runs of section 3.2 on its own final layout, and the run
-record runs/p16_release15.rst gives them. The figures of ctc_chip do not
-apply to it, and the board's VDD regulator for the derivative is sized on
-its own largest current. Its SRAM figures rest on the kit's models of
+measured by the runs of section 3.2 on its own final layout, and the table
+below gives them beside ctc_chip's (run P16). The figures of ctc_chip do
+not apply to it, and the board's VDD regulator for the derivative is sized
+on its own largest current, 67.2 mA in BIST at the fast corner.
+
+.. table:: Power and VDD current of both levels, run P16
+
+   ================================  ====================  ====================
+   Run                               ctc_chip              ctc_chip_long
+   ================================  ====================  ====================
+   workload, typical (1.20 V)        40.40 mW, 21.3 mA     42.00 mW, 22.7 mA
+   workload, fast (1.32 V)           49.61 mW, 23.9 mA     51.66 mW, 25.4 mA
+   BIST, typical                     74.16 mW, 49.9 mA     83.96 mW, 58.1 mA
+   BIST, fast                        92.09 mW, 56.5 mA     106.12 mW, 67.2 mA
+   full input rate, typical          55.73 mW, 33.6 mA     59.25 mW, 36.6 mA
+   full input rate, fast             68.79 mW, 37.9 mA     73.31 mW, 41.3 mA
+   static IR drop, VDD and VSS       0.29%                 0.32% (3.9 mV)
+   ================================  ====================  ====================
+
+The currents are those of the core cells and macros on VDD, the pad cells
+aside. The derivative's workload draws 1.60 mW more than ctc_chip's, of
+which 1.85 mW in its larger macros and 0.06 mW in its clock tree, while
+its repair cells take 0.13 mW and its combinational cells 0.16 mW less.
+Every supply wire and via of both levels lies within the technology LEF's
+DC current density. Its SRAM figures rest on the kit's models of
 RM_IHPSG13_2P_1024x32_c2_bm_bist at the same three corners and on the same
 behavioural model as ctc_chip's (section 11.1), so a BIST pass in
 simulation again shows that the BIST drives and compares every port, not

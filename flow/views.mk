@@ -43,7 +43,7 @@ endif
 # there (make check-ring-map).
 views: $(VIEW_FILES) check-views
 	@ls -l $(VIEW_FILES)
-	@echo "ring map: doc/ring_map.rst"
+	@echo "ring map: $(RING_MAP_$(TOP))"
 
 # --------------------------------------------------------------
 # GDS

@@ -52,6 +52,16 @@ without fill, decap or tap.
    P14      0e96a2f     sign-off      +0.979     0.000     +0.072    0         0          32744  721005 um2   51.9%
    P15      f3773fc     sign-off      +0.990     0.000     +0.071    0         0          32798  722522 um2   52.0%
    R5       b5374ca     release       +0.990     0.000     +0.071    0         0          32798  722522 um2   52.0%
+   P16a     96e63bf     final, flow   +0.528     0.000     +0.072    0 gcells  0 router   33487  727723 um2   52.2%
+   P16b     01714ac     final, flow   +0.346     0.000     +0.071    n/a       0 router   33043  725314 um2   52.1%
+   P16c     01714ac     final, flow   +0.448     0.000     +0.071    n/a       0 router   33673  729307 um2   52.2%
+   P16d     0891fdc     final, flow   +0.537     0.000     +0.069    n/a       0 router   33936  731918 um2   52.3%
+   P16d     66cf853     sign-off      +0.538     0.000     +0.069    0         4 density  33936  731918 um2   52.3%
+   P16e     66cf853     final, flow   +0.466     0.000     +0.071    n/a       0 router   33122  723211 um2   52.1%
+   P16f     66cf853     final, flow   +0.551     0.000     +0.072    n/a       0 router   32887  722603 um2   52.1%
+   P16g     66cf853     final, flow   +0.428     0.000     +0.068    n/a       0 router   34313  749383 um2   52.7%
+   P16h     66cf853     final, flow   +0.515     0.000     +0.071    n/a       0 router   32759  718446 um2   52.0%
+   P16      1a599b8     sign-off      +0.516     0.000     +0.071    0         0          32759  718446 um2   52.0%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -67,6 +77,13 @@ Run P14base lays out release 1.3's sources on release 1.3's flow, run P14j
 is one of the trial layouts of release 1.4, run P14 its first record run,
 which failed the views' read-back, run P15 its record run (record P14
 and P15), and run R5 its release run.
+Runs P16a to P16h are trial layouts of the long-history level
+ctc_chip_long of release 1.5 (P16e to P16h with the fence height named in
+the record, on 66cf853's flow), and row P16 its record run, which rebuilt
+P16h's final DEF; ctc_chip's record run P16 rebuilt run P15's layout and
+figures to the last digit (record P16). Rows P16a to P16h and P16 are the
+long level's; row P16d at sign-off failed the kit's metal density rules in
+four layers.
 From P11d on, the cell count and area leave out the 403 spare cells
 (5,519 um2), which the utilization includes.
 Rows marked flow give the flow's own timer at the final stage, and row P7

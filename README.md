@@ -8,160 +8,156 @@ majority and drives two trigger outputs. Six two-port 512x32 SRAMs keep
 5.12 us of raw and patch history, read out on a byte-wide port after a camera
 accept. Configuration and status travel over a register ring that threads
 every chip of the camera. The chip has an 88-pad ring, memory BIST over the
-macros' own BIST ports and 8 scan chains.
+macros' own BIST ports and 8 scan chains. `ctc_chip_long` is the same chip
+with six 1024x32 SRAMs, 10.24 us of history, for accepts up to 7 us after
+their event; both levels are built from one source, and the define
+CTC_LONG selects the long one.
 
-![Routed layout of release 1.4, run P15](doc/images/layout.png)
+![Routed layout of ctc_chip_long, run P16](doc/images/layout_long.png)
 
-**Release 1.4 is signed off.** Release 1.4 is a new base, with every mask
-made again, and has exactly the function of release 1.3 (commit 3b1a55c):
-the same ports, pad order, ring fields and behaviour, the BIST start's clear
-of bist_fail included. It recovers hold repair cells and power at their
-causes. The alignment line is a circular buffer that clocks one row of 48
-flops for each vector instead of all 1,104, each group of ring bits takes
-its shift and update clocks from a matched pair of gates on one clock
-buffer, the sample pads meet a falling-edge stage, the scan chains follow
-the finished clock tree, and the hold repair keeps only margins derived from
-measured estimate errors. Hold repair falls from 3,333 cells in release 1.3
-to 347 (45 captured in the register ring), and the workload's power from
-43.51 mW to 40.40 mW.
+**Release 1.5 is signed off.** It adds ctc_chip_long and keeps ctc_chip
+exactly as release 1.4: ctc_chip synthesizes to release 1.4's netlist byte
+for byte and rebuilds its final DEF with run P15's checksum
+(854bebfac207931941078524f9ca3692), which `make signoff` checks. The long
+level has 201 rows by the utilization rule (die 6,580 x 1,493.10 um), its
+macro clock pins 0.5 ns ahead of the registers for the 1024x32's slower
+read, the ring's test clock tap 0.2 ns after the copies, and its west block
+fence held to 400 um of the core's height so that the kit's metal density
+windows over the datapath pass. Every width that follows the buffer depth
+derives from ADDR_BITS, and a width lint of both levels guards it.
 
-Run P15 (`make signoff` with `--record` at commit f3773fc, from a clean
-checkout) gave `SIGNOFF PASS ctc_chip: 29 passed` in all three modes, and
-every own check, power run, view and the strict antenna deck passed (record
-`runs/p14_release14.rst`). The first record run, P14, signed off too but
-failed the views' read-back on a clock buffer that the ring's test clock tap
-had left driving nothing; the tap now removes it.
-
-Release run R5 (`make signoff` with `SIGNOFF_FLAGS=--release` at the
-release commit b5374ca, from a clean clone) rebuilt the final DEF with run
-P15's checksum and gave `SIGNOFF PASS ctc_chip: 30 passed` with the release
-bars, its record check agreeing with run P15's 19 main figures; all 14
-steps passed in 64 minutes, and the kit's extra DRC rules passed on the
-same GDS in a run of their own (record `runs/r5_release.rst`).
-
+Run P16 (`make signoff` with `--record` at commit 1a599b8, once for each
+level, from clean checkouts) gave `SIGNOFF PASS ctc_chip: 29 passed` and
+`SIGNOFF PASS ctc_chip_long: 29 passed` in all three modes, and all 16 steps
+of each level passed, every own check with its failing cases, the power
+runs, the views' read-back (within 0.002 ns) and the strict antenna deck
+included (record `runs/p16_release15.rst`). ctc_chip's final DEF came out
+with release 1.4's checksum and its figures equal to run P15's.
 
 ## Targets and results
 
-Figures come from run P15 (commit f3773fc), which release run R5 (commit
-b5374ca) repeats; the run names refer to `runs/`.
-Sign-off figures are the `signoff` command's own, on parasitics extracted
-from the routed layout, over the func, bist and shift modes at the slow
-(1.08 V, 125 C), typical and fast corners with 5% OCV. The chip is one flat
-level, so its timing is flat.
+Figures come from run P16 (commit 1a599b8, `make signoff --record` once for
+each level); the run names refer to `runs/`. Sign-off figures are the
+`signoff` command's own, on parasitics extracted from the routed layout,
+over the func, bist and shift modes at the slow (1.08 V, 125 C), typical and
+fast corners with 5% OCV. Each level is one flat layout, so its timing is
+flat. ctc_chip's figures are release 1.4's (run P15) to the last digit, as
+its layout is.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Power | at most 40.5 mW on the workload (func, typical corner) since release 1.4, 50.8 mW before | 40.40 mW (release 1.3: 43.51 mW); pads 14.79, macros 5.04, registers 11.48, clock tree 5.95 (release 1.3: 14.85, 5.04, 13.83, 6.76) | P15 |
-| Hold repair | at most 1,700 cells, 300 of them captured in the register ring (release 1.4) | 347 cells, 45 in the ring (release 1.3: 3,333 and 1,847) | P15 |
-| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in func, bist, shift; +0.4 ns in func and bist since release 1.1 | +0.990 ns (func, bist), +5.797 ns (shift) | P15 |
-| Hold, slow and fast corners | 0 ns or better | +0.072 ns (func and bist, fast), +0.071 ns (shift, fast), +0.173 ns (shift, slow), +0.202 ns (func, slow) | P15 |
-| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner; clk latency 3.05 ns | P15 |
-| Sample input | 1.0 to 4.0 ns after smp_clk (100 MHz, asynchronous) | met, captured on the falling edge at the pads | P15 |
-| Readout | 7.0 ns setup, 1.0 ns hold against ro_clk (60 MHz) | met at both corners | P15 |
-| Trigger outputs | 7.0 ns against trig_clk (60 MHz), 10 pF | met at both corners | P15 |
-| Ring | 20 MHz, asynchronous, 22 ns in and out | met | P15 |
-| Modes | func, bist at 120 MHz, shift at 25 MHz | one SDC each; sdc, constrained, exceptions pass | P15 |
-| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 | 6,580.00 x 1,270.08 um, 8,357,126 um2, release 1.2's outline kept | P15 |
-| Core utilization | 52% | 52.0%, release 1.2's outline with fewer cells (release 1.3: 52.9%) | P15 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, and Metal1 at pins; routing check, floorplan check and the check of wires over the macros pass | P15 |
-| Power grid | Metal5, TopMetal1, TopMetal2; TM2.bR | release 1.2's grid script, unchanged | P15 |
-| Static IR drop | 3% per rail | 0.29% (3.5 mV), pads as the only sources | P15 |
-| DC electromigration | technology LEF limits | met on every supply segment and via | P15 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.68 cycles (114.0 ns): 12.25 from the testbench plus slow-corner pad delays | P15 |
-| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped (testbench workload) | P15 |
-| BIST | all six macros through their BIST ports, within 40,000 cycles | netlist run passes in 12,296 cycles; injected macro faults read fail | P15 |
-| Scan | 8 chains within 10%, every register on a chain | 8 chains of 920 flops, stitched again behind the clock tree, 2 lockup latches, the 49 falling-edge capture flops at the heads of the chains; shift simulation passes | P15 |
-| Size | about 32,000 cells, corrected to 31,500 as placed | 24,549 synthesized, 30,207 placed, 32,798 routed, 403 spare cells apart; the planned size is corrected to 30,207 as placed | P15 |
-| Testbench quality | mutants 85% and 70%, coverage 90% | 100% and 90%; 99.58% of lines, 99.69% of branches | P15 |
-| DRC and LVS | no violation | 0 and clean | P15 |
-| Antennas | no violation | sign-off check passes; the strict deck, which sees the pad inputs too, finds 0 markers | P15 |
-| Function of release 1.3 | the same aligned output and ring registers | the alignment miter (induction proof on all 12 channels and a random simulation) and the ring gate bench pass against release 1.3's modules, and fail on their bad cases | P15 |
+| Target | Specification | ctc_chip (release 1.4's layout) | ctc_chip_long | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in func, bist and shift | 29 passed | 29 passed | P16 |
+| Final DEF | ctc_chip: release 1.4's | 854bebfac207931941078524f9ca3692, run P15's | 6dec7a75b6526916894de31a15c304ed, new | P16 |
+| Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in every mode; +0.4 ns in func and bist | +0.990 ns (func, bist), +5.797 ns (shift) | +0.516 ns (func, bist; a read path of patch_mem[1]), +6.696 ns (shift) | P16 |
+| Hold, slow and fast corners | 0 ns or better | +0.071 ns (shift, fast) | +0.071 ns (func and bist, fast) | P16 |
+| Core clock | 120 MHz from a pad, 250 ps setup and 50 ps hold uncertainty | met in every mode and corner | met in every mode and corner | P16 |
+| Sample input, readout, trigger outputs, ring | 1.0 to 4.0 ns; 7.0 ns and 1.0 ns against ro_clk; 7.0 ns and 10 pF against trig_clk; 22 ns | met | met | P16 |
+| Outline | 6,580 um wide (south row), height from 52% utilization; die_area_um2 at most 8,357,127 and 9,874,343 | 6,580.00 x 1,270.08 um, 8,357,126 um2 | 6,580.00 x 1,493.10 um (201 rows), 9,824,598 um2 | P16 |
+| Core utilization | 52% | 52.0% | 52.0% | P16 |
+| History and accept | 512 and 1,024 vectors | 512 vectors, lookback 0 to 255 | 1,024 vectors, lookback 0 to 800 (L), a larger setting taken as 800, accept up to 7 us after its event | P16 |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 13.68 cycles | 13.65 cycles (113.73 ns) | P16 |
+| Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped | 100.02 vectors/us, 0 dropped | P16 |
+| BIST on the netlist | all six macros through their BIST ports, within 40,000 cycles | 12,296 cycles | 24,584 cycles | P16 |
+| Hold repair | at most 1,700 cells, 300 of them captured in the register ring | 347 cells, 45 in the ring | 306 cells, 171 in the ring | P16 |
+| Power, workload, typical corner | ctc_chip at most 40.5 mW; the long level reported against it | 40.40 mW | 42.00 mW (ctc_chip 40.40 mW): macros +1.85 mW, clock tree +0.06 mW, repair and logic -0.35 mW | P16 |
+| Scan | 8 chains within 10% | 8 of 920 flops, 2 lockup latches | 8 of 922 to 924 flops, 2 lockup latches | P16 |
+| Signal layers, grid | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2; TM2.bR | met | met | P16 |
+| Static IR drop, EM | 3% per rail; technology LEF limits | 0.29% (3.5 mV); met | 0.32% (3.9 mV); met | P16 |
+| DRC, LVS, antennas | no violation | 0, clean; strict antenna deck 0 markers | 0, clean (metal density windows at 26.6% and more); strict antenna deck 0 markers | P16 |
+| Testbench | twelve runs, 40 s; mutants 85% and 70%; coverage 90% | 100% and 90%; 99.58% of lines, 99.69% of branches | 100% and 90%; 99.58% of lines, 99.69% of branches | P16 |
+| Bench time | 40 s for all twelve runs | 52 s in run P16 on a loaded machine, 30 s in a CI run | 49 s in run P16, 31 s in a CI run | P16 |
+| Width lint | no width finding in the RTL | passes | passes | P16 |
 
-The VDD current of the core cells and macros is 21.3 mA on the workload at
-1.2 V, and at most 56.5 mA, in BIST at the fast corner's 1.32 V; the
-integration notes (`doc/integration.rst`) give it for the workload, one BIST
-run and an upper estimate at the full input rate, at both corners (run P15).
+The VDD current of the long level's core cells and macros is 22.7 mA on the workload at 1.20 V and at most 67.2 mA, in BIST at the fast corner's 1.32 V (ctc_chip 21.3 and 56.5 mA)
+(run P16); the integration notes give both levels' currents and power by
+group.
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the reference model and
-the self-checking testbench (release 1.3's, with the restart case), the RTL
-of every unit with its clock gates, constraints for the three modes,
-synthesis, equivalence of the placed and final netlists with the RTL, the
-floorplan with the pad ring in the plan's order and release 1.2's outline,
-the power grid, scan with the chains stitched again behind the clock tree,
-placement with read bands at the macros and the sample capture flops above
-their pads, the spare cell clusters, the designed clk tree with the ring's
-test clock tap and the ring's matched gate pairs, routing, the setup and
-hold repair on the routed die, fill, the GDS with seal ring, the whole
-sign-off run, the project's own checks, the hold bars (`make hold-causes`),
-the power runs of the workload and of BIST at both corners, the hand-off
-views with their read-back, the pad map and the ring map. The plan of
-release 1.4 was reviewed (findings R37 to R40 in `doc/design_review.rst`),
-and each finding is fixed and covered by a run.
+Closed: both levels from one source (the define CTC_LONG, widths from
+ADDR_BITS, the width lint with its failing cases), the long level's
+function (lookback up to 800, written count saturating at 1,024, BIST over
+1,024 words, ring of 1,177 bits with its own map), the bench and model of
+both levels with ctc_chip's twelve runs unchanged, the long level's floorplan
+and clock offsets chosen by trials P16a to P16h, its west block fence and
+ring test clock tap, the measured routed-die hold margins, sign-off of both
+levels, every own check on both levels with its failing cases, the power
+runs, views with their read-back, the hand-off GDS check and the strict
+antenna deck on both levels. ctc_chip rebuilds release 1.4's final DEF,
+which `make signoff` checks. The review of the plan of release 1.5 (R41 to
+R47) and of the trials' changes (R48 to R50) is in `doc/design_review.rst`.
 
 Open, and what a reader should know:
 
 - The specification's own clk tree targets (latency at most 3.0 ns, spread
-  at most 0.15 ns per region) are missed: latency up to 3.31 ns and spread
-  up to 0.198 ns under the raw macros in run P15 (release 1.3: 3.66 ns and
-  0.235 ns). The row `clk-tree-targets` in `signoff/pending` gives the
-  figures and the three attempts of release 1.1. Sign-off's clock, port skew and slack checks pass.
+  at most 0.15 ns per region) are missed on both levels: ctc_chip 3.31 ns
+  and 0.198 ns (release 1.4's layout), ctc_chip_long 3.63 ns and 0.175 ns
+  (run P16), whose macro clock pins run 0.5 ns ahead of the registers. The
+  row `clk-tree-targets` in `signoff/pending` gives the figures and the
+  attempts. Sign-off's clock, port skew and slack checks pass.
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
-  `tool:` row; the kit's antenna deck in its strict form (`make check-antenna`)
-  stands in and finds 0 markers on the release GDS (run P15). The
-  sign-off check, tried again in run P15 (signoff 1.6d), still reads the
-  gate areas from the LEF alone.
-- The kit's extra DRC rules are left out of the main run, as a release of
-  over 10,000 cells does. They run in a configuration of their own
-  (`signoff/ctc_chip_drc_extra.toml`), which passed on release 1.4's GDS
-  in 4,985 s (run R5's record; the GDS of run P15, equal to R5's by
-  strmcmp).
+  `tool:` row; the kit's antenna deck in its strict form (`make
+  check-antenna`) stands in on both levels' GDS (run P16).
+- The bench's twelve runs took 52 s (ctc_chip) and 49 s (ctc_chip_long) in
+  run P16, with two record runs, the kit's extra DRC rules and their power
+  runs on the machine at once, against the limit of 40 s; in a CI run on a
+  quiet machine they took 30 s and 31 s. ctc_chip's runs are release 1.4's,
+  unchanged, and the long level's BIST searches are already shortened.
+- Mutants 93 (`vec_gap` never reset) and 110 (`bist_active` dropped from
+  the accept's admission) survive on both levels; the record of run P16
+  shows why no port can tell either from the design.
+- Nothing keeps the rows above the long level's west block fence free of
+  cells, on which its metal density windows rest (lowest 26.6% against
+  25%). The layout is deterministic and passes; a moved placement would
+  fail only in `make signoff` (review R48).
+- The long level's tap offset of 0.2 ns was chosen on the full-height fence;
+  on the built fence the ring takes 171 of its 300 hold cells (review R49).
+- The kit's extra DRC rules are left out of the main runs, as a release of
+  over 10,000 cells does, and run in configurations of their own
+  (`signoff/ctc_chip_drc_extra.toml`, `signoff/ctc_chip_long_drc_extra.toml`).
+  ctc_chip's passed on release 1.4's GDS in 4,985 s (run R5's record); the long level's run on its GDS of run P16 is given in the record of its release run.
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
   not counted by sign-off.
 - The alignment line's equality with release 1.3's is proved for
-  ALIGN_DEPTH = 24 on the RTL, with the clock gate as a latch and AND model
-  and the copy register loading delay_update exactly under delay_copy; the
-  random simulation runs the kit's gate model. Scan shift, the ring's copy
-  logic and the netlist lie outside both checks. The ring gate bench is a
-  random simulation with scan_en low, not a proof.
-- The macro inputs keep 281 hold cells, the macros' own hold time of
-  0.36 ns at the fast corner against a register's clock to Q. Later macro
-  clock pins took more power and more cells in trials P14e to P14g.
-- The workload's power meets its goal by 0.10 mW. In trials of the same
-  RTL the clock tree moved by up to 0.45 mW between layouts, so a change
-  that moves the tree must be judged on its own layout.
+  ALIGN_DEPTH = 24 on the RTL, and the ring gate bench is a random
+  simulation with scan_en low; both run on each level. Scan shift, the
+  ring's copy logic and the netlist lie outside them.
+- The macro inputs keep 281 hold cells on ctc_chip and 93 on the long level,
+  the macros' own input hold of 0.36 ns at the fast corner against a
+  register's clock to Q.
+- ctc_chip's workload power meets its goal by 0.10 mW, on release 1.4's
+  layout, which this release does not change.
 - The router panicked in its routed repair's design repair in 6 of about
-  15 layouts; that repair now runs without it (tools/README.rst).
-- The sign-off power check takes signals that share a value as independent
-  (record P6 to P10); releases 1.2 to 1.4 read port B once per load, so
-  their figure does not rest on that count.
+  15 layouts of release 1.4; that repair runs without it (tools/README.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is built by `make signoff` from this commit. Integration
-receives the views that `make views` builds from the final database in
-`build/layout` (make signoff does this), reads `doc/integration.rst`, and
-finds the spare cells in `build/layout/reports/spare_cells.txt`:
+Release 1.5 is built by `make signoff` from this commit, which lays out and
+signs off both levels side by side (`LEVELS=ctc_chip` or
+`LEVELS=ctc_chip_long` for one). Integration receives the views that `make
+views` builds from each level's final database (make signoff does this),
+reads `doc/integration.rst`, and finds the spare cells in each layout
+folder's `reports/spare_cells.txt`:
 
-| View | File in `build/views/` |
-|---|---|
-| GDS with seal ring and fill | `ctc_chip.gds` |
-| LEF abstract | `ctc_chip.lef` |
-| Liberty, slow, typical and fast | `ctc_chip_slow.lib`, `ctc_chip_typ.lib`, `ctc_chip_fast.lib` |
-| netlist, without and with supply pins | `ctc_chip.v`, `ctc_chip_pg.v` |
-| SPEF, slow, typical and fast | `ctc_chip_slow.spef`, `ctc_chip_typ.spef`, `ctc_chip_fast.spef` |
-| SDC of each mode | `ctc_chip_func.sdc`, `ctc_chip_bist.sdc`, `ctc_chip_shift.sdc` |
-| pad map | `ctc_chip_pads.rst`, `ctc_chip_pads.csv` |
-| ring register map | `doc/ring_map.rst`, generated from `rtl/ctc_pkg.sv` |
+| View | ctc_chip, in `build/views/` | ctc_chip_long, in `build/ctc_chip_long/views/` |
+|---|---|---|
+| GDS with seal ring and fill | `ctc_chip.gds` | `ctc_chip_long.gds` |
+| LEF abstract | `ctc_chip.lef` | `ctc_chip_long.lef` |
+| Liberty, slow, typical and fast | `ctc_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `ctc_chip_long_slow.lib`, `_typ.lib`, `_fast.lib` |
+| netlist, without and with supply pins | `ctc_chip.v`, `ctc_chip_pg.v` | `ctc_chip_long.v`, `ctc_chip_long_pg.v` |
+| SPEF, slow, typical and fast | `ctc_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `ctc_chip_long_slow.spef`, `_typ.spef`, `_fast.spef` |
+| SDC of each mode | `ctc_chip_func.sdc`, `_bist.sdc`, `_shift.sdc` | `ctc_chip_long_func.sdc`, `_bist.sdc`, `_shift.sdc` |
+| pad map | `ctc_chip_pads.rst`, `.csv` | `ctc_chip_long_pads.rst`, `.csv` |
+| ring register map | `doc/ring_map.rst` | `doc/ring_map_long.rst` |
 
 The views are built, not committed. The read-back holds each mode's setup
 and hold at the slow and fast corners within 2% of the period of sign-off's,
 and the LEF's pins to the GDS labels and the netlist's ports. `make
 check-handoff-gds` holds the view GDS to the final layout's by its checksum.
-The ports, the pad order, the ring's fields and the pad positions are those
-of releases 1.0 to 1.3.
+Both levels have release 1.4's ports, pad order and ring fields, with the
+long level's lookback, readback address and written count wider; its west
+and east pads are spread over the taller edges.
 
 ## Earlier releases
 
@@ -170,6 +166,7 @@ folder and run `make signoff` there.
 
 | Release | Commit | Signed off in | What it is |
 |---|---|---|---|
+| 1.4 | b5374ca | release run R5 (`runs/r5_release.rst`) | ctc_chip alone, the new base that this release keeps; 40.40 mW (64 minutes) |
 | 1.3 | 3b1a55c | release run R4 (`runs/r4_release.rst`) | a metal-only change on release 1.2's layout; its `make signoff` rebuilds release 1.2, applies the change into `build/eco/layout` and signs that off (70 minutes); `make signoff-r12` there signs off release 1.2 alone |
 | 1.2 | a359b56 | release run R3 (`runs/r3_release.rst`) | ALIGN_DEPTH = 24 and the spare cells, 43.50 mW (66 minutes) |
 | 1.1 | e581b5d | release run R2 (`runs/r2_release.rst`) | ALIGN_DEPTH = 8, 39.29 mW |
@@ -179,24 +176,28 @@ folder and run `make signoff` there.
 
 The sign-off command `signoff` is required, beside the tools listed in
 [tools/README.rst](tools/README.rst), which says which tool runs each step.
-The miter's proof takes SBY (`sby`).
+The miter's proof takes SBY (`sby`). Every target takes the level as
+`TOP=ctc_chip` (the default) or `TOP=ctc_chip_long`; the long level builds
+in `build/ctc_chip_long/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: sign-off lock, design, bench, coverage and mutants; the alignment miter and the ring gate bench with their bad cases; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; and their bad cases |
-| `make signoff` | clean rebuild to GDS, the hold margin table, the whole sign-off run (`signoff/ctc_chip.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (64 minutes in release run R5, 70 in run P15); `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews `runs/signoff.csv` |
+| `make test` | the CI suite, on each level: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; ctc_chip's placed DEF against release 1.4's; the long level's bench on ctc_chip's depth, which must fail (about 23 minutes) |
+| `make signoff` | on both levels side by side: clean rebuild to GDS, the hold margin table, ctc_chip's final DEF against release 1.4's checksum, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (94 minutes for ctc_chip and 100 for ctc_chip_long side by side in run P16); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
-| `make gds` | synthesis through the GDS into `build/layout/` |
-| `make hold-margins` | the final database timed with the parasitics of each repair stage, and each estimate's hold optimism against the extracted wires |
+| `make gds` | synthesis through the GDS into the level's `layout/` folder |
+| `make hold-margins` | the final database timed with the parasitics of each repair stage and the routed-die repair's own view, and each one's hold optimism against the extracted wires |
 | `make hold-causes` | hold-repair cells of the final DEF by cause and by capturing unit; fails above 1,700 cells or 300 in the register ring |
+| `make lint-widths` | width findings of the RTL's elaboration, and literal widths beside depth names (`case-lint-widths` gives its bad cases) |
+| `make check-release14` | ctc_chip's final DEF against release 1.4's checksum (`check-release14-placed` for the placed DEF, `case-release14` its bad case) |
 | `make check-align-miter`, `make check-ring-gates` | the alignment line and the ring segments against release 1.3's modules (`case-align-miter` and `case-ring-gates` give their bad cases) |
-| `make views` | hand-off views of the final database in `FINAL_LAYOUT` (default `build/layout`) into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
-| `make check-ring-map` | the committed ring map against the one generated from `rtl/ctc_pkg.sv` |
-| `make check-antenna` | the kit's antenna deck in its strict form on the final GDS (about 16 minutes) |
-| `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS (about 90 minutes) |
+| `make views` | hand-off views of the final database in `FINAL_LAYOUT` into the level's `views/` folder (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
+| `make check-ring-map` | the level's committed ring map against the one generated from `rtl/ctc_pkg.sv` |
+| `make check-antenna` | the kit's antenna deck in its strict form on the final GDS (about 20 minutes) |
+| `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on ctc_chip's final GDS (about 90 minutes); `signoff/ctc_chip_long_drc_extra.toml` for the long level |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make check-macro-wires`, `make check-handoff-gds` | no signal wire over a macro outline in the final DEF; the view GDS is the final layout's |
-| `make doc-pictures` | the layout picture, the spare cluster picture and the congestion map into `doc/images/` |
+| `make doc-pictures` | the layout picture, the spare cluster picture and the congestion map into `doc/images/` (names ending in `_long` for the long level) |
 | `python3 scripts/power_groups.py A B` | power by cell group and unit from two runs' `power/instances.tsv` |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -205,12 +206,13 @@ The miter's proof takes SBY (`sby`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `ctc_pkg.sv` holds the ring layout |
-| `tb/` | reference model, testbench and SRAM model |
+| `rtl/` | SystemVerilog, one module per file; `ctc_pkg.sv` holds the ring layout and the level's depth |
+| `tb/` | reference model, testbench and SRAM model of both levels |
+| `designs/` | the long level's design description (`design.json` is ctc_chip's) |
 | `tests/` | benches of the own checks and release 1.3's alignment line and ring segments as their reference; `tests/cases/` holds bad inputs they must reject |
-| `doc/` | specification, interface, ring map, design review, integration notes |
-| `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, fill and view scripts |
+| `doc/` | specification, interface, ring maps, design review, integration notes |
+| `constraints/` | SDC by mode and interface, shared by both levels |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, fill and view scripts; `flow/levels/` holds each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, specification limits and the pending list |
 | `scripts/` | the project's own checks, test runners and generators |
