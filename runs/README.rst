@@ -15,7 +15,9 @@ global route give the flow's own timer; rows at the GDS give the
 sign-off command's figures on extracted parasitics, over the func, bist
 and shift modes. DRC counts the router's markers, and in rows P4 to R1, P9
 to R2, P12 to R3, P13 to R4 and P14 to R5 also the kit's deck (in rows R1,
-R2, R3, R4 and R5 with its extra rules, in a run of their own). Area is standard-cell area
+R2, R3, R4 and R5 with its extra rules, in a run of their own), and in rows
+P16 and R6 the deck of both levels (R6 with the extra rules on the long
+level's GDS). Area is standard-cell area
 without fill, decap or tap.
 
 .. table:: Runs
@@ -62,6 +64,7 @@ without fill, decap or tap.
    P16g     66cf853     final, flow   +0.428     0.000     +0.068    n/a       0 router   34313  749383 um2   52.7%
    P16h     66cf853     final, flow   +0.515     0.000     +0.071    n/a       0 router   32759  718446 um2   52.0%
    P16      1a599b8     sign-off      +0.516     0.000     +0.071    0         0          32759  718446 um2   52.0%
+   R6       d11f6e6     release       +0.516     0.000     +0.071    0         0          32759  718446 um2   52.0%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -77,7 +80,8 @@ Run P14base lays out release 1.3's sources on release 1.3's flow, run P14j
 is one of the trial layouts of release 1.4, run P14 its first record run,
 which failed the views' read-back, run P15 its record run (record P14
 and P15), and run R5 its release run.
-Runs P16a to P16h are trial layouts of the long-history level
+Run R6 is the release run of release 1.5, whose row gives the long level;
+its ctc_chip is run P15's layout again. Runs P16a to P16h are trial layouts of the long-history level
 ctc_chip_long of release 1.5 (P16e to P16h with the fence height named in
 the record, on 66cf853's flow), and row P16 its record run, which rebuilt
 P16h's final DEF; ctc_chip's record run P16 rebuilt run P15's layout and

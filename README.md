@@ -34,10 +34,20 @@ runs, the views' read-back (within 0.002 ns) and the strict antenna deck
 included (record `runs/p16_release15.rst`). ctc_chip's final DEF came out
 with release 1.4's checksum and its figures equal to run P15's.
 
+Release run R6 (`make signoff` with `SIGNOFF_FLAGS=--release` at the
+release commit d11f6e6, from a clean clone) rebuilt both final DEFs with
+run P15's and run P16's checksums and gave `SIGNOFF PASS ctc_chip: 30
+passed` and `SIGNOFF PASS ctc_chip_long: 30 passed` with the release bars,
+each record check agreeing with its level's 19 main figures. All 16 steps
+of each level passed, side by side in 103 minutes, and the kit's extra DRC
+rules passed on the long level's GDS of run P16, equal to R6's by strmcmp,
+in a run of their own (record `runs/r6_release.rst`).
+
 ## Targets and results
 
 Figures come from run P16 (commit 1a599b8, `make signoff --record` once for
-each level); the run names refer to `runs/`. Sign-off figures are the
+each level), which release run R6 (commit d11f6e6) repeats; the run names
+refer to `runs/`. Sign-off figures are the
 `signoff` command's own, on parasitics extracted from the routed layout,
 over the func, bist and shift modes at the slow (1.08 V, 125 C), typical and
 fast corners with 5% OCV. Each level is one flat layout, so its timing is
@@ -46,7 +56,7 @@ its layout is.
 
 | Target | Specification | ctc_chip (release 1.4's layout) | ctc_chip_long | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, bist and shift | 29 passed | 29 passed | P16 |
+| Sign-off | SIGNOFF PASS in func, bist and shift | 29 passed; 30 with the release bars | 29 passed; 30 with the release bars | P16, R6 |
 | Final DEF | ctc_chip: release 1.4's | 854bebfac207931941078524f9ca3692, run P15's | 6dec7a75b6526916894de31a15c304ed, new | P16 |
 | Setup, slow corner 1.08 V 125 C, 5% OCV | 0 ns or better in every mode; +0.4 ns in func and bist | +0.990 ns (func, bist), +5.797 ns (shift) | +0.516 ns (func, bist; a read path of patch_mem[1]), +6.696 ns (shift) | P16 |
 | Hold, slow and fast corners | 0 ns or better | +0.071 ns (shift, fast) | +0.071 ns (func and bist, fast) | P16 |
@@ -68,9 +78,10 @@ its layout is.
 | Bench time | 40 s for all twelve runs | 52 s in run P16 on a loaded machine, 30 s in a CI run | 49 s in run P16, 31 s in a CI run | P16 |
 | Width lint | no width finding in the RTL | passes | passes | P16 |
 
-The VDD current of the long level's core cells and macros is 22.7 mA on the workload at 1.20 V and at most 67.2 mA, in BIST at the fast corner's 1.32 V (ctc_chip 21.3 and 56.5 mA)
-(run P16); the integration notes give both levels' currents and power by
-group.
+The VDD current of the long level's core cells and macros is 22.7 mA on the
+workload at 1.20 V and at most 67.2 mA, in BIST at the fast corner's 1.32 V
+(ctc_chip 21.3 and 56.5 mA, run P16). The integration notes give both
+levels' currents and power by group.
 
 ## Status
 
@@ -100,8 +111,8 @@ Open, and what a reader should know:
   `tool:` row; the kit's antenna deck in its strict form (`make
   check-antenna`) stands in on both levels' GDS (run P16).
 - The bench's twelve runs took 52 s (ctc_chip) and 49 s (ctc_chip_long) in
-  run P16, with two record runs, the kit's extra DRC rules and their power
-  runs on the machine at once, against the limit of 40 s; in a CI run on a
+  run P16, with both levels' record runs and the kit's extra DRC rules on
+  the machine at once, against the limit of 40 s; in a CI run on a
   quiet machine they took 30 s and 31 s. ctc_chip's runs are release 1.4's,
   unchanged, and the long level's BIST searches are already shortened.
 - Mutants 93 (`vec_gap` never reset) and 110 (`bist_active` dropped from
@@ -112,11 +123,14 @@ Open, and what a reader should know:
   25%). The layout is deterministic and passes; a moved placement would
   fail only in `make signoff` (review R48).
 - The long level's tap offset of 0.2 ns was chosen on the full-height fence;
-  on the built fence the ring takes 171 of its 300 hold cells (review R49).
+  on the built fence the ring takes 171 hold cells against its bar of 300
+  (review R49).
 - The kit's extra DRC rules are left out of the main runs, as a release of
   over 10,000 cells does, and run in configurations of their own
   (`signoff/ctc_chip_drc_extra.toml`, `signoff/ctc_chip_long_drc_extra.toml`).
-  ctc_chip's passed on release 1.4's GDS in 4,985 s (run R5's record); the long level's run on its GDS of run P16 is given in the record of its release run.
+  ctc_chip's passed on release 1.4's GDS in 4,985 s (run R5's record),
+  and the long level's on its GDS of run P16 in 9,502 s (record
+  `runs/r6_release.rst`).
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
   not counted by sign-off.
 - The alignment line's equality with release 1.3's is proved for
@@ -183,7 +197,7 @@ in `build/ctc_chip_long/`.
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite, on each level: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; ctc_chip's placed DEF against release 1.4's; the long level's bench on ctc_chip's depth, which must fail (about 23 minutes) |
-| `make signoff` | on both levels side by side: clean rebuild to GDS, the hold margin table, ctc_chip's final DEF against release 1.4's checksum, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (94 minutes for ctc_chip and 100 for ctc_chip_long side by side in run P16); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
+| `make signoff` | on both levels side by side: clean rebuild to GDS, the hold margin table, ctc_chip's final DEF against release 1.4's checksum, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (103 minutes for both levels side by side in release run R6); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into the level's `layout/` folder |
 | `make hold-margins` | the final database timed with the parasitics of each repair stage and the routed-die repair's own view, and each one's hold optimism against the extracted wires |
