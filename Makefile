@@ -2,9 +2,10 @@
 # Makefile  Build, check and sign off the sector trigger chip
 # ==============================================================
 
-# The level: ctc_chip (512-word macros) or ctc_chip_long (1024-word
-# macros), both from the same sources. Each builds in a folder of its
-# own, which BUILD= on the command line can move.
+# The level: ctc_chip (512-word macros), ctc_chip_long (1024-word
+# macros) or ctc_chip_fast (ctc_chip at 140 MHz), all from the same
+# sources. Each builds in a folder of its own, which BUILD= on the
+# command line can move.
 TOP      ?= ctc_chip
 include flow/levels/$(TOP).mk
 BUILD    := $(LEVEL_BUILD)
@@ -12,7 +13,7 @@ CONFIG   := signoff/$(TOP).toml
 export FLOW_LEVEL := $(TOP)
 RTL      := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST  := $(BUILD)/synth/$(TOP).v
-FLOW_SDC := constraints/ctc_chip_flow.sdc
+FLOW_SDC := constraints/$(LEVEL_SDC)_flow.sdc
 
 # Final database and its sign-off run
 FINAL_LAYOUT ?= $(BUILD)/layout
@@ -46,10 +47,11 @@ help:
 	@echo "make sim-check      lint and elaborate the RTL"
 	@echo "make early          sign-off constraint check on EARLY_DEF ($(EARLY_DEF))"
 	@echo "make signoff-bench  sign-off checks of the lock, design description and testbench"
-	@echo "make test           the test suite that CI runs, on both levels (LEVELS=... for one)"
+	@echo "make test           the test suite that CI runs, on every level (LEVELS=... for some)"
 	@echo "make signoff        clean rebuild to GDS, the sign-off run and the own checks, both levels side by side"
 	@echo "make gds            synthesis through the GDS into the level's layout folder"
 	@echo "TOP=ctc_chip_long   any target on the long-history level (default TOP=ctc_chip)"
+	@echo "TOP=ctc_chip_fast   any target on the 140 MHz speed grade"
 	@echo "make views          hand-off views of FINAL_LAYOUT ($(FINAL_LAYOUT)) into build/views, read back"
 	@echo "make check-ring-map committed ring map against the one generated from the package"
 	@echo "make lint-widths    width lint of the RTL (LINT_LEVELS, default the level)"
@@ -97,15 +99,17 @@ signoff-bench:
 # Test suite
 # --------------------------------------------------------------
 
-# Both levels unless LEVELS names one; each level builds in its own
-# folder, and the logs go under build/.
-LEVELS ?= ctc_chip ctc_chip_long
+# Every level unless LEVELS names some; each level builds in its own
+# folder, and the logs go under build/. The 140 MHz grade is still in
+# its trials, so make signoff takes the released levels alone.
+TEST_LEVELS    := ctc_chip ctc_chip_long ctc_chip_fast
+SIGNOFF_LEVELS := ctc_chip ctc_chip_long
 
 test:
-	BUILD=build LEVELS="$(LEVELS)" scripts/run_tests.sh
+	BUILD=build LEVELS="$(or $(LEVELS),$(TEST_LEVELS))" scripts/run_tests.sh
 
 signoff:
-	BUILD=build LEVELS="$(LEVELS)" scripts/run_signoff.sh
+	BUILD=build LEVELS="$(or $(LEVELS),$(SIGNOFF_LEVELS))" scripts/run_signoff.sh
 
 # A setting of the level, for the runner scripts
 print-%:

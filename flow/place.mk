@@ -5,7 +5,7 @@
 PLACE_FILES   := flow/setup.tcl $(LEVEL_TCL) flow/read_registers.tcl flow/place.tcl flow/scan_insert.tcl flow/scan_stitch.tcl flow/spares.tcl
 GROUTE_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/global_route.tcl
 PICTURE_FILES := flow/picture.tcl
-MODE_SDCS     := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc
+MODE_SDCS     := func constraints/$(LEVEL_SDC)_func.sdc bist constraints/$(LEVEL_SDC)_bist.sdc
 PLACE_HOOKS    = $(wildcard tools/hooks/place_*.tcl)
 OPENROAD      ?= openroad
 

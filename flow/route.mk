@@ -10,7 +10,7 @@ ROUTE_FILES   := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/route.tcl flow/
 ECO_FILES     := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/eco.tcl flow/spares.tcl $(wildcard tools/hooks/hold_options.tcl)
 FINISH_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/finish.tcl flow/spares.tcl
 TIMING_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/final_timing.tcl
-SIGNOFF_MODES := func constraints/ctc_chip_func.sdc bist constraints/ctc_chip_bist.sdc \
+SIGNOFF_MODES := func constraints/$(LEVEL_SDC)_func.sdc bist constraints/$(LEVEL_SDC)_bist.sdc \
                  shift constraints/ctc_chip_shift.sdc
 STAGE_ENV      = BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) MODE_SDCS="$(SIGNOFF_MODES)"
 

@@ -3,9 +3,12 @@
 // ==============================================================
 
 // Ports are nets because every pad pin on the package side is inout.
-// CTC_LONG gives the long-history level its own name.
+// CTC_LONG and CTC_FAST give the long-history level and the 140 MHz
+// speed grade their own names.
 `ifdef CTC_LONG
 module ctc_chip_long #(
+`elsif CTC_FAST
+module ctc_chip_fast #(
 `else
 module ctc_chip #(
 `endif

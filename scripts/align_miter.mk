@@ -10,10 +10,11 @@ ALIGN_JOBS      ?= 4
 
 PROVE           ?= sby -f
 
-# The line does not follow the depth, so the long level runs the same
-# check with its define set on every source.
+# The line follows neither the depth nor the clock, so the other
+# levels run the same check with their define set on every source.
 ALIGN_DEFINES_ctc_chip      :=
 ALIGN_DEFINES_ctc_chip_long := CTC_LONG
+ALIGN_DEFINES_ctc_chip_fast := CTC_FAST
 ALIGN_DEFINES                = $(ALIGN_DEFINES_$(ALIGN_LEVEL))
 
 .PHONY: check-align-miter case-align-miter
@@ -21,7 +22,7 @@ ALIGN_DEFINES                = $(ALIGN_DEFINES_$(ALIGN_LEVEL))
 # The simulation runs first, so that a fault shows as a cycle and a
 # channel before the proof names an invariant.
 check-align-miter:
-	@test -n "$(filter ctc_chip ctc_chip_long,$(ALIGN_LEVEL))" \
+	@test -n "$(filter ctc_chip ctc_chip_long ctc_chip_fast,$(ALIGN_LEVEL))" \
 	  || { echo "FAIL align_miter: unknown level $(ALIGN_LEVEL)"; exit 1; }
 	@mkdir -p $(ALIGN_OUT)
 	@echo "align miter $(ALIGN_LEVEL): $(ALIGN_RTL) against tests/align_delay_r13.sv$(if $(ALIGN_DEFINES), with $(ALIGN_DEFINES) defined)"

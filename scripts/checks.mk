@@ -161,7 +161,7 @@ check-current:
 
 LATENCY_DEF    ?= $(FINAL_DEF)
 LATENCY_SPEF   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-LATENCY_SDC    ?= constraints/ctc_chip_func.sdc
+LATENCY_SDC    ?= constraints/$(LEVEL_SDC)_func.sdc
 LATENCY_OUT    ?= $(CHECKS)/latency
 LATENCY_LOGS   ?= $(shell grep -rl --include='*.log' '^FIGURE trigger_latency_cycles' $(SIGNOFF_OUT) 2>/dev/null)
 LATENCY_DELAYS ?= $(LATENCY_OUT)/pad_delays.txt

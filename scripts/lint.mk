@@ -11,8 +11,10 @@ LINT_OUT    ?= $(BUILD)/lint
 # Defines and two-port SRAM model of each level
 LINT_DEFINES_ctc_chip      :=
 LINT_DEFINES_ctc_chip_long := CTC_LONG
+LINT_DEFINES_ctc_chip_fast := CTC_FAST
 LINT_SRAM_ctc_chip         := RM_IHPSG13_2P_512x32_c2_bm_bist
 LINT_SRAM_ctc_chip_long    := RM_IHPSG13_2P_1024x32_c2_bm_bist
+LINT_SRAM_ctc_chip_fast    := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 LINT_MODELS = $(filter-out %_c2_bm_bist.v,$(CELL_MODELS)) $(KIT)/sg13g2_sram/verilog/$(LINT_SRAM_$(1)).v
 

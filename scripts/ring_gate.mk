@@ -16,6 +16,7 @@ RING_GATE_RTL   ?= $(filter %/ctc_pkg.sv %/clock_gate.sv %/sync_2ff.sv %/ring_ha
 # well, so with CTC_LONG defined both sides hold 303 bits.
 RING_GATE_DEFINES_ctc_chip      :=
 RING_GATE_DEFINES_ctc_chip_long := CTC_LONG
+RING_GATE_DEFINES_ctc_chip_fast := CTC_FAST
 RING_GATE_DEFINES                = $(RING_GATE_DEFINES_$(RING_GATE_LEVEL))
 
 .PHONY: check-ring-gates case-ring-gates
@@ -27,7 +28,7 @@ RING_GATE_DEFINES                = $(RING_GATE_DEFINES_$(RING_GATE_LEVEL))
 # The clock gates run on the kit's cell model, so the latch and the
 # gated clock are the cell's own.
 check-ring-gates:
-	@test -n "$(filter ctc_chip ctc_chip_long,$(RING_GATE_LEVEL))" \
+	@test -n "$(filter ctc_chip ctc_chip_long ctc_chip_fast,$(RING_GATE_LEVEL))" \
 	  || { echo "FAIL ring_gates: unknown level $(RING_GATE_LEVEL)"; exit 1; }
 	@mkdir -p $(RING_GATE_OUT)
 	@echo "ring gates $(RING_GATE_LEVEL): $(filter %segment.sv,$(RING_GATE_RTL)) against $(RING_GATE_REF)$(if $(RING_GATE_DEFINES), with $(RING_GATE_DEFINES) defined)"

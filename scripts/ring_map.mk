@@ -7,10 +7,13 @@ RING_MAP_LEVEL                  ?= $(TOP)
 # Map, generator defines and failing cases of each level
 RING_MAP_ctc_chip               := doc/ring_map.rst
 RING_MAP_ctc_chip_long          := doc/ring_map_long.rst
+RING_MAP_ctc_chip_fast          := doc/ring_map_fast.rst
 RING_MAP_DEFINES_ctc_chip       :=
 RING_MAP_DEFINES_ctc_chip_long  := CTC_LONG
+RING_MAP_DEFINES_ctc_chip_fast  := CTC_FAST
 RING_MAP_CASES_ctc_chip         := tests/cases/ring_map_short_field.rst
 RING_MAP_CASES_ctc_chip_long    := tests/cases/ring_map_long_short_field.rst
+RING_MAP_CASES_ctc_chip_fast    := tests/cases/ring_map_fast_short_field.rst
 
 RING_MAP                        ?= $(RING_MAP_$(RING_MAP_LEVEL))
 RING_MAP_OUT                    := $(BUILD)/ring_map/$(RING_MAP_LEVEL)

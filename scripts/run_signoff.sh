@@ -65,9 +65,10 @@ rm -rf "$LEVEL_BUILD/synth" "$LEVEL_BUILD/layout" "$LEVEL_BUILD/equiv" "$LEVEL_B
 step layout "${LEVEL_MAKE[@]}" gds
 step hold_margins "${LEVEL_MAKE[@]}" hold-margins
 
-# ctc_chip must rebuild release 1.4's final DEF.
-if [ "$level" = ctc_chip ]; then
-  step release14 "${LEVEL_MAKE[@]}" check-release14 case-release14 "${FINAL[@]}"
+# ctc_chip and ctc_chip_long must rebuild the final DEFs of releases
+# 1.4 and 1.5.
+if [ -n "$(make -s TOP="$level" print-FROZEN_RELEASE)" ]; then
+  step frozen "${LEVEL_MAKE[@]}" check-frozen case-frozen "${FINAL[@]}"
 fi
 
 # --------------------------------------------------------------

@@ -9,22 +9,6 @@
 patience = 2
 
 # --------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ctc_chip_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/ctc_chip_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ctc_chip_shift.sdc"]
-
-# --------------------------------------------------------------
 # Views of the cells and the pad ring
 # --------------------------------------------------------------
 

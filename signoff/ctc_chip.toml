@@ -2,7 +2,8 @@
 # ctc_chip.toml  Sign-off configuration of the sector trigger chip
 # ==============================================================
 
-include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml",
+           "signoff/ctc_chip.modes.toml"]
 design  = "design.json"
 
 # --------------------------------------------------------------

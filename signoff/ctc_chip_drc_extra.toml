@@ -5,7 +5,8 @@
 # The main configuration with the kit's extra rules turned on, for a
 # drc run of its own (--only drc and its own --out): they take almost
 # two hours on this die.
-include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml"]
+include = ["signoff/ctc_chip.limits.toml", "signoff/ctc_chip.common.toml",
+           "signoff/ctc_chip.modes.toml"]
 design  = "$design"
 
 [vars]

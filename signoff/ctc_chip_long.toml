@@ -2,7 +2,8 @@
 # ctc_chip_long.toml  Sign-off configuration of the long-history level
 # ==============================================================
 
-include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml"]
+include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml",
+           "signoff/ctc_chip.modes.toml"]
 design  = "designs/ctc_chip_long.json"
 
 # --------------------------------------------------------------

@@ -4,7 +4,8 @@
 
 # For a power run of its own (--only power and its own --out). The
 # corner is the typical one unless -D corner=fast_1p32V_m40C is given.
-include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml"]
+include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml",
+           "signoff/ctc_chip.modes.toml"]
 design  = "$design"
 
 [vars]

@@ -5,7 +5,8 @@
 # The long level's configuration with the kit's extra rules turned on,
 # for a drc run of its own (--only drc and its own --out): they take
 # almost two hours on ctc_chip's die and run on one core.
-include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml"]
+include = ["signoff/ctc_chip_long.limits.toml", "signoff/ctc_chip.common.toml",
+           "signoff/ctc_chip.modes.toml"]
 design  = "$design"
 
 [vars]

@@ -6,4 +6,5 @@ LEVEL_SRAM     := RM_IHPSG13_2P_512x32_c2_bm_bist
 LEVEL_DEFINES  :=
 LEVEL_DESIGN   := design.json
 LEVEL_BUILD    := build
+LEVEL_SDC      := ctc_chip
 LEVEL_PICTURES :=

@@ -1,0 +1,8 @@
+# ==============================================================
+# ctc_chip_fast_flow.sdc  Synthesis and layout at 140 MHz
+# ==============================================================
+
+set constraints [file dirname [file normalize [info script]]]
+set clk_period  7.143
+
+source $constraints/flow_modes.sdc

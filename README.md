@@ -203,7 +203,7 @@ in `build/ctc_chip_long/`.
 | `make hold-margins` | the final database timed with the parasitics of each repair stage and the routed-die repair's own view, and each one's hold optimism against the extracted wires |
 | `make hold-causes` | hold-repair cells of the final DEF by cause and by capturing unit; fails above 1,700 cells or 300 in the register ring |
 | `make lint-widths` | width findings of the RTL's elaboration, and literal widths beside depth names (`case-lint-widths` gives its bad cases) |
-| `make check-release14` | ctc_chip's final DEF against release 1.4's checksum (`check-release14-placed` for the placed DEF, `case-release14` its bad case) |
+| `make check-frozen` | the final DEF of ctc_chip or ctc_chip_long against release 1.4's or 1.5's checksum (`check-frozen-synth` and `check-frozen-placed` for the synthesized netlist and the placed DEF, `case-frozen` its bad case) |
 | `make check-align-miter`, `make check-ring-gates` | the alignment line and the ring segments against release 1.3's modules (`case-align-miter` and `case-ring-gates` give their bad cases) |
 | `make views` | hand-off views of the final database in `FINAL_LAYOUT` into the level's `views/` folder (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
 | `make check-ring-map` | the level's committed ring map against the one generated from `rtl/ctc_pkg.sv` |
