@@ -94,7 +94,10 @@ step "${level}_ring_map" "${level_make[@]}" check-ring-map check-ring-map-cases
 # Level-specific checks
 # --------------------------------------------------------------
 
-# The long level's bench must fail on ctc_chip's depth.
+# Each level's bench must fail on an accept taken late and on
+# timestamps kept across a datapath reset, and the long level's on
+# ctc_chip's depth.
+step "${level}_bench_cases" "${level_make[@]}" case-bench-accept case-bench-timestamp
 if [ "$level" = ctc_chip_long ]; then
   step ctc_chip_long_bench_depth make TOP=ctc_chip_long case-bench-depth
 fi
