@@ -18,8 +18,15 @@ module ring_handshake (
 );
 
   // Steps after the copy cycle: commands at 0, patch readback at 1,
-  // snapshot at 3, acknowledge toggles at 4
+  // snapshot at 3, acknowledge toggles at the last. At 140 MHz five
+  // steps would return the acknowledge 50 ns after the request is
+  // caught, on a ring edge, so a load at the third ring edge after an
+  // accepted one could pass. One more step puts it mid ring period.
+`ifdef CTC_FAST
+  localparam int STEPS = 6;
+`else
   localparam int STEPS = 5;
+`endif
 
   // --------------------------------------------------------------
   // Ring side
