@@ -17,7 +17,13 @@ create_clock -name ring_clk -period 50.0        [get_ports ring_clk]
 # One divide-by-2 register on clk drives both pads. The clocks stand on
 # the output ports, so that the board timing counts from the pad pin
 # and the tree builder never sees a clock on the register's own output.
-create_generated_clock -name ro_clk   -source [get_ports clk] -divide_by 2 [get_ports ro_clk]
+# With readout_late set, ro_clk leaves through a falling-edge copy of
+# the divider, so its edges follow the falling edges of clk.
+if {$readout_late} {
+  create_generated_clock -name ro_clk -source [get_ports clk] -edges {2 4 6} [get_ports ro_clk]
+} else {
+  create_generated_clock -name ro_clk   -source [get_ports clk] -divide_by 2 [get_ports ro_clk]
+}
 create_generated_clock -name trig_clk -source [get_ports clk] -divide_by 2 [get_ports trig_clk]
 
 # --------------------------------------------------------------

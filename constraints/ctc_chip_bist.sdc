@@ -3,6 +3,7 @@
 # ==============================================================
 
 set constraints [file dirname [file normalize [info script]]]
-set clk_period  8.333
+set clk_period   8.333
+set readout_late 0
 
 source $constraints/bist_mode.sdc

@@ -3,6 +3,7 @@
 # ==============================================================
 
 set constraints [file dirname [file normalize [info script]]]
-set clk_period  7.143
+set clk_period   7.143
+set readout_late 1
 
 source $constraints/flow_modes.sdc

@@ -29,6 +29,16 @@ set_output_delay -clock ro_clk -min -1.0 $readout_outputs
 # testbench asserts that ro_data and ro_valid change only on those edges.
 set_multicycle_path -hold 1 -from [get_clocks clk] -to [get_clocks ro_clk]
 
+# With ro_clk half a clk period late, a launch reaches the ro_clk rise
+# 1.5 clk periods on, but the timer pairs the edge half a period before
+# it with a launch that never happens. Move the setup launch back one
+# clk period to the real one. The hold check above then lands on the
+# next real launch, half a clk period after the ro_clk rise. The same
+# testbench assertion covers this.
+if {$readout_late} {
+  set_multicycle_path -setup -start 2 -from [get_clocks clk] -to [get_clocks ro_clk]
+}
+
 # --------------------------------------------------------------
 # Trigger outputs, against trig_clk
 # --------------------------------------------------------------

@@ -11,6 +11,7 @@ module clock_control (
   output logic smp_clk,
   output logic ring_clk,
   output logic fwd_clk,
+  output logic ro_fwd_clk,
   output logic out_phase
 );
 
@@ -47,5 +48,25 @@ module clock_control (
   end
 
   assign out_phase = fwd_clk;
+
+  // --------------------------------------------------------------
+  // Readout clock
+  // --------------------------------------------------------------
+
+  // At 140 MHz ro_data reaches the board too late for the ro_clk edge
+  // one clk period after its launch. ro_clk therefore leaves from a
+  // falling-edge copy of the divider, half a clk period later, and the
+  // board gets 1.5 clk periods of setup and 0.5 of hold.
+`ifdef CTC_FAST
+  always_ff @(negedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      ro_fwd_clk <= 1'b0;
+    end else begin
+      ro_fwd_clk <= fwd_clk;
+    end
+  end
+`else
+  assign ro_fwd_clk = fwd_clk;
+`endif
 
 endmodule

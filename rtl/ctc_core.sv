@@ -33,6 +33,7 @@ module ctc_core
   logic smp_clk_int;
   logic ring_clk_int;
   logic fwd_clk;
+  logic ro_fwd_clk;
   logic out_phase;
 
   logic clk_rst_n;
@@ -56,6 +57,7 @@ module ctc_core
     .smp_clk      (smp_clk_int),
     .ring_clk     (ring_clk_int),
     .fwd_clk      (fwd_clk),
+    .ro_fwd_clk   (ro_fwd_clk),
     .out_phase    (out_phase)
   );
 
@@ -75,7 +77,7 @@ module ctc_core
     .link_busy          (link_busy)
   );
 
-  assign ro_clk   = fwd_clk;
+  assign ro_clk   = ro_fwd_clk;
   assign trig_clk = fwd_clk;
 
   // --------------------------------------------------------------
