@@ -25,7 +25,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gd
 GATE_CASES    := tests/cases/gate_enable_cut.tcl tests/cases/gate_none.tcl
 GATE_CASE_DB  ?= $(LAYOUT)/4_cts.odb
 
-.PHONY: cts route eco final gds check-gate-report-cases hold-margins
+.PHONY: cts route eco final gds check-gate-report-cases hold-margins trial-report
 
 # --------------------------------------------------------------
 # Clock trees
@@ -126,6 +126,15 @@ $(LAYOUT)/reports/hold_margins.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.
 	    || { tail -n 30 $(LAYOUT)/6_hold_$$kind.log; exit 1; }; \
 	done
 	python3 flow/hold_margins.py --reports $(LAYOUT)/reports --out $@
+
+# Final timing by class of path (reads, writes, logic, resets,
+# crossings, forwarded clocks), which judges a trial layout
+trial-report: $(LAYOUT)/reports/trial_paths.txt
+
+$(LAYOUT)/reports/trial_paths.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/trial_report.tcl \
+                                   flow/setup.tcl flow/modes.tcl
+	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef \
+	  $(PNR) flow/trial_report.tcl >$(LAYOUT)/6_trial.log 2>&1 || { tail -n 30 $(LAYOUT)/6_trial.log; exit 1; }
 
 # --------------------------------------------------------------
 # GDS
