@@ -79,6 +79,15 @@ foreach pin $sinks {
   if {$arrival eq "" || ![string is double $arrival]} {
     error "clock_report: no arrival at [get_full_name $pin]"
   }
+
+  # A register on the falling edge (the ro_clk register of the 140 MHz
+  # grade) sees its rising clock edge half a period later, and is listed
+  # apart.
+  set falling [get_property $pin arrival_max_fall]
+  if {[string is double -strict $falling] && $falling < $arrival} {
+    puts "clock_report: [get_full_name $pin] on the falling edge of clk, left out of the table"
+    continue
+  }
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set x    [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
   lappend arrivals([region_of [get_full_name $pin] $x]) $arrival

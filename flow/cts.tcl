@@ -92,13 +92,12 @@ foreach inst [$block getInsts] {
 # so a 600 um step is 105 fF, and with a buf_8 input (8 fF) 113 fF. A
 # buf_8 drives that with at most 105 ps of slew at the slow corner, and
 # a buf_16 with 65 ps while its own 16 fF input doubles the pin load of
-# the stage before it. The trunk therefore takes buf_8 at up to 600 um,
-# inside the tree's sink slew bound of 0.15 ns. The root drives the top
-# of the tree, whose cells the tree builder spreads up to 900 um away
-# (about 200 fF), and stays a buf_16.
-set trunk_cell sg13g2_buf_8
+# the stage before it. The level's settings give the trunk cell and
+# step (buf_8 at up to 600 um at 120 MHz), inside the tree's sink slew
+# bound of 0.15 ns. The root drives the top of the tree, whose cells the
+# tree builder spreads up to 900 um away (about 200 fF), and stays a
+# buf_16.
 set root_cell  sg13g2_buf_16
-set trunk_step 600.0
 
 set clk_port [$block findBTerm clk]
 set clk_pad  ""
@@ -222,11 +221,11 @@ set_clock_latency $macro_delay $macro_clock_pins
 # nets one by one.
 # The Liberty's fanout limit of 8 holds on clock nets too, so no
 # cluster is larger. Where the tree builder takes bounds on skew and
-# sink slew, the hook passes these: the skew bound keeps it from
-# spending skew on data paths, which the port registers could not take.
+# sink slew, the hook passes these: the skew bound (tree_skew, a level
+# setting) keeps it from spending skew on data paths, which the port
+# registers could not take.
 set cluster_size  8
 set sink_slew     0.15
-set tree_skew     0.25
 set cts_options   [list -sink_clustering_size $cluster_size -apply_ndr none]
 hook cts_options
 

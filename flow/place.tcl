@@ -196,6 +196,22 @@ if {[llength $capture_flops] != 49} {
 }
 puts "place: 49 sample capture flops above their pads"
 
+# The falling-edge ro_clk register of the 140 MHz grade launches half a
+# clk period late, which in shift mode leaves 10 ns to the pad after
+# the 25% output delay. It stands in the bottom row above its pad.
+set readout_clock_flops {}
+foreach inst [$block getInsts] {
+  if {[string match *.ro_fwd_clk* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set pad     [$block findInst u_pad_s59_ro_clk]
+    set pad_box [$pad getBBox]
+    set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    $inst setLocation $x [$core_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend readout_clock_flops $inst
+    puts "place: [$inst getName] above its pad"
+  }
+}
+
 # ==============================================================
 # Scan chains
 # ==============================================================
@@ -212,7 +228,7 @@ foreach mux $scan_output_muxes {
   $mux setPlacementStatus FIRM
 }
 global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
-foreach mux [concat $scan_output_muxes $capture_flops] {
+foreach mux [concat $scan_output_muxes $capture_flops $readout_clock_flops] {
   $mux setPlacementStatus PLACED
 }
 

@@ -20,6 +20,12 @@ set west_block_height 0
 set read_delay  0.3
 set macro_delay -0.1
 
+# clk trunk from the pad to the tree's root, and the tree builder's
+# bound on skew
+set trunk_cell sg13g2_buf_8
+set trunk_step 600.0
+set tree_skew  0.25
+
 # The ring's test clock tap aims the ring registers' mean arrival at
 # their clk copies' mean.
 set ring_tap_offset 0.0

@@ -12,11 +12,25 @@ set outline_rows 142
 # The west block fence takes the core's full height.
 set west_block_height 0
 
-# ctc_chip's offsets: read registers 0.3 ns after the other registers,
-# macro clock pins 0.1 ns before them.
-set read_delay  0.3
-set macro_delay -0.1
+# At ctc_chip's offsets (read registers 0.3 ns late, macro clock pins
+# 0.1 ns early) the read paths had -0.131 ns (trial P17a). The read
+# registers' loads had 1.6 ns to spare and the paths into the macros
+# 0.96 ns, so both offsets grow: +0.384 ns with the read registers
+# 0.6 ns late and the pins 0.4 ns early, and 212 hold cells, against
+# +0.401 ns and 327 with 0.4 and 0.6 ns (P17b and P17c).
+set read_delay  0.6
+set macro_delay -0.4
 
-# The ring's test clock tap aims the ring registers' mean arrival at
-# their clk copies' mean.
-set ring_tap_offset 0.0
+# clk trunk from the pad to the tree's root, and the tree builder's
+# bound on skew. buf_16 stages at 900 um take the 1.9 mm to the root in
+# three stages where buf_8 at 600 um took four, and the registers' clk
+# latency fell from 3.10 to 3.41 ns to 2.91 to 3.12 ns (P17b, P17d).
+set trunk_cell sg13g2_buf_16
+set trunk_step 900.0
+set tree_skew  0.25
+
+# The ring's test clock tap aims the ring registers' mean arrival this
+# far after their clk copies'. At the mean itself the ring registers
+# spread from 0.22 ns before the copies to 0.26 ns after them, and the
+# early ones took 560 hold cells into the copies (P17a).
+set ring_tap_offset 0.2
