@@ -552,3 +552,84 @@ depth are given below for it.
    patch port A write and port B read at any of the    port B reads only while patch writes are held, so the order
    1,024 addresses                                     is free
    ==================================================  ===========================================================
+
+140 MHz speed grade
+===================
+
+``ctc_chip_fast`` is the 140 MHz speed grade of the Sector Trigger Chip
+Specification, section 19. It has the ports, pads, trigger function, frame
+format, ring fields, commands and conflict outcomes of sections 1 to 10,
+with clk at 140 MHz (7.143 ns) in func and bist mode. The table below lists
+what differs at the ports and in the ring registers.
+
+.. table:: Differences of the 140 MHz grade
+
+   ===========================  ==============================  ==================================
+   Item                         ctc_chip                        ctc_chip_fast
+   ===========================  ==============================  ==================================
+   clk, func and bist mode      120 MHz (8.333 ns)              140 MHz (7.143 ns)
+   clk, shift mode              25 MHz (40 ns)                  25 MHz (40 ns)
+   ro_clk and trig_clk          60 MHz (16.667 ns)              70 MHz (14.286 ns)
+   ro_clk falls                 at the clk edge at which        half a clk period after that edge
+                                ro_data and ro_valid change
+   frame of 132 bytes           2.2 us                          1.89 us
+   copy handshake               acknowledge at the end of C+5   acknowledge at the end of C+6
+   BIST run                     12,296 clk cycles, 102.5 us     12,296 clk cycles, 87.8 us
+   latency bound (16 cycles)    133.3 ns                        114.3 ns
+   field positions              doc/ring_map.rst (section 7)    doc/ring_map_fast.rst, the same
+                                                                bits
+   ===========================  ==============================  ==================================
+
+ro_clk leaves the chip through a falling-edge copy of the divider, so its
+edges come half a clk period after the clk edges at which ctc_chip gives
+them. ro_data and ro_valid still change only at the launch edge of
+section 2, the rising clk edge at which the divider falls, and trig_clk
+still falls on that edge. The board samples ro_data and ro_valid on the
+rising edge of ro_clk and trig on the rising edge of trig_clk, as at
+ctc_chip. The time that each output is stable around that edge, before the
+pads and the wiring, is given below with the board's requirement.
+
+.. table:: Output windows at 140 MHz
+
+   ======================  ========  ======================  ======================  ===========  ==========
+   Ports                   Clock     Changes before the      Holds after the         Board setup  Board hold
+                                     rising edge             rising edge
+   ======================  ========  ======================  ======================  ===========  ==========
+   ro_data[7:0], ro_valid  ro_clk    1.5 clk periods,        0.5 clk period,         7.0 ns       1.0 ns
+                                     10.71 ns                3.57 ns
+   trig[1:0]               trig_clk  1 clk period, 7.14 ns   1 clk period, 7.14 ns   7.0 ns       0 ns
+   ======================  ========  ======================  ======================  ===========  ==========
+
+At ctc_chip each output changes one clk period (8.3 ns) before the rising
+edge and holds one clk period after it. While rst_n is low both forwarded
+clocks are low. After the clk domain leaves reset, trig_clk rises at the
+first clk edge and ro_clk at the falling clk edge that follows it.
+
+The clk side of the copy handshake takes one cycle more. Cycles C to C+4
+are those of section 6.2, the status snapshot included, and the
+acknowledge is sent back one cycle later, as listed below.
+
+.. table:: End of the copy handshake
+
+   =====  ===================================  ===================================
+   Cycle  ctc_chip                             ctc_chip_fast
+   =====  ===================================  ===================================
+   C+4    status snapshot at the end of the    status snapshot at the end of the
+          cycle                                cycle
+   C+5    acknowledge sent at the end of the   no event
+          cycle
+   C+6                                         acknowledge sent at the end of the
+                                               cycle
+   =====  ===================================  ===================================
+
+The edge rule of section 6.2 holds unchanged in every phase of clk to
+ring_clk, as derived in the Sector Trigger Chip Specification,
+section 19.4. A ring_load sampled at the first, second or third ring_clk
+edge after an accepted one is ignored and sets the sticky error flag, and
+from the fourth edge on a ring_load is accepted. The status read out after
+load k is the snapshot of load k-1, taken at the end of its cycle C+4.
+
+The FIFO holds at most 3 vectors in a steady stream at 140 MHz, and with
+clk stopped it takes the vectors of the table in section 3, with k = 1 or
+2 at 100 MS/s. An accept must still be high and low for at least 16.7 ns
+each. The outcomes of section 10 hold for ctc_chip_fast unchanged.
