@@ -27,7 +27,9 @@ ring fields and outline of release 1.3 on a new set of masks, with fewer hold
 repair cells and less power. Section 12 lists what changed for integration
 and how each earlier release is rebuilt. Release 1.5 keeps ctc_chip as
 release 1.4 and adds the long-history level ctc_chip_long, whose notes are
-given in section 13.
+given in section 13. Release 1.6, in progress, keeps both levels as
+released and adds the 140 MHz speed grade ctc_chip_fast, whose notes are
+given in section 14.
 
 Each measured figure in these notes is followed by the name of the run that
 made it, in braces. The Run Record gives the commit and the stage of every
@@ -771,6 +773,16 @@ checks that produced each figure are listed below.
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is in progress. It leaves ctc_chip as release 1.4 and
+ctc_chip_long as release 1.5, with their netlists, final DEFs and every
+figure of these notes, so their boards, ring software and test patterns
+stay as they are. ``make signoff`` builds and signs off both released
+levels and holds their final DEFs to the checksums of runs P15 and P16.
+The release adds ctc_chip_fast (section 14), which is not yet delivered.
+
 Release 1.5
 -----------
 
@@ -959,3 +971,160 @@ chain list, build/ctc_chip_long/layout/scan_chains.txt. The layout carries
 16 spare clusters with 496 cells {P16h}, against ctc_chip's 13, on the grid
 of section 9, named spare_00 to spare_15 and listed in
 build/ctc_chip_long/layout/reports/spare_cells.txt.
+
+140 MHz speed grade
+===================
+
+Chip and outline
+----------------
+
+``ctc_chip_fast`` is ctc_chip with its core clock at 140 MHz. Its trigger
+decision comes about 12 ns sooner and its BIST runs at the higher clock.
+It keeps the package, the pad order, the pad cells, the board loads, the
+reset sequence, the ring fields and the scan ports of ctc_chip. The Sector
+Trigger Chip Specification, section 19, derives its budgets and outline,
+and the Sector Trigger Chip Interface, section 12, gives what differs at
+its ports and registers.
+
+The level is in the first part of release 1.6, with trial layouts only,
+and is not signed off. Integration receives nothing of it until the level
+is released, and the figures below are targets, derived values or
+placeholders for the release run. The outline keeps ctc_chip's width, and
+its height follows the utilization rule from ctc_chip's 142 rows up to
+the 145 rows of the locked outline goal, as given below.
+
+.. table:: Outline of ctc_chip_fast
+
+   ===========================  ===================================================
+   Item                         Value
+   ===========================  ===================================================
+   die (um)                     6,580.00 wide, 1,270.08 (142 rows) to 1,281.42
+                                (145 rows) high
+   die_area_um2                 at most 8,431,744
+   south and north edges        ctc_chip's pads at ctc_chip's positions
+   west and east edges          6 pads each, in ctc_chip's order, spread evenly
+                                over 630.08 to 641.42 um between the corners
+   built outline                [[FIG: rows, die and utilization of the released
+                                layout, with its run]]
+   ===========================  ===================================================
+
+At 142 rows the die is ctc_chip's, and the package and board drawings of
+ctc_chip fit it. A taller die moves only the west and east pads, whose
+coordinates a drawing takes from the pad map of the level's own layout.
+
+Clocks at the boards
+--------------------
+
+The board drives clk at 140 MHz (7.143 ns) in func and bist mode, and at
+25 MHz in shift mode as before. smp_clk and ring_clk keep their 100 MHz and
+20 MHz. The readout board and the camera trigger receive ro_clk and
+trig_clk at 70 MHz (14.286 ns), and must take that rate. The board budgets
+of section 4 are unchanged, and the windows that the chip gives around
+each rising edge are listed below, before the pads and traces.
+
+.. table:: Forwarded clocks of ctc_chip_fast
+
+   ========  ======  =========  ===================================  ===================================
+   Clock     Pad     Frequency  Data change before the rising edge   Data held after the rising edge
+   ========  ======  =========  ===================================  ===================================
+   ro_clk    S59     70 MHz     10.7 ns (ro_data, ro_valid)          3.6 ns
+   trig_clk  W6      70 MHz     7.1 ns (trig)                        7.1 ns
+   ========  ======  =========  ===================================  ===================================
+
+ro_clk falls half a clk period after ro_data changes, where ctc_chip's
+falls with it. Against the board's 7.0 ns of setup and 1.0 ns of hold
+this leaves about 3.7 ns and 2.6 ns for the differences between the pads
+and the clk tree branches inside the chip and between the traces on the
+board. Hold is the smaller margin, so the traces of ro_data and ro_valid
+must match ro_clk's at least as closely as at ctc_chip, and a ro_clk trace
+longer than the data traces takes from the hold margin. The timing of
+both forwarded clocks is given below from the trial layouts, to be
+replaced by the release run's sign-off figures.
+
+.. table:: Output timing of ctc_chip_fast
+
+   ========================================  ====================================  ========
+   Figure                                    Trial P17b                            Released
+   ========================================  ====================================  ========
+   ro_data, ro_valid, setup and hold, slow   +2.420 ns, +1.478 ns                  [[FIG]]
+   ro_data, ro_valid, setup and hold, fast   +3.016 ns, +1.876 ns                  [[FIG]]
+   trig, setup, slow and fast                +1.261 ns, +0.272 ns                  [[FIG]]
+   ========================================  ====================================  ========
+
+rst_n and accept reach their synchronizers within one clk period,
+7.143 ns. An accept must be high and low for at least 16.7 ns each, as at
+ctc_chip. The ring and its timing between chips are those of section 4.4,
+and accepted ring_load edges must still be at least 4 ring_clk edges
+apart.
+
+Register ring and BIST
+----------------------
+
+The ring of ctc_chip_fast holds ctc_chip's 1,173 bits at the same
+positions, so a ring of 24 chips is 28,152 bits long and one access takes
+1.408 ms at 20 MHz. Its register map, doc/ring_map_fast.rst, gives the
+fields of doc/ring_map.rst, so the board software builds and reads the
+word of either level in the same way.
+
+The BIST of the fast grade runs the 12,296 cycles of ctc_chip at 140 MHz,
+as given below against the specification's limit.
+
+.. table:: BIST duration of ctc_chip_fast
+
+   ====================  ============================  ======
+   Figure                Value                         Limit
+   ====================  ============================  ======
+   clk cycles            12,296 [[FIG: netlist BIST    40,000
+                         check, with its run]]
+   time at 140 MHz (us)  87.8                          285.7
+   ====================  ============================  ======
+
+Every access to a ring of 24 chips lasts longer than the run, so the
+board reads the result in the four accesses of section 7.
+
+Power, supplies and test
+------------------------
+
+The power, VDD current, IR drop and current density of ctc_chip_fast will
+be measured by the runs of section 3.2 on its own final layout. Its
+workload is expected to draw about 44 to 45 mW at the typical corner,
+against ctc_chip's 40.40 mW, because the registers and the clock tree
+switch at 140 MHz. Its BIST runs access the macros 17% more often per
+unit of time, so the board's VDD regulator for the fast grade is sized on
+its own largest current, which is expected in BIST at the fast corner.
+The figures are given below when the level is released.
+
+.. table:: Power and VDD current of ctc_chip_fast
+
+   ================================  ====================  ========================
+   Run                               ctc_chip (run P15)    ctc_chip_fast
+   ================================  ====================  ========================
+   workload, typical (1.20 V)        40.40 mW, 21.3 mA     [[FIG: mW, mA]]
+   workload, fast (1.32 V)           49.61 mW, 23.9 mA     [[FIG: mW, mA]]
+   BIST, typical                     74.16 mW, 49.9 mA     [[FIG: mW, mA]]
+   BIST, fast                        92.09 mW, 56.5 mA     [[FIG: mW, mA]]
+   full input rate, typical          55.73 mW, 33.6 mA     [[FIG: mW, mA]]
+   full input rate, fast             68.79 mW, 37.9 mA     [[FIG: mW, mA]]
+   static IR drop, VDD and VSS       3.12 mV, 3.48 mV      [[FIG: mV]]
+   ================================  ====================  ========================
+
+Its scan chains are stitched by ctc_chip's rules on its own layout, so its
+test patterns are generated from its own chain list,
+build/ctc_chip_fast/layout/scan_chains.txt. The falling-edge register that
+drives ro_clk is stitched among the falling-edge flops that open the
+chains, with the 49 sample capture flops.
+[[FIG: chains, flops and lockup latches of the released layout]] The
+spare clusters stand on the grid of section 9 and are listed in
+build/ctc_chip_fast/layout/reports/spare_cells.txt.
+
+Hand-off views
+--------------
+
+When the level is released, ``make views TOP=ctc_chip_fast`` builds its
+views from its final database into build/ctc_chip_fast/views, named after
+the level: ctc_chip_fast.gds, ctc_chip_fast.lef, the Liberty models and
+SPEF files of the three corners, the netlists without and with supply pins,
+the SDC of each mode (ctc_chip_fast_func.sdc, _bist.sdc and _shift.sdc)
+and the pad map. The func and bist SDC views carry the period of 7.143 ns
+and ro_clk's edges on the falling clk edges. The ring map is
+doc/ring_map_fast.rst.
