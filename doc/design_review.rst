@@ -33,6 +33,10 @@ from a review of release 1.4's documents and record that this plan rests on.
 Cases R48 to R50 come from a review of two changes that the derivative's
 layout trials made to its plan: the west block fence held to 400 um of the
 core's height, and the ring's test clock tap aimed 0.2 ns after the copies.
+Cases R51 to R53 come from a review of the plan of release 1.6, the
+140 MHz speed grade ctc_chip_fast with ctc_chip and ctc_chip_long kept as
+released, and cases R54 to R56 from a review of release 1.5 as released,
+whose three findings release 1.6 carries.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -640,3 +644,94 @@ core's height, and the ring's test clock tap aimed 0.2 ns after the copies.
        density, power by group against ctc_chip and supply currents.
      - Run P16's ir and power checks and make power (record
        runs/p16_release15.rst).
+   * - R51
+     - The readout registers launch ro_data on the clk edge at which ro_clk
+       falls, and the board samples it at the next ro_clk rise, one clk
+       period later. ro_data[1] had +1.17 ns at 8.333 ns on release 1.5's
+       ctc_chip, which leaves about -0.02 ns at 7.143 ns against the board's
+       7.0 ns of setup. The plan had read a hold path's +5.81 ns as the
+       setup slack. Trial P17a, ctc_chip's RTL at 7.143 ns, gave -0.196 ns
+       on ro_data[2].
+     - serious
+     - Under CTC_FAST ro_clk leaves through a falling-edge copy of the
+       divider (ro_fwd_clk), half a clk period later, while ro_data keeps
+       its launch edge. The board then has 1.5 clk periods (10.7 ns) before
+       the ro_clk rise and 0.5 (3.6 ns) after it. The mode constraints give
+       ro_clk the falling clk edges and move its setup launch back to the
+       real one, and the register stands above the ro_clk pad for its
+       shift-mode path. Launching ro_data half a period earlier would give
+       the same pad timing with nine falling-edge registers and scan flops
+       in place of one.
+     - Trial P17b, with ro_clk's outputs at +2.420 ns setup and +1.478 ns
+       hold at the slow corner and +3.016 ns and +1.876 ns at the fast one;
+       trial P17c's shift-mode path to the ro_clk pad (-0.170 ns before the
+       register was placed above its pad); sign-off of ctc_chip_fast in
+       func and bist at both corners [[FIG: run]].
+   * - R52
+     - The ring handshake's acknowledge toggles 7 clk periods after the clk
+       edge that first catches the request, 58.3 ns or later at 120 MHz but
+       50.0 ns or later at 7.143 ns, on the first ring edge after the load.
+       Where the ring side catches it there, the handshake ends at the
+       second edge, and a ring_load at the third edge is accepted without
+       the error bit, which the interface has ignored and flagged in every
+       phase. The bench ran at 7.144 ns, and none of its loads fell on the
+       third edge after an accepted one. The plan's two classes of bench
+       failure, a tolerance of the bench or a fault reachable at 120 MHz,
+       had no place for a fault of the new period alone.
+     - serious
+     - Under CTC_FAST the handshake has one more step (STEPS = 6), so the
+       acknowledge toggles 8 clk periods (57.1 ns) after the catching edge
+       and by 71.4 ns, between the first and second ring edges for any clk
+       period from 6.25 to 10 ns. Faults of the new period are a third
+       class, fixed under CTC_FAST. The bench loads at the third and fourth
+       ring edges after an accepted load.
+     - Bench runs of ctc_chip_fast at 7.143 ns and at 8.333 ns with loads
+       at the third and fourth ring edges after a load, and the period
+       sweep from 7.0 to 8.4 ns with several seeds [[FIG: runs and
+       results]].
+   * - R53
+     - The plan kept ctc_chip's 13.7 cycles at 140 MHz (98 ns), but only the
+       clk part of the path scales. The bench's 12.62 cycles at 7.144 ns and
+       about 12.1 ns of pad and input delay give about 14.3 cycles
+       (102 ns), 1.7 cycles below the bound of 16.
+     - minor
+     - The latency is budgeted at about 14.3 cycles (102 ns) against
+       114.3 ns, in cycles and ns.
+     - The bench's latency figure of ctc_chip_fast and the pad-to-pad
+       latency check on its layout [[FIG: figures and run]].
+   * - R54
+     - Under CTC_LONG the SRAM wrapper sram_2p_512x32
+       (rtl/sram_2p_512x32.sv) instantiates RM_IHPSG13_2P_1024x32_c2_bm_bist,
+       so the long level's RTL hierarchy and the file list of its design
+       description name each of its six 1024x32 memories as a 512x32, and a
+       reader who takes the depth from the name takes the wrong one.
+     - documentation
+     - None in release 1.6, which keeps the sources and netlists of both
+       released levels as they are. The wrapper is renamed when the
+       released netlists next change, and the item is listed as open until
+       then.
+     - make check-frozen-synth on ctc_chip and ctc_chip_long, which fails
+       on any change of either netlist.
+   * - R55
+     - The case of R48 stands in release 1.5 as released. Only the fence
+       keeps the rows above the long level's west block empty, and the
+       metal density windows over the datapath rest on them.
+     - minor
+     - None in release 1.6, which leaves the long level's layout as release
+       1.5's. A placement blockage over those rows is added when the long
+       level is next laid out. The item stays listed as open (R48).
+     - make check-frozen on ctc_chip_long, and sign-off's density rules in
+       every make signoff of the long level.
+   * - R56
+     - At 120 MHz the bench's clocks stand in almost fixed ratios, smp_clk
+       5 to 6 with a drift of at most 250 ppm and ring_clk 1 to 6, so its
+       runs reach few of the phases between the clocks, and a fault that a
+       camera's independent clocks reach at 120 MHz can pass them. The
+       handshake of R52 is one that another period brought out.
+     - verification gap
+     - The bench is run over clk periods from 7.0 to 8.4 ns with several
+       seeds, outside CI, and every failure is traced and classified as a
+       tolerance of the bench, a fault reachable at 120 MHz, which the
+       released layouts carry, or a fault of the new period.
+     - The period sweep of ctc_chip_fast [[FIG: runs, periods, seeds and
+       each failure's class]].
