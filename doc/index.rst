@@ -9,9 +9,11 @@ Sector Trigger Chip Documents
 
 ``ctc_chip`` is the cluster trigger of one sector of a Cherenkov telescope
 camera, in IHP SG13G2 at 120 MHz with six two-port SRAMs, memory BIST and 8
-scan chains. ``ctc_chip_long`` is the same chip with 1024x32 SRAMs, built
-from the same sources. The specification, the interface and the integration
-notes each give it a section of its own. The documents are the following:
+scan chains. ``ctc_chip_long`` is the same chip with 1024x32 SRAMs, and
+``ctc_chip_fast`` the same chip with its core clock at 140 MHz, both built
+from the same sources. The specification, the interface and the
+integration notes give each of them a section of its own. The documents
+are the following:
 
 * `Sector Trigger Chip Specification <specification.rst>`_ gives the design,
   clocks, pads, pipeline, budgets, resets, BIST, scan and floorplan.
@@ -24,5 +26,7 @@ notes each give it a section of its own. The documents are the following:
 * `Design Review <design_review.rst>`_ lists the faults found in the plan and
   their fixes.
 
-The register maps of both levels (ring_map.rst and ring_map_long.rst) are
-generated from the RTL package by ``scripts/ring_map.py``.
+The register maps of the three levels (ring_map.rst, ring_map_long.rst and
+ring_map_fast.rst) are generated from the RTL package by
+``scripts/ring_map.py``. The map of ctc_chip_fast holds the same bits as
+that of ctc_chip.
