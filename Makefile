@@ -9,6 +9,10 @@
 TOP      ?= ctc_chip
 include flow/levels/$(TOP).mk
 BUILD    := $(LEVEL_BUILD)
+
+# The level's core clock period in func and bist, from its design
+# description
+LEVEL_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(LEVEL_DESIGN)"))["clocks"][0]["period_ns"])')
 CONFIG   := signoff/$(TOP).toml
 export FLOW_LEVEL := $(TOP)
 RTL      := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))

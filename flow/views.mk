@@ -10,10 +10,10 @@ VIEW_ENV          = VIEWS_DIR=$(VIEWS) DB_IN=$(FINAL_LAYOUT)/6_final.odb
 VIEW_OPENROAD     = $(OPENROAD) -threads $(PNR_THREADS) -exit -no_splash
 
 # Setup and hold of every mode are read back at the two sign-off
-# corners and must agree with sign-off's within 2% of the 8.333 ns
-# core period.
+# corners and must agree with sign-off's within 2% of the level's core
+# period (0.167 ns at 8.333 ns).
 READBACK_CORNERS := slow fast
-READBACK_NS      := 0.167
+READBACK_NS      := $(shell python3 -c 'print(round(0.02 * $(LEVEL_PERIOD), 3))')
 SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 READBACK         := $(VIEWS)/readback
 

@@ -2,13 +2,18 @@
 # check_latency.tcl  Sample pad to trigger pad latency bound
 # ==============================================================
 
-set clk_period   8.333
 set bound_cycles 16
 
 proc fail {text} {
   puts "FAIL latency: $text"
   exit 1
 }
+
+# The level's clk period
+if {![info exists ::env(LATENCY_PERIOD)] || ![string is double -strict $::env(LATENCY_PERIOD)]} {
+  fail "no clk period in LATENCY_PERIOD"
+}
+set clk_period $::env(LATENCY_PERIOD)
 
 if {[llength $argv] < 1} {
   fail "usage: check_latency.tcl DELAYS LOG..."

@@ -176,7 +176,7 @@ check-latency:
 	    >$(LATENCY_OUT)/timing.log 2>&1; \
 	  grep '^input\|^output\|^FAIL' $(LATENCY_OUT)/timing.log; \
 	fi
-	@tclsh scripts/check_latency.tcl $(LATENCY_DELAYS) $(LATENCY_LOGS)
+	@LATENCY_PERIOD=$(LEVEL_PERIOD) tclsh scripts/check_latency.tcl $(LATENCY_DELAYS) $(LATENCY_LOGS)
 
 # ==============================================================
 # Hold-repair cells by cause

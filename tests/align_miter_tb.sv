@@ -23,7 +23,11 @@ module align_miter_tb;
 
   import ctc_pkg::*;
 
+`ifdef CTC_FAST
+  localparam real CLK_PERIOD    = 7.143;
+`else
   localparam real CLK_PERIOD    = 8.333;
+`endif
   localparam real DRIVE_AT      = 1.0;
   localparam int  ROWS          = 23;
   localparam int  RANDOM_CYCLES = 200000;

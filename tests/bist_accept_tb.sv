@@ -8,7 +8,11 @@ module bist_accept_tb;
 
   `include "ring_access.svh"
 
+`ifdef CTC_FAST
+  localparam real CLK_PERIOD  = 7.143;
+`else
   localparam real CLK_PERIOD  = 8.333;
+`endif
   localparam real SMP_PERIOD  = 10.0;
   localparam real RESET_NS    = 600.0;
   localparam real ACCEPT_HIGH = 40.0;

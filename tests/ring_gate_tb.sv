@@ -10,7 +10,11 @@ module ring_gate_tb;
 
   localparam real RING_HALF    = 25.0;
   localparam real RING_JITTER  = 1.0;
+`ifdef CTC_FAST
+  localparam real CLK_PERIOD   = 7.143;
+`else
   localparam real CLK_PERIOD   = 8.333;
+`endif
   localparam int  RING_CYCLES  = 100000;
   localparam int  SHOWN        = 10;
   localparam real WATCHDOG     = 6000000.0;

@@ -8,7 +8,11 @@ module xprop_tb;
 
   `include "ring_access.svh"
 
+`ifdef CTC_FAST
+  localparam real CLK_PERIOD = 7.143;
+`else
   localparam real CLK_PERIOD = 8.333;
+`endif
   localparam real SMP_PERIOD = 10.0;
   localparam real RESET_NS   = 600.0;
   localparam real CHECK_FROM = 300.0;
