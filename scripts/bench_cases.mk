@@ -22,7 +22,7 @@ BENCH_DEFINES   = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_D
                     print(" ".join("-D%s=%s" % item for item in d["bench"].get("defines", {}).items()))')
 BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 
-.PHONY: bench-runs case-bench-depth case-bench-accept case-bench-timestamp
+.PHONY: bench-runs case-bench-depth case-bench-accept case-bench-timestamp bench-sweep
 
 # --------------------------------------------------------------
 # Build and runs
@@ -87,3 +87,14 @@ case-bench-timestamp:
 	@$(call expect_failure,tests/cases/bench_timestamp_kept.sed,$(CASES)/bench_timestamp.log, \
 	  bench-runs BENCH_UNIT=rtl/buffer_writer.sv BENCH_COPY=$(CASES)/buffer_writer_timestamp_kept.sv \
 	  BENCH_TESTS=abort BENCH_OUT=$(CASES)/bench_timestamp)
+
+# --------------------------------------------------------------
+# Period sweep, outside CI
+# --------------------------------------------------------------
+
+SWEEP_PERIODS ?= 7.0,7.143,7.5,8.0,8.333,8.4
+SWEEP_SEEDS   ?= 1,2,3
+
+bench-sweep:
+	python3 scripts/bench_sweep.py --design $(LEVEL_DESIGN) --periods $(SWEEP_PERIODS) --seeds $(SWEEP_SEEDS) \
+	  --jobs $(BENCH_JOBS) --out $(CHECKS)/bench_sweep
