@@ -36,7 +36,8 @@ core's height, and the ring's test clock tap aimed 0.2 ns after the copies.
 Cases R51 to R53 come from a review of the plan of release 1.6, the
 140 MHz speed grade ctc_chip_fast with ctc_chip and ctc_chip_long kept as
 released, and cases R54 to R56 from a review of release 1.5 as released,
-whose three findings release 1.6 carries.
+whose three findings release 1.6 carries. Case R57 comes from the output
+timing of the 140 MHz grade's trial layouts.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -735,3 +736,20 @@ whose three findings release 1.6 carries.
        released layouts carry, or a fault of the new period.
      - The period sweep of ctc_chip_fast [[FIG: runs, periods, seeds and
        each failure's class]].
+   * - R57
+     - trig and trig_clk leave the one divider on the same clk edge, and the
+       board's 7.0 ns of setup against the trig_clk rise one clk period
+       later leaves 0.143 ns at 7.143 ns less the uncertainty. The outputs
+       meet it only because the trig_clk pad path, from the divider across
+       the core to W6, comes later than the trig registers' own. That lag
+       follows where the placer puts the divider: trig setup at the fast
+       corner read from +0.095 ns (P17d) to +0.460 ns (P17e) over trials
+       P17a to P17e, against +1.969 ns on release 1.4's ctc_chip at 60 MHz,
+       whose divider stands 5 mm east of W6.
+     - serious
+     - None in this part, since the trigger outputs keep their launch and
+       phase. The closure of the 140 MHz grade gives trig_clk a lag that no
+       placement can take away, or an earlier trig launch, weighed as the
+       readout's remedy was, and the item is listed as open until then.
+     - Trials P17a to P17e (make trial-report, trig_clk outputs at both
+       corners).
