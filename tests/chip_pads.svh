@@ -20,10 +20,12 @@ wire  [1:0]  trig;
 wire         trig_clk;
 wire         ring_out;
 
-// CTC_LONG selects the long-history level, whose top module has the
-// same ports
+// CTC_LONG and CTC_FAST select the other levels, whose top modules have
+// the same ports
 `ifdef CTC_LONG
 ctc_chip_long dut (
+`elsif CTC_FAST
+ctc_chip_fast dut (
 `else
 ctc_chip dut (
 `endif
