@@ -663,11 +663,13 @@ timing of the 140 MHz grade's trial layouts.
        shift-mode path. Launching ro_data half a period earlier would give
        the same pad timing with nine falling-edge registers and scan flops
        in place of one.
-     - Trial P17b, with ro_clk's outputs at +2.420 ns setup and +1.478 ns
-       hold at the slow corner and +3.016 ns and +1.876 ns at the fast one;
-       trial P17c's shift-mode path to the ro_clk pad (-0.170 ns before the
-       register was placed above its pad); sign-off of ctc_chip_fast in
-       func and bist at both corners [[FIG: run]].
+     - Run P17 (trial P17d), with ro_clk's outputs at +2.444 ns setup and
+       +1.663 ns hold at the slow corner and +3.093 ns and +1.937 ns at the
+       fast one; trial P17c's shift-mode path to the ro_clk pad (-0.170 ns
+       before the register was placed above its pad, +2.124 ns in run
+       P17); the bench's readout timing check under CTC_FAST. Sign-off of
+       ctc_chip_fast in func and bist at both corners comes with the
+       level's closure.
    * - R52
      - The ring handshake's acknowledge toggles 7 clk periods after the clk
        edge that first catches the request, 58.3 ns or later at 120 MHz but
@@ -686,10 +688,13 @@ timing of the 140 MHz grade's trial layouts.
        period from 6.25 to 10 ns. Faults of the new period are a third
        class, fixed under CTC_FAST. The bench loads at the third and fourth
        ring edges after an accepted load.
-     - Bench runs of ctc_chip_fast at 7.143 ns and at 8.333 ns with loads
-       at the third and fourth ring edges after a load, and the period
-       sweep from 7.0 to 8.4 ns with several seeds [[FIG: runs and
-       results]].
+     - The ring run with loads at the third and fourth ring edges after a
+       load, at ring_clk periods of 50.0 and 50.5 ns: on the RTL before the
+       sixth step ctc_chip_fast failed at 7.143 ns in three of eight phases
+       ("ring load 5: ring_error 0, expected 1") and ctc_chip passed at
+       8.333 ns; with it all three levels pass at their periods, and the
+       period sweep from 7.0 to 8.4 ns with three seeds passes on the fast
+       grade's RTL at every period (record P17).
    * - R53
      - The plan kept ctc_chip's 13.7 cycles at 140 MHz (98 ns), but only the
        clk part of the path scales. The bench's 12.62 cycles at 7.144 ns and
@@ -698,8 +703,9 @@ timing of the 140 MHz grade's trial layouts.
      - minor
      - The latency is budgeted at about 14.3 cycles (102 ns) against
        114.3 ns, in cycles and ns.
-     - The bench's latency figure of ctc_chip_fast and the pad-to-pad
-       latency check on its layout [[FIG: figures and run]].
+     - The bench's latency figure of ctc_chip_fast, 12.62 cycles at
+       7.143 ns, and the pad-to-pad latency check on run P17's layout,
+       101.20 ns (14.17 cycles) against 114.3 ns.
    * - R54
      - Under CTC_LONG the SRAM wrapper sram_2p_512x32
        (rtl/sram_2p_512x32.sv) instantiates RM_IHPSG13_2P_1024x32_c2_bm_bist,
@@ -734,8 +740,12 @@ timing of the 140 MHz grade's trial layouts.
        seeds, outside CI, and every failure is traced and classified as a
        tolerance of the bench, a fault reachable at 120 MHz, which the
        released layouts carry, or a fault of the new period.
-     - The period sweep of ctc_chip_fast [[FIG: runs, periods, seeds and
-       each failure's class]].
+     - The period sweep at 7.0, 7.143, 7.5, 8.0, 8.333 and 8.4 ns with
+       three seeds on the RTL of both ctc_chip_fast and ctc_chip (record
+       P17). It found the handshake of R52 on ctc_chip's RTL at 7.0 and
+       7.143 ns, a fault of the new period, and a trigger count of the
+       bench's board model at four periods on both RTLs, a tolerance of the
+       bench, and no fault that the released layouts carry.
    * - R57
      - trig and trig_clk leave the one divider on the same clk edge, and the
        board's 7.0 ns of setup against the trig_clk rise one clk period

@@ -1004,8 +1004,8 @@ the 145 rows of the locked outline goal, as given below.
    south and north edges        ctc_chip's pads at ctc_chip's positions
    west and east edges          6 pads each, in ctc_chip's order, spread evenly
                                 over 630.08 to 641.42 um between the corners
-   built outline                [[FIG: rows, die and utilization of the released
-                                layout, with its run]]
+   trial layout (run P17)       142 rows, 6,580.00 x 1,270.08 um, 8,357,126 um2,
+                                51.7% utilization
    ===========================  ===================================================
 
 At 142 rows the die is ctc_chip's, and the package and board drawings of
@@ -1038,18 +1038,24 @@ and the clk tree branches inside the chip and between the traces on the
 board. Hold is the smaller margin, so the traces of ro_data and ro_valid
 must match ro_clk's at least as closely as at ctc_chip, and a ro_clk trace
 longer than the data traces takes from the hold margin. The timing of
-both forwarded clocks is given below from the trial layouts, to be
-replaced by the release run's sign-off figures.
+both forwarded clocks is given below from the flow's final timing of
+run P17, the trial layout that the level is built with. The release run
+gives sign-off's figures in their place.
 
-.. table:: Output timing of ctc_chip_fast
+.. table:: Output timing of ctc_chip_fast, run P17
 
-   ========================================  ====================================  ========
-   Figure                                    Trial P17b                            Released
-   ========================================  ====================================  ========
-   ro_data, ro_valid, setup and hold, slow   +2.420 ns, +1.478 ns                  [[FIG]]
-   ro_data, ro_valid, setup and hold, fast   +3.016 ns, +1.876 ns                  [[FIG]]
-   trig, setup, slow and fast                +1.261 ns, +0.272 ns                  [[FIG]]
-   ========================================  ====================================  ========
+   ========================================  ====================================
+   Figure                                    Slack
+   ========================================  ====================================
+   ro_data, ro_valid, setup and hold, slow   +2.444 ns, +1.663 ns
+   ro_data, ro_valid, setup and hold, fast   +3.093 ns, +1.937 ns
+   trig, setup, slow and fast                +0.643 ns, +0.095 ns
+   ========================================  ====================================
+
+The trigger outputs meet the board's 7.0 ns only because the trig_clk pad
+path comes later than the trig registers' own, a lag that follows where
+the divider is placed (review R57). Their margin at the fast corner is
+small and is listed as open for the closure.
 
 rst_n and accept reach their synchronizers within one clk period,
 7.143 ns. An accept must be high and low for at least 16.7 ns each, as at
@@ -1074,8 +1080,8 @@ as given below against the specification's limit.
    ====================  ============================  ======
    Figure                Value                         Limit
    ====================  ============================  ======
-   clk cycles            12,296 [[FIG: netlist BIST    40,000
-                         check, with its run]]
+   clk cycles            12,296 (netlist BIST check    40,000
+                         on run P17)
    time at 140 MHz (us)  87.8                          285.7
    ====================  ============================  ======
 
@@ -1092,29 +1098,16 @@ against ctc_chip's 40.40 mW, because the registers and the clock tree
 switch at 140 MHz. Its BIST runs access the macros 17% more often per
 unit of time, so the board's VDD regulator for the fast grade is sized on
 its own largest current, which is expected in BIST at the fast corner.
-The figures are given below when the level is released.
-
-.. table:: Power and VDD current of ctc_chip_fast
-
-   ================================  ====================  ========================
-   Run                               ctc_chip (run P15)    ctc_chip_fast
-   ================================  ====================  ========================
-   workload, typical (1.20 V)        40.40 mW, 21.3 mA     [[FIG: mW, mA]]
-   workload, fast (1.32 V)           49.61 mW, 23.9 mA     [[FIG: mW, mA]]
-   BIST, typical                     74.16 mW, 49.9 mA     [[FIG: mW, mA]]
-   BIST, fast                        92.09 mW, 56.5 mA     [[FIG: mW, mA]]
-   full input rate, typical          55.73 mW, 33.6 mA     [[FIG: mW, mA]]
-   full input rate, fast             68.79 mW, 37.9 mA     [[FIG: mW, mA]]
-   static IR drop, VDD and VSS       3.12 mV, 3.48 mV      [[FIG: mV]]
-   ================================  ====================  ========================
+The figures are given here when the level is released, beside ctc_chip's
+of run P15 (40.40 mW and 21.3 mA on the workload at the typical corner,
+56.5 mA in BIST at the fast corner).
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, so its
 test patterns are generated from its own chain list,
 build/ctc_chip_fast/layout/scan_chains.txt. The falling-edge register that
 drives ro_clk is stitched among the falling-edge flops that open the
-chains, with the 49 sample capture flops.
-[[FIG: chains, flops and lockup latches of the released layout]] The
-spare clusters stand on the grid of section 9 and are listed in
+chains, with the 49 sample capture flops. Run P17 has 8 chains of 920 and
+921 flops with 2 lockup latches. The spare clusters stand on the grid of section 9 and are listed in
 build/ctc_chip_fast/layout/reports/spare_cells.txt.
 
 Hand-off views

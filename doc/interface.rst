@@ -37,7 +37,7 @@ through a strong buffer, and every output without a listed load drives 5 pF.
    accept           in   IOPadIn       W3          asynchronous, high and low for at least 16.7 ns each
    trig[1:0]        out  IOPadOut30mA  W4, W5      7.0 ns setup, 0 ns hold at trig_clk, 10 pF
    trig_clk         out  IOPadOut30mA  W6          clk divided by 2, 10 pF
-   ring_clk         in   IOPadIn       E1          20 MHz, asynchronous to clk and smp_clk
+   ring_clk         in   IOPadIn       E1          20 MHz within 1%, asynchronous to clk and smp_clk
    ring_in          in   IOPadIn       E2          0 ns min, 22 ns max after ring_clk
    ring_out         out  IOPadOut16mA  E3          22 ns setup, 0 ns hold at ring_clk
    ring_load        in   IOPadIn       E4          as ring_in
@@ -194,9 +194,12 @@ Accepts
 -------
 
 A rising edge at the accept pad is one accept. The chip sees it 2 to 3 clk
-cycles after the edge. The event vector E is the vector written most recently
-at that time, less lookback: E = timestamp of that vector - lookback (modulo
-65,536). The window is the 16 vectors with timestamps E-8 to E+7.
+cycles after the edge: it takes the accept at the third clk edge after the
+pad edge. The event vector E is the vector written most recently at that
+time, less lookback: E = timestamp of that vector - lookback (modulo
+65,536). The vector written most recently is the last one written into the
+FIFO before the clk edge two periods ahead of the first clk edge after the
+accept edge. The window is the 16 vectors with timestamps E-8 to E+7.
 
 An accept is dropped at once, and counted in accept_dropped, when any of the
 following holds in the cycle in which it is seen:
