@@ -65,6 +65,12 @@ without fill, decap or tap.
    P16h     66cf853     final, flow   +0.515     0.000     +0.071    n/a       0 router   32759  718446 um2   52.0%
    P16      1a599b8     sign-off      +0.516     0.000     +0.071    0         0          32759  718446 um2   52.0%
    R6       d11f6e6     release       +0.516     0.000     +0.071    0         0          32759  718446 um2   52.0%
+   P17a     30b76bb     final, flow   -0.196     -8.021    +0.069    n/a       0 router   35719  743750 um2   52.7%
+   P17b     dae32a5     final, flow   +0.384     0.000     +0.072    n/a       0 router   33127  720872 um2   51.9%
+   P17c     dae32a5     final, flow   +0.401     0.000     +0.071    n/a       0 router   33336  722853 um2   52.0%
+   P17d     84ef0a1     final, flow   +0.448     0.000     +0.074    n/a       0 router   32412  714808 um2   51.7%
+   P17e     84ef0a1     final, flow   +0.512     0.000     +0.062    n/a       0 router   32880  719691 um2   51.9%
+   P17      84ef0a1     final, flow   +0.448     0.000     +0.074    0 gcells  0 router   32412  714808 um2   51.7%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -80,7 +86,12 @@ Run P14base lays out release 1.3's sources on release 1.3's flow, run P14j
 is one of the trial layouts of release 1.4, run P14 its first record run,
 which failed the views' read-back, run P15 its record run (record P14
 and P15), and run R5 its release run.
-Run R6 is the release run of release 1.5, whose row gives the long level;
+Runs P17a to P17e are trial layouts of the 140 MHz speed grade
+ctc_chip_fast, the first part of release 1.6, at clk 7.143 ns (P17b and
+P17c with the clock offsets named in the record on dae32a5's flow, P17e with
+the trunk's step of 1,200 um on 84ef0a1's), judged on the flow's final
+timing, and row P17 rebuilt P17d's final DEF in the main build folder. No
+sign-off run of a fast layout was made in this part. Run R6 is the release run of release 1.5, whose row gives the long level;
 its ctc_chip is run P15's layout again. Runs P16a to P16h are trial layouts of the long-history level
 ctc_chip_long of release 1.5 (P16e to P16h with the fence height named in
 the record, on 66cf853's flow), and row P16 its record run, which rebuilt
@@ -146,3 +157,6 @@ Records of the runs that decided something:
 * `R4, release 1.3 with the release bars and the kit's extra DRC rules <r4_release.rst>`_
 * `P14 and P15, release 1.4: hold and power at their causes, with trials P14a to P14k <p14_release14.rst>`_
 * `R5, release 1.4 with the release bars and the kit's extra DRC rules <r5_release.rst>`_
+* `P16, release 1.5: the long-history level, with trials P16a to P16h <p16_release15.rst>`_
+* `R6, release 1.5 with the release bars and the kit's extra DRC rules on the long level <r6_release.rst>`_
+* `P17, release 1.6, first part: the 140 MHz grade's bench and trials P17a to P17e <p17_fast_trials.rst>`_
