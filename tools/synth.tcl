@@ -27,7 +27,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The level's defines (CTC_LONG for the long-history level)
+# The level's defines (CTC_LONG or CTC_FAST for the other levels)
 set defines {}
 foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
   lappend defines -define $define
