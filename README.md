@@ -10,12 +10,19 @@ accept. Configuration and status travel over a register ring that threads
 every chip of the camera. The chip has an 88-pad ring, memory BIST over the
 macros' own BIST ports and 8 scan chains. `ctc_chip_long` is the same chip
 with six 1024x32 SRAMs, 10.24 us of history, for accepts up to 7 us after
-their event; both levels are built from one source, and the define
-CTC_LONG selects the long one.
+their event. `ctc_chip_fast` is ctc_chip at 140 MHz, its speed grade, with
+ro_clk and trig_clk at 70 MHz. All three levels are built from one source;
+the defines CTC_LONG and CTC_FAST select the other two.
 
 ![Routed layout of ctc_chip_long, run P16](doc/images/layout_long.png)
 
-**Release 1.5 is signed off.** It adds ctc_chip_long and keeps ctc_chip
+**Release 1.5 is signed off. Release 1.6, the speed grade ctc_chip_fast,
+is in progress and not signed off**: its first part, the level, its bench
+at 7.143 ns and its trial layouts, has landed (section "Release 1.6, first
+part" below). ctc_chip and ctc_chip_long are still releases 1.4 and 1.5,
+and `make signoff` rebuilds and checks both as before.
+
+Release 1.5 adds ctc_chip_long and keeps ctc_chip
 exactly as release 1.4: ctc_chip synthesizes to release 1.4's netlist byte
 for byte and rebuilds its final DEF with run P15's checksum
 (854bebfac207931941078524f9ca3692), which `make signoff` checks. The long
@@ -83,6 +90,49 @@ workload at 1.20 V and at most 67.2 mA, in BIST at the fast corner's 1.32 V
 (ctc_chip 21.3 and 56.5 mA, run P16). The integration notes give both
 levels' currents and power by group.
 
+## Release 1.6, first part: ctc_chip_fast
+
+ctc_chip_fast is ctc_chip's RTL, macros, package, pads and interface
+budgets with clk at 7.143 ns in func and bist. Under the define CTC_FAST,
+ro_clk leaves through a falling-edge copy of the divider, half a clk period
+late, so that the readout board keeps 1.5 clk periods of setup at 70 MHz,
+and the ring handshake takes one more step (acknowledge 8 clk periods after
+the request is caught), so that a ring_load at the third ring edge after a
+load is ignored and flagged in every clock phase. Its figures below come
+from run P17 (trial P17d rebuilt at commit 84ef0a1, the flow's final timing
+on extracted wires, not a sign-off run) and from the bench and own checks
+named in the record `runs/p17_fast_trials.rst`. Its layout is not signed
+off.
+
+| Target | Specification | ctc_chip_fast | Run |
+|---|---|---|---|
+| Setup, slow corner, func and bist | +0.35 ns at 7.143 ns | +0.448 ns (a read path of patch_mem[1]); trials P17a to P17e: -0.196 to +0.512 ns | P17 |
+| Hold | 0 ns or better | +0.074 ns (fast corner) | P17 |
+| Readout against ro_clk at 70 MHz | 7.0 ns, 1.0 ns hold | +2.444 / +1.663 ns (slow), +3.093 / +1.937 ns (fast) | P17 |
+| Trigger outputs against trig_clk at 70 MHz | 7.0 ns, 10 pF | +0.643 ns (slow), +0.095 ns (fast), review R57 | P17 |
+| Outline | at most 8,431,744 um2, 142 to 145 rows | 142 rows, 6,580 x 1,270.08 um, 8,357,126 um2 | P17 |
+| Core utilization | 52% | 51.7% (rule gives 141 rows, the floor is 142) | P17 |
+| clk tree | 3.0 ns, 0.15 ns per region | 2.905 to 3.124 ns, spread up to 0.201 ns (missed, pending) | P17 |
+| Hold repair | at most 1,700 cells, 300 in the ring | 288 cells, 119 in the ring | P17 |
+| Trigger latency | 16 cycles (114.3 ns) | 12.62 cycles in the bench; 101.20 ns (14.17 cycles) pad to pad | P17 |
+| BIST on the netlist | 40,000 cycles | 12,296 cycles at 7.143 ns | P17 |
+| Scan | 8 chains within 10% | 8 of 920 and 921 flops, 2 lockup latches | P17 |
+| Bench at 7.143 ns | twelve runs pass | 12 of 12; ctc_chip and ctc_chip_long 12 of 12 at 8.333 ns with the released stimulus | P17 |
+| Period sweep | 7.0 to 8.4 ns, three seeds | 216 of 216 on the fast grade's RTL; ctc_chip's RTL fails its ring run at 7.0 and 7.143 ns (the fault of R52, fixed under CTC_FAST) | P17 |
+| Mutants, coverage | 85% and 70%; 90% | 100% and 90%; 99.58% of lines, 99.69% of branches | P17 |
+| Bench time | 40 s for all twelve runs | 83 s (68 s for ctc_chip) in sign-off's bench check on this machine, over the limit | P17 |
+
+Closed in this part: the level (define, design description, sign-off
+configuration with the locked limits, mode SDCs, flow settings, ring map),
+CI on all three levels, the released levels held to their synthesized,
+placed and final checksums with a failing case, the bench at 7.143 ns and
+its failures classified, the ring handshake and the readout at 70 MHz,
+the trial layouts with the read path offsets, ring tap, clk trunk and
+ro_clk register placement chosen from their paths. Open: the sign-off of
+the level, its power runs, views and decks (the second part of the
+release), the trigger outputs' margin at the fast corner (review R57),
+and the clk tree targets.
+
 ## Status
 
 Closed: both levels from one source (the define CTC_LONG, widths from
@@ -100,28 +150,47 @@ R47) and of the trials' changes (R48 to R50) is in `doc/design_review.rst`.
 
 Open, and what a reader should know:
 
+- ctc_chip_fast is not signed off. Its first part ends at the flow's final
+  timing of trial layouts; no sign-off run, power run, view or deck was run
+  on a fast layout (record `runs/p17_fast_trials.rst`).
+- ctc_chip_fast's trigger outputs meet the 7.0 ns of trig_clk at 70 MHz
+  only by the lag of the trig_clk pad path behind the trig registers', which
+  follows the divider's placement: +0.095 ns at the fast corner in run P17
+  (review R57).
 - The specification's own clk tree targets (latency at most 3.0 ns, spread
-  at most 0.15 ns per region) are missed on both levels: ctc_chip 3.31 ns
+  at most 0.15 ns per region) are missed on every level: ctc_chip 3.31 ns
   and 0.198 ns (release 1.4's layout), ctc_chip_long 3.63 ns and 0.175 ns
-  (run P16), whose macro clock pins run 0.5 ns ahead of the registers. The
-  row `clk-tree-targets` in `signoff/pending` gives the figures and the
-  attempts. Sign-off's clock, port skew and slack checks pass.
+  (run P16), whose macro clock pins run 0.5 ns ahead of the registers, and
+  ctc_chip_fast 3.124 ns and 0.201 ns (run P17), where they were pursued.
+  The row `clk-tree-targets` in `signoff/pending` gives the figures and the
+  attempts. Sign-off's clock, port skew and slack checks pass on the
+  released levels.
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as a
   `tool:` row; the kit's antenna deck in its strict form (`make
   check-antenna`) stands in on both levels' GDS (run P16).
-- The bench's twelve runs took 52 s (ctc_chip) and 49 s (ctc_chip_long) in
-  run P16, with both levels' record runs and the kit's extra DRC rules on
-  the machine at once, against the limit of 40 s; in a CI run on a
-  quiet machine they took 30 s and 31 s. ctc_chip's runs are release 1.4's,
-  unchanged, and the long level's BIST searches are already shortened.
+- The bench's twelve runs are over the limit of 40 s: sign-off's bench
+  check on this machine, quiet, reported 83 s for ctc_chip_fast and 68 s
+  for ctc_chip (commit d684740), where release 1.5's ctc_chip runs took
+  30 s in a CI run of run P16 and take 54 s here one at a time. The fast
+  grade's runs are 16% longer than ctc_chip's by instruction count, since
+  each vector spans more clk cycles, and the ring run of every level grew
+  by 3 to 4% with its loads at the third and fourth ring edges.
+- The ring run's check of the handshake at 7.143 ns shows the fault of
+  review R52 only with ring_clk 1% slow (50.5 ns), which the interface now
+  allows; at exactly 50.0 ns the five-step acknowledge comes 1 ps after ring
+  edge 1.
 - Mutants 93 (`vec_gap` never reset) and 110 (`bist_active` dropped from
-  the accept's admission) survive on both levels; the record of run P16
+  the accept's admission) survive on every level; the record of run P16
   shows why no port can tell either from the design.
 - Nothing keeps the rows above the long level's west block fence free of
   cells, on which its metal density windows rest (lowest 26.6% against
   25%). The layout is deterministic and passes; a moved placement would
-  fail only in `make signoff` (review R48).
+  fail only in `make signoff` (reviews R48 and R55). A placement blockage
+  holds them when the long level is next laid out.
+- The SRAM wrapper `sram_2p_512x32` holds the 1024x32 macro under
+  CTC_LONG, so its name misstates the long level's memory (review R54). It
+  is renamed when the released netlists next change.
 - The long level's tap offset of 0.2 ns was chosen on the full-height fence;
   on the built fence the ring takes 171 hold cells against its bar of 300
   (review R49).
@@ -191,16 +260,20 @@ folder and run `make signoff` there.
 The sign-off command `signoff` is required, beside the tools listed in
 [tools/README.rst](tools/README.rst), which says which tool runs each step.
 The miter's proof takes SBY (`sby`). Every target takes the level as
-`TOP=ctc_chip` (the default) or `TOP=ctc_chip_long`; the long level builds
-in `build/ctc_chip_long/`.
+`TOP=ctc_chip` (the default), `TOP=ctc_chip_long` or `TOP=ctc_chip_fast`;
+the other two levels build in `build/ctc_chip_long/` and
+`build/ctc_chip_fast/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite, on each level: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; ctc_chip's placed DEF against release 1.4's; the long level's bench on ctc_chip's depth, which must fail (about 23 minutes) |
-| `make signoff` | on both levels side by side: clean rebuild to GDS, the hold margin table, ctc_chip's final DEF against release 1.4's checksum, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (103 minutes for both levels side by side in release run R6); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
+| `make test` | the CI suite, on the three levels side by side: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; the released levels' synthesized netlists and placed DEFs against their releases'; the bench's failing cases; the long level's bench on ctc_chip's depth, which must fail (23 minutes for the three levels side by side in a CI run of commit 9924888) |
+| `make signoff` | on the released levels side by side: clean rebuild to GDS, the hold margin table, the final DEFs against release 1.4's and 1.5's checksums, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (103 minutes for both levels side by side in release run R6); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into the level's `layout/` folder |
 | `make hold-margins` | the final database timed with the parasitics of each repair stage and the routed-die repair's own view, and each one's hold optimism against the extracted wires |
+| `make bench-sweep` | the level's twelve bench runs at clk periods from 7.0 to 8.4 ns with three sweep seeds, outside CI (`SWEEP_PERIODS`, `SWEEP_SEEDS`), in `checks/bench_sweep/` |
+| `make case-bench-accept`, `make case-bench-timestamp` | the bench on a raw_readout that takes accepts a cycle late and on a buffer writer whose datapath reset keeps the timestamp; each must end in BENCH FAIL |
+| `make trial-report` | the final timing of the level's layout by class of path (read paths of each macro, paths into the macros, read registers into their loads, logic paths with their units, reset recovery, ring crossings, forwarded clock outputs) in `reports/trial_paths.txt` |
 | `make hold-causes` | hold-repair cells of the final DEF by cause and by capturing unit; fails above 1,700 cells or 300 in the register ring |
 | `make lint-widths` | width findings of the RTL's elaboration, and literal widths beside depth names (`case-lint-widths` gives its bad cases) |
 | `make check-frozen` | the final DEF of ctc_chip or ctc_chip_long against release 1.4's or 1.5's checksum (`check-frozen-synth` and `check-frozen-placed` for the synthesized netlist and the placed DEF, `case-frozen` its bad case) |
@@ -211,7 +284,7 @@ in `build/ctc_chip_long/`.
 | `signoff run signoff/ctc_chip_drc_extra.toml --only drc --out DIR` | the kit's extra DRC rules on ctc_chip's final GDS (about 90 minutes); `signoff/ctc_chip_long_drc_extra.toml` for the long level |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make check-macro-wires`, `make check-handoff-gds` | no signal wire over a macro outline in the final DEF; the view GDS is the final layout's |
-| `make doc-pictures` | the layout picture, the spare cluster picture and the congestion map into `doc/images/` (names ending in `_long` for the long level) |
+| `make doc-pictures` | the layout picture, the spare cluster picture and the congestion map into `doc/images/` (names ending in `_long` and `_fast` for the other levels) |
 | `python3 scripts/power_groups.py A B` | power by cell group and unit from two runs' `power/instances.tsv` |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -221,11 +294,11 @@ in `build/ctc_chip_long/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ctc_pkg.sv` holds the ring layout and the level's depth |
-| `tb/` | reference model, testbench and SRAM model of both levels |
-| `designs/` | the long level's design description (`design.json` is ctc_chip's) |
+| `tb/` | reference model, testbench and SRAM model of every level |
+| `designs/` | the design descriptions of ctc_chip_long and ctc_chip_fast (`design.json` is ctc_chip's) |
 | `tests/` | benches of the own checks and release 1.3's alignment line and ring segments as their reference; `tests/cases/` holds bad inputs they must reject |
 | `doc/` | specification, interface, ring maps, design review, integration notes |
-| `constraints/` | SDC by mode and interface, shared by both levels |
+| `constraints/` | SDC by mode and interface; each level's mode files set its clk period and source the shared ones |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, extraction, fill and view scripts; `flow/levels/` holds each level's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, specification limits and the pending list |
