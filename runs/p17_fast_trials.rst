@@ -20,9 +20,11 @@ the trial's checksum (3058df6b308a5c623b761cfe31dec59c).
 
 ctc_chip and ctc_chip_long synthesize to their released netlists byte for
 byte at every commit of this part (``make check-frozen-synth``), and at
-commit 84ef0a1, after the flow changes, both rebuilt their final DEFs with
-the checksums of runs P15 and P16 (854bebfac207931941078524f9ca3692 and
-6dec7a75b6526916894de31a15c304ed).
+commit 84ef0a1, after the flow changes, and again at commit 28c3e96, the
+last of this part's code, both rebuilt their final DEFs with the checksums
+of runs P15 and P16 (854bebfac207931941078524f9ca3692 and
+6dec7a75b6526916894de31a15c304ed). A CI run of commit 9924888 from a clean
+clone passed all 38 steps of the three levels side by side in 23 minutes.
 
 Bench at 7.143 ns
 =================
