@@ -112,7 +112,9 @@ module memory_bist
   // must not change next to an access on either side, so the macros
   // are idle on the edges on both sides of each change of the enable.
   // The enable falls two edges after the last access is issued, and
-  // active one edge after the last fail flag update.
+  // active one edge after the last fail flag update. An abort ends
+  // active on its first edge instead, since datapath_clear holds the
+  // buffer writer and the accept admission until the enable has fallen.
   typedef enum logic [1:0] {
     IDLE,
     ENTER,
@@ -293,7 +295,7 @@ module memory_bist
       active <= 1'b0;
     end else if (begin_run) begin
       active <= 1'b1;
-    end else if (finish) begin
+    end else if (abort || finish) begin
       active <= 1'b0;
     end
   end
