@@ -37,8 +37,8 @@ proc worst_slacks {} {
 # the scenes' own, so it runs once with each corner's: the slow one
 # for the pad inputs behind 2.7 ns of clock tree, the fast one for
 # the macro inputs. Rerouting the touched nets moved the macro inputs
-# by up to 0.06 ns, so the fast pass keeps the 0.1 ns of the tree
-# stage, which the kit's SRAM inputs need.
+# by up to 0.06 ns, so the fast pass repairs to 0.07 ns, which keeps
+# the kit's SRAM inputs above zero after that move.
 set hold_margin {slow 0.05 fast 0.07}
 set hold_options {}
 set hook_file $flow_dir/../tools/hooks/hold_options.tcl
