@@ -373,10 +373,13 @@ What each reset clears, the sequence of each and its minimum length are given
 in the Sector Trigger Chip Specification, section 9. A datapath reset keeps the
 configuration, the ring, the accept, trigger and drop counters and the sticky
 flags. bist_done, bist_fail and bist_cycles are kept until the next BIST
-start, or until a datapath reset clears them. A datapath reset clears bist_done
-and bist_cycles at the end of cycle C+3 and bist_fail at the end of C+4, on the
-edge that takes the snapshot, so the status of its own load still shows the
-aborted run's bist_fail. No compare of the aborted run sets a flag afterwards.
+start, or until a datapath reset clears them. A datapath reset ends a running
+test at the end of cycle C+3, where bist_running falls and bist_done and
+bist_cycles are cleared. bist_fail is cleared at the end of C+4, on the edge
+that takes the snapshot. The status of a load whose datapath reset aborts a
+run therefore reads bist_running = 0, bist_done = 0 and bist_cycles = 0 with
+the aborted run's bist_fail. No compare of the aborted run sets a flag
+afterwards.
 
 Each counter has its own clear, and an event can fall into the cycle of that
 clear. For clear status this is cycle C+2, the cycle of the pulse. The outcome
