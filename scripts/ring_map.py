@@ -81,7 +81,7 @@ MEANING = {
         "progress. Cleared when captured.",
     "patch_word":
         "Patch word at readback_addr, patch_mem[k] in field bits "
-        "32k+31 to 32k. Zero while patch_hold is 0.",
+        "32k+31 to 32k. Zero while patch_hold is 0 or BIST runs.",
     "trig_count_high":
         "Rising edges of trig[1], wrapping.",
     "trig_count_major":
@@ -97,7 +97,7 @@ MEANING = {
         "Vectors written since the last restart of the window, "
         "saturating at {written_full}.",
     "timestamp":
-        "Timestamp that the next vector written will carry.",
+        "Timestamp that the next vector will carry, written or not.",
     "bist_cycles":
         "Clock cycles of the last BIST run.",
     "bist_fail":
