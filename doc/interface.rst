@@ -148,8 +148,8 @@ edge, and trig[1] likewise with trig_enable[1] and trig_high. A trigger is
 therefore a level that lasts whole trig_clk periods: a condition that holds in
 N consecutive periods keeps trig high for N periods, and overlapping clusters
 extend the level instead of giving separate pulses. trig_count_major and
-trig_count_high count the launch edges at which trig[0] and trig[1] go from 0
-to 1.
+trig_count_high step at the launch edge at which trig[0] and trig[1] go from
+0 to 1.
 
 The latency from a sample at the smp_data pads to the trig pad, at zero
 alignment delay, is bounded by the Sector Trigger Chip Specification, section
@@ -205,34 +205,43 @@ An accept is dropped at once, and counted in accept_dropped, when any of the
 following holds in the cycle in which it is seen:
 
 * a frame is pending or running
-* BIST is running or starts in the same cycle
+* BIST is running
 * the chip is in a datapath reset
 * the written count is below lookback + 9, so the oldest window vector was
   not written since the last restart
 
-BIST counts as running from the clk cycle in which its start command pulses,
-although bist_running reads 1 only from the next cycle. An accept seen in that
-cycle is dropped and counted, and the start is taken. An accept seen one cycle
+The BIST start command pulses one cycle before bist_running reads 1. An accept
+that passes the written count in the cycle of the pulse becomes pending and is
+dropped in the next cycle, and the start is taken. An accept seen one cycle
 earlier makes its frame pending in the cycle of the start, so the start is
 refused (section 9) and the frame goes ahead. The accept_dropped count of an
 accept that BIST drops is taken after the status snapshot of the load that
 started BIST, so the count is first read with the snapshot of the next load.
 
-The written count is taken before any write in the same cycle. Otherwise the
-frame becomes pending. It starts as soon as vector E+7 has been written, which
-is at once when lookback is 7 or more. If the written count restarts while the
-frame is pending (a gap vector, a datapath reset or a BIST start), the frame is
-dropped and counted in accept_dropped. accept_count counts the frames that
-start, so every accept lands in exactly one of the two counters, apart from
-the events that a status clear loses (section 8).
+The written count is taken before any write in the same cycle. An accept that
+the rules above do not drop makes its frame pending. The frame starts as soon as
+vector E+7 has been written, which is at once when lookback is 7 or more. With
+a lookback below 7, the frame is running from the third clk edge after vector
+E+7 leaves the FIFO. If the written count restarts while the frame is pending
+(a gap vector, a datapath reset or a BIST start), the frame is dropped and
+counted in accept_dropped. accept_count counts the frames that start, so every
+accept lands in exactly one of the two counters, apart from the events that a
+status clear loses (section 8). A pulse that rises and falls while clk is
+stopped is not seen and is counted in neither counter.
+
+A gap vector restarts the written count at the end of the clk cycle that
+follows the edge at which it leaves the FIFO. An accept seen in that cycle
+passes the count rule, becomes pending and is dropped in the next cycle. A
+frame whose start falls in that cycle goes ahead.
 
 Frame format
 ------------
 
 A frame is 132 bytes, launched one per ro_clk period. ro_valid is high for the
 whole frame and low for at least one ro_clk period between frames. ro_data has
-no meaning while ro_valid is low. The byte order is listed below, where word w
-(0 to 15) holds the vector with timestamp E-8+w, oldest first.
+no meaning while ro_valid is low. The header takes chip_id and E when the frame
+starts. The byte order is listed below, where word w (0 to 15) holds the vector
+with timestamp E-8+w, oldest first.
 
 .. table:: Frame bytes
 
@@ -249,10 +258,11 @@ no meaning while ro_valid is low. The byte order is listed below, where word w
    4 + 8w + 7        timestamp[15:8] of word w
    ================  ===================================================================
 
-A frame lasts 2.2 us. A datapath reset aborts a running frame: ro_valid falls
-at a launch edge and the board discards the short frame. A gap during a running
-frame does not affect it, because every window word was written before it
-started.
+A frame lasts 2.2 us. A frame counts as running up to the cycle that ends at
+the launch edge at which ro_valid falls after its last byte. A datapath reset
+aborts a running frame: ro_valid falls at a launch edge and the board discards
+the short frame. A gap during a running frame does not affect it, because
+every window word was written before it started.
 
 Register ring
 =============
@@ -332,7 +342,11 @@ These edge counts hold while clk runs. The handshake needs clk to copy and to
 answer, and then two ring_clk edges to see the answer, so a host that stops
 clk, or stops ring_clk, before the handshake has ended must give four more
 ring_clk edges with clk running before the next load. A load before that is
-ignored in the same way.
+ignored in the same way if the handshake has not yet ended.
+
+A load accepted while the clk side is in reset (clk stopped, or not yet started
+after rst_n) is kept and copied once the clk side leaves reset. C then begins
+at the fourth clk edge after rst_n rises.
 
 Patch readback
 --------------
@@ -341,7 +355,7 @@ A patch word is read over the ring in two loads. Load k sets patch_hold = 1
 and readback_addr to the address, and load k+1 captures the word into
 patch_word. Patch writes stop from the copy of load k until a load clears
 patch_hold, so the patch buffer misses the vectors of that time. patch_word
-reads zero while patch_hold = 0.
+reads zero while patch_hold is 0 or BIST runs.
 
 Register map
 ============
@@ -413,8 +427,10 @@ Memory BIST and scan
 ====================
 
 A BIST start is refused, and bist_refused is set, while a frame is pending or
-running, while a link reset is in progress (24 clk cycles from its command) or
-while a datapath reset is in progress. A BIST start while BIST runs is refused
+running, while a link reset is in progress or while a datapath reset is in
+progress. A link reset counts as in progress in the cycle of its command and
+the 24 clk cycles after it, so a start 24 cycles after the command is refused
+and one 25 cycles after it is taken. A BIST start while BIST runs is refused
 in the same way, and the running test continues.
 
 An accepted start sets bist_running and clears bist_done and bist_cycles at
@@ -428,7 +444,8 @@ ends, bist_running falls and bist_done is set one cycle after the last
 fail-flag update. bist_fail bit 2m + p reports
 macro m and port p, and bist_cycles gives the cycles of the run. While BIST
 runs the trigger outputs keep working, accepts are dropped and no buffer words
-are written. The written count restarts when it ends.
+are written. Buffer writes and the written count resume with the first vector
+that leaves the FIFO at or after the clk edge at which bist_running falls.
 
 This is the behaviour of release 1.3. Release 1.2 clears bist_fail one cycle
 later, at the end of C+4 after an accepted start and at the end of C+5 for a
@@ -465,11 +482,13 @@ address or resource, or states that the order is free.
    patch port A write and port B read                       port B reads only while patch writes are held, so the order is free
    BIST write and port B read                               port B reads only in BIST read cycles, so the order is free
    accept during a pending or running frame                 accept dropped and counted
-   accept during BIST, or with a BIST start                 accept dropped and counted, the BIST start is taken
+   accept during BIST                                       accept dropped and counted
+   accept with a BIST start                                 frame pending, dropped and counted in the next cycle, start taken
    accept one cycle before a BIST start                     frame pending, BIST start refused, bist_refused set
    accept before the window is written                      accept dropped and counted (written count below lookback + 9)
    accept with the window's newest vector still to come     frame pending until vector E+7 is written
    written count restarts while a frame is pending          frame dropped and counted
+   accept or frame start in the cycle of a gap vector       accept pending, then dropped and counted, a frame start goes ahead
    gap during a running frame                               frame continues
    accept during a datapath reset or rst_n                  dropped, counted unless rst_n holds the counter
    accept pad high when the clk domain leaves rst_n         seen as one accept and dropped (written count 0)
