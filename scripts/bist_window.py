@@ -91,6 +91,14 @@ try:
 except (OSError, json.JSONDecodeError) as error:
     stop(f"cannot read {design_file}: {error}")
 
+# The sign-off command runs the bench with the first clock's period
+# added last, so the bench here runs at the level's clk period too.
+try:
+    period = design["clocks"][0]["period_ns"]
+except (KeyError, IndexError, TypeError):
+    stop(f"{design_file} gives no clock period")
+workload.append(f"+period_ns={period}")
+
 if arguments.sources:
     files = design.get("files", []) + design.get("bench", {}).get("files", [])
     if not files:

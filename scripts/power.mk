@@ -132,6 +132,7 @@ case-power-stream:
 # time differs by level, since the ring's length does.
 BIST_WINDOW_CASE_ctc_chip      := tests/cases/bist_window_over_load.sed
 BIST_WINDOW_CASE_ctc_chip_long := tests/cases/bist_window_over_load_long.sed
+BIST_WINDOW_CASE_ctc_chip_fast := tests/cases/bist_window_over_load_fast.sed
 BIST_WINDOW_CASE               := $(BIST_WINDOW_CASE_$(TOP))
 
 case-bist-window:
