@@ -112,9 +112,12 @@ module memory_bist
   // must not change next to an access on either side, so the macros
   // are idle on the edges on both sides of each change of the enable.
   // The enable falls two edges after the last access is issued, and
-  // active one edge after the last fail flag update. An abort ends
-  // active on its first edge instead, since datapath_clear holds the
-  // buffer writer and the accept admission until the enable has fallen.
+  // active one edge after the last fail flag update. An abort issues
+  // no access from its first cycle on, so the enable falls a cycle
+  // earlier in LEAVE to keep the same spacing, and active ends on the
+  // abort's first edge. datapath_clear then holds the buffer writer
+  // and the accept admission until the macros have seen the enable low
+  // for a cycle.
   typedef enum logic [1:0] {
     IDLE,
     ENTER,
@@ -234,7 +237,7 @@ module memory_bist
       issue_enable <= 1'b0;
     end else if (state == ENTER) begin
       issue_enable <= 1'b1;
-    end else if (state == LEAVE && step == 3'd1) begin
+    end else if (state == LEAVE && (step == 3'd1 || aborting)) begin
       issue_enable <= 1'b0;
     end
   end
