@@ -37,7 +37,9 @@ Cases R51 to R53 come from a review of the plan of release 1.6, the
 140 MHz speed grade ctc_chip_fast with ctc_chip and ctc_chip_long kept as
 released, and cases R54 to R56 from a review of release 1.5 as released,
 whose three findings release 1.6 carries. Case R57 comes from the output
-timing of the 140 MHz grade's trial layouts.
+timing of the 140 MHz grade's trial layouts, and case R58 is a fault of the
+BIST sequencer found on the RTL of all three levels, whose fix laid every
+level out anew.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -713,20 +715,20 @@ timing of the 140 MHz grade's trial layouts.
        description name each of its six 1024x32 memories as a 512x32, and a
        reader who takes the depth from the name takes the wrong one.
      - documentation
-     - None in release 1.6, which keeps the sources and netlists of both
-       released levels as they are. The wrapper is renamed when the
-       released netlists next change, and the item is listed as open until
-       then.
-     - make check-frozen-synth on ctc_chip and ctc_chip_long, which fails
-       on any change of either netlist.
+     - None in release 1.6, whose only change to the released levels'
+       netlists is the fix of R58. The wrapper keeps its name, and the item
+       is listed as open.
+     - make check-frozen-synth on every level, which fails on any change
+       of a netlist.
    * - R55
      - The case of R48 stands in release 1.5 as released. Only the fence
        keeps the rows above the long level's west block empty, and the
        metal density windows over the datapath rest on them.
      - minor
-     - None in release 1.6, which leaves the long level's layout as release
-       1.5's. A placement blockage over those rows is added when the long
-       level is next laid out. The item stays listed as open (R48).
+     - None in release 1.6, whose only change to the long level is the fix
+       of R58, laid out with the fence and settings of release 1.5. No
+       placement blockage holds those rows, and the item stays listed as
+       open (R48).
      - make check-frozen on ctc_chip_long, and sign-off's density rules in
        every make signoff of the long level.
    * - R56
@@ -763,3 +765,23 @@ timing of the 140 MHz grade's trial layouts.
        readout's remedy was, and the item is listed as open until then.
      - Trials P17a to P17e (make trial-report, trig_clk outputs at both
        corners).
+   * - R58
+     - A datapath reset that aborts a BIST run, during the run or in the
+       load that starts it, kept bist_running high to the end of cycle
+       C+8, two cycles after datapath_clear falls. The reset's own
+       snapshot read bist_running = 1, and the vectors that left the FIFO
+       in C+7 and C+8 took timestamps 0 and 1 but were neither written nor
+       counted, so a load four ring_clk edges later read written_count 16
+       against timestamp 18, and an accept at a written count of lookback
+       + 9 was dropped. Ending the run at the abort alone let the first
+       functional write after the reset, at the end of C+8, reach raw_mem[0]
+       and raw_mem[1] on the edge after the macros first saw BIST_EN low.
+     - serious
+     - bist_running falls at the end of C+3, and the enable falls two
+       edges after the last access is issued, as at a natural end.
+       BIST_EN falls at the end of C+5, and the macros take no access on
+       the edges that end C+5, C+6 and C+7, inside datapath_clear.
+     - The bench's bist_restart run: datapath resets during a run and with
+       a start, samples streaming, each reset's own snapshot and the
+       written count against the timestamp four ring_clk edges later, and
+       the SRAM model's rule for BIST_EN, on all three levels.
