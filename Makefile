@@ -104,10 +104,9 @@ signoff-bench:
 # --------------------------------------------------------------
 
 # Every level unless LEVELS names some; each level builds in its own
-# folder, and the logs go under build/. The 140 MHz grade is still in
-# its trials, so make signoff takes the released levels alone.
+# folder, and the logs go under build/.
 TEST_LEVELS    := ctc_chip ctc_chip_long ctc_chip_fast
-SIGNOFF_LEVELS := ctc_chip ctc_chip_long
+SIGNOFF_LEVELS := ctc_chip ctc_chip_long ctc_chip_fast
 
 test:
 	BUILD=build LEVELS="$(or $(LEVELS),$(TEST_LEVELS))" scripts/run_tests.sh

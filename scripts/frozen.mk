@@ -2,20 +2,22 @@
 # frozen.mk  Released levels held to their layouts
 # ==============================================================
 
-# ctc_chip at its default setting rebuilds release 1.4 exactly, and
-# ctc_chip_long release 1.5. Each final DEF has its release run's
-# checksum (P15 and P16). The synthesized netlists and the long level's
-# placed DEF have the checksums that the flow gave at release 1.5's
-# records commit 99e8257, and ctc_chip's placed DEF the one that it gave
-# at release 1.4's records commit 014d7f2.
-RELEASE_ctc_chip           := 1.4
-RELEASE_ctc_chip_long      := 1.5
-SYNTH_MD5_ctc_chip         := cc3a3327b3a5431cab0e5f6ef7eab9d4
-SYNTH_MD5_ctc_chip_long    := 44815dd013f7fbf3b49ab909b287f6ac
-PLACED_MD5_ctc_chip        := bf6721a7985d826a61288da92270dfcb
-PLACED_MD5_ctc_chip_long   := e41bde71e6f1758c6067db06c016ba31
-FINAL_MD5_ctc_chip         := 854bebfac207931941078524f9ca3692
-FINAL_MD5_ctc_chip_long    := 6dec7a75b6526916894de31a15c304ed
+# Every level rebuilds the layout of release 1.6 exactly. The
+# synthesized netlists, placed DEFs and final DEFs have the checksums
+# of run P18, the layouts at commit e5b538c that release 1.6's sign-off
+# run rebuilt.
+RELEASE_ctc_chip           := 1.6
+RELEASE_ctc_chip_long      := 1.6
+RELEASE_ctc_chip_fast      := 1.6
+SYNTH_MD5_ctc_chip         := a7c3a945fb4b71e261f786899458e866
+SYNTH_MD5_ctc_chip_long    := 32e44c896e5cb3a867eac992bfab86a1
+SYNTH_MD5_ctc_chip_fast    := e31255b487f9b331ae9f278fc1119de2
+PLACED_MD5_ctc_chip        := 2014b56eb957e3868033ae7b477293bb
+PLACED_MD5_ctc_chip_long   := 8d8f0addaff2d62f0855cfec992a68ef
+PLACED_MD5_ctc_chip_fast   := a455bd9e466e5ea3c6deec8d4c4c2e4b
+FINAL_MD5_ctc_chip         := d02d89250a4028133719875c683e0ecd
+FINAL_MD5_ctc_chip_long    := 366b33e4ab4b7175344c870556147159
+FINAL_MD5_ctc_chip_fast    := 940d9955c2ffc5bb051abd4c066b8ebc
 
 FROZEN_RELEASE  := $(RELEASE_$(TOP))
 FROZEN_FILE     ?= $(FINAL_LAYOUT)/6_final.def

@@ -65,8 +65,7 @@ rm -rf "$LEVEL_BUILD/synth" "$LEVEL_BUILD/layout" "$LEVEL_BUILD/equiv" "$LEVEL_B
 step layout "${LEVEL_MAKE[@]}" gds
 step hold_margins "${LEVEL_MAKE[@]}" hold-margins
 
-# ctc_chip and ctc_chip_long must rebuild the final DEFs of releases
-# 1.4 and 1.5.
+# Each released level must rebuild its release's final DEF.
 if [ -n "$(make -s TOP="$level" print-FROZEN_RELEASE)" ]; then
   step frozen "${LEVEL_MAKE[@]}" check-frozen case-frozen "${FINAL[@]}"
 fi
