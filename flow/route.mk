@@ -148,22 +148,27 @@ $(LAYOUT)/reports/trial_paths.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.s
 gds: $(LAYOUT)/6_final.gds
 
 # $(1) layout folder with 6_final.def
+# The kit's cell library writes a preprocessed copy of each cell's code
+# under a fixed name in TMPDIR and deletes it, so two levels streamed at
+# once took each other's copy away (sealring.py lost bondpad_code_pre.py).
+# Each layout folder has a temporary folder of its own.
 define stream_gds
-$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/stream.py \
+mkdir -p $(1)/klayout_tmp
+$(KLAYOUT_ENV) TMPDIR=$(abspath $(1))/klayout_tmp klayout -n sg13g2 -zz -r flow/stream.py \
   -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
   -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd design=$(1)/6_final.def -rd top=$(TOP) \
   -rd allow_empty='RM_IHPSG13_.*BITKIT.*' -rd out=$(1)/6_merged.gds \
   >$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
 die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(1)/6_final.def); \
 die_x=$$(echo $$die | awk '{print $$1 / 1000}'); die_y=$$(echo $$die | awk '{print $$2 / 1000}'); \
-$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+$(KLAYOUT_ENV) TMPDIR=$(abspath $(1))/klayout_tmp klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
   -rd input=$(1)/6_merged.gds -rd output=$(1)/6_sealed.gds \
   -rd width=$$die_y -rd height=$$die_x \
   >>$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
-$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+$(KLAYOUT_ENV) TMPDIR=$(abspath $(1))/klayout_tmp klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
   -rd output_file=$(abspath $(1)/6_filled.gds) -rd no_activ $(1)/6_sealed.gds \
   >>$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
-$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/fill_active.py \
+$(KLAYOUT_ENV) TMPDIR=$(abspath $(1))/klayout_tmp klayout -n sg13g2 -zz -r flow/fill_active.py \
   -rd input=$(1)/6_filled.gds -rd output=$(1)/6_final.gds \
   >>$(1)/6_gds.log 2>&1 || { tail -n 30 $(1)/6_gds.log; exit 1; }
 grep -h -e '^stream:' -e '^fill:' $(1)/6_gds.log
