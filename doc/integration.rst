@@ -22,14 +22,18 @@ the ring, and 8 scan chains. The behaviour at the ports, the registers and the
 readout frame are given in the Sector Trigger Chip Interface, and the budgets
 behind them in the Sector Trigger Chip Specification.
 
-These notes cover release 1.4. It has exactly the function, ports, pad order,
-ring fields and outline of release 1.3 on a new set of masks, with fewer hold
-repair cells and less power. Section 12 lists what changed for integration
-and how each earlier release is rebuilt. Release 1.5 keeps ctc_chip as
-release 1.4 and adds the long-history level ctc_chip_long, whose notes are
-given in section 13. Release 1.6, in progress, keeps both levels as
-released and adds the 140 MHz speed grade ctc_chip_fast, whose notes are
-given in section 14.
+These notes cover release 1.6, which builds three levels from one source
+on new masks: ctc_chip, the long-history level ctc_chip_long (section 13)
+and the 140 MHz speed grade ctc_chip_fast (section 14). ctc_chip keeps the
+ports, pad order, ring fields and outline of releases 1.3 to 1.5, and its
+function differs from release 1.5's only in the timing of a BIST abort
+(section 7). Section 12 lists what changed for integration and how each
+earlier release is rebuilt.
+
+Release 1.6 is signed off for ctc_chip_fast only. ctc_chip misses the
+workload power goal of section 3.2 and the bar on hold repair cells in the
+register ring, and ctc_chip_long misses the same bar, so those two levels
+are not signed off in this release (section 12.1).
 
 Each measured figure in these notes is followed by the name of the run that
 made it, in braces. The Run Record gives the commit and the stage of every
@@ -163,10 +167,10 @@ board comes on top of it.
    =============================================  ==========  =======
    Figure                                         Measured    Limit
    =============================================  ==========  =======
-   static IR drop, VDD (mV)                       3.12 {P15}  36 (3%)
-   static IR drop, VSS (mV)                       3.48 {P15}  36 (3%)
-   DC current density, worst TopMetal2 (mA/um)    0.51 {P15}  16
-   DC current density, worst Metal1 rail (mA/um)  0.10 {P15}  1
+   static IR drop, VDD (mV)                       3.05 {P18}  36 (3%)
+   static IR drop, VSS (mV)                       3.52 {P18}  36 (3%)
+   DC current density, worst TopMetal2 (mA/um)    0.52 {P18}  16
+   DC current density, worst Metal1 rail (mA/um)  0.13 {P18}  1
    =============================================  ==========  =======
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
@@ -184,12 +188,12 @@ their power between the two, so their share of either current is left out.
    ===============================  =======  ===========  ===========  ===========  ==========
    Activity                         Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
    ===============================  =======  ===========  ===========  ===========  ==========
-   workload                         typical  40.40 {P15}  5.04 {P15}   14.79 {P15}  21.3 {P15}
-   workload                         fast     49.61 {P15}  6.67 {P15}   18.10 {P15}  23.9 {P15}
+   workload                         typical  40.85 {P18}  5.04 {P18}   14.78 {P18}  21.7 {P18}
+   workload                         fast     50.18 {P18}  6.67 {P18}   18.10 {P18}  24.3 {P18}
    one BIST run                     typical  74.16 {P15}  31.16 {P15}  14.26 {P15}  49.9 {P15}
    one BIST run                     fast     92.09 {P15}  39.99 {P15}  17.45 {P15}  56.5 {P15}
-   full input rate, upper estimate  typical  55.73 {P15}  10.38 {P15}  15.38 {P15}  33.6 {P15}
-   full input rate, upper estimate  fast     68.79 {P15}  13.80 {P15}  18.82 {P15}  37.9 {P15}
+   full input rate, upper estimate  typical  56.30 {P18}  10.38 {P18}  15.37 {P18}  34.1 {P18}
+   full input rate, upper estimate  fast     69.49 {P18}  13.80 {P18}  18.82 {P18}  38.4 {P18}
    ===============================  =======  ===========  ===========  ===========  ==========
 
 The workload is the testbench's sustained workload run in func mode, over its
@@ -197,11 +201,18 @@ whole length of 658 us. After the configuration loads it sends samples at
 100 MS/s with both triggers enabled, gives an accept with its readout frame
 every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
 of the run. Over the whole run a vector reaches the core in
-52.8% {P15} of clk cycles, where the full
+52.8% {P18} of clk cycles, where the full
 input rate fills 83.3% of them. The sign-off configuration holds the workload
-at the typical corner to at most 40.5 mW. Release 1.3 drew 43.51 mW, release
-1.1 39.29 mW and release 1.0 56.5 mW on the same workload (runs P13, P10 and
-R1).
+at the typical corner to at most 40.5 mW, and release 1.6 misses that goal
+by 0.35 mW. Of the difference to release 1.4's 40.40 mW {P15}, the clock
+tree takes 0.44 mW, with 6.39 mW in 1,935 cells {P18} against 5.95 mW in
+1,844 {P15}, and every other group lies within 0.1 mW of release 1.4's.
+Release 1.3 drew 43.51 mW, release 1.1 39.29 mW and release 1.0 56.5 mW on
+the same workload (runs P13, P10 and R1).
+
+The BIST rows of the table are those of release 1.4's layout {P15}, because
+run P18 gives no BIST power figure for ctc_chip. They are replaced when
+``make power`` has measured release 1.6's layout.
 
 The BIST figure is taken in bist mode over the first March run of the
 testbench's bist run, from the clk edge at which BIST_EN of the macros rises
@@ -248,7 +259,7 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells draw 28.7 mW {P15} at the typical corner,
+cells of release 1.4's layout draw 28.7 mW {P15} at the typical corner,
 against 30.0 mW {P15} in the estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that
@@ -304,7 +315,7 @@ The sample pads are taken on the falling edge of smp_clk, 5.0 ns after the
 rising edge, near the middle of the window in which the data are stable, and
 passed on at the next rising edge, so the data reach the FIFO at the same
 edge as in release 1.3. The timing assumes a 50% duty cycle of smp_clk.
-The falling-edge flops have a worst setup slack of +1.953 ns {P15}, and a
+The falling-edge flops have a worst setup slack of +1.97 ns {P18}, and a
 high phase shorter than 5.0 ns takes the difference from that slack.
 
 rst_n and accept have no clock. Each reaches only two-flop synchronizers on
@@ -374,11 +385,11 @@ and hold at the fast corner.
    ===============================================  ===========================  =================
    Figure                                           Measured                     Bound
    ===============================================  ===========================  =================
-   setup slack, func and bist, slow corner (ns)     +0.990 {P15}                 0
-   hold slack, func and bist, fast corner (ns)      +0.072 {P15}                 0
-   setup slack, shift, slow corner (ns)             +5.797 {P15}                 0
-   hold slack, shift, slow corner (ns)              +0.173 {P15}                 0
-   trigger latency, sample pad to trigger pad (ns)  114.01 (13.68 cycles) {P15}  133.3 (16 cycles)
+   setup slack, func and bist, slow corner (ns)     +0.947 {P18}                 0
+   hold slack, func and bist, fast corner (ns)      +0.070 {P18}                 0
+   setup slack, shift, slow corner (ns)             +5.076 {P18}                 0
+   hold slack, shift, slow corner (ns)              +0.150 {P18}                 0
+   trigger latency, sample pad to trigger pad (ns)  114.76 (13.77 cycles) {P18}  133.3 (16 cycles)
    ===============================================  ===========================  =================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
@@ -503,8 +514,8 @@ The duration of a run is given below against the specification's limit.
    ====================  ============  ======
    Figure                Measured      Limit
    ====================  ============  ======
-   clk cycles            12,296 {P15}  40,000
-   time at 120 MHz (us)  102.5 {P15}   333.3
+   clk cycles            12,296 {P18}  40,000
+   time at 120 MHz (us)  102.5 {P18}   333.3
    ====================  ============  ======
 
 The snapshot of a load is captured at the next load and shifted out in the
@@ -581,18 +592,18 @@ chains are listed below.
    =====  ===========  ==========  =========
    Chain  Scan in      Scan out    Flops
    =====  ===========  ==========  =========
-   0      smp_data[0]  ro_data[0]  920 {P15}
-   1      smp_data[1]  ro_data[1]  920 {P15}
-   2      smp_data[2]  ro_data[2]  920 {P15}
-   3      smp_data[3]  ro_data[3]  920 {P15}
-   4      smp_data[4]  ro_data[4]  920 {P15}
-   5      smp_data[5]  ro_data[5]  920 {P15}
-   6      smp_data[6]  ro_data[6]  920 {P15}
-   7      smp_data[7]  ro_data[7]  920 {P15}
+   0      smp_data[0]  ro_data[0]  920 {P18}
+   1      smp_data[1]  ro_data[1]  920 {P18}
+   2      smp_data[2]  ro_data[2]  920 {P18}
+   3      smp_data[3]  ro_data[3]  920 {P18}
+   4      smp_data[4]  ro_data[4]  920 {P18}
+   5      smp_data[5]  ro_data[5]  920 {P18}
+   6      smp_data[6]  ro_data[6]  921 {P18}
+   7      smp_data[7]  ro_data[7]  919 {P18}
    =====  ===========  ==========  =========
 
-The chains hold 7,360 {P15} flops and
-2 {P15} lockup latches, which are placed where a chain
+The chains hold 7,360 {P18} flops and
+2 {P18} lockup latches, which are placed where a chain
 passes from one clock domain to another. Every register of the design is on a
 chain. The 26 spare flops are not, until a metal-only change uses one and
 stitches it in, as the next section describes. The chains are stitched in the
@@ -702,7 +713,7 @@ which integration should know.
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml). On release 1.3's GDS it found
                    no marker {R4}, nor on release 1.4's {R5}.
-   DRC             955 {P15} Pad.fR markers, where a bond pad meets its
+   DRC             955 {P18} Pad.fR markers, where a bond pad meets its
                    I/O cell, lie inside the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
@@ -726,9 +737,10 @@ which integration should know.
 The specification's targets for the clk tree are at most 3.0 ns latency to
 any register and 0.15 ns spread within a region (slow corner, func mode). With
 the designed offsets of the read registers and macro clock pins set aside, clk
-reaches the registers up to 3.308 ns {P15} after the pad, and the widest
-spread is 0.198 ns under the raw macros {P15}. Release 1.3
-missed both, with 3.660 ns and 0.235 ns in the west block {P13}. Sign-off's
+reaches the registers up to 3.892 ns {P18} after the pad, in the west
+block, and the widest spread is 0.218 ns under the patch macros {P18}.
+Release 1.4 reached 3.308 ns with 0.198 ns {P15}, and release 1.3 3.660 ns
+with 0.235 ns in the west block {P13}. Sign-off's
 port skew and slack checks pass in every mode and corner, and a miss stays
 listed in signoff/pending.
 
@@ -776,21 +788,47 @@ Releases
 Release 1.6
 -----------
 
-Release 1.6 is in progress. It leaves ctc_chip as release 1.4 and
-ctc_chip_long as release 1.5, with their netlists, final DEFs and every
-figure of these notes, so their boards, ring software and test patterns
-stay as they are. ``make signoff`` builds and signs off both released
-levels and holds their final DEFs to the checksums of runs P15 and P16.
-The release adds ctc_chip_fast (section 14), which is not yet delivered.
+Release 1.6 builds ctc_chip, ctc_chip_long and ctc_chip_fast from one
+source and lays every level out anew, so all three have new masks. The ports,
+the pad order, the ring fields and the outline of each level are those of
+release 1.5 (ctc_chip_fast has ctc_chip's), and the board designs and the
+ring software stay as they are. The scan chains have a new order on every
+level, so the test patterns must be generated again from each level's own
+chain list.
+
+The one change at the ring is the timing of a BIST abort. A datapath reset
+that aborts a BIST run ends it before the status snapshot of its own ring
+load is taken, so that snapshot reads bist_running = 0. The macros are idle
+while the reset clears the datapath, and every vector from the first cycle
+after datapath_clear falls is written to the buffers and counted, as after a
+datapath reset without BIST.
+
+The status of each level in run P18 is listed below.
+
+.. table:: Release 1.6 by level
+
+   =============  =====================  =====================================================
+   Level          Sign-off command       Status
+   =============  =====================  =====================================================
+   ctc_chip       SIGNOFF FAIL {P18}     not signed off: workload 40.85 mW against the goal
+                                         of 40.5 mW, and 480 hold repair cells in the register
+                                         ring against the bar of 300 (815 in all) {P18}
+   ctc_chip_long  SIGNOFF PASS {P18}     not signed off: 887 hold repair cells in the register
+                                         ring against the bar of 300 (1,145 in all) {P18}
+   ctc_chip_fast  SIGNOFF PASS {P18}     signed off, every check of ``make signoff`` passed
+   =============  =====================  =====================================================
+
+Both misses stand in signoff/pending with their figures. The figures of
+these notes are those of run P18's layouts unless another run is named.
 
 Release 1.5
 -----------
 
-Release 1.5 leaves ctc_chip as release 1.4, with its netlist, final DEF and
-every figure of these notes, so the boards, the ring software and the test
-patterns of ctc_chip stay as they are. The record run of release 1.5 built
-ctc_chip's final DEF again with release 1.4's checksum {P16}. The release
-adds ctc_chip_long, a chip of its own with its own outline, ring length and
+Release 1.5 left ctc_chip as release 1.4, with its netlist and final DEF,
+so the boards, the ring software and the test patterns of ctc_chip stayed as
+they were. The record run of release 1.5 built ctc_chip's final DEF again
+with release 1.4's checksum {P16}. The release added ctc_chip_long, a chip
+of its own with its own outline, ring length and
 register map (section 13).
 
 Release 1.4 against release 1.3
@@ -843,19 +881,25 @@ The commits are listed below.
    1.2      a359b56  R3           build/layout
    1.3      3b1a55c  R4           build/eco/layout
    1.4      b5374ca  R5           build/layout
-   1.5      1a599b8  P16          build/layout and
+   1.5      d11f6e6  R6           build/layout and
                                   build/ctc_chip_long/layout
+   1.6      8e2b272  P18          build/layout,
+                                  build/ctc_chip_long/layout and
+                                  build/ctc_chip_fast/layout
    =======  =======  ===========  ===================
 
 At release 1.3's commit, ``make signoff`` first builds release 1.2's layout,
 checks its DEF against the checksum recorded for release 1.2, and then
 applies the metal-only change, whose database and GDS go to build/eco/layout
 and from which the views are built. Later commits build no metal-only change.
-The commit given for release 1.5 is that of its record run P16, and the
-README names the release commit.
-From release 1.5 on, ``make signoff`` also checks that ctc_chip's final DEF
-has the checksum of release 1.4's layout (run P15, MD5
-854bebfac207931941078524f9ca3692).
+At release 1.5's commit, ``make signoff`` also checks that ctc_chip's
+final DEF has the checksum of release 1.4's layout (run P15, MD5
+854bebfac207931941078524f9ca3692). From release 1.6 on, ``make
+check-frozen`` holds the synthesized netlist, the placed DEF and the final
+DEF of every level to the checksums of run P18. The final DEFs of ctc_chip,
+ctc_chip_long and ctc_chip_fast have the MD5 checksums
+d02d89250a4028133719875c683e0ecd, 366b33e4ab4b7175344c870556147159 and
+940d9955c2ffc5bb051abd4c066b8ebc.
 
 Long-history level
 ==================
@@ -871,21 +915,20 @@ ctc_chip. The Sector Trigger Chip Specification, section 18, derives its
 outline, and the Sector Trigger Chip Interface, section 11, gives what
 differs at its ports and registers.
 
-Its layout figures below come from trial P16h, whose final DEF the record
-run P16 built again byte for byte. The outline is given below.
+Its layout figures below are those of run P18. The outline is given below.
 
 .. table:: Outline of ctc_chip_long
 
    ===========================  ===================================================
    Item                         Value
    ===========================  ===================================================
-   die (um)                     6,580.00 x 1,493.10, 201 core rows {P16h}
-   die_area_um2                 9,824,598 {P16h}, against a goal of at most
+   die (um)                     6,580.00 x 1,493.10, 201 core rows {P18}
+   die_area_um2                 9,824,598 {P18}, against a goal of at most
                                 9,874,343
    south and north edges        ctc_chip's pads at ctc_chip's positions
    west and east edges          6 pads each, in ctc_chip's order, spread evenly
-                                over the 853.10 um between the corners {P16h}
-   core utilization             52.0% {P16h}
+                                over the 853.10 um between the corners {P18}
+   core utilization             52.7% {P18}
    ===========================  ===================================================
 
 The die is 223.02 um taller than ctc_chip's, and only the west and east pads
@@ -919,8 +962,8 @@ the specification's limit.
    ====================  ==============  ======
    Figure                Measured        Limit
    ====================  ==============  ======
-   clk cycles            24,584          40,000
-   time at 120 MHz (us)  204.9           333.3
+   clk cycles            24,584 {P18}    40,000
+   time at 120 MHz (us)  204.9 {P18}     333.3
    ====================  ==============  ======
 
 The count is that of the netlist BIST check on the long level's final
@@ -935,29 +978,31 @@ Power, supplies and test
 
 The power, VDD current, IR drop and current density of the derivative are
 measured by the runs of section 3.2 on its own final layout, and the table
-below gives them beside ctc_chip's (run P16). The figures of ctc_chip do
-not apply to it, and the board's VDD regulator for the derivative is sized
-on its own largest current, 67.2 mA in BIST at the fast corner.
+below gives them beside ctc_chip's. The figures of ctc_chip do not apply to
+it, and the board's VDD regulator for the derivative is sized on its own
+largest current, 67.2 mA {P16} in BIST at the fast corner.
 
-.. table:: Power and VDD current of both levels, run P16
+.. table:: Power and VDD current of both levels
 
-   ================================  ====================  ====================
-   Run                               ctc_chip              ctc_chip_long
-   ================================  ====================  ====================
-   workload, typical (1.20 V)        40.40 mW, 21.3 mA     42.00 mW, 22.7 mA
-   workload, fast (1.32 V)           49.61 mW, 23.9 mA     51.66 mW, 25.4 mA
-   BIST, typical                     74.16 mW, 49.9 mA     83.96 mW, 58.1 mA
-   BIST, fast                        92.09 mW, 56.5 mA     106.12 mW, 67.2 mA
-   full input rate, typical          55.73 mW, 33.6 mA     59.25 mW, 36.6 mA
-   full input rate, fast             68.79 mW, 37.9 mA     73.31 mW, 41.3 mA
-   static IR drop, VDD and VSS       0.29%                 0.32% (3.9 mV)
-   ================================  ====================  ====================
+   ================================  ==========================  ==========================
+   Run                               ctc_chip                    ctc_chip_long
+   ================================  ==========================  ==========================
+   workload, typical (1.20 V)        40.85 mW, 21.7 mA {P18}     42.51 mW {P18}
+   workload, fast (1.32 V)           50.18 mW, 24.3 mA {P18}     51.66 mW, 25.4 mA {P16}
+   BIST, typical                     74.16 mW, 49.9 mA {P15}     83.96 mW, 58.1 mA {P16}
+   BIST, fast                        92.09 mW, 56.5 mA {P15}     106.12 mW, 67.2 mA {P16}
+   full input rate, typical          56.30 mW, 34.1 mA {P18}     59.25 mW, 36.6 mA {P16}
+   full input rate, fast             69.49 mW, 38.4 mA {P18}     73.31 mW, 41.3 mA {P16}
+   static IR drop, worst of VDD      0.29%, 3.52 mV {P18}        0.31%, 3.69 mV {P18}
+   and VSS
+   ================================  ==========================  ==========================
 
 The currents are those of the core cells and macros on VDD, the pad cells
-aside. The derivative's workload draws 1.60 mW more than ctc_chip's, of
-which 1.85 mW in its larger macros and 0.06 mW in its clock tree, while
-its repair cells take 0.13 mW and its combinational cells 0.16 mW less.
-Every supply wire and via of both levels lies within the technology LEF's
+aside. Run P18 gives sign-off's workload power of ctc_chip_long at the
+typical corner but none of its other power runs, so the rows tagged {P16}
+are those of release 1.5's layout of the level. The derivative's workload
+draws 1.66 mW more than ctc_chip's {P18}, of which 1.85 mW in its larger
+macros. Every supply wire and via of both levels lies within the technology LEF's
 DC current density. Its SRAM figures rest on the kit's models of
 RM_IHPSG13_2P_1024x32_c2_bm_bist at the same three corners and on the same
 behavioural model as ctc_chip's (section 11.1), so a BIST pass in
@@ -965,10 +1010,10 @@ simulation again shows that the BIST drives and compares every port, not
 that the macro behaves as modelled.
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, and
-hold its 7,382 flops in 8 chains of 922 to 924 flops, with 2 lockup
-latches {P16h}. Its test patterns are therefore generated from its own
+hold its 7,382 flops in 8 chains of 922 and 923 flops, with 2 lockup
+latches {P18}. Its test patterns are therefore generated from its own
 chain list, build/ctc_chip_long/layout/scan_chains.txt. The layout carries
-16 spare clusters with 496 cells {P16h}, against ctc_chip's 13, on the grid
+16 spare clusters with 496 cells {P18}, against ctc_chip's 13, on the grid
 of section 9, named spare_00 to spare_15 and listed in
 build/ctc_chip_long/layout/reports/spare_cells.txt.
 
@@ -986,12 +1031,11 @@ Trigger Chip Specification, section 19, derives its budgets and outline,
 and the Sector Trigger Chip Interface, section 12, gives what differs at
 its ports and registers.
 
-The level is in the first part of release 1.6, with trial layouts only,
-and is not signed off. Integration receives nothing of it until the level
-is released, and the figures below are targets, derived values or
-placeholders for the release run. The outline keeps ctc_chip's width, and
-its height follows the utilization rule from ctc_chip's 142 rows up to
-the 145 rows of the locked outline goal, as given below.
+The level is signed off in release 1.6. Sign-off gives SIGNOFF PASS with
+29 checks passed, and every check of ``make signoff`` passes {P18}. The
+outline keeps ctc_chip's width, and its height may follow the utilization
+rule from ctc_chip's 142 rows up to the 145 rows of the locked outline goal.
+The layout has 142 rows, as given below.
 
 .. table:: Outline of ctc_chip_fast
 
@@ -1004,8 +1048,8 @@ the 145 rows of the locked outline goal, as given below.
    south and north edges        ctc_chip's pads at ctc_chip's positions
    west and east edges          6 pads each, in ctc_chip's order, spread evenly
                                 over 630.08 to 641.42 um between the corners
-   trial layout (run P17)       142 rows, 6,580.00 x 1,270.08 um, 8,357,126 um2,
-                                51.7% utilization
+   layout                       142 rows, 6,580.00 x 1,270.08 um, 8,357,126 um2,
+                                52.4% utilization {P18}
    ===========================  ===================================================
 
 At 142 rows the die is ctc_chip's, and the package and board drawings of
@@ -1038,24 +1082,23 @@ and the clk tree branches inside the chip and between the traces on the
 board. Hold is the smaller margin, so the traces of ro_data and ro_valid
 must match ro_clk's at least as closely as at ctc_chip, and a ro_clk trace
 longer than the data traces takes from the hold margin. The timing of
-both forwarded clocks is given below from the flow's final timing of
-run P17, the trial layout that the level is built with. The release run
-gives sign-off's figures in their place.
+both forwarded clocks is given below from the flow's final timing of the
+released layout, in func mode.
 
-.. table:: Output timing of ctc_chip_fast, run P17
+.. table:: Output timing of ctc_chip_fast
 
    ========================================  ====================================
    Figure                                    Slack
    ========================================  ====================================
-   ro_data, ro_valid, setup and hold, slow   +2.444 ns, +1.663 ns
-   ro_data, ro_valid, setup and hold, fast   +3.093 ns, +1.937 ns
-   trig, setup, slow and fast                +0.643 ns, +0.095 ns
+   ro_data, ro_valid, setup and hold, slow   +2.90 ns, +0.99 ns {P18}
+   ro_data, ro_valid, setup and hold, fast   +3.28 ns, +1.65 ns {P18}
+   trig, setup, slow and fast                +1.43 ns, +0.38 ns {P18}
    ========================================  ====================================
 
 The trigger outputs meet the board's 7.0 ns only because the trig_clk pad
 path comes later than the trig registers' own, a lag that follows where
 the divider is placed (review R57). Their margin at the fast corner is
-small and is listed as open for the closure.
+the smallest of the output paths.
 
 rst_n and accept reach their synchronizers within one clk period,
 7.143 ns. An accept must be high and low for at least 16.7 ns each, as at
@@ -1080,9 +1123,8 @@ as given below against the specification's limit.
    ====================  ============================  ======
    Figure                Value                         Limit
    ====================  ============================  ======
-   clk cycles            12,296 (netlist BIST check    40,000
-                         on run P17)
-   time at 140 MHz (us)  87.8                          285.7
+   clk cycles            12,296 {P18}                  40,000
+   time at 140 MHz (us)  87.8 {P18}                    285.7
    ====================  ============================  ======
 
 Every access to a ring of 24 chips lasts longer than the run, so the
@@ -1091,29 +1133,44 @@ board reads the result in the four accesses of section 7.
 Power, supplies and test
 ------------------------
 
-The power, VDD current, IR drop and current density of ctc_chip_fast will
-be measured by the runs of section 3.2 on its own final layout. Its
-workload is expected to draw about 44 to 45 mW at the typical corner,
-against ctc_chip's 40.40 mW, because the registers and the clock tree
-switch at 140 MHz. Its BIST runs access the macros 17% more often per
-unit of time, so the board's VDD regulator for the fast grade is sized on
-its own largest current, which is expected in BIST at the fast corner.
-The figures are given here when the level is released, beside ctc_chip's
-of run P15 (40.40 mW and 21.3 mA on the workload at the typical corner,
-56.5 mA in BIST at the fast corner).
+The power, VDD current, IR drop and current density of ctc_chip_fast are
+measured by the runs of section 3.2 on its own final layout, and are given
+below. Its workload draws more than ctc_chip's because the registers and
+the clock tree switch at 140 MHz.
+
+.. table:: Power and VDD current of ctc_chip_fast
+
+   ================================  ==========================
+   Run                               ctc_chip_fast
+   ================================  ==========================
+   workload, typical (1.20 V)        43.76 mW, 22.2 mA {P18}
+   workload, fast (1.32 V)           53.67 mW, 24.8 mA {P18}
+   full input rate, typical          58.71 mW, 34.2 mA {P18}
+   full input rate, fast             72.34 mW, 38.4 mA {P18}
+   static IR drop, worst of VDD      0.30%, 3.64 mV {P18}
+   and VSS
+   ================================  ==========================
+
+Every supply wire and via lies within the technology LEF's DC current
+density {P18}. Its BIST runs access the macros 17% more often per unit of
+time, so the board's VDD regulator for the fast grade is sized on its own
+largest current, which is expected in BIST at the fast corner. Run P18
+gives no BIST power figure for the level, and that current is still to be
+measured by ``make power``.
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, so its
 test patterns are generated from its own chain list,
 build/ctc_chip_fast/layout/scan_chains.txt. The falling-edge register that
 drives ro_clk is stitched among the falling-edge flops that open the
-chains, with the 49 sample capture flops. Run P17 has 8 chains of 920 and
-921 flops with 2 lockup latches. The spare clusters stand on the grid of section 9 and are listed in
+chains, with the 49 sample capture flops. The chains hold 7,362 flops in
+8 chains of 920 and 921 flops, with 2 lockup latches {P18}. The 13 spare
+clusters stand on the grid of section 9 and are listed in
 build/ctc_chip_fast/layout/reports/spare_cells.txt.
 
 Hand-off views
 --------------
 
-When the level is released, ``make views TOP=ctc_chip_fast`` builds its
+``make views TOP=ctc_chip_fast`` builds its
 views from its final database into build/ctc_chip_fast/views, named after
 the level: ctc_chip_fast.gds, ctc_chip_fast.lef, the Liberty models and
 SPEF files of the three corners, the netlists without and with supply pins,
