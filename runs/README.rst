@@ -71,6 +71,15 @@ without fill, decap or tap.
    P17d     84ef0a1     final, flow   +0.448     0.000     +0.074    n/a       0 router   32412  714808 um2   51.7%
    P17e     84ef0a1     final, flow   +0.512     0.000     +0.062    n/a       0 router   32880  719691 um2   51.9%
    P17      84ef0a1     final, flow   +0.448     0.000     +0.074    0 gcells  0 router   32412  714808 um2   51.7%
+   P18a     5629bb5     final, flow   +0.511     0.000     +0.072    n/a       0 router   33332  729017 um2   52.2%
+   P18a     5629bb5     final, flow   +0.550     0.000     +0.071    n/a       0 router   33104  721329 um2   52.0%
+   P18a     5629bb5     final, flow   +0.340     0.000     +0.071    n/a       0 router   33228  723071 um2   52.0%
+   P18b     5629bb5     final, flow   +0.340     0.000     +0.071    n/a       0 router   33228  723071 um2   52.0%
+   P18c     5629bb5     final, flow   +0.040     0.000     +0.070    n/a       0 router   34433  738122 um2   52.5%
+   P18      8e2b272     sign-off      +0.947     0.000     +0.070    0         0          34014  734605 um2   52.4%
+   P18      8e2b272     sign-off      +0.500     0.000     +0.071    0         0          34056  748520 um2   52.7%
+   P18      8e2b272     sign-off      +0.378     0.000     +0.072    0         0          33371  736098 um2   52.4%
+   P18d     8e2b272     final, flow   +0.977     0.000     +0.072    n/a       0 router   33616  729449 um2   52.2%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -91,7 +100,15 @@ ctc_chip_fast, the first part of release 1.6, at clk 7.143 ns (P17b and
 P17c with the clock offsets named in the record on dae32a5's flow, P17e with
 the trunk's step of 1,200 um on 84ef0a1's), judged on the flow's final
 timing, and row P17 rebuilt P17d's final DEF in the main build folder. No
-sign-off run of a fast layout was made in this part. Run R6 is the release run of release 1.5, whose row gives the long level;
+sign-off run of a fast layout was made in this part. Runs P18a to P18d
+and P18 belong to release 1.6's fix of the BIST abort (record P18). The
+three rows of P18a and of P18 give ctc_chip, ctc_chip_long and
+ctc_chip_fast in that order: P18a at the first fix, P18 the record run,
+``make signoff`` once for each level at 8e2b272, whose ctc_chip failed its
+power goal (40.85 mW against 40.5 mW). Rows P18b and P18c are fast-grade
+trials on 5629bb5 with the changes to the ro_clk register's clock named in
+the record, and row P18d a ctc_chip trial on 8e2b272 with the ring's test
+clock tap 0.2 ns late. None of the three was built. Run R6 is the release run of release 1.5, whose row gives the long level;
 its ctc_chip is run P15's layout again. Runs P16a to P16h are trial layouts of the long-history level
 ctc_chip_long of release 1.5 (P16e to P16h with the fence height named in
 the record, on 66cf853's flow), and row P16 its record run, which rebuilt
@@ -160,3 +177,4 @@ Records of the runs that decided something:
 * `P16, release 1.5: the long-history level, with trials P16a to P16h <p16_release15.rst>`_
 * `R6, release 1.5 with the release bars and the kit's extra DRC rules on the long level <r6_release.rst>`_
 * `P17, release 1.6, first part: the 140 MHz grade's bench and trials P17a to P17e <p17_fast_trials.rst>`_
+* `P18, release 1.6: the BIST abort fixed on every level, trials P18a to P18d and the sign-off of all three levels <p18_release16.rst>`_
