@@ -190,8 +190,8 @@ their power between the two, so their share of either current is left out.
    ===============================  =======  ===========  ===========  ===========  ==========
    workload                         typical  40.85 {P18}  5.04 {P18}   14.78 {P18}  21.7 {P18}
    workload                         fast     50.18 {P18}  6.67 {P18}   18.10 {P18}  24.3 {P18}
-   one BIST run                     typical  74.16 {P15}  31.16 {P15}  14.26 {P15}  49.9 {P15}
-   one BIST run                     fast     92.09 {P15}  39.99 {P15}  17.45 {P15}  56.5 {P15}
+   one BIST run                     typical  74.76 {P18}  31.16 {P18}  14.25 {P18}  50.4 {P18}
+   one BIST run                     fast     92.83 {P18}  39.99 {P18}  17.45 {P18}  57.1 {P18}
    full input rate, upper estimate  typical  56.30 {P18}  10.38 {P18}  15.37 {P18}  34.1 {P18}
    full input rate, upper estimate  fast     69.49 {P18}  13.80 {P18}  18.82 {P18}  38.4 {P18}
    ===============================  =======  ===========  ===========  ===========  ==========
@@ -209,10 +209,6 @@ tree takes 0.44 mW, with 6.39 mW in 1,935 cells {P18} against 5.95 mW in
 1,844 {P15}, and every other group lies within 0.1 mW of release 1.4's.
 Release 1.3 drew 43.51 mW, release 1.1 39.29 mW and release 1.0 56.5 mW on
 the same workload (runs P13, P10 and R1).
-
-The BIST rows of the table are those of release 1.4's layout {P15}, because
-run P18 gives no BIST power figure for ctc_chip. They are replaced when
-``make power`` has measured release 1.6's layout.
 
 The BIST figure is taken in bist mode over the first March run of the
 testbench's bist run, from the clk edge at which BIST_EN of the macros rises
@@ -259,8 +255,8 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells of release 1.4's layout draw 28.7 mW {P15} at the typical corner,
-against 30.0 mW {P15} in the estimate.
+cells draw 29.4 mW {P18} at the typical corner, against 30.6 mW {P18} in
+the estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that
 of the BIST run at the fast corner. ``make power`` repeats the four power runs
@@ -980,29 +976,26 @@ The power, VDD current, IR drop and current density of the derivative are
 measured by the runs of section 3.2 on its own final layout, and the table
 below gives them beside ctc_chip's. The figures of ctc_chip do not apply to
 it, and the board's VDD regulator for the derivative is sized on its own
-largest current, 67.2 mA {P16} in BIST at the fast corner.
+largest current, 67.9 mA {P18} in BIST at the fast corner.
 
 .. table:: Power and VDD current of both levels
 
    ================================  ==========================  ==========================
    Run                               ctc_chip                    ctc_chip_long
    ================================  ==========================  ==========================
-   workload, typical (1.20 V)        40.85 mW, 21.7 mA {P18}     42.51 mW {P18}
-   workload, fast (1.32 V)           50.18 mW, 24.3 mA {P18}     51.66 mW, 25.4 mA {P16}
-   BIST, typical                     74.16 mW, 49.9 mA {P15}     83.96 mW, 58.1 mA {P16}
-   BIST, fast                        92.09 mW, 56.5 mA {P15}     106.12 mW, 67.2 mA {P16}
-   full input rate, typical          56.30 mW, 34.1 mA {P18}     59.25 mW, 36.6 mA {P16}
-   full input rate, fast             69.49 mW, 38.4 mA {P18}     73.31 mW, 41.3 mA {P16}
+   workload, typical (1.20 V)        40.85 mW, 21.7 mA {P18}     42.51 mW, 23.1 mA {P18}
+   workload, fast (1.32 V)           50.18 mW, 24.3 mA {P18}     52.27 mW, 25.9 mA {P18}
+   BIST, typical                     74.76 mW, 50.4 mA {P18}     84.64 mW, 58.7 mA {P18}
+   BIST, fast                        92.83 mW, 57.1 mA {P18}     106.94 mW, 67.9 mA {P18}
+   full input rate, typical          56.30 mW, 34.1 mA {P18}     59.90 mW, 37.1 mA {P18}
+   full input rate, fast             69.49 mW, 38.4 mA {P18}     74.08 mW, 41.9 mA {P18}
    static IR drop, worst of VDD      0.29%, 3.52 mV {P18}        0.31%, 3.69 mV {P18}
    and VSS
    ================================  ==========================  ==========================
 
 The currents are those of the core cells and macros on VDD, the pad cells
-aside. Run P18 gives sign-off's workload power of ctc_chip_long at the
-typical corner but none of its other power runs, so the rows tagged {P16}
-are those of release 1.5's layout of the level. The derivative's workload
-draws 1.66 mW more than ctc_chip's {P18}, of which 1.85 mW in its larger
-macros. Every supply wire and via of both levels lies within the technology LEF's
+aside. The derivative's workload draws 1.66 mW more than ctc_chip's
+{P18}, of which 1.84 mW in its larger macros. Every supply wire and via of both levels lies within the technology LEF's
 DC current density. Its SRAM figures rest on the kit's models of
 RM_IHPSG13_2P_1024x32_c2_bm_bist at the same three corners and on the same
 behavioural model as ctc_chip's (section 11.1), so a BIST pass in
@@ -1145,6 +1138,8 @@ the clock tree switch at 140 MHz.
    ================================  ==========================
    workload, typical (1.20 V)        43.76 mW, 22.2 mA {P18}
    workload, fast (1.32 V)           53.67 mW, 24.8 mA {P18}
+   BIST, typical                     84.02 mW, 56.2 mA {P18}
+   BIST, fast                        104.38 mW, 63.7 mA {P18}
    full input rate, typical          58.71 mW, 34.2 mA {P18}
    full input rate, fast             72.34 mW, 38.4 mA {P18}
    static IR drop, worst of VDD      0.30%, 3.64 mV {P18}
@@ -1154,9 +1149,7 @@ the clock tree switch at 140 MHz.
 Every supply wire and via lies within the technology LEF's DC current
 density {P18}. Its BIST runs access the macros 17% more often per unit of
 time, so the board's VDD regulator for the fast grade is sized on its own
-largest current, which is expected in BIST at the fast corner. Run P18
-gives no BIST power figure for the level, and that current is still to be
-measured by ``make power``.
+largest current, 63.7 mA {P18} in BIST at the fast corner.
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, so its
 test patterns are generated from its own chain list,
