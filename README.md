@@ -68,7 +68,7 @@ is flat. ctc_chip_fast runs clk at 7.143 ns and ro_clk and trig_clk at
 | DRC, LVS, antennas | no violation | 0, clean; strict antenna deck 0 markers | 0, clean; strict antenna deck 0 markers | 0, clean; strict antenna deck 0 markers |
 | Testbench | twelve runs; mutants 85% and 70%; coverage 90% | 100% and 80%; 100% of lines and branches | 100% and 80%; 100% of lines and branches | 100% and 80%; 100% of lines and branches |
 | Bench time | 40 s for all twelve runs | 100 s in run P18 (missed) | 79 s (missed) | 95 s (missed) |
-| clk tree | latency 3.0 ns, spread 0.15 ns per region | 3.892 ns, 0.218 ns (missed) | 3.739 ns, 0.423 ns (missed) | 3.285 ns, 0.252 ns (missed) |
+| clk tree, flow's final timing | latency 3.0 ns, spread 0.15 ns per region | 3.892 ns, 0.218 ns (missed) | 3.739 ns, 0.423 ns (missed) | 3.285 ns, 0.252 ns (missed) |
 
 The bench times are sign-off's "runs took" figures with three levels'
 sign-off runs side by side on this machine.
