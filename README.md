@@ -210,7 +210,7 @@ the other two levels build in `build/ctc_chip_long/` and
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite, on the three levels side by side: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; every level's synthesized netlist and placed DEF against run P18's; the bench's failing cases; the long level's bench on ctc_chip's depth, which must fail (27 minutes for the three levels side by side in a CI dry run of commit 70fbfd4, with three sign-off runs on the machine) |
+| `make test` | the CI suite, on the three levels side by side: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; every level's synthesized netlist and placed DEF against run P18's; the bench's failing cases; the long level's bench on ctc_chip's depth, which must fail (24 minutes for the three levels side by side in a CI dry run of commit ac97d4e) |
 | `make signoff` | on the three levels side by side: clean rebuild to GDS, the hold margin table, the synthesized netlists and final DEFs against run P18's checksums, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`, `signoff/ctc_chip_fast.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (154, 172 and 160 minutes for ctc_chip, ctc_chip_long and ctc_chip_fast in run P18, side by side in clones of their own); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into the level's `layout/` folder |
