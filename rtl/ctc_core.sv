@@ -352,6 +352,20 @@ module ctc_core
   assign patch_hold = ctrl_cfg.patch_hold & ~bist_active;
   assign patch_read = patch_hold & readback_enable;
 
+  // Whether this load's readback read was made. A load whose read slot
+  // fell while BIST still held the ports (a datapath reset that aborts
+  // a run) did not read, and b_q holds a BIST word from another
+  // address, so its snapshot shows zero.
+  logic readback_taken;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      readback_taken <= 1'b0;
+    end else if (readback_enable) begin
+      readback_taken <= patch_read;
+    end
+  end
+
   for (genvar m = 0; m < RAW_MACROS; m++) begin : raw_mem
     sram_2p_512x32 u_sram (
       .clk       (clk),
@@ -431,7 +445,7 @@ module ctc_core
     end
   end
 
-  assign status.patch_word       = patch_hold ? mem_b_q[MACROS-1:RAW_MACROS] : '0;
+  assign status.patch_word       = (patch_hold && readback_taken) ? mem_b_q[MACROS-1:RAW_MACROS] : '0;
   assign status.trig_count_high  = trig_count_high;
   assign status.trig_count_major = trig_count_major;
   assign status.accept_dropped   = accept_dropped;
