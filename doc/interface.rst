@@ -355,7 +355,10 @@ A patch word is read over the ring in two loads. Load k sets patch_hold = 1
 and readback_addr to the address, and load k+1 captures the word into
 patch_word. Patch writes stop from the copy of load k until a load clears
 patch_hold, so the patch buffer misses the vectors of that time. patch_word
-reads zero while patch_hold is 0 or BIST runs.
+reads zero while patch_hold is 0 or BIST runs. It also reads zero in a load
+whose readback read was not made because a BIST run still held the ports in
+cycle C+2, as in a load whose datapath reset aborts a run (section 8), and
+the next load reads the word.
 
 Register map
 ============

@@ -81,7 +81,8 @@ MEANING = {
         "progress. Cleared when captured.",
     "patch_word":
         "Patch word at readback_addr, patch_mem[k] in field bits "
-        "32k+31 to 32k. Zero while patch_hold is 0 or BIST runs.",
+        "32k+31 to 32k. Zero while patch_hold is 0 or BIST runs, and "
+        "in a load whose readback read fell while BIST held the ports.",
     "trig_count_high":
         "Rising edges of trig[1], wrapping.",
     "trig_count_major":
