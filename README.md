@@ -234,7 +234,6 @@ the other two levels build in `build/ctc_chip_long/` and
 `build/` may be a link to a cache folder; CI starts with it empty.
 
 ## Layout of the repository
-## Layout of the repository
 
 | Folder | Contents |
 |---|---|
