@@ -713,8 +713,27 @@ proc gate_net {net latch} {
   if {$kind eq "buf" && [llength [net_loads $parent]] < $::fanout_limit} {
     return $parent
   }
-  puts "scan: lockup latch gate on the full clock net [$net getName]"
-  return $net
+
+  # Every sibling of an inverter leaf full: a copy of the leaf cell on
+  # the same parent drives the latch alone, with the leaf's polarity
+  # and about its delay.
+  if {[llength [net_loads $parent]] < $::fanout_limit} {
+    set copy   [odb::dbInst_create $::block [$driver getMaster] "[$latch getName]_leaf"]
+    set output [odb::dbNet_create $::block "[$latch getName]_clock"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [output_iterm $copy] connect $output
+    lassign [center $latch] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set group [$latch getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $copy
+    }
+    puts "scan: [$latch getName] gated from a copy of [$driver getName] beside the full leaf net [$net getName]"
+    return $output
+  }
+  error "scan: no clock net with room for the gate of [$latch getName] beside the full leaf net [$net getName]"
 }
 
 # Earlier stitch
