@@ -505,6 +505,7 @@ address or resource, or states that the order is free.
    BIST start together with a link reset                    refused, bist_refused set
    BIST start together with a datapath reset                started and aborted in the next cycle, status cleared
    BIST start while BIST runs                               refused, bist_refused set, the test continues
+   datapath reset during BIST with patch_hold set           run aborted, readback not made, patch_word zero, next load reads it
    link or datapath reset during its own reset              its count restarts
    link reset and datapath reset together                   both act, each on its own state
    clear status with a frame start                          frame not counted, accept_count reads zero
