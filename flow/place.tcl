@@ -262,6 +262,37 @@ foreach net $control_nets {
     build_control_tree $net sg13g2_buf_4 sg13g2_buf_8
   }
 }
+
+# The falling-edge ro_clk register of the 140 MHz grade must see its
+# reset released within half a clk period, and from the middle of the
+# clk reset tree it stood 3.6 mm away at the core's east end (recovery
+# +0.23 and -0.13 ns on two trial layouts). The clk reset synchronizer
+# and its mux move halfway towards it. Every other load of the tree has
+# a whole period.
+foreach flop $readout_clock_flops {
+  set mux  ""
+  set sync {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_clk_rst_mux.u_mux [$inst getName]]} {
+      set mux $inst
+    } elseif {[string match *u_clk_rst_sync.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend sync $inst
+    }
+  }
+  if {$mux eq "" || [llength $sync] != 2} {
+    error "place: clk reset mux or its two synchronizer flops not found"
+  }
+  lassign [center $flop] flop_x flop_y
+  lassign [center $mux] mux_x mux_y
+  set x [expr {($mux_x + $flop_x) / 2}]
+  set y [expr {($mux_y + $flop_y) / 2}]
+  foreach inst [concat $mux $sync] {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  }
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  puts [format "place: clk reset mux and synchronizer moved to (%.0f, %.0f) um, halfway to the ro_clk register" \
+          [expr {$x / $microns}] [expr {$y / $microns}]]
+}
 global_connect
 fence_repair_cells
 
