@@ -4,20 +4,19 @@
 
 # Every level rebuilds the layout of release 1.6 exactly. The
 # synthesized netlists, placed DEFs and final DEFs have the checksums
-# of run P18, the layouts at commit e5b538c that release 1.6's sign-off
-# run rebuilt.
+# of run P19, the layouts that release 1.6's sign-off run rebuilt.
 RELEASE_ctc_chip           := 1.6
 RELEASE_ctc_chip_long      := 1.6
 RELEASE_ctc_chip_fast      := 1.6
-SYNTH_MD5_ctc_chip         := a7c3a945fb4b71e261f786899458e866
-SYNTH_MD5_ctc_chip_long    := 32e44c896e5cb3a867eac992bfab86a1
-SYNTH_MD5_ctc_chip_fast    := e31255b487f9b331ae9f278fc1119de2
-PLACED_MD5_ctc_chip        := 2014b56eb957e3868033ae7b477293bb
-PLACED_MD5_ctc_chip_long   := 8d8f0addaff2d62f0855cfec992a68ef
-PLACED_MD5_ctc_chip_fast   := a455bd9e466e5ea3c6deec8d4c4c2e4b
-FINAL_MD5_ctc_chip         := d02d89250a4028133719875c683e0ecd
-FINAL_MD5_ctc_chip_long    := 366b33e4ab4b7175344c870556147159
-FINAL_MD5_ctc_chip_fast    := 940d9955c2ffc5bb051abd4c066b8ebc
+SYNTH_MD5_ctc_chip         := 4de6b9fbc4d020bcf5a20d6150a4fe4f
+SYNTH_MD5_ctc_chip_long    := daff0a9191cc9efb37169a4cc4768ade
+SYNTH_MD5_ctc_chip_fast    := cf51c03c8fe71983e2de3de7dd206676
+PLACED_MD5_ctc_chip        := f3a21def6830fd567984c6677d9d18a0
+PLACED_MD5_ctc_chip_long   := aab220233fbdad79f7c517d1e7cff1ef
+PLACED_MD5_ctc_chip_fast   := 463ea58cb986f3408648c90c273f6aec
+FINAL_MD5_ctc_chip         := ca051c6d14630f5a36a49d5f3073c5f2
+FINAL_MD5_ctc_chip_long    := eb0a18fd749d6cef478d5720c92d01ab
+FINAL_MD5_ctc_chip_fast    := 08dac507dc00e20b51c0f5b17a3df68e
 
 FROZEN_RELEASE  := $(RELEASE_$(TOP))
 FROZEN_FILE     ?= $(FINAL_LAYOUT)/6_final.def
