@@ -264,11 +264,10 @@ foreach net $control_nets {
 }
 
 # The falling-edge ro_clk register of the 140 MHz grade must see its
-# reset released within half a clk period, and from the middle of the
-# clk reset tree it stood 3.6 mm away at the core's east end (recovery
-# +0.23 and -0.13 ns on two trial layouts). The clk reset synchronizer
-# and its mux move halfway towards it. Every other load of the tree has
-# a whole period.
+# reset released within half a clk period, and it stands at the core's
+# east end, 3.6 mm from the middle of the clk reset tree. The clk reset
+# synchronizer and its mux move halfway towards it. Every other load of
+# the tree has a whole period.
 foreach flop $readout_clock_flops {
   set mux  ""
   set sync {}

@@ -27,7 +27,7 @@ set trunk_step 600.0
 set tree_skew  0.25
 
 # The ring's test clock tap aims the ring registers' mean arrival this
-# far after their clk copies'. At the copies' mean the ring took 480
-# hold cells on run P18's layout and 147 with the tap 0.2 ns late
-# (trial P18d), as on the other levels.
+# far after their clk copies'. At the copies' mean the earliest ring
+# registers capture the copies too soon and take hold cells by the
+# hundred.
 set ring_tap_offset 0.2
