@@ -9,7 +9,6 @@ lappend ::cts_options -max_sink_slew $::sink_slew -max_skew $::tree_skew -latenc
 
 # Left to itself the tree builder aims its leaves at the libraries'
 # pace, 83.6 ps at the registers (LPN-0154), and sizes every stage for
-# it. -max_slew 0.12 lets it aim at what -max_sink_slew leaves after
-# routing, 120 ps: on ctc_chip's trial layouts the clock tree took
-# 5.35 mW against 6.38 mW, and clk reached its registers 0.3 ns sooner.
+# it, which costs about 1 mW in the clock tree. -max_slew 0.12 lets it
+# aim at what -max_sink_slew leaves after routing, 120 ps.
 lappend ::cts_options -max_slew 0.12
