@@ -39,7 +39,7 @@ released, and cases R54 to R56 from a review of release 1.5 as released,
 whose three findings release 1.6 carries. Case R57 comes from the output
 timing of the 140 MHz grade's trial layouts, and case R58 is a fault of the
 BIST sequencer found on the RTL of all three levels, whose fix laid every
-level out anew.
+level out anew. Case R59 is a fault that the fix of R58 brought with it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -785,3 +785,18 @@ level out anew.
        a start, samples streaming, each reset's own snapshot and the
        written count against the timestamp four ring_clk edges later, and
        the SRAM model's rule for BIST_EN, on all three levels.
+   * - R59
+     - With patch_hold set by an earlier load, the snapshot of a load whose
+       datapath reset aborts a BIST run showed port B's last BIST word,
+       from another address, as patch_word. The load's readback read slot
+       in C+2 fell while the run still held the ports, so no read was
+       made, and once bist_running fell at the end of C+3 patch_hold
+       counted again for the snapshot at the end of C+4.
+     - serious
+     - A register takes patch_read at the readback slot, and patch_word is
+       zero in a load whose read was not made. The ring maps and the
+       interface, sections 6.3 and 10, state it.
+     - The bench's bist_restart run: patch_hold held through datapath
+       resets at three cuts in March elements 9 and 10, the reset load's
+       patch_word against zero and the next load's against the word at
+       readback_addr, on all three levels.
