@@ -80,6 +80,20 @@ without fill, decap or tap.
    P18      8e2b272     sign-off      +0.500     0.000     +0.071    0         0          34056  748520 um2   52.7%
    P18      8e2b272     sign-off      +0.378     0.000     +0.072    0         0          33371  736098 um2   52.4%
    P18d     8e2b272     final, flow   +0.977     0.000     +0.072    n/a       0 router   33616  729449 um2   52.2%
+   P19a     3387cb0     final, flow   +0.934     0.000     +0.072    n/a       0 router   33754  729461 um2   52.2%
+   P19a     3387cb0     final, flow   +0.504     0.000     +0.070    n/a       0 router   32750  718914 um2   52.0%
+   P19a     3387cb0     final, flow   +0.229     0.000     +0.067    n/a       0 router   33641  727242 um2   52.1%
+   P19b     3387cb0     final, flow   +0.675     0.000     +0.070    n/a       0 router   33757  729282 um2   52.2%
+   P19c     3387cb0     final, flow   +0.758     0.000     +0.073    n/a       0 router   33731  724054 um2   52.0%
+   P19c     3387cb0     final, flow   +0.683     0.000     +0.071    n/a       0 router   32708  712831 um2   51.9%
+   P19c     3387cb0     final, flow   -0.131     -0.131    +0.065    n/a       0 router   34737  728870 um2   52.2%
+   P19d     3387cb0     final, flow   +0.901     0.000     +0.071    n/a       0 router   33874  726756 um2   52.1%
+   P19e     3387cb0     final, flow   +0.666     0.000     +0.060    n/a       0 router   33608  726128 um2   52.1%
+   P19f     3387cb0     final, flow   +0.500     0.000     +0.071    n/a       0 router   34094  723494 um2   52.0%
+   P19g     3387cb0     final, flow   +0.824     0.000     +0.070    n/a       0 router   33702  723726 um2   52.0%
+   P19      bc7aeb2     sign-off      +0.820     0.000     +0.069    0         0          33702  723726 um2   52.0%
+   P19      bc7aeb2     sign-off      +0.687     0.000     +0.071    0         0          32708  712831 um2   51.9%
+   P19      bc7aeb2     sign-off      +0.504     0.000     +0.071    0         0          34094  723494 um2   52.0%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -108,7 +122,14 @@ ctc_chip_fast in that order: P18a at the first fix, P18 the record run,
 power goal (40.85 mW against 40.5 mW). Rows P18b and P18c are fast-grade
 trials on 5629bb5 with the changes to the ro_clk register's clock named in
 the record, and row P18d a ctc_chip trial on 8e2b272 with the ring's test
-clock tap 0.2 ns late. None of the three was built. Run R6 is the release run of release 1.5, whose row gives the long level;
+clock tap 0.2 ns late. None of the three was built. Runs P19a to P19g and
+P19 belong to release 1.6's patch word mend and its sign-off (record P19).
+Rows P19a and P19c, and the three rows of P19, give ctc_chip, ctc_chip_long
+and ctc_chip_fast in that order. The trials were made in worktrees of
+3387cb0's RTL with the flow changes named in the record, from P19a's
+placement except P19f; P19g is P19c's ctc_chip with the scan stitch's
+lockup latch fix, and P19 the record run, ``make signoff`` once for each
+level at bc7aeb2, which rebuilt P19g's, P19c's long and P19f's final DEFs. Run R6 is the release run of release 1.5, whose row gives the long level;
 its ctc_chip is run P15's layout again. Runs P16a to P16h are trial layouts of the long-history level
 ctc_chip_long of release 1.5 (P16e to P16h with the fence height named in
 the record, on 66cf853's flow), and row P16 its record run, which rebuilt
@@ -178,3 +199,4 @@ Records of the runs that decided something:
 * `R6, release 1.5 with the release bars and the kit's extra DRC rules on the long level <r6_release.rst>`_
 * `P17, release 1.6, first part: the 140 MHz grade's bench and trials P17a to P17e <p17_fast_trials.rst>`_
 * `P18, release 1.6: the BIST abort fixed on every level, trials P18a to P18d and the sign-off of all three levels <p18_release16.rst>`_
+* `P19, release 1.6: the patch word mend, ctc_chip's power and the ring's hold cells, trials P19a to P19g and the sign-off of all three levels <p19_release16.rst>`_
