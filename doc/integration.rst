@@ -26,14 +26,12 @@ These notes cover release 1.6, which builds three levels from one source
 on new masks: ctc_chip, the long-history level ctc_chip_long (section 13)
 and the 140 MHz speed grade ctc_chip_fast (section 14). ctc_chip keeps the
 ports, pad order, ring fields and outline of releases 1.3 to 1.5, and its
-function differs from release 1.5's only in the timing of a BIST abort
-(section 7). Section 12 lists what changed for integration and how each
-earlier release is rebuilt.
+function differs from release 1.5's only in the timing of a BIST abort and
+in the patch word of the ring load that aborts it (section 12.1). Section
+12 lists what changed for integration and how each earlier release is
+rebuilt.
 
-Release 1.6 is signed off for ctc_chip_fast only. ctc_chip misses the
-workload power goal of section 3.2 and the bar on hold repair cells in the
-register ring, and ctc_chip_long misses the same bar, so those two levels
-are not signed off in this release (section 12.1).
+Release 1.6 is signed off at all three levels (section 12.1).
 
 Each measured figure in these notes is followed by the name of the run that
 made it, in braces. The Run Record gives the commit and the stage of every
@@ -167,10 +165,10 @@ board comes on top of it.
    =============================================  ==========  =======
    Figure                                         Measured    Limit
    =============================================  ==========  =======
-   static IR drop, VDD (mV)                       3.05 {P18}  36 (3%)
-   static IR drop, VSS (mV)                       3.52 {P18}  36 (3%)
-   DC current density, worst TopMetal2 (mA/um)    0.52 {P18}  16
-   DC current density, worst Metal1 rail (mA/um)  0.13 {P18}  1
+   static IR drop, VDD (mV)                       3.01 {P19}  36 (3%)
+   static IR drop, VSS (mV)                       3.39 {P19}  36 (3%)
+   DC current density, worst TopMetal2 (mA/um)    0.51 {P19}  16
+   DC current density, worst Metal1 rail (mA/um)  0.11 {P19}  1
    =============================================  ==========  =======
 
 Every supply wire and via of VDD and VSS is within the technology LEF's DC
@@ -188,12 +186,12 @@ their power between the two, so their share of either current is left out.
    ===============================  =======  ===========  ===========  ===========  ==========
    Activity                         Corner   Total (mW)   Macros (mW)  Pads (mW)    VDD (mA)
    ===============================  =======  ===========  ===========  ===========  ==========
-   workload                         typical  40.85 {P18}  5.04 {P18}   14.78 {P18}  21.7 {P18}
-   workload                         fast     50.18 {P18}  6.67 {P18}   18.10 {P18}  24.3 {P18}
-   one BIST run                     typical  74.76 {P18}  31.16 {P18}  14.25 {P18}  50.4 {P18}
-   one BIST run                     fast     92.83 {P18}  39.99 {P18}  17.45 {P18}  57.1 {P18}
-   full input rate, upper estimate  typical  56.30 {P18}  10.38 {P18}  15.37 {P18}  34.1 {P18}
-   full input rate, upper estimate  fast     69.49 {P18}  13.80 {P18}  18.82 {P18}  38.4 {P18}
+   workload                         typical  39.84 {P19}  5.04 {P19}   14.78 {P19}  20.9 {P19}
+   workload                         fast     48.88 {P19}  6.67 {P19}   18.10 {P19}  23.3 {P19}
+   one BIST run                     typical  73.44 {P19}  31.16 {P19}  14.25 {P19}  49.3 {P19}
+   one BIST run                     fast     91.15 {P19}  39.99 {P19}  17.46 {P19}  55.8 {P19}
+   full input rate, upper estimate  typical  55.19 {P19}  10.38 {P19}  15.37 {P19}  33.2 {P19}
+   full input rate, upper estimate  fast     68.07 {P19}  13.80 {P19}  18.82 {P19}  37.3 {P19}
    ===============================  =======  ===========  ===========  ===========  ==========
 
 The workload is the testbench's sustained workload run in func mode, over its
@@ -201,12 +199,12 @@ whole length of 658 us. After the configuration loads it sends samples at
 100 MS/s with both triggers enabled, gives an accept with its readout frame
 every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
 of the run. Over the whole run a vector reaches the core in
-52.8% {P18} of clk cycles, where the full
+52.8% {P19} of clk cycles, where the full
 input rate fills 83.3% of them. The sign-off configuration holds the workload
-at the typical corner to at most 40.5 mW, and release 1.6 misses that goal
-by 0.35 mW. Of the difference to release 1.4's 40.40 mW {P15}, the clock
-tree takes 0.44 mW, with 6.39 mW in 1,935 cells {P18} against 5.95 mW in
-1,844 {P15}, and every other group lies within 0.1 mW of release 1.4's.
+at the typical corner to at most 40.5 mW, which release 1.6 meets. It draws
+0.56 mW less than release 1.4's 40.40 mW {P15}, because its clock tree
+draws 5.35 mW in 1,847 cells {P19} against 5.95 mW in 1,844 {P15}, and
+every other group lies within 0.1 mW of release 1.4's.
 Release 1.3 drew 43.51 mW, release 1.1 39.29 mW and release 1.0 56.5 mW on
 the same workload (runs P13, P10 and R1).
 
@@ -255,7 +253,7 @@ The estimate is an upper bound, because the registers' clock pin power, the
 readout frames and the ring accesses are scaled with the data although they
 do not grow with the vector rate. In the BIST window, where the datapath
 already runs at the full rate, the cells other than the macros and the pad
-cells draw 29.4 mW {P18} at the typical corner, against 30.6 mW {P18} in
+cells draw 28.0 mW {P19} at the typical corner, against 29.4 mW {P19} in
 the estimate.
 
 The board's VDD regulator must be sized on the largest current, which is that
@@ -311,7 +309,7 @@ The sample pads are taken on the falling edge of smp_clk, 5.0 ns after the
 rising edge, near the middle of the window in which the data are stable, and
 passed on at the next rising edge, so the data reach the FIFO at the same
 edge as in release 1.3. The timing assumes a 50% duty cycle of smp_clk.
-The falling-edge flops have a worst setup slack of +1.97 ns {P18}, and a
+The falling-edge flops have a worst setup slack of +1.82 ns {P19}, and a
 high phase shorter than 5.0 ns takes the difference from that slack.
 
 rst_n and accept have no clock. Each reaches only two-flop synchronizers on
@@ -381,11 +379,11 @@ and hold at the fast corner.
    ===============================================  ===========================  =================
    Figure                                           Measured                     Bound
    ===============================================  ===========================  =================
-   setup slack, func and bist, slow corner (ns)     +0.947 {P18}                 0
-   hold slack, func and bist, fast corner (ns)      +0.070 {P18}                 0
-   setup slack, shift, slow corner (ns)             +5.076 {P18}                 0
-   hold slack, shift, slow corner (ns)              +0.150 {P18}                 0
-   trigger latency, sample pad to trigger pad (ns)  114.76 (13.77 cycles) {P18}  133.3 (16 cycles)
+   setup slack, func and bist, slow corner (ns)     +0.820 {P19}                 0
+   hold slack, func and bist, fast corner (ns)      +0.072 {P19}                 0
+   setup slack, shift, slow corner (ns)             +5.204 {P19}                 0
+   hold slack, shift, slow corner (ns)              +0.173 {P19}                 0
+   trigger latency, sample pad to trigger pad (ns)  113.71 (13.65 cycles) {P19}  133.3 (16 cycles)
    ===============================================  ===========================  =================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
@@ -510,8 +508,8 @@ The duration of a run is given below against the specification's limit.
    ====================  ============  ======
    Figure                Measured      Limit
    ====================  ============  ======
-   clk cycles            12,296 {P18}  40,000
-   time at 120 MHz (us)  102.5 {P18}   333.3
+   clk cycles            12,296 {P19}  40,000
+   time at 120 MHz (us)  102.5 {P19}   333.3
    ====================  ============  ======
 
 The snapshot of a load is captured at the next load and shifted out in the
@@ -588,18 +586,18 @@ chains are listed below.
    =====  ===========  ==========  =========
    Chain  Scan in      Scan out    Flops
    =====  ===========  ==========  =========
-   0      smp_data[0]  ro_data[0]  920 {P18}
-   1      smp_data[1]  ro_data[1]  920 {P18}
-   2      smp_data[2]  ro_data[2]  920 {P18}
-   3      smp_data[3]  ro_data[3]  920 {P18}
-   4      smp_data[4]  ro_data[4]  920 {P18}
-   5      smp_data[5]  ro_data[5]  920 {P18}
-   6      smp_data[6]  ro_data[6]  921 {P18}
-   7      smp_data[7]  ro_data[7]  919 {P18}
+   0      smp_data[0]  ro_data[0]  920 {P19}
+   1      smp_data[1]  ro_data[1]  920 {P19}
+   2      smp_data[2]  ro_data[2]  920 {P19}
+   3      smp_data[3]  ro_data[3]  921 {P19}
+   4      smp_data[4]  ro_data[4]  920 {P19}
+   5      smp_data[5]  ro_data[5]  920 {P19}
+   6      smp_data[6]  ro_data[6]  920 {P19}
+   7      smp_data[7]  ro_data[7]  920 {P19}
    =====  ===========  ==========  =========
 
-The chains hold 7,360 {P18} flops and
-2 {P18} lockup latches, which are placed where a chain
+The chains hold 7,361 {P19} flops and
+2 {P19} lockup latches, which are placed where a chain
 passes from one clock domain to another. Every register of the design is on a
 chain. The 26 spare flops are not, until a metal-only change uses one and
 stitches it in, as the next section describes. The chains are stitched in the
@@ -709,7 +707,7 @@ which integration should know.
                    over 10,000 cells leaves them out, and run in a configuration of their
                    own (signoff/ctc_chip_drc_extra.toml). On release 1.3's GDS it found
                    no marker {R4}, nor on release 1.4's {R5}.
-   DRC             955 {P18} Pad.fR markers, where a bond pad meets its
+   DRC             955 {P19} Pad.fR markers, where a bond pad meets its
                    I/O cell, lie inside the kit's cells and are not counted.
    DRC and LVS     The macros, pad cells, bond pads, corner and filler cells are the kit's
                    and are checked as black boxes.
@@ -717,7 +715,8 @@ which integration should know.
                    IOPadOut30mA) have no gate area in their LEF, so the sign-off antenna
                    check cannot see the wires that reach them. The kit's antenna deck in
                    its strict form stands in (make check-antenna). It found no marker on
-                   release 1.3's GDS {R4}, nor on release 1.4's {P15}.
+                   release 1.3's GDS {R4}, on release 1.4's {P15}, nor on the GDS of the
+                   three levels of release 1.6 {P19}.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.
@@ -733,8 +732,8 @@ which integration should know.
 The specification's targets for the clk tree are at most 3.0 ns latency to
 any register and 0.15 ns spread within a region (slow corner, func mode). With
 the designed offsets of the read registers and macro clock pins set aside, clk
-reaches the registers up to 3.892 ns {P18} after the pad, in the west
-block, and the widest spread is 0.218 ns under the patch macros {P18}.
+reaches the registers up to 3.460 ns {P19} after the pad, under the patch
+macros, and the widest spread is 0.288 ns, also under the patch macros {P19}.
 Release 1.4 reached 3.308 ns with 0.198 ns {P15}, and release 1.3 3.660 ns
 with 0.235 ns in the west block {P13}. Sign-off's
 port skew and slack checks pass in every mode and corner, and a miss stays
@@ -792,30 +791,40 @@ ring software stay as they are. The scan chains have a new order on every
 level, so the test patterns must be generated again from each level's own
 chain list.
 
-The one change at the ring is the timing of a BIST abort. A datapath reset
-that aborts a BIST run ends it before the status snapshot of its own ring
-load is taken, so that snapshot reads bist_running = 0. The macros are idle
-while the reset clears the datapath, and every vector from the first cycle
-after datapath_clear falls is written to the buffers and counted, as after a
+Two changes at the ring concern a BIST abort. A datapath reset that aborts
+a BIST run ends it before the status snapshot of its own ring load is
+taken, so that snapshot reads bist_running = 0. The macros are idle while
+the reset clears the datapath, and every vector from the first cycle after
+datapath_clear falls is written to the buffers and counted, as after a
 datapath reset without BIST.
 
-The status of each level in run P18 is listed below.
+The same load makes no patch readback, because the aborted run still holds
+the ports in cycle C+2, and its snapshot reads patch_word = 0 with
+patch_hold set. The next load reads the word (Sector Trigger Chip
+Interface, section 6.3). Ring software that reads a patch word in a load
+that aborts a BIST run must therefore take the word from the next load.
+
+The status of each level in run P19 is listed below.
 
 .. table:: Release 1.6 by level
 
    =============  =====================  =====================================================
    Level          Sign-off command       Status
    =============  =====================  =====================================================
-   ctc_chip       SIGNOFF FAIL {P18}     not signed off: workload 40.85 mW against the goal
-                                         of 40.5 mW, and 480 hold repair cells in the register
-                                         ring against the bar of 300 (815 in all) {P18}
-   ctc_chip_long  SIGNOFF PASS {P18}     not signed off: 887 hold repair cells in the register
-                                         ring against the bar of 300 (1,145 in all) {P18}
-   ctc_chip_fast  SIGNOFF PASS {P18}     signed off, every check of ``make signoff`` passed
+   ctc_chip       SIGNOFF PASS {P19}     signed off, every step of ``make signoff`` passed
+                                         (16 of 16), workload 39.84 mW against the goal of
+                                         40.5 mW {P19}
+   ctc_chip_long  SIGNOFF PASS {P19}     signed off, every step of ``make signoff`` passed
+                                         (17 of 17) {P19}
+   ctc_chip_fast  SIGNOFF PASS {P19}     signed off, every step of ``make signoff`` passed
+                                         (16 of 16) {P19}
    =============  =====================  =====================================================
 
-Both misses stand in signoff/pending with their figures. The figures of
-these notes are those of run P18's layouts unless another run is named.
+The hold repair cells in the register ring stay under the bar of 300 at
+every level, with 164, 256 and 50 cells {P19}. The clk tree targets are
+still missed (section 11.1) and stay listed in signoff/pending. The
+figures of these notes are those of run P19's layouts unless another run
+is named.
 
 Release 1.5
 -----------
@@ -879,7 +888,7 @@ The commits are listed below.
    1.4      b5374ca  R5           build/layout
    1.5      d11f6e6  R6           build/layout and
                                   build/ctc_chip_long/layout
-   1.6      8e2b272  P18          build/layout,
+   1.6      bc7aeb2  P19          build/layout,
                                   build/ctc_chip_long/layout and
                                   build/ctc_chip_fast/layout
    =======  =======  ===========  ===================
@@ -892,10 +901,10 @@ At release 1.5's commit, ``make signoff`` also checks that ctc_chip's
 final DEF has the checksum of release 1.4's layout (run P15, MD5
 854bebfac207931941078524f9ca3692). From release 1.6 on, ``make
 check-frozen`` holds the synthesized netlist, the placed DEF and the final
-DEF of every level to the checksums of run P18. The final DEFs of ctc_chip,
+DEF of every level to the checksums of run P19. The final DEFs of ctc_chip,
 ctc_chip_long and ctc_chip_fast have the MD5 checksums
-d02d89250a4028133719875c683e0ecd, 366b33e4ab4b7175344c870556147159 and
-940d9955c2ffc5bb051abd4c066b8ebc.
+ca051c6d14630f5a36a49d5f3073c5f2, eb0a18fd749d6cef478d5720c92d01ab and
+08dac507dc00e20b51c0f5b17a3df68e.
 
 Long-history level
 ==================
@@ -911,20 +920,20 @@ ctc_chip. The Sector Trigger Chip Specification, section 18, derives its
 outline, and the Sector Trigger Chip Interface, section 11, gives what
 differs at its ports and registers.
 
-Its layout figures below are those of run P18. The outline is given below.
+Its layout figures below are those of run P19. The outline is given below.
 
 .. table:: Outline of ctc_chip_long
 
    ===========================  ===================================================
    Item                         Value
    ===========================  ===================================================
-   die (um)                     6,580.00 x 1,493.10, 201 core rows {P18}
-   die_area_um2                 9,824,598 {P18}, against a goal of at most
+   die (um)                     6,580.00 x 1,493.10, 201 core rows {P19}
+   die_area_um2                 9,824,598 {P19}, against a goal of at most
                                 9,874,343
    south and north edges        ctc_chip's pads at ctc_chip's positions
    west and east edges          6 pads each, in ctc_chip's order, spread evenly
-                                over the 853.10 um between the corners {P18}
-   core utilization             52.7% {P18}
+                                over the 853.10 um between the corners {P19}
+   core utilization             51.9% {P19}
    ===========================  ===================================================
 
 The die is 223.02 um taller than ctc_chip's, and only the west and east pads
@@ -958,8 +967,8 @@ the specification's limit.
    ====================  ==============  ======
    Figure                Measured        Limit
    ====================  ==============  ======
-   clk cycles            24,584 {P18}    40,000
-   time at 120 MHz (us)  204.9 {P18}     333.3
+   clk cycles            24,584 {P19}    40,000
+   time at 120 MHz (us)  204.9 {P19}     333.3
    ====================  ==============  ======
 
 The count is that of the netlist BIST check on the long level's final
@@ -976,26 +985,27 @@ The power, VDD current, IR drop and current density of the derivative are
 measured by the runs of section 3.2 on its own final layout, and the table
 below gives them beside ctc_chip's. The figures of ctc_chip do not apply to
 it, and the board's VDD regulator for the derivative is sized on its own
-largest current, 67.9 mA {P18} in BIST at the fast corner.
+largest current, 66.3 mA {P19} in BIST at the fast corner.
 
 .. table:: Power and VDD current of both levels
 
    ================================  ==========================  ==========================
    Run                               ctc_chip                    ctc_chip_long
    ================================  ==========================  ==========================
-   workload, typical (1.20 V)        40.85 mW, 21.7 mA {P18}     42.51 mW, 23.1 mA {P18}
-   workload, fast (1.32 V)           50.18 mW, 24.3 mA {P18}     52.27 mW, 25.9 mA {P18}
-   BIST, typical                     74.76 mW, 50.4 mA {P18}     84.64 mW, 58.7 mA {P18}
-   BIST, fast                        92.83 mW, 57.1 mA {P18}     106.94 mW, 67.9 mA {P18}
-   full input rate, typical          56.30 mW, 34.1 mA {P18}     59.90 mW, 37.1 mA {P18}
-   full input rate, fast             69.49 mW, 38.4 mA {P18}     74.08 mW, 41.9 mA {P18}
-   static IR drop, worst of VDD      0.29%, 3.52 mV {P18}        0.31%, 3.69 mV {P18}
+   workload, typical (1.20 V)        39.84 mW, 20.9 mA {P19}     41.35 mW, 22.1 mA {P19}
+   workload, fast (1.32 V)           48.88 mW, 23.3 mA {P19}     50.86 mW, 24.8 mA {P19}
+   BIST, typical                     73.44 mW, 49.3 mA {P19}     82.89 mW, 57.3 mA {P19}
+   BIST, fast                        91.15 mW, 55.8 mA {P19}     104.82 mW, 66.3 mA {P19}
+   full input rate, typical          55.19 mW, 33.2 mA {P19}     58.47 mW, 35.9 mA {P19}
+   full input rate, fast             68.07 mW, 37.3 mA {P19}     72.35 mW, 40.6 mA {P19}
+   static IR drop, worst of VDD      0.28%, 3.39 mV {P19}        0.33%, 3.95 mV {P19}
    and VSS
    ================================  ==========================  ==========================
 
 The currents are those of the core cells and macros on VDD, the pad cells
-aside. The derivative's workload draws 1.66 mW more than ctc_chip's
-{P18}, of which 1.84 mW in its larger macros. Every supply wire and via of both levels lies within the technology LEF's
+aside. The derivative's workload draws 1.52 mW more than ctc_chip's
+{P19}, and its larger macros 1.85 mW more. Every supply wire and via of
+both levels lies within the technology LEF's
 DC current density. Its SRAM figures rest on the kit's models of
 RM_IHPSG13_2P_1024x32_c2_bm_bist at the same three corners and on the same
 behavioural model as ctc_chip's (section 11.1), so a BIST pass in
@@ -1003,10 +1013,10 @@ simulation again shows that the BIST drives and compares every port, not
 that the macro behaves as modelled.
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, and
-hold its 7,382 flops in 8 chains of 922 and 923 flops, with 2 lockup
-latches {P18}. Its test patterns are therefore generated from its own
+hold its 7,383 flops in 8 chains of 922 and 923 flops, with 2 lockup
+latches {P19}. Its test patterns are therefore generated from its own
 chain list, build/ctc_chip_long/layout/scan_chains.txt. The layout carries
-16 spare clusters with 496 cells {P18}, against ctc_chip's 13, on the grid
+16 spare clusters with 496 cells {P19}, against ctc_chip's 13, on the grid
 of section 9, named spare_00 to spare_15 and listed in
 build/ctc_chip_long/layout/reports/spare_cells.txt.
 
@@ -1025,7 +1035,7 @@ and the Sector Trigger Chip Interface, section 12, gives what differs at
 its ports and registers.
 
 The level is signed off in release 1.6. Sign-off gives SIGNOFF PASS with
-29 checks passed, and every check of ``make signoff`` passes {P18}. The
+29 checks passed, and every check of ``make signoff`` passes {P19}. The
 outline keeps ctc_chip's width, and its height may follow the utilization
 rule from ctc_chip's 142 rows up to the 145 rows of the locked outline goal.
 The layout has 142 rows, as given below.
@@ -1042,7 +1052,7 @@ The layout has 142 rows, as given below.
    west and east edges          6 pads each, in ctc_chip's order, spread evenly
                                 over 630.08 to 641.42 um between the corners
    layout                       142 rows, 6,580.00 x 1,270.08 um, 8,357,126 um2,
-                                52.4% utilization {P18}
+                                52.0% utilization {P19}
    ===========================  ===================================================
 
 At 142 rows the die is ctc_chip's, and the package and board drawings of
@@ -1083,9 +1093,9 @@ released layout, in func mode.
    ========================================  ====================================
    Figure                                    Slack
    ========================================  ====================================
-   ro_data, ro_valid, setup and hold, slow   +2.90 ns, +0.99 ns {P18}
-   ro_data, ro_valid, setup and hold, fast   +3.28 ns, +1.65 ns {P18}
-   trig, setup, slow and fast                +1.43 ns, +0.38 ns {P18}
+   ro_data, ro_valid, setup and hold, slow   +3.30 ns, +0.94 ns {P19}
+   ro_data, ro_valid, setup and hold, fast   +3.38 ns, +1.69 ns {P19}
+   trig, setup, slow and fast                +1.45 ns, +0.39 ns {P19}
    ========================================  ====================================
 
 The trigger outputs meet the board's 7.0 ns only because the trig_clk pad
@@ -1116,8 +1126,8 @@ as given below against the specification's limit.
    ====================  ============================  ======
    Figure                Value                         Limit
    ====================  ============================  ======
-   clk cycles            12,296 {P18}                  40,000
-   time at 140 MHz (us)  87.8 {P18}                    285.7
+   clk cycles            12,296 {P19}                  40,000
+   time at 140 MHz (us)  87.8 {P19}                    285.7
    ====================  ============================  ======
 
 Every access to a ring of 24 chips lasts longer than the run, so the
@@ -1136,27 +1146,27 @@ the clock tree switch at 140 MHz.
    ================================  ==========================
    Run                               ctc_chip_fast
    ================================  ==========================
-   workload, typical (1.20 V)        43.76 mW, 22.2 mA {P18}
-   workload, fast (1.32 V)           53.67 mW, 24.8 mA {P18}
-   BIST, typical                     84.02 mW, 56.2 mA {P18}
-   BIST, fast                        104.38 mW, 63.7 mA {P18}
-   full input rate, typical          58.71 mW, 34.2 mA {P18}
-   full input rate, fast             72.34 mW, 38.4 mA {P18}
-   static IR drop, worst of VDD      0.30%, 3.64 mV {P18}
+   workload, typical (1.20 V)        42.25 mW, 21.0 mA {P19}
+   workload, fast (1.32 V)           51.77 mW, 23.4 mA {P19}
+   BIST, typical                     82.32 mW, 54.8 mA {P19}
+   BIST, fast                        102.23 mW, 62.1 mA {P19}
+   full input rate, typical          57.09 mW, 32.8 mA {P19}
+   full input rate, fast             70.29 mW, 36.8 mA {P19}
+   static IR drop, worst of VDD      0.30%, 3.54 mV {P19}
    and VSS
    ================================  ==========================
 
 Every supply wire and via lies within the technology LEF's DC current
-density {P18}. Its BIST runs access the macros 17% more often per unit of
+density {P19}. Its BIST runs access the macros 17% more often per unit of
 time, so the board's VDD regulator for the fast grade is sized on its own
-largest current, 63.7 mA {P18} in BIST at the fast corner.
+largest current, 62.1 mA {P19} in BIST at the fast corner.
 
 Its scan chains are stitched by ctc_chip's rules on its own layout, so its
 test patterns are generated from its own chain list,
 build/ctc_chip_fast/layout/scan_chains.txt. The falling-edge register that
 drives ro_clk is stitched among the falling-edge flops that open the
-chains, with the 49 sample capture flops. The chains hold 7,362 flops in
-8 chains of 920 and 921 flops, with 2 lockup latches {P18}. The 13 spare
+chains, with the 49 sample capture flops. The chains hold 7,363 flops in
+8 chains of 920 and 921 flops, with 2 lockup latches {P19}. The 13 spare
 clusters stand on the grid of section 9 and are listed in
 build/ctc_chip_fast/layout/reports/spare_cells.txt.
 
