@@ -17,80 +17,19 @@ if {[info exists ::env(SPEF_IN)]} {
 }
 
 # ==============================================================
-# Regions of the core
-# ==============================================================
-
-# The macro row gives the borders: the west block ends where the row
-# starts, and each memory group owns the band below its macros.
-foreach group {patch_mem raw_mem} {
-  set span($group) {}
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {(patch_mem|raw_mem)} [$inst getName] -> group]} {
-    set box [$inst getBBox]
-    lappend span($group) [$box xMin] [$box xMax]
-  }
-}
-set west_edge  [tcl::mathfunc::min {*}$span(patch_mem)]
-set patch_east [tcl::mathfunc::max {*}$span(patch_mem)]
-
-proc region_of {pin_name x} {
-  if {[string match *u_macro/* $pin_name]} {
-    return "macro clock pins"
-  }
-  if {[regexp {u_sram\.[ab]_q} $pin_name]} {
-    return "macro read registers"
-  }
-  if {$x < $::west_edge} {
-    return "west block"
-  }
-  if {$x <= $::patch_east} {
-    return "under patch macros"
-  }
-  return "under raw macros"
-}
-
-# ==============================================================
 # Arrivals at the slow corner, functional mode
 # ==============================================================
 
+source $flow_dir/clock_regions.tcl
 set_mode func
 
 foreach name {"west block" "under patch macros" "under raw macros" "macro read registers" "macro clock pins" all} {
   set arrivals($name) {}
 }
-
-set sinks [all_registers -clock clk -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach port {A_CLK B_CLK} {
-      lappend sinks [get_pins [$inst getName]/$port]
-    }
-  }
-}
-
-# A register behind a test clock mux is listed for clk too, and is left
-# out when functional mode gives it its own pad clock.
-foreach pin $sinks {
-  if {[lsearch -exact [get_property [get_property $pin clocks] name] clk] < 0} {
-    continue
-  }
+foreach sink [clock_region_sinks $block] {
+  lassign $sink pin region
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival]} {
-    error "clock_report: no arrival at [get_full_name $pin]"
-  }
-
-  # A register on the falling edge (the ro_clk register of the 140 MHz
-  # grade) sees its rising clock edge half a period later, and is listed
-  # apart.
-  set falling [get_property $pin arrival_max_fall]
-  if {[string is double -strict $falling] && $falling < $arrival} {
-    puts "clock_report: [get_full_name $pin] on the falling edge of clk, left out of the table"
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set x    [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-  lappend arrivals([region_of [get_full_name $pin] $x]) $arrival
+  lappend arrivals($region) $arrival
   lappend arrivals(all) $arrival
 }
 

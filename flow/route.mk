@@ -7,7 +7,8 @@ CTS_FILES     := flow/setup.tcl $(LEVEL_TCL) flow/read_registers.tcl flow/modes.
                  $(wildcard tools/hooks/hold_options.tcl)
 ROUTE_FILES   := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/route.tcl flow/spares.tcl $(wildcard tools/hooks/route_*.tcl) \
                  tools/hooks/extract_options.tcl $(wildcard tools/hooks/hold_options.tcl)
-ECO_FILES     := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/eco.tcl flow/spares.tcl $(wildcard tools/hooks/hold_options.tcl)
+ECO_FILES     := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/eco.tcl flow/spares.tcl flow/clock_regions.tcl \
+                 flow/clock_balance.tcl $(wildcard tools/hooks/hold_options.tcl)
 FINISH_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/finish.tcl flow/spares.tcl
 TIMING_FILES  := flow/setup.tcl $(LEVEL_TCL) flow/modes.tcl flow/final_timing.tcl
 SIGNOFF_MODES := func constraints/$(LEVEL_SDC)_func.sdc bist constraints/$(LEVEL_SDC)_bist.sdc \
@@ -64,8 +65,18 @@ $(LAYOUT)/%.rcx.spef: $(LAYOUT)/%.def flow/extract.tcl
 
 eco: $(LAYOUT)/5_eco.odb
 
-$(LAYOUT)/5_eco.odb $(LAYOUT)/5_eco.def &: $(LAYOUT)/5_route.odb $(LAYOUT)/5_route.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
-	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/5_route.rcx.spef $(PNR) flow/eco.tcl >$(LAYOUT)/5_eco.log 2>&1 \
+# The stage runs three times: the clk tree's new cell sizes reroute
+# their nets, and each later pass evens out what the new wires moved.
+$(LAYOUT)/5_eco1.odb $(LAYOUT)/5_eco1.def &: $(LAYOUT)/5_route.odb $(LAYOUT)/5_route.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) ECO_STAGE=5_eco1 DB_IN=$< SPEF_IN=$(LAYOUT)/5_route.rcx.spef $(PNR) flow/eco.tcl >$(LAYOUT)/5_eco1.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/5_eco1.log; exit 1; }
+
+$(LAYOUT)/5_eco2.odb $(LAYOUT)/5_eco2.def &: $(LAYOUT)/5_eco1.odb $(LAYOUT)/5_eco1.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) ECO_STAGE=5_eco2 DB_IN=$< SPEF_IN=$(LAYOUT)/5_eco1.rcx.spef $(PNR) flow/eco.tcl >$(LAYOUT)/5_eco2.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT)/5_eco2.log; exit 1; }
+
+$(LAYOUT)/5_eco.odb $(LAYOUT)/5_eco.def &: $(LAYOUT)/5_eco2.odb $(LAYOUT)/5_eco2.rcx.spef $(ECO_FILES) $(wildcard constraints/*.sdc)
+	$(STAGE_ENV) ECO_STAGE=5_eco DB_IN=$< SPEF_IN=$(LAYOUT)/5_eco2.rcx.spef $(PNR) flow/eco.tcl >$(LAYOUT)/5_eco.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT)/5_eco.log; exit 1; }
 
 
@@ -86,7 +97,8 @@ $(LAYOUT)/reports/final_timing.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.
 	  >$(LAYOUT)/6_timing.log 2>&1 || { tail -n 30 $(LAYOUT)/6_timing.log; exit 1; }
 
 # clk arrival by core region, from the same parasitics
-$(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/clock_report.tcl flow/test_clock.tcl flow/setup.tcl
+$(LAYOUT)/reports/clock_regions.txt: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.rcx.spef flow/clock_report.tcl flow/clock_regions.tcl \
+                                     flow/test_clock.tcl flow/setup.tcl
 	$(STAGE_ENV) DB_IN=$< SPEF_IN=$(LAYOUT)/6_final.rcx.spef CLOCK_REPORT=$@ \
 	  $(PNR) flow/clock_report.tcl >$(LAYOUT)/6_clock.log 2>&1 || { tail -n 30 $(LAYOUT)/6_clock.log; exit 1; }
 

@@ -26,6 +26,17 @@ set trunk_cell sg13g2_buf_8
 set trunk_step 600.0
 set tree_skew  0.25
 
+# Window of clk arrivals (ns, slow corner, func mode, routed wires)
+# that the routed tree's cell sizes aim at outside the macro clock pins
+# and read registers: 0.13 ns wide, under the specification's spread
+# of 0.15 ns per region, and ending below the latency of 3.308 ns that
+# release 1.4's tree had. Run P19's routed tree spanned 3.17 to
+# 3.46 ns. A trunk of buf_16 on the routed die and a window 0.08 ns
+# sooner took the clk copies 0.1 ns further ahead of the ring registers
+# in shift mode, whose tap the first pass does not move, and 305 hold
+# cells into the ring.
+set clock_window {3.15 3.28}
+
 # The ring's test clock tap aims the ring registers' mean arrival this
 # far after their clk copies'. At the copies' mean the earliest ring
 # registers capture the copies too soon and take hold cells by the

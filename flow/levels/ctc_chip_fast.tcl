@@ -29,6 +29,15 @@ set trunk_cell sg13g2_buf_16
 set trunk_step 900.0
 set tree_skew  0.25
 
+# Window of clk arrivals (ns, slow corner, func mode, routed wires)
+# that the routed tree's cell sizes aim at outside the macro clock pins
+# and read registers: 0.13 ns wide, under the specification's spread
+# of 0.15 ns per region. Run P19's routed tree spanned 3.10 to
+# 3.43 ns; on its wires the sizes alone reached 3.02 to 3.16 ns, and a
+# window ending at 3.10 ns left the second pass 0.14 ns it could not
+# close.
+set clock_window {3.02 3.15}
+
 # The ring's test clock tap aims the ring registers' mean arrival this
 # far after their clk copies'. At the mean itself the ring registers
 # spread from 0.22 ns before the copies to 0.26 ns after them, and the

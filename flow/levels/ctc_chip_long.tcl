@@ -36,6 +36,13 @@ set trunk_cell sg13g2_buf_8
 set trunk_step 600.0
 set tree_skew  0.25
 
+# Window of clk arrivals (ns, slow corner, func mode, routed wires)
+# that the routed tree's cell sizes aim at outside the macro clock pins
+# and read registers: 0.13 ns wide, under the specification's spread
+# of 0.15 ns per region. Run P19's routed tree spanned 3.10 to
+# 3.34 ns.
+set clock_window {3.14 3.27}
+
 # The ring's test clock tap aims the ring registers' mean arrival this
 # far after their clk copies'. The datapath segment's update registers
 # spread over 0.47 ns in the taller west block, and with the means
