@@ -3,8 +3,9 @@
 # ==============================================================
 
 # Every level rebuilds the layout of release 1.6 exactly. The
-# synthesized netlists, placed DEFs and final DEFs have the checksums
-# of run P19, the layouts that release 1.6's sign-off run rebuilt.
+# synthesized netlists and placed DEFs have the checksums of run P19,
+# and the final DEFs those of run P20, whose routed repair stage evens
+# out the clk tree.
 RELEASE_ctc_chip           := 1.6
 RELEASE_ctc_chip_long      := 1.6
 RELEASE_ctc_chip_fast      := 1.6
@@ -14,9 +15,9 @@ SYNTH_MD5_ctc_chip_fast    := cf51c03c8fe71983e2de3de7dd206676
 PLACED_MD5_ctc_chip        := f3a21def6830fd567984c6677d9d18a0
 PLACED_MD5_ctc_chip_long   := aab220233fbdad79f7c517d1e7cff1ef
 PLACED_MD5_ctc_chip_fast   := 463ea58cb986f3408648c90c273f6aec
-FINAL_MD5_ctc_chip         := ca051c6d14630f5a36a49d5f3073c5f2
-FINAL_MD5_ctc_chip_long    := eb0a18fd749d6cef478d5720c92d01ab
-FINAL_MD5_ctc_chip_fast    := 08dac507dc00e20b51c0f5b17a3df68e
+FINAL_MD5_ctc_chip         := 19033ca0d3d2520a485c9d1a212555e6
+FINAL_MD5_ctc_chip_long    := fdd9b0476bba3068578af5382c02c3bf
+FINAL_MD5_ctc_chip_fast    := 71a951f5fdf474c43fadf60400533bf6
 
 FROZEN_RELEASE  := $(RELEASE_$(TOP))
 FROZEN_FILE     ?= $(FINAL_LAYOUT)/6_final.def
