@@ -730,14 +730,22 @@ which integration should know.
    ==============  ==========================================================================
 
 The specification's targets for the clk tree are at most 3.0 ns latency to
-any register and 0.15 ns spread within a region (slow corner, func mode). With
-the designed offsets of the read registers and macro clock pins set aside, clk
-reaches the registers up to 3.460 ns {P19} after the pad, under the patch
-macros, and the widest spread is 0.288 ns, also under the patch macros {P19}.
-Release 1.4 reached 3.308 ns with 0.198 ns {P15}, and release 1.3 3.660 ns
-with 0.235 ns in the west block {P13}. Sign-off's
-port skew and slack checks pass in every mode and corner, and a miss stays
-listed in signoff/pending.
+any register and 0.15 ns spread within a region (slow corner, func mode).
+The routed repair stage sizes the tree's buffers and inverters on the
+extracted wires to bring each region into a window of arrivals. With the
+designed offsets of the read registers and macro clock pins set aside, clk
+reaches ctc_chip's registers up to 3.314 ns {P20} after the pad, under the
+patch macros, and the widest spread is 0.141 ns {P20}, under the raw
+macros. The spread target is met in every region and the latency target is
+missed. ctc_chip_long reaches 3.332 ns with a spread of 0.183 ns, both under
+the patch macros {P20}, and ctc_chip_fast 3.251 ns with 0.184 ns, both in
+the west block {P20}, and both levels miss both targets. On run P19's
+layouts ctc_chip reached 3.460 ns with 0.288 ns, ctc_chip_long 3.338 ns
+with 0.199 ns and ctc_chip_fast 3.431 ns with 0.274 ns {P19}. Release 1.4
+reached 3.308 ns with 0.198 ns {P15}, and release 1.3 3.660 ns with
+0.235 ns in the west block {P13}. Sign-off's port skew and slack checks
+pass in every mode and corner {P19}, and a miss stays listed in
+signoff/pending.
 
 Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.
 Timing and power use its Liberty models at 1.08 V and 125 C, at 1.2 V and
@@ -824,7 +832,9 @@ The hold repair cells in the register ring stay under the bar of 300 at
 every level, with 164, 256 and 50 cells {P19}. The clk tree targets are
 still missed (section 11.1) and stay listed in signoff/pending. The
 figures of these notes are those of run P19's layouts unless another run
-is named.
+is named. Release 1.6's layouts are those of run P20, which differ from
+run P19's only in the clk tree's cell sizes and the nets rerouted for them,
+and figures tagged {P19} are run P19's.
 
 Release 1.5
 -----------
@@ -901,10 +911,21 @@ At release 1.5's commit, ``make signoff`` also checks that ctc_chip's
 final DEF has the checksum of release 1.4's layout (run P15, MD5
 854bebfac207931941078524f9ca3692). From release 1.6 on, ``make
 check-frozen`` holds the synthesized netlist, the placed DEF and the final
-DEF of every level to the checksums of run P19. The final DEFs of ctc_chip,
-ctc_chip_long and ctc_chip_fast have the MD5 checksums
-ca051c6d14630f5a36a49d5f3073c5f2, eb0a18fd749d6cef478d5720c92d01ab and
-08dac507dc00e20b51c0f5b17a3df68e.
+DEF of every level to their recorded checksums. The synthesized netlists
+and placed DEFs are those of run P19. At commit bc7aeb2 the final DEFs have
+run P19's checksums. From commit 105f0dc on, the routed repair stage
+evens out the clk tree, and the final DEFs are those of run P20. Their MD5
+checksums are given below.
+
+.. table:: Final DEF checksums of release 1.6
+
+   =============  ================================  ================================
+   Level          Run P19, commit bc7aeb2           Run P20, commit 105f0dc
+   =============  ================================  ================================
+   ctc_chip       ca051c6d14630f5a36a49d5f3073c5f2  19033ca0d3d2520a485c9d1a212555e6
+   ctc_chip_long  eb0a18fd749d6cef478d5720c92d01ab  fdd9b0476bba3068578af5382c02c3bf
+   ctc_chip_fast  08dac507dc00e20b51c0f5b17a3df68e  71a951f5fdf474c43fadf60400533bf6
+   =============  ================================  ================================
 
 Long-history level
 ==================
@@ -920,7 +941,10 @@ ctc_chip. The Sector Trigger Chip Specification, section 18, derives its
 outline, and the Sector Trigger Chip Interface, section 11, gives what
 differs at its ports and registers.
 
-Its layout figures below are those of run P19. The outline is given below.
+Its layout figures below are those of run P19. Release 1.6's layout of
+the level is run P20's, which differs from run P19's only in the clk tree's
+cell sizes and the nets rerouted for them (section 12.1). The outline is
+given below.
 
 .. table:: Outline of ctc_chip_long
 
