@@ -201,10 +201,11 @@ every 3 to 9 us and makes repeated ring accesses, with patch_hold set for 27%
 of the run. Over the whole run a vector reaches the core in
 52.8% {P19} of clk cycles, where the full
 input rate fills 83.3% of them. The sign-off configuration holds the workload
-at the typical corner to at most 40.5 mW, which release 1.6 meets. It draws
-0.56 mW less than release 1.4's 40.40 mW {P15}, because its clock tree
-draws 5.35 mW in 1,847 cells {P19} against 5.95 mW in 1,844 {P15}, and
-every other group lies within 0.1 mW of release 1.4's.
+at the typical corner to at most 40.5 mW, which release 1.6 meets with
+40.39 mW {P20}, 0.01 mW under release 1.4's 40.40 mW {P15}. Its clock tree
+buffers draw 5.90 mW {P20} against 5.95 mW {P15}. Run P19's layout drew
+39.84 mW with 5.35 mW in the tree {P19}; the larger tree cells that
+even out run P20's tree on the routed wires take the 0.55 mW back.
 Release 1.3 drew 43.51 mW, release 1.1 39.29 mW and release 1.0 56.5 mW on
 the same workload (runs P13, P10 and R1).
 
@@ -379,11 +380,11 @@ and hold at the fast corner.
    ===============================================  ===========================  =================
    Figure                                           Measured                     Bound
    ===============================================  ===========================  =================
-   setup slack, func and bist, slow corner (ns)     +0.820 {P19}                 0
-   hold slack, func and bist, fast corner (ns)      +0.072 {P19}                 0
-   setup slack, shift, slow corner (ns)             +5.204 {P19}                 0
-   hold slack, shift, slow corner (ns)              +0.173 {P19}                 0
-   trigger latency, sample pad to trigger pad (ns)  113.71 (13.65 cycles) {P19}  133.3 (16 cycles)
+   setup slack, func and bist, slow corner (ns)     +0.842 {P20}                 0
+   hold slack, func and bist, fast corner (ns)      +0.071 {P20}                 0
+   setup slack, shift, slow corner (ns)             +5.213 {P20}                 0
+   hold slack, shift, slow corner (ns)              +0.233 {P20}                 0
+   trigger latency, sample pad to trigger pad (ns)  113.70 (13.64 cycles) {P20}  133.3 (16 cycles)
    ===============================================  ===========================  =================
 
 The latency is taken at zero alignment delay, and an alignment delay of d
@@ -744,7 +745,7 @@ layouts ctc_chip reached 3.460 ns with 0.288 ns, ctc_chip_long 3.338 ns
 with 0.199 ns and ctc_chip_fast 3.431 ns with 0.274 ns {P19}. Release 1.4
 reached 3.308 ns with 0.198 ns {P15}, and release 1.3 3.660 ns with
 0.235 ns in the west block {P13}. Sign-off's port skew and slack checks
-pass in every mode and corner {P19}, and a miss stays listed in
+pass in every mode and corner {P20}, and a miss stays listed in
 signoff/pending.
 
 Every SRAM figure rests on the kit's models of RM_IHPSG13_2P_512x32_c2_bm_bist.
@@ -812,24 +813,24 @@ patch_hold set. The next load reads the word (Sector Trigger Chip
 Interface, section 6.3). Ring software that reads a patch word in a load
 that aborts a BIST run must therefore take the word from the next load.
 
-The status of each level in run P19 is listed below.
+The status of each level in run P20 is listed below.
 
 .. table:: Release 1.6 by level
 
    =============  =====================  =====================================================
    Level          Sign-off command       Status
    =============  =====================  =====================================================
-   ctc_chip       SIGNOFF PASS {P19}     signed off, every step of ``make signoff`` passed
-                                         (16 of 16), workload 39.84 mW against the goal of
-                                         40.5 mW {P19}
-   ctc_chip_long  SIGNOFF PASS {P19}     signed off, every step of ``make signoff`` passed
-                                         (17 of 17) {P19}
-   ctc_chip_fast  SIGNOFF PASS {P19}     signed off, every step of ``make signoff`` passed
-                                         (16 of 16) {P19}
+   ctc_chip       SIGNOFF PASS {P20}     signed off, every step of ``make signoff`` passed
+                                         (16 of 16), workload 40.39 mW against the goal of
+                                         40.5 mW {P20}
+   ctc_chip_long  SIGNOFF PASS {P20}     signed off, every step of ``make signoff`` passed
+                                         (17 of 17) {P20}
+   ctc_chip_fast  SIGNOFF PASS {P20}     signed off, every step of ``make signoff`` passed
+                                         (16 of 16) {P20}
    =============  =====================  =====================================================
 
 The hold repair cells in the register ring stay under the bar of 300 at
-every level, with 164, 256 and 50 cells {P19}. The clk tree targets are
+every level, with 264, 256 and 82 cells {P20}. The clk tree targets are
 still missed (section 11.1) and stay listed in signoff/pending. The
 figures of these notes are those of run P19's layouts unless another run
 is named. Release 1.6's layouts are those of run P20, which differ from
@@ -898,7 +899,7 @@ The commits are listed below.
    1.4      b5374ca  R5           build/layout
    1.5      d11f6e6  R6           build/layout and
                                   build/ctc_chip_long/layout
-   1.6      bc7aeb2  P19          build/layout,
+   1.6      105f0dc  P20          build/layout,
                                   build/ctc_chip_long/layout and
                                   build/ctc_chip_fast/layout
    =======  =======  ===========  ===================
@@ -1059,7 +1060,7 @@ and the Sector Trigger Chip Interface, section 12, gives what differs at
 its ports and registers.
 
 The level is signed off in release 1.6. Sign-off gives SIGNOFF PASS with
-29 checks passed, and every check of ``make signoff`` passes {P19}. The
+29 checks passed, and every check of ``make signoff`` passes {P20}. The
 outline keeps ctc_chip's width, and its height may follow the utilization
 rule from ctc_chip's 142 rows up to the 145 rows of the locked outline goal.
 The layout has 142 rows, as given below.
