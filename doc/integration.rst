@@ -717,7 +717,7 @@ which integration should know.
                    check cannot see the wires that reach them. The kit's antenna deck in
                    its strict form stands in (make check-antenna). It found no marker on
                    release 1.3's GDS {R4}, on release 1.4's {P15}, nor on the GDS of the
-                   three levels of release 1.6 {P19}.
+                   three levels of release 1.6 {P19} {P20}.
    output pads     The slew of the 14 pad pins that face the board is not judged.
    IR drop         Static only, with ideal supplies at the core supply pads. The pads' own
                    current is left out, and IOVDD and IOVSS are not analysed.

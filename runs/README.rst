@@ -94,6 +94,9 @@ without fill, decap or tap.
    P19      bc7aeb2     sign-off      +0.820     0.000     +0.069    0         0          33702  723726 um2   52.0%
    P19      bc7aeb2     sign-off      +0.687     0.000     +0.071    0         0          32708  712831 um2   51.9%
    P19      bc7aeb2     sign-off      +0.504     0.000     +0.071    0         0          34094  723494 um2   52.0%
+   P20      105f0dc     sign-off      +0.842     0.000     +0.071    0         0          33807  726703 um2   52.1%
+   P20      105f0dc     sign-off      +0.668     0.000     +0.071    0         0          32711  713277 um2   51.9%
+   P20      105f0dc     sign-off      +0.545     0.000     +0.071    0         0          34099  725693 um2   52.1%
    =======  ==========  ============  =========  ========  ========  ========  =========  =====  ===========  =======
 
 Runs P6 to P10 are the power recovery of release 1.1 (record P6 to P10),
@@ -129,7 +132,12 @@ and ctc_chip_fast in that order. The trials were made in worktrees of
 3387cb0's RTL with the flow changes named in the record, from P19a's
 placement except P19f; P19g is P19c's ctc_chip with the scan stitch's
 lockup latch fix, and P19 the record run, ``make signoff`` once for each
-level at bc7aeb2, which rebuilt P19g's, P19c's long and P19f's final DEFs. Run R6 is the release run of release 1.5, whose row gives the long level;
+level at bc7aeb2, which rebuilt P19g's, P19c's long and P19f's final DEFs. The
+three rows of P20 give ctc_chip, ctc_chip_long and ctc_chip_fast in that
+order: the record run of the clk tree's routed repair passes, ``make
+signoff`` once for each level at 105f0dc, which rebuilt run P19's
+placements, trees and routes and the final DEFs of trial P20f (record
+P20; its trials are judged on the clk tree alone and have no rows here). Run R6 is the release run of release 1.5, whose row gives the long level;
 its ctc_chip is run P15's layout again. Runs P16a to P16h are trial layouts of the long-history level
 ctc_chip_long of release 1.5 (P16e to P16h with the fence height named in
 the record, on 66cf853's flow), and row P16 its record run, which rebuilt

@@ -14,24 +14,26 @@ their event. `ctc_chip_fast` is ctc_chip at 140 MHz, its speed grade, with
 ro_clk and trig_clk at 70 MHz. All three levels are built from one source;
 the defines CTC_LONG and CTC_FAST select the other two.
 
-![Routed layout of ctc_chip, run P19](doc/images/layout.png)
+![Routed layout of ctc_chip, run P20](doc/images/layout.png)
 
 **Release 1.6 is signed off on all three levels.** It fixes the BIST
 sequencer's abort (a datapath reset that aborts a run ends bist_running at
 the end of cycle C+3, and the macros' BIST_EN falls two edges after the
 last access, review R58) and the patch word of that reset's own load,
 which reads zero because its readback read was not made (review R59), and
-it adds the 140 MHz speed grade ctc_chip_fast. Run P19 (`make signoff`
-with `SIGNOFF_FLAGS=--record`, once for each level in three clean clones
-of commit bc7aeb2 beside the locked files, record
-`runs/p19_release16.rst`) gave `SIGNOFF PASS` with 29 checks passed on
-ctc_chip, ctc_chip_long and ctc_chip_fast, and every own check of
-`make signoff` passed on every level. Later commits change documents and
-comments only.
+it adds the 140 MHz speed grade ctc_chip_fast. Its layouts even out the
+clk tree on the routed die: the routed repair stage runs three times and
+sizes the tree's buffers and inverters into a window of arrivals for each
+level. Run P20 (`make signoff` with `SIGNOFF_FLAGS=--record`, once for
+each level in three clean clones of commit 105f0dc beside the locked
+files, record `runs/p20_clock_tree.rst`) gave `SIGNOFF PASS` with 29
+checks passed on ctc_chip, ctc_chip_long and ctc_chip_fast, and every own
+check of `make signoff` passed on every level. Later commits change
+documents, the run record and the pending list's text only.
 
 ## Targets and results
 
-Figures come from run P19 (commit bc7aeb2); the run names refer to
+Figures come from run P20 (commit 105f0dc); the run names refer to
 `runs/`. Sign-off figures are the `signoff` command's own, on parasitics
 extracted from the routed layout, over the func, bist and shift modes at
 the slow (1.08 V, 125 C), typical and fast corners with 5% OCV. Each level
@@ -42,25 +44,25 @@ targets are ctc_chip's.
 | Target | Specification | ctc_chip | ctc_chip_long | ctc_chip_fast |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS in func, bist and shift | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed |
-| Setup, slow corner, 5% OCV | 0 ns or better; bar +0.4 ns (fast grade +0.35 ns) in func and bist | +0.820 ns; shift +5.204 ns | +0.687 ns; shift +5.647 ns | +0.504 ns (+0.393 ns at the fast corner, a trigger output, review R57); shift +1.244 ns |
-| Hold, slow and fast corners | 0 ns or better | +0.069 ns | +0.071 ns | +0.071 ns |
+| Setup, slow corner, 5% OCV | 0 ns or better; bar +0.4 ns (fast grade +0.35 ns) in func and bist | +0.842 ns; shift +5.213 ns | +0.668 ns; shift +5.645 ns | +0.545 ns (+0.363 ns at the fast corner, a trigger output, review R57); shift +1.208 ns |
+| Hold, slow and fast corners | 0 ns or better | +0.071 ns | +0.071 ns | +0.071 ns |
 | Clocks | clk from a pad, 250 ps setup and 50 ps hold uncertainty; ro_clk and trig_clk divided | met | met | met |
 | Sample input, readout, trigger outputs, ring | 1.0 to 4.0 ns; 7.0 ns and 1.0 ns against ro_clk; 7.0 ns and 10 pF against trig_clk; 22 ns | met | met | met |
 | Outline | 6,580 um wide (south row), height from 52% utilization | 6,580.00 x 1,270.08 um, 8,357,126 um2 | 6,580.00 x 1,493.10 um, 9,824,598 um2 | 6,580.00 x 1,270.08 um, 8,357,126 um2 |
-| Core utilization | 52% | 52.0% | 51.9% | 52.0% |
+| Core utilization | 52% | 52.1% | 51.9% | 52.1% |
 | History and accept | 512 and 1,024 vectors | 512 vectors, lookback 0 to 255 | 1,024 vectors, lookback 0 to 800 | 512 vectors, lookback 0 to 255 |
-| Trigger latency | 16 core cycles, sample pad to trigger pad | 113.71 ns (13.65 cycles) | 114.00 ns (13.68 cycles) | 101.12 ns (14.16 cycles) |
+| Trigger latency | 16 core cycles, sample pad to trigger pad | 113.70 ns (13.64 cycles) | 113.99 ns (13.68 cycles) | 101.05 ns (14.15 cycles) |
 | Throughput | 100 M vectors/s, no drops | 100.02 vectors/us, 0 dropped | 100.02 vectors/us, 0 dropped | 100.02 vectors/us, 0 dropped |
 | BIST on the netlist | all six macros through their BIST ports, within 40,000 cycles | 12,296 cycles | 24,584 cycles | 12,296 cycles |
-| Hold repair | at most 1,700 cells, 300 of them captured in the register ring | 446 cells, 164 in the ring | 326 cells, 256 in the ring | 238 cells, 50 in the ring |
-| Power, workload, typical corner | ctc_chip at most 40.5 mW; the other levels reported against it | 39.84 mW | 41.35 mW | 42.25 mW |
+| Hold repair | at most 1,700 cells, 300 of them captured in the register ring | 551 cells, 264 in the ring | 329 cells, 256 in the ring | 282 cells, 82 in the ring |
+| Power, workload, typical corner | ctc_chip at most 40.5 mW; the other levels reported against it | 40.39 mW | 41.49 mW | 42.72 mW |
 | Scan | 8 chains within 10% | 920 and 921 flops, 2 lockup latches | 922 and 923 flops, 2 lockup latches | 920 and 921 flops, 2 lockup latches |
 | Signal layers, grid | Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2; TM2.bR | met | met | met |
-| Static IR drop, EM | 3% per rail; technology LEF limits | 0.28% (3.4 mV); met | 0.33% (4.0 mV); met | 0.30% (3.5 mV); met |
+| Static IR drop, EM | 3% per rail; technology LEF limits | 0.29% (3.5 mV); met | 0.33% (4.0 mV); met | 0.31% (3.7 mV); met |
 | DRC, LVS, antennas | no violation | 0, clean; strict antenna deck 0 markers | 0, clean; strict antenna deck 0 markers | 0, clean; strict antenna deck 0 markers |
 | Testbench | twelve runs; mutants 85% and 70%; coverage 90% | 100% and 80%; 100% of lines and branches | 100% and 80%; 100% of lines and branches | 100% and 80%; 100% of lines and branches |
-| Bench time | 40 s for all twelve runs | 83 s (missed) | 82 s (missed) | 97 s (missed) |
-| clk tree, flow's final timing | latency 3.0 ns, spread 0.15 ns per region | 3.460 ns, 0.288 ns (missed) | 3.338 ns, 0.199 ns (missed) | 3.431 ns, 0.274 ns (missed) |
+| Bench time | 40 s for all twelve runs | 121 s (missed) | 112 s (missed) | 132 s (missed) |
+| clk tree, flow's final timing | latency 3.0 ns, spread 0.15 ns per region | 3.314 ns (missed), 0.141 ns (met in every region) | 3.332 ns (missed), 0.183 ns under the patch macros (missed; 0.139 and 0.101 ns elsewhere) | 3.251 ns (missed), 0.184 ns in the west block (missed; 0.145 and 0.111 ns elsewhere) |
 
 The bench times are sign-off's "runs took" figures with three levels'
 sign-off runs side by side on this machine.
@@ -77,32 +79,40 @@ end of C+8); the patch word of a load whose readback read fell while BIST
 held the ports, which reads zero (ring maps, interface sections 6.3 and
 10); the 140 MHz grade with its clk reset synchronizer placed halfway to
 the falling-edge ro_clk register, whose reset recovery is a half clk
-period; ctc_chip's power goal (39.84 mW against 40.5 mW), with the clock
+period; ctc_chip's power goal (40.39 mW against 40.5 mW), with the clock
 tree's leaves aimed at 120 ps of slew at the registers; the hold repair bar
 in the register ring on every level, with ctc_chip's ring test clock tap
-0.2 ns after the clk copies as on the other levels; every level held to
-its synthesized, placed and final checksums of run P19 in CI and in
-`make signoff`.
+0.2 ns after the clk copies as on the other levels; the clk tree's spread
+on the routed die, from 0.288, 0.199 and 0.274 ns at the widest region in
+run P19 to 0.141, 0.183 and 0.184 ns, within the figures listed before
+release 1.6 on ctc_chip and ctc_chip_fast; every level held to its
+synthesized and placed checksums of run P19 in CI and in `make signoff`,
+and to its final checksum of run P20 in `make signoff`.
 
 Open, and what a reader should know:
 
 - The specification's clk tree targets (latency at most 3.0 ns, spread at
-  most 0.15 ns per region) are missed on every level, and so are the
-  figures listed before release 1.6 for the spread on every level and for
-  the latency on ctc_chip (3.308 ns) and ctc_chip_fast (3.124 ns); ctc_chip_long's
-  latency is below its earlier 3.631 ns. The routed wires add up to
-  0.12 ns of spread to the tree builder's balance (`clk-tree-targets` in
-  `signoff/pending`, with the trials). Sign-off's clock, port skew and
-  slack checks pass.
+  most 0.15 ns per region) are missed on every level: the latency
+  everywhere, the spread under ctc_chip_long's patch macros (0.183 ns) and
+  in ctc_chip_fast's west block (0.184 ns). Against the figures listed
+  before release 1.6, ctc_chip's latency of 3.314 ns is 6 ps over
+  3.308 ns, ctc_chip_long's spread 0.008 ns over 0.175 ns and
+  ctc_chip_fast's latency of 3.251 ns 0.127 ns over 3.124 ns; the other
+  three figures are met. The routed repair passes reach their windows on
+  the wires they read, and the nets of swapped cells, laid anew, move
+  their branches by up to 0.05 ns. With two passes (trial P20e)
+  ctc_chip_long met both its figures but the other levels did not
+  (`clk-tree-targets` in `signoff/pending`, with the trials). Sign-off's
+  clock, port skew and slack checks pass.
 - The trigger outputs of ctc_chip_fast meet the 7.0 ns of trig_clk at
   70 MHz only by the lag of the trig_clk pad path behind the trig
-  registers', which follows the divider's placement: +0.393 ns at the fast
-  corner in run P19 (review R57).
+  registers', which follows the divider's placement: +0.363 ns at the fast
+  corner in run P20 (review R57).
 - The sign-off antenna check cannot see the inputs of the bond pads and
   output pads, whose LEF gives no gate area. `signoff/pending` lists it as
-  a `tool:` row, retried in run P19; the kit's antenna deck in its strict
+  a `tool:` row, retried in run P20; the kit's antenna deck in its strict
   form (`make check-antenna`) stands in.
-- The bench's twelve runs take 82 to 97 s in sign-off's bench check with
+- The bench's twelve runs take 112 to 132 s in sign-off's bench check with
   three levels' sign-off runs side by side, over the limit of 40 s.
 - Mutants 90, 98 and 106 (the BIST pair's clock gate enable held, inverted
   or without its clear) and 93 (`vec_gap` never reset) survive on every
@@ -127,7 +137,7 @@ Open, and what a reader should know:
 - The kit's extra DRC rules are left out of the main runs, as a release of
   over 10,000 cells does, and run in configurations of their own
   (`signoff/ctc_chip_drc_extra.toml`, `signoff/ctc_chip_long_drc_extra.toml`);
-  they were not run on run P19's GDS.
+  they were not run on run P20's GDS.
 - No release run with the release bars was made: the sign-off command
   takes `--record` and `--release` only in runs of their own.
 - The Pad.fR markers where a bond pad meets its I/O cell are the kit's and
@@ -195,7 +205,7 @@ the other two levels build in `build/ctc_chip_long/` and
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite, on the three levels side by side: sign-off lock, design, bench, coverage and mutants; the width lint; the alignment miter and the ring gate bench; synthesis; the flow through placement; equivalence of the placed netlist; the early constraint check; the floorplan check; the ring map check; all with their bad cases; every level's synthesized netlist and placed DEF against run P19's; the bench's failing cases; the long level's bench on ctc_chip's depth, which must fail (24 minutes for the three levels side by side in a CI dry run of commit ac97d4e on a quiet machine; 68 minutes for commit a3ec60c with three sign-off runs on the same machine) |
-| `make signoff` | on the three levels side by side: clean rebuild to GDS, the hold margin table, the synthesized netlists and final DEFs against run P19's checksums, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`, `signoff/ctc_chip_fast.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (164, 173 and 161 minutes for ctc_chip, ctc_chip_long and ctc_chip_fast in run P19, side by side in clones of their own); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
+| `make signoff` | on the three levels side by side: clean rebuild to GDS, the hold margin table, the synthesized netlists against run P19's checksums and the final DEFs against run P20's, the whole sign-off run (`signoff/ctc_chip.toml`, `signoff/ctc_chip_long.toml`, `signoff/ctc_chip_fast.toml`), the project's own checks (scan shift, four-state run, netlist BIST, accept against a BIST start, current density, latency, wires over the macros, hold bars, floorplan, ring map, width lint, clock gate report, the miter and the ring gate bench) and their bad cases, the power runs, the hand-off views with their read-back and the hand-off GDS check, and the strict antenna deck (178, 192 and 187 minutes for ctc_chip, ctc_chip_long and ctc_chip_fast in run P20, side by side in clones of their own); `LEVELS=` names one level, `SIGNOFF_FLAGS=--release` gives the release bars, `--record` renews the level's rows of `runs/signoff.csv` |
 | `make power` | power of the workload and of one BIST run at the typical and fast corners, each in a sign-off configuration and folder of its own, with the VDD current, the full-rate estimate (`make power-stream`) and the check that the BIST window holds one whole March run (`make bist-window`) |
 | `make gds` | synthesis through the GDS into the level's `layout/` folder |
 | `make hold-margins` | the final database timed with the parasitics of each repair stage and the routed-die repair's own view, and each one's hold optimism against the extracted wires |
@@ -204,7 +214,7 @@ the other two levels build in `build/ctc_chip_long/` and
 | `make trial-report` | the final timing of the level's layout by class of path (read paths of each macro, paths into the macros, read registers into their loads, logic paths with their units, reset recovery, ring crossings, forwarded clock outputs) in `reports/trial_paths.txt` |
 | `make hold-causes` | hold-repair cells of the final DEF by cause and by capturing unit; fails above 1,700 cells or 300 in the register ring |
 | `make lint-widths` | width findings of the RTL's elaboration, and literal widths beside depth names (`case-lint-widths` gives its bad cases) |
-| `make check-frozen` | the level's final DEF against run P19's checksum (`check-frozen-synth` and `check-frozen-placed` for the synthesized netlist and the placed DEF, `case-frozen` its bad case) |
+| `make check-frozen` | the level's final DEF against run P20's checksum (`check-frozen-synth` and `check-frozen-placed` for the synthesized netlist and the placed DEF, `case-frozen` its bad case) |
 | `make check-align-miter`, `make check-ring-gates` | the alignment line and the ring segments against release 1.3's modules (`case-align-miter` and `case-ring-gates` give their bad cases) |
 | `make views` | hand-off views of the final database in `FINAL_LAYOUT` into the level's `views/` folder (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, mode SDCs, pad map), read back and compared with the sign-off report |
 | `make check-ring-map` | the level's committed ring map against the one generated from `rtl/ctc_pkg.sv` |
